@@ -1,0 +1,396 @@
+Interface of slice_conceal
+==========================
+
+This note gives what the engine shows at its ports and registers. It is written so that a testbench can be built from it alone. Sizes and timing targets are in the specification; only what a user of the block sees is here.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``
+     - in
+     - Core clock, 120 MHz. Every port below but the register port is synchronous to its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released inside the block two ``clk`` edges after the pin rises.
+   * - ``clk_cfg``
+     - in
+     - Register port clock, 50 MHz, asynchronous to ``clk``.
+   * - ``rst_cfg_n``
+     - in
+     - Register port reset, active low, asserted asynchronously, released two ``clk_cfg`` edges after the pin rises.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - Both low in functional mode, both high in scan shift.
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - Scan chains 0 to 7 on ``clk``, chain 8 on ``clk_cfg``. ``scan_out`` is low in functional mode.
+
+Transfers on valid/ready ports follow the usual rule: a word moves on a rising edge of ``clk`` where valid and ready are both high. The engine never withdraws a valid word before it is taken and never changes it while valid is high. Every ready and valid output is driven by a flip-flop.
+
+Link tokens (west)
+------------------
+
+``tok_valid``, ``tok_ready`` and ``tok_data[47:0]``, from the link depacketizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - ``first``
+     - First macroblock, raster index (row times picture width plus column)
+   * - 23:12
+     - ``last``
+     - Last macroblock, inclusive
+   * - 25:24
+     - ``kind``
+     - 0 completion, 1 loss, 2 picture end, 3 reserved
+   * - 27:26
+     - reserved
+     - Must be 0
+   * - 31:28
+     - ``tag``
+     - Picture tag, counting up by one per picture, modulo 16
+   * - 47:32
+     - reserved
+     - Must be 0
+
+A token with kind 3, a reserved bit set, ``first`` greater than ``last``, or ``last`` at or beyond the picture size is dropped and counted in ``FORMAT_ERRORS``. A picture end ignores ``first`` and ``last``.
+
+Motion field entries (north)
+----------------------------
+
+``mf_valid``, ``mf_ready`` and ``mf_data[47:0]``, from the reconstruction core, one word per decoded macroblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - ``mvx``
+     - Horizontal vector, two's complement, quarter luma samples
+   * - 25:14
+     - ``mvy``
+     - Vertical vector, two's complement, quarter luma samples
+   * - 29:26
+     - ``dist``
+     - Reference distance in pictures (1 is the previous picture). 0 is taken as 1.
+   * - 30
+     - ``intra``
+     - Intra macroblock; vector and distance are then ignored
+   * - 31
+     - ``concealed``
+     - Ignored on input; the engine sets it on the entries that it writes back
+   * - 43:32
+     - ``mb``
+     - Macroblock, raster index
+   * - 47:44
+     - ``tag``
+     - Picture tag
+
+An entry whose ``mb`` is at or beyond the picture size is taken and discarded, and counted in ``ENTRIES_DISCARDED``.
+
+Release token and display start (east)
+--------------------------------------
+
+``rel_valid``, ``rel_ready`` and ``rel_data[31:0]`` go to the display engine, one token per picture, in tag order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``tag``
+     - Picture tag
+   * - 15:4
+     - ``damaged``
+     - Macroblocks in map state 2 or 3 when the picture was released
+   * - 27:16
+     - ``concealed``
+     - Macroblocks that the engine concealed in this picture
+   * - 28
+     - ``late``
+     - At least one macroblock was concealed after its row was due
+   * - 29
+     - ``no_reference``
+     - The picture had no predecessor, so its missing macroblocks were filled with mid-grey (128)
+   * - 30
+     - ``bus_error``
+     - A frame-store read or write of this picture had an error response
+   * - 31
+     - ``dropped``
+     - A token or entry of this picture arrived after its macroblocks were declared missing, or repeated a range already seen
+
+``rel_start`` and ``rel_start_tag[3:0]`` come from the display engine: a one-cycle pulse when it starts to read the picture with that tag. They have no ready. The rows of that picture fall due from this pulse (see row deadlines below).
+
+Frame-store AXI4 (south)
+------------------------
+
+One AXI4 manager with a 32-bit address and 128-bit data. The engine uses a single ID, so the ID signals are left out, as AXI4 allows; the subordinate must take them as zero. The engine never issues exclusive, locked or cache-maintenance transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Value or use
+   * - ``fs_arvalid``, ``fs_arready``, ``fs_araddr[31:0]``
+     - out, in, out
+     - Read address, aligned to 16 bytes
+   * - ``fs_arlen[7:0]``
+     - out
+     - 1 (two beats), or 0 where a pair would cross a 4 KB boundary
+   * - ``fs_arsize[2:0]``, ``fs_arburst[1:0]``
+     - out
+     - Constant 4 (16 bytes) and 1 (INCR)
+   * - ``fs_arcache[3:0]``, ``fs_arprot[2:0]``
+     - out
+     - Constant 4'b0011 (normal, non-cacheable, bufferable) and 3'b000
+   * - ``fs_rvalid``, ``fs_rready``, ``fs_rdata[127:0]``, ``fs_rresp[1:0]``, ``fs_rlast``
+     - in, out, in, in, in
+     - Read data in order. ``fs_rresp`` other than OKAY, or ``fs_rlast`` that disagrees with the burst length, is counted in ``READ_ERRORS``; the data is used as returned.
+   * - ``fs_awvalid``, ``fs_awready``, ``fs_awaddr[31:0]``
+     - out, in, out
+     - Write address, aligned to 16 bytes
+   * - ``fs_awlen[7:0]``, ``fs_awsize[2:0]``, ``fs_awburst[1:0]``
+     - out
+     - Constant 0, 4 and 1: every write is one 16-byte beat
+   * - ``fs_awcache[3:0]``, ``fs_awprot[2:0]``
+     - out
+     - Constant 4'b0011 and 3'b000
+   * - ``fs_wvalid``, ``fs_wready``, ``fs_wdata[127:0]``
+     - out, in, out
+     - Write data. Byte k of a 16-byte line is ``fs_wdata[8k+7:8k]``.
+   * - ``fs_wstrb[15:0]``, ``fs_wlast``
+     - out
+     - Constant all ones and 1
+   * - ``fs_bvalid``, ``fs_bready``, ``fs_bresp[1:0]``
+     - in, out, in
+     - Write response; other than OKAY is counted in ``WRITE_ERRORS``
+
+Write address and write data of one beat may be issued in either order and on different cycles. Up to 32 read beats are outstanding. The AXI4 port is reset by ``rst_n``, so the frame-store controller must reset its side with it.
+
+Frame buffers
+-------------
+
+Pictures are NV12 in four frame buffers, picture tag modulo 4 selecting the buffer. Luma sample (x, y) of buffer k lies at byte ``LUMA_BASE[k] + y * STRIDE + x``, and the chroma pair (Cb, Cr) at chroma position (x, y) at ``CHROMA_BASE[k] + y * STRIDE + 2x`` (Cb first). A concealed macroblock (c, r) of picture X is written into buffer X mod 4 and is computed from buffer (X - 1) mod 4:
+
+- 16 luma lines at ``LUMA_BASE + (16r + i) * STRIDE + 16c``, i from 0 to 15, and then 8 chroma lines at ``CHROMA_BASE + (8r + i) * STRIDE + 16c``. The order of the 24 writes is free.
+- Luma sample (i, j) of the block, with the concealment vector's position ``qx``, ``qy`` in quarter samples (see below), is ``((8 - a)(8 - b) A + a (8 - b) B + (8 - a) b C + a b D + 32) >> 6``. Here ``a = 2 (qx mod 4)``, ``b = 2 (qy mod 4)``, and A, B, C, D are the reference samples at (x, y), (x + 1, y), (x, y + 1), (x + 1, y + 1) with ``x = qx div 4 + i``, ``y = qy div 4 + j``.
+- Chroma takes the same formula for Cb and Cr apart, with ``a = qx mod 8``, ``b = qy mod 8``, ``x = qx div 8 + i`` and ``y = qy div 8 + j`` in chroma positions.
+- Picture X without a predecessor (the first after a restart) has every byte of its missing macroblocks set to 128, and no read is issued.
+
+The concealment vector
+----------------------
+
+For a missing macroblock (c, r) of picture X the engine reads the motion-field entries of the 3 x 3 neighbourhood centred on (c, r) in picture X - 1. An intra neighbour gives a zero vector, and a neighbour outside the picture gives the entry of (c, r) itself. Each stored vector is the entry's vector divided by its reference distance:
+
+``v' = (v * R[d] + 8192) >>> 14`` with ``R[d] = floor(16384 / d + 1/2)``, where ``>>>`` is an arithmetic shift and ``d`` is the distance (0 taken as 1). A concealed entry is stored with its vector as it is, distance 1, and the concealed flag set.
+
+The concealment vector ``(mx, my)`` is the median of the nine horizontal components and, apart, the median of the nine vertical ones. Its absolute position is ``qx = 64c + mx`` and ``qy = 64r + my``, clamped to ``0 <= qx <= 4 (16W - 17)`` and ``0 <= qy <= 4 (16H - 17)``, where W and H are the picture's width and height in macroblocks. The entry written back for (c, r) carries ``(mx, my)`` before the clamp.
+
+Slice tracking
+--------------
+
+The engine holds two pictures: the open one (X), which takes tokens, and the one before it (X - 1), closed but not yet released. The first token of the next picture opens it with its frontier at macroblock 0, and closes X if X is still open. It waits (``tok_ready`` low) while both slots are taken, that is until X - 1 is released. The frontier is the next macroblock that a token is expected to start at.
+
+- A token whose ``first`` lies past the frontier adds the gap from the frontier as missing. A loss token also adds its own range. The frontier then moves past ``last``.
+- The part of a token that lies below the frontier is dropped and counted in ``TOKENS_DROPPED``, and sets the picture's ``dropped`` flag.
+- A picture end, or the first token of the next picture, closes the open picture and adds the rest of it (from the frontier to the end) as missing.
+- Adjacent and overlapping missing ranges merge. Each picture holds up to 32 ranges; a token that would need a 33rd waits (``tok_ready`` low) until the scheduler has taken a range.
+- Tag rules, with ``t`` the token's tag less the open picture's tag (or the last picture's, when none is open), modulo 16: 0 is the open picture; 1 is the next picture; 13, 14 and 15 are stale tokens, dropped and counted in ``TOKENS_DROPPED``; any other value closes the open picture, counts a tag error in ``TAG_ERRORS``, and restarts with the token's picture as a first picture without predecessor. A token of a third picture waits (``tok_ready`` low) until a slot frees.
+- After ``rst_n``, and until ``CONTROL.ENABLE`` is set, every token is taken and dropped (counted in ``TOKENS_DROPPED``). Once enabled, tokens are dropped until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
+
+Missing macroblocks are concealed in raster order, oldest picture first. Those of X are concealed only after X - 1 is released.
+
+Row deadlines
+-------------
+
+Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time of the last two pulses with their tags. When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A macroblock that is concealed (its last write response received) after its row fell due is counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. A picture whose start pulse has not arrived has no deadlines.
+
+Propagation map and release
+---------------------------
+
+The map keeps two bits per macroblock: 0 not final, 1 clean, 2 damaged by prediction, 3 concealed.
+
+- A decoded entry of picture P with the intra flag gives state 1. An inter entry gives state 2 if any macroblock of its reference footprint in picture P - d is in state 2 or 3, or if picture P - d is not held (d above 3, P a first picture, or P - d from before a restart); else state 1. The footprint is the 16 x 16 block displaced by the entry's vector, widened by 2 samples before and 3 after in each direction whose vector component has a fraction, and clamped into the picture.
+- A decoded entry for a macroblock already final is ignored and counted in ``ENTRIES_IGNORED``.
+- A concealment mark sets state 3 whatever the state was. The damaged count grows by one unless the old state was 2 or 3; the final count grows by one only if the old state was 0.
+
+Picture X is released when it is closed, every missing macroblock has been concealed with all 24 write responses received, and its final count equals the picture size. The release token is then offered; the picture is released when the token is taken, which counts ``PICTURES_RELEASED``.
+
+Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture, modulo 16: 0 is taken; 1 and 2 wait (``mf_ready`` low); any other is taken, discarded and counted in ``ENTRIES_DISCARDED``. Before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles.
+
+Register port (west)
+--------------------
+
+The register port is a four-phase handshake on ``clk_cfg``. The processor drives ``cfg_addr[15:0]``, ``cfg_write`` and ``cfg_wdata[31:0]`` stable and raises ``cfg_req``. The engine performs the access in the ``clk`` domain and raises ``cfg_ack``, with ``cfg_rdata[31:0]`` valid while ``cfg_ack`` is high after a read. The processor then lowers ``cfg_req``, and the engine lowers ``cfg_ack``. Inputs must be held until ``cfg_ack`` rises, and ``cfg_req`` may rise again only after ``cfg_ack`` has fallen. ``cfg_rdata`` is 0 after a write.
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. Bits not listed read 0 and ignore writes. An address that is not listed reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x534C_0001
+     - Block identifier
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ENABLE``
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] started (a first picture has begun), [1] open picture valid, [7:4] open tag, [8] closed picture valid, [15:12] oldest unreleased tag
+   * - 0x0010
+     - ``PIC_SIZE``
+     - RW
+     - 0x2D50
+     - [6:0] width in macroblocks (1 to 80), [13:8] height (1 to 45). A write with either field out of range is ignored whole.
+   * - 0x0014
+     - ``STRIDE``
+     - RW
+     - 0x500
+     - [15:4] line stride in bytes
+   * - 0x0020 + 4k
+     - ``LUMA_BASE[k]``, k = 0 to 3
+     - RW
+     - 0
+     - [31:4] luma plane base of frame buffer k
+   * - 0x0030 + 4k
+     - ``CHROMA_BASE[k]``
+     - RW
+     - 0
+     - [31:4] chroma plane base of frame buffer k
+   * - 0x0040
+     - ``DISPLAY_DELAY``
+     - RW
+     - 0
+     - [23:0] cycles from the start pulse to row 0 falling due
+   * - 0x0044
+     - ``ROW_TIME``
+     - RW
+     - 0
+     - [19:0] cycles between rows
+   * - 0x0048
+     - ``LEAD``
+     - RW
+     - 5120
+     - [19:0] cycles ahead of the due time at which a row is declared missing. A write below 5120 stores 5120.
+   * - 0x0080
+     - ``PICTURES_RELEASED``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x0084
+     - ``TOKENS_DROPPED``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x0088
+     - ``TAG_ERRORS``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x008C
+     - ``FORMAT_ERRORS``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x0090
+     - ``ENTRIES_DISCARDED``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x0094
+     - ``ENTRIES_IGNORED``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x0098
+     - ``LATE_CONCEALS``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x009C
+     - ``READ_ERRORS``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x00A0
+     - ``WRITE_ERRORS``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x00A4
+     - ``MACROBLOCKS_CONCEALED``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x00A8
+     - ``DEADLINE_ROWS``
+     - RW
+     - 0
+     - [15:0] counter
+   * - 0x00B0
+     - ``VECTOR_LATENCY_MAX``
+     - RO
+     - 0
+     - [7:0] the largest number of cycles seen from a macroblock's scheduling to its concealment vector, counted by the engine. Cleared by ``rst_n``.
+
+Counters wrap at 2^16. A write loads the written value. Settings take effect from the next picture that the tracker opens; software should change them only with ``ENABLE`` low or between pictures.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Motion-field write and extrapolation read on one bank in one cycle
+     - The read goes first; the write waits for the next free cycle. Both complete.
+   * - Register write and hardware event on the same counter in one cycle
+     - The written value is loaded and the event is added to it: writing 0 during an event leaves 1.
+   * - Concealment mark and decoded update on one map word
+     - Both are applied, in either order; the final state is the same in both orders (state 3 for the concealed macroblock).
+   * - Late token for a macroblock already declared missing
+     - Dropped and counted in ``TOKENS_DROPPED``; the picture's ``dropped`` flag is set. The macroblock stays missing and is concealed.
+   * - Motion-field entry for a macroblock already final
+     - Its map update is ignored and counted in ``ENTRIES_IGNORED``. Its vector is still written to the motion field; whether it or the concealed write-back is stored last is free.
+   * - Two accesses on the register port
+     - They never overlap: the next is taken only after the last acknowledge has fallen.
+   * - Access that meets ``rst_cfg_n``
+     - ``cfg_ack`` is low while ``rst_cfg_n`` is asserted. An access whose request had already crossed may still take effect once in the ``clk`` domain. A request that stands when the reset ends is taken as a new access and acknowledged.
+   * - Access that meets ``rst_n``
+     - Registers return to their reset values. No access is acknowledged while ``rst_n`` is asserted; a pending request completes after it ends, against the reset values. A write acknowledged just before the reset may be lost to it.
+   * - Transfers that meet ``rst_n``
+     - Every ready and valid output of the ``clk`` domain is low during the reset. Transfers in flight are lost, and the frame-store controller must reset its side too. After the reset the engine starts clean as described under slice tracking.
+
+Reset of one domain alone
+-------------------------
+
+``rst_n`` alone resets the whole ``clk`` domain (the tracker, the motion field and map bookkeeping, the datapath and every register); the register port's ``clk_cfg`` side keeps its state and completes a pending access after the reset. The engine then drops tokens until ``ENABLE`` is set and a token starts a picture at macroblock 0, and issues no frame-store transfer before that.
+
+``rst_cfg_n`` alone resets only the register port's ``clk_cfg`` side; the core keeps running with its registers as they were.

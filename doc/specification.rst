@@ -1,0 +1,301 @@
+Slice-loss concealment engine
+=============================
+
+``slice_conceal`` sits in a drone video-link receiver between the reconstruction core (north) and the frame-store controller (south). It learns from the link depacketizer which slices of each picture arrived and which were lost, derives a motion vector for every lost macroblock from the previous picture's motion field, and writes a motion-compensated copy of the previous picture over the hole. It also follows how damage spreads through inter prediction and reports each picture's damaged macroblock count to the display engine, so that the link can ask for an intra refresh.
+
+Pictures are 1280 x 720, 4:2:0 (80 x 45 = 3,600 macroblocks), constrained baseline H.264, with display order equal to decode order. The block is built flat in IHP SG13G2 as one level at 120 MHz. Every unit talks to units at the far end of the strip, so a partition would add boundary budgets and save nothing at 32,000 cells.
+
+What is seen at the ports and registers is specified in the interface note (Interface of slice_conceal). This document gives the plan behind it: clocks, units, floorplan, timing and test structures.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 120 MHz (8.333 ns)
+   * - Register port clock ``clk_cfg``
+     - 50 MHz, asynchronous to ``clk``
+   * - Scan shift
+     - 25 MHz on both clocks
+   * - Setup uncertainty
+     - 250 ps
+   * - Hold uncertainty
+     - 40 ps base revision, 60 ps after the ECO
+   * - Maximum transition on core nets
+     - 1.5 ns base revision, 1.0 ns after the ECO
+   * - Hold buffers
+     - under 8% of cell area
+   * - Port budgets (outside the block)
+     - motion field 3.3 ns, AXI4 3.8 ns, tokens and release 4.6 ns, register port 8 ns of 20 ns
+   * - Corners
+     - setup at slow (1.08 V, 125 C), hold at slow and fast (1.32 V, -40 C), 5% OCV
+   * - Outline
+     - 4:1 strip at 52% utilization
+   * - Routing
+     - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip
+   * - Static IR drop
+     - 3% per rail
+   * - Throughput
+     - one concealed macroblock per 64 cycles; a wholly lost picture in under 2 ms
+   * - Latency
+     - concealment vector at most 13 cycles after scheduling; one map update every 4 cycles
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Clocks
+   * - ``clk``
+     - 8.333 ns
+     - 40 ns
+     - everything but the register port handshake
+   * - ``clk_cfg``
+     - 20 ns
+     - 40 ns
+     - the register port handshake (``register_port``, ``clk_cfg`` side)
+
+``rst_n`` resets the ``clk`` domain and ``rst_cfg_n`` the ``clk_cfg`` domain. Each asserts asynchronously and releases through a ``reset_sync`` wrapper, which ``test_mode`` bypasses so that scan controls the reset. Either can be asserted alone, with the outcome given in the interface note.
+
+There are two modes: ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1). There is no divided clock and no other mode.
+
+The register port crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_cfg`` side owns the four-phase handshake with the processor in a small state machine. It takes a request, captures address, direction and data, and raises an internal request level that crosses to ``clk`` through a ``sync_2ff``. The ``clk`` side performs the access, loads the read data into a register without reset, and raises an acknowledge level that crosses back through a ``sync_2ff``. Address and write data cross as held data qualified by the synchronized request, and the read data crosses back qualified by the synchronized acknowledge. The ``clk_cfg`` side drives ``cfg_ack`` only for a request that it took, and raises the internal request for the next access only once the returned acknowledge of the last one has fallen. The read-data register has no reset, so the crossing never carries a value that a reset wrote mid-transfer.
+
+The crossing delays are bounded in the constraints by ``set_max_delay`` of one ``clk`` period on the held data, which is stable for at least two destination cycles before its qualifier arrives.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Storage
+   * - ``slice_tracker``
+     - tokens, two picture slots, missing ranges, display-order scheduling, row deadlines
+     - 2 x 32 ranges in flops
+   * - ``motion_field_store``
+     - eight ``sram_512x64`` banks, vector normalization, read priority, write-back of concealed entries
+     - 8 x 512 x 64
+   * - ``vector_extrapolator``
+     - 3 x 3 neighbourhood, component medians, footprint clamp
+     - flops
+   * - ``conceal_datapath``
+     - ``fetch_unit``, ``reference_aligner``, ``LANES`` x ``bilinear_lane``, ``write_unit``
+     - flops
+   * - ``propagation_map``
+     - two bits per macroblock for four pictures, counts
+     - 4 x 256 x 32
+   * - ``release_unit``
+     - picture completion, release token, display start
+     - flops
+   * - ``register_file``, ``register_port``
+     - control, status and counters; four-phase handshake
+     - flops
+   * - wrappers
+     - ``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``pipeline_register``
+     -
+
+Slice tracker
+~~~~~~~~~~~~~
+
+Tokens of a picture arrive in decode order. Each of the two picture slots keeps a frontier and a queue of up to 32 missing ranges in raster order, merged as they are added. The rules for gaps, late parts, closing, tags and the start after reset are given in the interface note under slice tracking.
+
+The scheduler hands missing macroblocks to the extrapolator one at a time, in raster order, oldest picture first, and only for the head picture (the oldest unreleased one). Macroblocks of picture X wait until X - 1 is released, because their vectors and reference pixels come from X - 1. The tracker counts the missing macroblocks that it has added and the concealment completions that the map reports, and declares the head picture complete when it is closed and the two counts agree.
+
+Row deadlines are timed from the display engine's start pulse for each picture (``rel_start``). An earlier plan ran a free timer from the first picture, which drifts against the encoder's own clock until every row is declared missing. With the start pulse the deadlines follow the display's actual reading. The tracker keeps a free-running cycle count, the time and tag of the last two start pulses, and for the open picture the next row to be checked and its declaration time, advanced by ``ROW_TIME`` each row.
+
+Motion-field store
+~~~~~~~~~~~~~~~~~~
+
+Bank b holds macroblock rows r with r mod 8 = b. A 64-bit word holds two horizontally adjacent macroblocks, the even column in bits 31:0. Picture slot s (tag mod 2) occupies words 256 s to 256 s + 239, with 40 words per row of banks, so the word address is ``256 s + 40 (r div 8) + (c div 2)``. Writes use the bit mask, so no write needs a read. Each stored entry has the format of the motion-field entry's low 32 bits, with the vector divided by the reference distance.
+
+The division is a reciprocal table ``R[d] = floor(16384 / d + 1/2)`` and one multiplier per component, ``v' = (v R[d] + 8192) >>> 14``, in a two-stage pipeline. Concealed entries from the extrapolator are written back with distance 1 and the concealed flag.
+
+Each bank has its own input register stage next to the macro, so that the SRAM inputs see short wires, and its own output register at the macro's pins, because the read access takes 6.4 ns at the slow corner. Extrapolation reads have fixed priority over writes. Entries are taken at most once every four cycles, which is the map's rate, and each taken entry is passed on unscaled to the map.
+
+Vector extrapolator
+~~~~~~~~~~~~~~~~~~~
+
+For macroblock (c, r) of X the extrapolator reads rows r - 1, r and r + 1 of X - 1 from three consecutive banks, two words per bank on two successive cycles (columns c - 1, c, c + 1 span two words). Intra neighbours count as a zero vector, and neighbours outside the picture take the co-located entry. The horizontal and vertical components each go through a median-of-9 network (19 compare-exchange steps in three pipeline stages). The displaced position is clamped into the picture and the fetch request is formed. For a picture without predecessor no read is issued and the request asks for mid-grey.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - macroblock scheduled by the tracker
+   * - 1
+     - request at the extrapolator (after the tracker's output stage)
+   * - 2
+     - bank and word addresses in the extrapolator's register
+   * - 3
+     - addresses at the bank input registers
+   * - 4, 5
+     - two SRAM reads in each of three banks
+   * - 5, 6
+     - read data at the bank output registers, then at the extrapolator
+   * - 7
+     - neighbourhood assembled
+   * - 8 to 10
+     - median networks
+   * - 11
+     - clamp and fetch request
+   * - 12
+     - vector ready (``fetch_valid``)
+
+Twelve cycles against the 13 allowed. The bank address and read-data buses are single-cycle crossings between a register at the extrapolator and a register at the macro. The farthest bank pin is about 2.3 mm from the extrapolator, and a buffered wire of that length takes about 1.7 ns at the slow corner, so no further stage is needed. The request for macroblock n + 1 is taken while the data for n is still arriving, so fetches overlap. The extrapolator counts each request's latency and keeps the largest in ``VECTOR_LATENCY_MAX``.
+
+Concealment datapath
+~~~~~~~~~~~~~~~~~~~~
+
+For each concealed macroblock the fetch unit reads 17 luma rows and 9 chroma rows, two 16-byte beats each, as 2-beat bursts that never cross a 4 KB boundary (a pair that would is split into two single beats). That is 52 read beats a macroblock. The aligner picks the 17 (luma) or 18 (chroma) bytes of each row out of its two beats and keeps two aligned rows. Each lane computes one output sample from its 2 x 2 neighbours with 3-bit fractional weights. Sixteen lanes give one 16-byte output row per cycle, twice what the read port delivers, so eight lanes would still keep up. The write unit sends 24 single-beat writes a macroblock and counts the write responses; when all 24 are in, it sends a concealment mark to the map.
+
+The engine keeps up to 32 read beats outstanding, so the read port streams at one beat a cycle for a frame-store latency of up to 32 cycles. 52 beats and the burst gaps give about 56 cycles a macroblock against the 64 allowed, and a wholly lost picture takes at most 3,600 x 64 / 120 MHz = 1.92 ms.
+
+Propagation map
+~~~~~~~~~~~~~~~
+
+Macro k holds the picture with tag mod 4 = k. A word holds a tile of 16 macroblocks, 8 columns by 2 rows, two bits each (macroblock (c, r) at bits ``2 (8 (r mod 2) + c mod 8)``), so the word address is ``10 (r div 2) + (c div 8)`` and a picture takes 230 words.
+
+For each decoded entry the map takes the reference footprint that the reconstruction core's luma interpolation reads: the displaced 16 x 16 block, widened by 2 samples before and 3 after in each direction whose vector has a fraction (21 samples, as the 6-tap filter needs), clamped into the picture. That covers up to 3 x 3 macroblocks, and any 3 x 3 window touches at most 2 x 2 tiles, so the map reads at most four words in four cycles from the reference picture's macro. The tiling is what keeps the rate at one update every four cycles; a row-major map would need up to six reads.
+
+The head picture's word is read, modified and written through a one-word write-back buffer, so neighbours that update the same word back to back merge in the buffer without a stall. Concealment marks use the port cycles that a decoded update leaves free and merge into the buffer when they name its word.
+
+Only the head picture takes updates. A 230-bit vector marks which of its words have been written since it became the head; the first read of an unmarked word reads as all zero, so no clearing sweep is needed, and the vector is cleared in one cycle when a new picture becomes the head and by ``rst_n``. Each macro has a register with the tag that it holds and a valid bit, cleared by ``rst_n`` and, for the other three macros, when a first picture becomes the head. A reference lookup finds its picture only where the tag matches and the bit is set.
+
+A concealment mark sets state 3 whatever the old state. A macroblock decoded from clean references before its slice was reported lost would otherwise stay clean although its pixels were overwritten. The damaged count grows unless the old state was already 2 or 3, and the final count grows only from state 0.
+
+Release
+~~~~~~~
+
+The release unit offers the token for the head picture once the tracker reports it complete and the map's final count for that tag equals the picture size. The handshake on ``rel_ready`` releases the picture: the tracker advances the head, the map starts the next picture, and ``PICTURES_RELEASED`` counts.
+
+Register port and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in the ``clk`` domain. ``CONTROL.ENABLE`` is cleared by ``rst_n``; until software sets it, every token is dropped and no frame-store transfer is issued, so a restart never writes through bases that have not been programmed. Counters take one event per cycle from each source; a write loads its value and an event in the same cycle is added on top.
+
+Unit boundaries
+---------------
+
+All signals are on ``clk`` and active high. Valid/ready pairs follow the port rule. Column and row are ``[6:0]`` and ``[5:0]``, tags ``[3:0]``. Buses that cross more than about 1.5 mm pass a ``pipeline_register`` (a two-entry buffer with registered ready) in ``slice_conceal``: scheduled macroblocks from the tracker, entries from the store to the map, marks from the datapath to the map, and the map's counts to the release unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - ``register_port`` to ``register_file``
+     - ``reg_access``, ``reg_write``, ``reg_address[15:0]``, ``reg_write_data[31:0]``
+     - one access, a one-cycle pulse
+   * - ``register_file`` to ``register_port``
+     - ``reg_read_data[31:0]``
+     - valid in the cycle after ``reg_access``
+   * - ``register_file`` to units
+     - ``reg_enable``, ``reg_pic_width[6:0]``, ``reg_pic_height[5:0]``, ``reg_stride[11:0]`` (16-byte units), ``reg_luma_base[111:0]`` and ``reg_chroma_base[111:0]`` (four 28-bit bases of 16-byte units, buffer k at bits 28k + 27 to 28k), ``reg_display_delay[23:0]``, ``reg_row_time[19:0]``, ``reg_lead[19:0]``
+     - settings
+   * - units to ``register_file``
+     - ``event_released``, ``event_token_dropped``, ``event_tag_error``, ``event_format_error``, ``event_entry_discarded``, ``event_entry_ignored``, ``event_late_conceal``, ``event_read_error``, ``event_write_error``, ``event_concealed``, ``event_deadline_row``; ``status[15:0]``; ``vector_latency_max[7:0]``
+     - one-cycle pulses, each counted once
+   * - ``slice_tracker`` to ``vector_extrapolator``
+     - ``sched_valid``, ``sched_ready``, ``sched_tag``, ``sched_col``, ``sched_row``, ``sched_first``
+     - one missing macroblock; ``sched_first`` when its picture has no predecessor
+   * - ``slice_tracker`` to store, map and release
+     - ``head_valid``, ``head_tag``, ``head_first``, ``head_start``, ``head_complete``, ``head_concealed[11:0]``, ``head_flags[3:0]``
+     - the head picture; ``head_start`` pulses once when a picture becomes the head; flags are late, no reference, bus error, dropped (bits 0 to 3)
+   * - ``release_unit`` to tracker and map
+     - ``release``
+     - one-cycle pulse when the release token is taken
+   * - ``release_unit`` to tracker
+     - ``display_start``, ``display_start_tag``
+     - the registered ``rel_start`` pulse
+   * - ``vector_extrapolator`` to store
+     - ``bank_read[7:0]``, ``bank_address[71:0]`` (bank b at bits 9b + 8 to 9b)
+     - a read of bank b; the word appears on ``bank_data[64b + 63:64b]`` three cycles later
+   * - ``vector_extrapolator`` to store
+     - ``wb_valid``, ``wb_ready``, ``wb_tag``, ``wb_col``, ``wb_row``, ``wb_mvx[13:0]``, ``wb_mvy[11:0]``
+     - a concealed entry to write back
+   * - ``vector_extrapolator`` to datapath
+     - ``fetch_valid``, ``fetch_ready``, ``fetch_tag``, ``fetch_col``, ``fetch_row``, ``fetch_qx[12:0]``, ``fetch_qy[11:0]``, ``fetch_grey``
+     - a macroblock to conceal, with its clamped position in quarter luma samples
+   * - ``motion_field_store`` to map
+     - ``entry_valid``, ``entry_ready``, ``entry_tag``, ``entry_col``, ``entry_row``, ``entry_mvx[13:0]``, ``entry_mvy[11:0]``, ``entry_dist[3:0]``, ``entry_intra``
+     - a decoded entry of the head picture, vector unscaled, distance 1 to 15
+   * - ``conceal_datapath`` to map
+     - ``mark_valid``, ``mark_ready``, ``mark_tag``, ``mark_col``, ``mark_row``
+     - a macroblock whose 24 write responses are in
+   * - ``propagation_map`` to tracker
+     - ``mark_done``, ``mark_done_row``
+     - one pulse per concealment mark applied
+   * - ``propagation_map`` to release
+     - ``count_valid``, ``count_tag``, ``final_count[11:0]``, ``damaged_count[11:0]``
+     - counts of the picture that the map is updating
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the reconstruction core (north) and the frame-store controller (south). The macros take 8 x 150,102 um2 + 4 x 49,489 um2 = 1.40 mm2. With about 0.75 mm2 of standard cells after placement, 52% utilization gives a core of about 4.13 mm2, near 4,065 x 1,016 um. The outline is provisional until it is derived from the measured placed area at RTL freeze.
+
+- North edge: four motion-field banks in R0 with their pins facing south, two at the west end and two at the east end, leaving an opening of about 900 um at the middle for the motion-field port, ``clk`` and ``rst_n``.
+- South edge: the other four banks flipped (MX), pins facing north, with an opening of the same width at the middle for the AXI4 pins and the concealment datapath.
+- Map macros: a 2 x 2 group at the east end of the middle band, pins facing a shared channel, with the map logic beside them and the release pins on the east edge.
+- Slice tracker, register file and register port at the west end, next to their pins.
+- Motion-field control and the extrapolator at the middle of the band, between the two openings.
+- Bank input and output registers in a row along each macro's pin edge.
+
+The middle band is 1,016 - 2 x 191.3 = 633 um high. Port traffic passes through the two openings and never through gaps between macros.
+
+Clock tree and power grid
+-------------------------
+
+The ``clk`` tree starts at the north opening and runs as a trunk east and west along the middle band. SRAM clock pins are balanced against their input and output registers, with any useful skew going to the read path. The ``clk_cfg`` tree is local to the west end.
+
+The grid uses Metal1 rails, Metal5 horizontal straps (which also cross the SRAMs' Metal4 supply pins) and TopMetal1 vertical straps that carry the block's supply pins. TopMetal2 is left to the chip. Static IR drop must stay under 3% per rail. The chip's grid adds its own drop above ours, so the share taken here is the whole 3% until the chip team gives a split.
+
+Timing budget
+-------------
+
+At the slow corner with 5% OCV and 0.25 ns setup uncertainty:
+
+- Register to register: 8.333 - 0.25 uncertainty - about 0.4 ns derate, setup and clock-to-output - 0.18 ns scan mux leaves about 7.4 ns of logic and wire.
+- SRAM read: 6.42 ns access (512 x 64) or 5.13 ns (256 x 32). Derated, with uncertainty and setup, the 512 x 64 data leaves about 1 ns for the wire to its output register, which therefore sits at the macro's pins.
+- Ports: the block keeps 8.333 - 3.3 = 5.0 ns on the motion-field port, 4.5 ns on AXI4, 3.7 ns on tokens and release and 12 ns on the register port, each less the uncertainty. Every port is registered at its pin.
+- Hold at the fast corner with 40 ps uncertainty: the SRAM inputs are the main hold load (about 0.4 ns of hold at the fast corner). Each entry bit drives both halves of ``A_DIN`` and each half of the bit mask comes from one register, so a bank has about 46 input nets and padding goes on nets, not pins (about 540 nets for all 12 macros). Hold buffers must stay under 8% of cell area.
+
+Test structures
+---------------
+
+- Full scan: eight chains on ``clk`` and one on ``clk_cfg``, stitched by location after the first global placement. No chain ends on a synchronizer's first stage.
+- Clock gates are ``clock_gate`` wrappers of ``sg13g2_slgcp_1``, opened by ``scan_en``. They gate the range queues, the lanes, the register file and the map counters.
+- The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high.
+- Scan ports stand in the RTL with ``scan_out`` tied low; the chains are stitched in the layout.
+
+ECO revision
+------------
+
+The ECO revision must hold hold uncertainty at 60 ps and maximum transition at 1.0 ns, changing at most 3% of instances, with function, clock tree, macros and pins frozen. The base revision is closed against the base limits with the flow's usual repair margins, with a hold margin sized for the SRAM inputs, and keeps placement room near the SRAM input registers. Every base layout reports the ECO forecast: how many nets exceed 1.0 ns and how many endpoints have less than 60 ps of hold slack. The forecast must stay under 2% of instances at netlist freeze, or the base margins are raised first.
+
+Verification
+------------
+
+A bit-exact reference model in Python covers tracker scheduling, vector normalization, extrapolation, clamp, lane arithmetic and map states; it also writes the test cases that the testbench replays. The self-checking SystemVerilog testbench drives link tokens, motion-field entries, a frame-store AXI4 subordinate with random latency, backpressure and error responses, a display sink with start pulses, and a four-phase register master. The sustained workload run prints ``FIGURE conceal_cycles_per_mb``, ``FIGURE vector_latency_cycles`` (the largest that the engine reports) and ``FIGURE map_cycles_per_mb``. Every finding of the design review has a test or a run (see the design review table).
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.

@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. The first round (R1 to R10) hunted faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later from a reading of the plan and the requirements. Every finding below holds against the plan as it then stood; the fix is now part of the specification, and the last column names the testbench run (``+test=``) or layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After power-up or ``rst_n`` alone the first picture's map macro holds stale states, about three quarters read as final, so its final count never reaches the picture size and the engine hangs.
+     - high
+     - A 230-bit word-written vector (unmarked words read as zero), cleared at each new head picture and by ``rst_n``; a tag register with a valid bit per map macro.
+     - ``core_reset`` (reset in mid-traffic, then a picture released with exact counts); four-state simulation after reset
+   * - R2
+     - A macroblock below a concealed row with vector (0, +1/4) reads rows that a 17 x 17 footprint misses, so it is marked clean; a row-major map then needs six reads per update.
+     - high
+     - 21-sample footprint in each fractional direction; map words tiled 8 x 2 macroblocks, so at most four reads.
+     - ``case`` with ``map_corners``; ``map_cycles_per_mb`` in ``workload``
+   * - R3
+     - Completion 0-99, loss 200-299, completion 300-3599: the gap 100-199 was never marked missing and the picture never released.
+     - high
+     - Any token starting past the frontier adds the gap; ranges merge; parts below the frontier are dropped and counted.
+     - ``case`` with ``gap_before_loss``; ``tracker_limits``
+   * - R4
+     - ``rst_n`` alone in mid-picture restarted the tracker with its frontier at 0, so decoded pixels were overwritten with grey, and entries of the old tag waited for ever.
+     - high
+     - After ``rst_n`` tokens are dropped until one starts a picture at macroblock 0, which has no predecessor; entries of other tags are taken and discarded.
+     - ``core_reset``
+   * - R5
+     - Tags 5 closed, 6 open, then 8: entries of 8 waited for 7's release, and 8 aliased 6's motion-field slot.
+     - medium
+     - A tag other than the open one, the next, or one of the three before closes the open picture, counts a tag error and restarts as a first picture.
+     - ``tracker_limits``; ``case`` with ``tag_rules``
+   * - R6
+     - An acknowledge already in the ``clk_cfg`` synchronizer when ``rst_n`` cleared the read data reached the processor with zero data; an acknowledge in flight could be taken for the next request.
+     - medium
+     - The ``clk_cfg`` side owns the handshake, acknowledges only a request it took, waits for the returned acknowledge to fall, and reads back from a register without reset.
+     - ``cfg_reset``; ``core_reset``
+   * - R7
+     - A loss across a picture boundary closed X - 1 only at X's first token, so its last rows missed the display; X's head rows were reported on time although already read.
+     - high
+     - Row deadlines from each picture's display start; at due time less ``LEAD`` the unreceived rest of the row is declared missing; late tokens are dropped and counted.
+     - ``deadlines``
+   * - R8
+     - A 225-cycle map clear at each release collided with a backlog of entries, which were lost, zeroed or stalled the port.
+     - medium
+     - The word-written vector of R1 replaces the sweep.
+     - ``workload`` (entries back to back across releases); ``case`` runs
+   * - R9
+     - A pipeline register on every bus over 1.5 mm gave 14 cycles of vector latency against 13.
+     - medium
+     - Bank address and read-data buses are single-cycle register-to-register crossings; the schedule gives 12 cycles.
+     - ``vector_latency_cycles`` in ``workload``; placed timing of the bank buses at the slow corner
+   * - R10
+     - Nothing kept the ECO within its 3% instance budget: about 476 nets between 1.0 and 1.5 ns and up to 1,420 SRAM input pins near 40 ps of hold slack (estimates).
+     - medium
+     - SRAM inputs driven per net; the base closed with an SRAM hold margin; every base layout reports the ECO forecast, which must stay under 2% of instances at netlist freeze.
+     - ECO forecast script on every layout
+   * - S1
+     - A free-running frame timer drifts against the encoder's oscillator (20 ppm slow loses 40 cycles a picture), so after some minutes every row is declared missing before its token arrives.
+     - high
+     - The display engine's start pulse (``rel_start`` with its tag) times each picture's rows; the frame timer and its register are gone.
+     - ``deadlines``
+   * - S2
+     - Macroblocks decoded from clean references before their slice is reported lost are concealed, but the map ignores the marks because they are already final, so they stay clean.
+     - high
+     - A concealment mark sets state 3 from any state; the damaged count grows unless the old state was 2 or 3, the final count only from state 0.
+     - ``case`` with ``decoded_then_lost``
+   * - S3
+     - A late or repeated token of the previous picture (tag one behind the open picture) met the tag error rule and restarted the open picture.
+     - high
+     - Tags one to three behind the open picture are dropped and counted; only other tags restart.
+     - ``tracker_limits``; ``case`` with ``tag_rules``
+   * - S4
+     - After ``rst_n`` the rule for entries needs the first picture's tag before any token has given it: an entry of the first picture could be discarded (a hang) or one of an older picture could block the port.
+     - medium
+     - ``mf_ready`` stays low until the first picture is started by its token; from then on entries are taken, held or discarded by their tag's distance from the head picture.
+     - ``core_reset``
+   * - S5
+     - After ``rst_n`` alone the engine could restart at the next picture with the reset bases and stride and write grey over address 0.
+     - high
+     - ``CONTROL.ENABLE``, cleared by ``rst_n``: until it is set every token is dropped and no frame-store transfer is issued.
+     - ``core_reset``

@@ -284,6 +284,7 @@ Test structures
 - Clock gates are ``clock_gate`` wrappers of ``sg13g2_slgcp_1``, opened by ``scan_en``. They gate the range queues, the lanes, the register file and the map counters.
 - The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high.
 - Scan ports stand in the RTL with ``scan_out`` tied low; the chains are stitched in the layout.
+- The tester's share on the scan pins is 4 ns of each chain's clock, in both modes, with a minimum of 0.
 
 ECO revision
 ------------

@@ -5,12 +5,14 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/pipeline_register.sv",
+    "rtl/register_fifo.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/register_port.sv",
     "rtl/register_file.sv",
     "rtl/slice_tracker.sv",
     "rtl/motion_field_store.sv",
+    "rtl/median_of_nine.sv",
     "rtl/vector_extrapolator.sv",
     "rtl/bilinear_lane.sv",
     "rtl/reference_aligner.sv",

@@ -367,13 +367,18 @@ module slice_conceal (
   );
 
   // CONCEALMENT DATAPATH
+  // Eight lanes give one output line every two cycles, which still outruns the read port's 52 beats a macroblock.
+  localparam int LANES = 8;
+
   logic         datapath_mark_valid;
   logic         datapath_mark_ready;
   logic [3:0]   datapath_mark_tag;
   logic [6:0]   datapath_mark_col;
   logic [5:0]   datapath_mark_row;
 
-  conceal_datapath datapath (
+  conceal_datapath #(
+    .LANES (LANES)
+  ) datapath (
     .clk               (clk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),

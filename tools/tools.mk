@@ -1,0 +1,51 @@
+GATESYN := gatesyn
+LAYPNR  := $(shell command -v laypnr)
+EQCHECK := eqcheck
+
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl, which reads its settings from the environment.
+SYNTH_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+  TOP=$(TOP) RTL_FILES="$(RTL_COPY)" SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_DIR) THREADS=$(SYNTH_THREADS) \
+  $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+  || { tail -20 $(SYNTH_DIR)/synth.log; false; }
+
+# LAYOUT
+# The flow's stages run in laypnr, which takes OpenROAD's commands. It can't
+# write OpenROAD's database, so layouts leave the flow as DEF.
+LAYOUT_EXE = $(LAYPNR)
+
+# EQUIVALENCE
+# The reference is the RTL without scan_out, and eqcheck runs in the real
+# folder with its inputs one folder below.
+EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+EQUIV_REFERENCE = $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  --remove-port scan_out --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(RTL_COPY) \
+  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; false; }
+
+EQUIV_TEMPLATE = tools/eqcheck_job.yaml
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(EQUIV_LIBS))))
+EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e 's|@THREADS@|$(LAYOUT_THREADS)|' \
+  $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+
+EQUIV_RUN = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+  status=$$?; tail -3 eqcheck.out; exit $$status
+
+# VERSIONS
+tool-versions:
+	@$(GATESYN) --version
+	@$(LAYPNR) --version
+	@$(EQCHECK) --version
+	@poppy --version
+
+# A missing tool fails the build at once, before any stage starts.
+tool-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) poppy signoff openroad verilator; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+.PHONY: tool-versions tool-check

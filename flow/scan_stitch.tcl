@@ -1,0 +1,179 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set band [ord::microns_to_dbu 25]
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set pin [[$iterm getMTerm] getName]
+        if { $pin == "CLK" || $pin == "A" } {
+          set next [$iterm getNet]
+        }
+      }
+    }
+    if { $next == "NULL" } {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc flop_x { inst } { return [lindex [$inst getLocation] 0] }
+proc flop_y { inst } { return [lindex [$inst getLocation] 1] }
+
+# Snake order: bands along y, alternating direction along x
+proc snake { flops band } {
+  set keyed {}
+  foreach inst $flops {
+    set row [expr { [flop_y $inst] / $band }]
+    set x [flop_x $inst]
+    if { $row % 2 } {
+      set x [expr { -$x }]
+    }
+    lappend keyed [list $row $x $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 1 $keyed] {
+    lappend ordered $entry
+  }
+  set result {}
+  foreach entry [lsort -integer -index 0 $ordered] {
+    lappend result [lindex $entry 2]
+  }
+  return $result
+}
+
+proc output_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The port's old driver (a tie cell) is removed and a buffer drives it from the chain.
+proc drive_scan_out { port from_net } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set used 0
+      foreach other [$driver getITerms] {
+        if { [$other getNet] != "NULL" && [[$other getMTerm] getSigType] == "SIGNAL" } {
+          set used 1
+        }
+      }
+      if { !$used } {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${port}_scan_buffer"]
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm X] connect $net
+}
+
+proc scan_in_net { port } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# A chain never ends on a synchronizer's first stage.
+proc keep_sync_off_end { chain } {
+  set last [expr { [llength $chain] - 1 }]
+  for { set i $last } { $i >= 0 } { incr i -1 } {
+    if { ![string match $::env(SCAN_SYNC_FIRST) [[lindex $chain $i] getName]] } {
+      break
+    }
+  }
+  if { $i < 0 || $i == $last } {
+    return $chain
+  }
+  set tail [lindex $chain $i]
+  return [concat [lreplace $chain $i $i] [list $tail]]
+}
+
+proc stitch { chain index } {
+  set previous [scan_in_net "scan_in\[$index\]"]
+  foreach inst $chain {
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst Q]
+  }
+  drive_scan_out "scan_out\[$index\]" $previous
+}
+
+# SCAN FLOPS BY CLOCK
+set clk_flops {}
+set cfg_flops {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [$inst getPlacementStatus] == "NONE" || [$inst getPlacementStatus] == "UNPLACED" } {
+    utl::error FLW 930 "[$inst getName] is not placed, so it can't be stitched by location"
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  switch -- $root {
+    clk     { lappend clk_flops $inst }
+    clk_cfg { lappend cfg_flops $inst }
+    default { utl::error FLW 931 "[$inst getName] has no clock from a port ($root)" }
+  }
+}
+
+# CHAINS ON CLK
+# The clk flops are cut into vertical slabs of equal count from west to east,
+# one chain each. Within a slab the order snakes through bands of 25 um.
+set chain_count $::env(SCAN_CHAINS_CLK)
+set by_x {}
+foreach inst $clk_flops {
+  lappend by_x [list [flop_x $inst] $inst]
+}
+set by_x [lsort -integer -index 0 $by_x]
+set total [llength $by_x]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set first [expr { $chain * $total / $chain_count }]
+  set last [expr { ($chain + 1) * $total / $chain_count - 1 }]
+  set slab {}
+  foreach entry [lrange $by_x $first $last] {
+    lappend slab [lindex $entry 1]
+  }
+  set ordered [keep_sync_off_end [snake $slab $band]]
+  stitch $ordered $chain
+  utl::info FLW 932 "chain $chain on clk: [llength $ordered] flops, ends at [[lindex $ordered end] getName]"
+}
+
+# CHAIN ON CLK_CFG
+set ordered [keep_sync_off_end [snake $cfg_flops $band]]
+stitch $ordered $chain_count
+utl::info FLW 933 "chain $chain_count on clk_cfg: [llength $ordered] flops, ends at [[lindex $ordered end] getName]"

@@ -35,7 +35,7 @@ The plan was reviewed twice before the RTL, each time by reviewers who had only 
    * - R5
      - Tags 5 closed, 6 open, then 8: entries of 8 waited for 7's release, and 8 aliased 6's motion-field slot.
      - medium
-     - A tag other than the open one, the next, or one of the three before closes the open picture, counts a tag error and restarts as a first picture.
+     - A tag other than the open one, the next, or one of the four before closes the open picture, counts a tag error and restarts as a first picture.
      - ``tracker_limits``; ``case`` with ``tag_rules``
    * - R6
      - An acknowledge already in the ``clk_cfg`` synchronizer when ``rst_n`` cleared the read data reached the processor with zero data; an acknowledge in flight could be taken for the next request.
@@ -75,7 +75,7 @@ The plan was reviewed twice before the RTL, each time by reviewers who had only 
    * - S3
      - A late or repeated token of the previous picture (tag one behind the open picture) met the tag error rule and restarted the open picture.
      - high
-     - Tags one to three behind the open picture are dropped and counted; only other tags restart.
+     - Tags one to four behind the open picture are dropped and counted; only other tags restart.
      - ``tracker_limits``; ``case`` with ``tag_rules``
    * - S4
      - After ``rst_n`` the rule for entries needs the first picture's tag before any token has given it: an entry of the first picture could be discarded (a hang) or one of an older picture could block the port.

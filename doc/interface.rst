@@ -125,13 +125,13 @@ Release token and display start (east)
      - At least one macroblock was concealed after its row was due
    * - 29
      - ``no_reference``
-     - The picture had no predecessor, so its missing macroblocks were filled with mid-grey (128)
+     - The picture had no predecessor (a first picture), so its missing macroblocks, if any, were filled with mid-grey (128)
    * - 30
      - ``bus_error``
      - A frame-store read or write of this picture had an error response
    * - 31
      - ``dropped``
-     - A token or entry of this picture arrived after its macroblocks were declared missing, or repeated a range already seen
+     - A token of this picture was dropped in whole or in part: it lay below the frontier (late, repeated, or after its rows were declared missing), or it was stale while the picture was still held. Entries never set this flag.
 
 ``rel_start`` and ``rel_start_tag[3:0]`` come from the display engine: a one-cycle pulse when it starts to read the picture with that tag. They have no ready. The rows of that picture fall due from this pulse (see row deadlines below).
 
@@ -199,7 +199,7 @@ For a missing macroblock (c, r) of picture X the engine reads the motion-field e
 
 ``v' = (v * R[d] + 8192) >>> 14`` with ``R[d] = floor(16384 / d + 1/2)``, where ``>>>`` is an arithmetic shift and ``d`` is the distance (0 taken as 1). A concealed entry is stored with its vector as it is, distance 1, and the concealed flag set.
 
-The concealment vector ``(mx, my)`` is the median of the nine horizontal components and, apart, the median of the nine vertical ones. Its absolute position is ``qx = 64c + mx`` and ``qy = 64r + my``, clamped to ``0 <= qx <= 4 (16W - 17)`` and ``0 <= qy <= 4 (16H - 17)``, where W and H are the picture's width and height in macroblocks. The entry written back for (c, r) carries ``(mx, my)`` before the clamp.
+The concealment vector ``(mx, my)`` is the median of the nine horizontal components and, apart, the median of the nine vertical ones. Its absolute position is ``qx = 64c + mx`` and ``qy = 64r + my``, clamped to ``0 <= qx <= 4 (16W - 17)`` and ``0 <= qy <= 4 (16H - 17)``, where W and H are the picture's width and height in macroblocks. The entry written back for (c, r) carries ``(mx, my)`` before the clamp. A macroblock of a picture without predecessor is written back with a zero vector.
 
 Slice tracking
 --------------
@@ -210,7 +210,7 @@ The engine holds two pictures: the open one (X), which takes tokens, and the one
 - The part of a token that lies below the frontier is dropped and counted in ``TOKENS_DROPPED``, and sets the picture's ``dropped`` flag.
 - A picture end, or the first token of the next picture, closes the open picture and adds the rest of it (from the frontier to the end) as missing.
 - Adjacent and overlapping missing ranges merge. Each picture holds up to 32 ranges; a token that would need a 33rd waits (``tok_ready`` low) until the scheduler has taken a range.
-- Tag rules, with ``t`` the token's tag less the open picture's tag (or the last picture's, when none is open), modulo 16: 0 is the open picture; 1 is the next picture; 13, 14 and 15 are stale tokens, dropped and counted in ``TOKENS_DROPPED``; any other value closes the open picture, counts a tag error in ``TAG_ERRORS``, and restarts with the token's picture as a first picture without predecessor. A token of a third picture waits (``tok_ready`` low) until a slot frees.
+- Tag rules, with ``t`` the token's tag less the open picture's tag (or the last picture's, when none is open), modulo 16: 0 is the open picture; 1 is the next picture; 12 to 15 are stale tokens, dropped and counted in ``TOKENS_DROPPED``; any other value (2 to 11) closes the open picture, counts a tag error in ``TAG_ERRORS``, and restarts with the token's picture as a first picture without predecessor. A token of a third picture waits (``tok_ready`` low) until a slot frees.
 - After ``rst_n``, and until ``CONTROL.ENABLE`` is set, every token is taken and dropped (counted in ``TOKENS_DROPPED``). Once enabled, tokens are dropped until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
 
 Missing macroblocks are concealed in raster order, oldest picture first. Those of X are concealed only after X - 1 is released.
@@ -225,13 +225,13 @@ Propagation map and release
 
 The map keeps two bits per macroblock: 0 not final, 1 clean, 2 damaged by prediction, 3 concealed.
 
-- A decoded entry of picture P with the intra flag gives state 1. An inter entry gives state 2 if any macroblock of its reference footprint in picture P - d is in state 2 or 3, or if picture P - d is not held (d above 3, P a first picture, or P - d from before a restart); else state 1. The footprint is the 16 x 16 block displaced by the entry's vector, widened by 2 samples before and 3 after in each direction whose vector component has a fraction, and clamped into the picture.
+- A decoded entry of picture P with the intra flag gives state 1. An inter entry gives state 2 if any macroblock of its reference footprint in picture P - d is in state 2 or 3, or if picture P - d is not held (d above 3, P a first picture, or P - d from before a restart); else state 1. The footprint is the 16 x 16 block displaced by the entry's vector, widened by 2 samples before and 3 after in each direction whose vector component has a fraction. Each end of the footprint is clamped into the picture on its own, as the decoder clamps sample coordinates.
 - A decoded entry for a macroblock already final is ignored and counted in ``ENTRIES_IGNORED``.
 - A concealment mark sets state 3 whatever the state was. The damaged count grows by one unless the old state was 2 or 3; the final count grows by one only if the old state was 0.
 
 Picture X is released when it is closed, every missing macroblock has been concealed with all 24 write responses received, and its final count equals the picture size. The release token is then offered; the picture is released when the token is taken, which counts ``PICTURES_RELEASED``.
 
-Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture, modulo 16: 0 is taken; 1 and 2 wait (``mf_ready`` low); any other is taken, discarded and counted in ``ENTRIES_DISCARDED``. Before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles.
+Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture, modulo 16: 0 is taken; 13, 14 and 15 (a picture already released) are taken, discarded and counted in ``ENTRIES_DISCARDED``; 1 to 12 wait (``mf_ready`` low) until their picture becomes the oldest unreleased one. While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. The reconstruction core delivers entries in picture order, so an entry of a picture that follows a tag error waits behind the pictures before it and is never discarded; a core that is more than three pictures behind the link at a core reset can block the port with old entries.
 
 Register port (west)
 --------------------

@@ -114,7 +114,7 @@ module motion_field_store (
     assign pin_age        = pin_tag - pin_head_tag;
     assign pin_in_picture = pin_macroblock < picture_size;
     assign pin_current    = pin_head_valid & (pin_age == 4'd0) & pin_in_picture;
-    assign pin_waits      = ~pin_head_valid | (pin_age == 4'd1) | (pin_age == 4'd2);
+    assign pin_waits      = ~pin_head_valid | ((pin_age != 4'd0) & (pin_age < 4'd13));
 
     // The rule is applied again to the taken word, because the head can move
     // between the decision and the transfer. A taken word that is not current

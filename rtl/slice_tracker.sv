@@ -217,7 +217,7 @@ module slice_tracker (
       end
     end else if (tag_distance == 4'd1) begin
       classify_state = STATE_CLOSE;
-    end else if (tag_distance >= 4'd13) begin
+    end else if (tag_distance >= 4'd12) begin
       classify_flag = |tag_match;
     end else begin
       classify_state     = STATE_CLOSE;

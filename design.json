@@ -51,15 +51,26 @@
   "bench": {
     "top": "slice_conceal_tb",
     "files": [
+      "tb/conceal_reference.sv",
       "tb/slice_conceal_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=case +case=basic_conceal",
+      "+test=case +case=gap_before_loss +seed=2",
+      "+test=case +case=map_corners",
+      "+test=case +case=decoded_then_lost +seed=3",
+      "+test=case +case=tag_rules +seed=4",
+      "+test=core_reset",
+      "+test=cfg_reset +seed=3",
+      "+test=tracker_limits",
+      "+test=deadlines",
+      "+test=registers_and_errors +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -231,7 +231,7 @@ The map keeps two bits per macroblock: 0 not final, 1 clean, 2 damaged by predic
 
 Picture X is released when it is closed, every missing macroblock has been concealed with all 24 write responses received, and its final count equals the picture size. The release token is then offered; the picture is released when the token is taken, which counts ``PICTURES_RELEASED``.
 
-Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture, modulo 16: 0 is taken; 13, 14 and 15 (a picture already released) are taken, discarded and counted in ``ENTRIES_DISCARDED``; 1 to 12 wait (``mf_ready`` low) until their picture becomes the oldest unreleased one. While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. The reconstruction core delivers entries in picture order, so an entry of a picture that follows a tag error waits behind the pictures before it and is never discarded; a core that is more than three pictures behind the link at a core reset can block the port with old entries.
+Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture (the head), modulo 16. An entry with t = 0 is taken. Behind a first picture, entries with t = 1 or 2 wait (``mf_ready`` low) and every other tag is taken, discarded and counted in ``ENTRIES_DISCARDED``. Behind any other head, entries with t = 13 to 15 (pictures already released) are taken and discarded, and t = 1 to 12 wait until their picture becomes the head. While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. The reconstruction core delivers entries in picture order, so entries of a picture that follows a tag error wait behind the pictures before it, and entries left over from before a core reset are discarded behind the first picture.
 
 Register port (west)
 --------------------

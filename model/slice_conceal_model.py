@@ -442,7 +442,9 @@ class SliceConceal:
         if head is None:
             return False
         step = (entry.tag - head.tag) % 16
-        if 1 <= step <= 12:
+        if head.first and step in (1, 2):
+            return False
+        if not head.first and 1 <= step <= 12:
             return False
         if step != 0 or entry.mb >= head.size:
             self.count("ENTRIES_DISCARDED")

@@ -9,6 +9,7 @@ module motion_field_store (
 
     input  logic         head_valid,
     input  logic [3:0]   head_tag,
+    input  logic         head_first,
 
     input  logic         mf_valid,
     output logic         mf_ready,
@@ -64,6 +65,7 @@ module motion_field_store (
     logic [47:0] pin_data;
     logic        pin_head_valid;
     logic [3:0]  pin_head_tag;
+    logic        pin_head_first;
     logic        taken;                      // pin_data holds the word taken at the last edge
     logic        taken_before;
 
@@ -78,12 +80,14 @@ module motion_field_store (
             pin_valid      <= 1'b0;
             pin_head_valid <= 1'b0;
             pin_head_tag   <= '0;
+            pin_head_first <= 1'b0;
             taken          <= 1'b0;
             taken_before   <= 1'b0;
         end else begin
             pin_valid      <= mf_valid;
             pin_head_valid <= head_valid;
             pin_head_tag   <= head_tag;
+            pin_head_first <= head_first;
             taken          <= mf_valid & mf_ready;
             taken_before   <= taken;
         end
@@ -114,7 +118,12 @@ module motion_field_store (
     assign pin_age        = pin_tag - pin_head_tag;
     assign pin_in_picture = pin_macroblock < picture_size;
     assign pin_current    = pin_head_valid & (pin_age == 4'd0) & pin_in_picture;
-    assign pin_waits      = ~pin_head_valid | ((pin_age != 4'd0) & (pin_age < 4'd13));
+    // Behind a first picture only the next two pictures can still come, so
+    // every other tag is old. Behind any other head a picture that follows a
+    // tag error can be up to twelve ahead, so only the last three are old.
+    assign pin_waits      = ~pin_head_valid
+                          | (pin_head_first & ((pin_age == 4'd1) | (pin_age == 4'd2)))
+                          | (~pin_head_first & (pin_age != 4'd0) & (pin_age < 4'd13));
 
     // The rule is applied again to the taken word, because the head can move
     // between the decision and the transfer. A taken word that is not current

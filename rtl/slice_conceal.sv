@@ -299,6 +299,7 @@ module slice_conceal (
     .reg_pic_height        (reg_pic_height),
     .head_valid            (head_valid),
     .head_tag              (head_tag),
+    .head_first            (head_first),
     .mf_valid              (mf_valid),
     .mf_ready              (mf_ready),
     .mf_data               (mf_data),

@@ -160,7 +160,7 @@ One AXI4 manager with a 32-bit address and 128-bit data. The engine uses a singl
      - Constant 4'b0011 (normal, non-cacheable, bufferable) and 3'b000
    * - ``fs_rvalid``, ``fs_rready``, ``fs_rdata[127:0]``, ``fs_rresp[1:0]``, ``fs_rlast``
      - in, out, in, in, in
-     - Read data in order. ``fs_rresp`` other than OKAY, or ``fs_rlast`` that disagrees with the burst length, is counted in ``READ_ERRORS``; the data is used as returned.
+     - Read data in order. ``fs_rresp`` other than OKAY, or ``fs_rlast`` that disagrees with the burst length, is counted in ``READ_ERRORS``, once per beat even where both are wrong, and sets the picture's ``bus_error`` flag; the data is used as returned.
    * - ``fs_awvalid``, ``fs_awready``, ``fs_awaddr[31:0]``
      - out, in, out
      - Write address, aligned to 16 bytes
@@ -211,14 +211,14 @@ The engine holds two pictures: the open one (X), which takes tokens, and the one
 - A picture end, or the first token of the next picture, closes the open picture and adds the rest of it (from the frontier to the end) as missing.
 - Adjacent and overlapping missing ranges merge. Each picture holds up to 32 ranges; a token that would need a 33rd waits (``tok_ready`` low) until the scheduler has taken a range.
 - Tag rules, with ``t`` the token's tag less the open picture's tag (or the last picture's, when none is open), modulo 16: 0 is the open picture; 1 is the next picture; 12 to 15 are stale tokens, dropped and counted in ``TOKENS_DROPPED``; any other value (2 to 11) closes the open picture, counts a tag error in ``TAG_ERRORS``, and restarts with the token's picture as a first picture without predecessor. A token of a third picture waits (``tok_ready`` low) until a slot frees.
-- After ``rst_n``, and until ``CONTROL.ENABLE`` is set, every token is taken and dropped (counted in ``TOKENS_DROPPED``). Once enabled, tokens are dropped until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
+- After ``rst_n``, and until ``CONTROL.ENABLE`` is set, every token is taken and dropped (counted in ``TOKENS_DROPPED``). Once enabled, tokens are dropped (and counted) until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
 
 Missing macroblocks are concealed in raster order, oldest picture first. Those of X are concealed only after X - 1 is released.
 
 Row deadlines
 -------------
 
-Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time of the last two pulses with their tags. When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A macroblock that is concealed (its last write response received) after its row fell due is counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. A picture whose start pulse has not arrived has no deadlines.
+Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time of the last two pulses with their tags. When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A macroblock that is concealed (its last write response received) after its row fell due is counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. A picture whose start pulse has not arrived has no deadlines.
 
 Propagation map and release
 ---------------------------

@@ -1,0 +1,58 @@
+Runs
+====
+
+One row per layout run that decided something. WNS and TNS are setup at the slow corner, hold is the worst hold slack at the fast corner; figures before routing are the flow's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells (placed)
+     - WNS / TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - place-1
+     - LANES 16, provisional core 4,065 x 1,017 um
+     - detailed placement
+     - 64,537
+     - +0.205 / 0
+     - not repaired
+     - not routed
+     - not routed
+     - not kept
+     - :doc:`place_outline`
+   * - place-2
+     - LANES 16, core 4,359 x 1,089 um
+     - detailed placement
+     - 64,884
+     - -0.474 / -1.31
+     - not repaired
+     - not routed
+     - not routed
+     - not kept
+     - :doc:`place_outline`
+   * - place-3
+     - LANES 16, register strips at the macro pins
+     - detailed placement
+     - 63,573
+     - +0.180 / 0
+     - -0.250 (before the tree)
+     - not routed
+     - not routed
+     - 1.059
+     - :doc:`place_outline`
+   * - place-4
+     - LANES 8, core 4,306 x 1,077 um
+     - detailed placement
+     - 59,280
+     - +0.377 / 0
+     - -0.257 (before the tree)
+     - not routed
+     - not routed
+     - 1.008
+     - :doc:`place_outline`

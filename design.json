@@ -70,7 +70,8 @@
       "+test=cfg_reset +seed=3",
       "+test=tracker_limits",
       "+test=deadlines",
-      "+test=registers_and_errors +seed=5"
+      "+test=registers_and_errors +seed=5",
+      "+test=field_and_map +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -210,7 +210,7 @@ The engine holds two pictures: the open one (X), which takes tokens, and the one
 - The part of a token that lies below the frontier is dropped and counted in ``TOKENS_DROPPED``, and sets the picture's ``dropped`` flag.
 - A picture end, or the first token of the next picture, closes the open picture and adds the rest of it (from the frontier to the end) as missing.
 - Adjacent and overlapping missing ranges merge. Each picture holds up to 32 ranges; a token that would need a 33rd waits (``tok_ready`` low) until the scheduler has taken a range.
-- Tag rules, with ``t`` the token's tag less the open picture's tag (or the last picture's, when none is open), modulo 16: 0 is the open picture; 1 is the next picture; 12 to 15 are stale tokens, dropped and counted in ``TOKENS_DROPPED``; any other value (2 to 11) closes the open picture, counts a tag error in ``TAG_ERRORS``, and restarts with the token's picture as a first picture without predecessor. A token of a third picture waits (``tok_ready`` low) until a slot frees.
+- Tag rules, with ``t`` the token's tag less the open picture's tag (or the last picture's, when none is open), modulo 16: 0 is the open picture (with none open, the token lies below the closed picture's frontier and is dropped); 1 is the next picture; 12 to 15 are stale tokens, dropped and counted in ``TOKENS_DROPPED``; any other value (2 to 11) closes the open picture, counts a tag error in ``TAG_ERRORS``, and restarts with the token's picture as a first picture without predecessor. A token of a third picture waits (``tok_ready`` low) until a slot frees.
 - After ``rst_n``, and until ``CONTROL.ENABLE`` is set, every token is taken and dropped (counted in ``TOKENS_DROPPED``). Once enabled, tokens are dropped (and counted) until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
 
 Missing macroblocks are concealed in raster order, oldest picture first. Those of X are concealed only after X - 1 is released.

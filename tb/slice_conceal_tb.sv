@@ -825,8 +825,10 @@ module slice_conceal_tb;
       if (open_picture >= 0) close_picture(open_picture);
       open_new_picture(tag, 1'b0);
       apply_token(open_picture, kind, first, last);
-    end else if (distance >= 13) begin
+    end else if (distance >= 12) begin
       expect_tokens_dropped++;
+      for (int picture = head_picture; picture < picture_total; picture++)
+        if (pic_tag[picture] == tag) pic_dropped[picture] = 1'b1;
     end else begin
       expect_tag_errors++;
       if (open_picture >= 0) close_picture(open_picture);
@@ -907,6 +909,7 @@ module slice_conceal_tb;
     int slot;
     int reference;
     int state;
+    int ahead;
     mvx = int'($signed(data[13:0]));
     mvy = int'($signed(data[25:14]));
     distance = int'(data[29:26]);
@@ -927,17 +930,15 @@ module slice_conceal_tb;
       expect_entries_discarded++;
       return;
     end
-    case ((tag - pic_tag[picture]) & 15)
-      0: ;
-      1, 2: begin
-        fail($sformatf("an entry of tag %0d was taken while tag %0d is the oldest picture", tag, pic_tag[picture]));
-        return;
-      end
-      default: begin
-        expect_entries_discarded++;
-        return;
-      end
-    endcase
+    ahead = (tag - pic_tag[picture]) & 15;
+    if (ahead >= 1 && (ahead <= 2 || (ahead <= 12 && !pic_first[picture]))) begin
+      fail($sformatf("an entry of tag %0d was taken while tag %0d is the oldest picture", tag, pic_tag[picture]));
+      return;
+    end
+    if (ahead != 0) begin
+      expect_entries_discarded++;
+      return;
+    end
 
     if (pic_first_entry[picture] < 0) pic_first_entry[picture] = cycle;
     pic_last_entry[picture] = cycle;
@@ -2019,6 +2020,73 @@ module slice_conceal_tb;
     settle_and_check(300);
   endtask
 
+  // RUN: FIELD AND MAP
+  task automatic run_field_and_map();
+    int held;
+    model_on = 1'b1;
+    read_latency_max = 16;
+    write_latency_max = 16;
+    configure(12, 3, 1'b1);
+
+    // Tag 0 whole and intra
+    token_queue.push_back(make_token(COMPLETION, 0, 0, 35));
+    for (int block = 0; block < 36; block++) entry_queue.push_back(make_entry(0, block, 0, 0, 1, 1'b1));
+
+    // Tag 1 loses column 11 in rows 0 and 1
+    token_queue.push_back(make_token(COMPLETION, 1, 0, 10));
+    token_queue.push_back(make_token(LOSS, 1, 11, 11));
+    token_queue.push_back(make_token(COMPLETION, 1, 12, 22));
+    token_queue.push_back(make_token(LOSS, 1, 23, 23));
+    token_queue.push_back(make_token(COMPLETION, 1, 24, 35));
+    for (int block = 0; block < 36; block++)
+      if (block != 11 && block != 23) entry_queue.push_back(make_entry(1, block, 0, 0, 1, 1'b1));
+
+    // Tag 2: footprints of macroblocks 7 and 19 end in column 8. Columns 8 to 11 share a map
+    // word, so the damage in column 11 must not reach them.
+    token_queue.push_back(make_token(COMPLETION, 2, 0, 35));
+    for (int block = 0; block < 36; block++) begin
+      if (block == 7) entry_queue.push_back(make_entry(2, block, 16, 0, 1, 1'b0));
+      else if (block == 19) entry_queue.push_back(make_entry(2, block, 37, 0, 1, 1'b0));
+      else entry_queue.push_back(make_entry(2, block, 0, 0, 1, 1'b1));
+    end
+
+    // Tag 3 loses the even columns of row 2. The odd entries of that row go first, so each is
+    // stored before the concealed write-back of its even neighbour, which shares its
+    // motion-field word.
+    token_queue.push_back(make_token(COMPLETION, 3, 0, 23));
+    for (int column = 0; column < 12; column += 2) begin
+      token_queue.push_back(make_token(LOSS, 3, 24 + column, 24 + column));
+      token_queue.push_back(make_token(COMPLETION, 3, 25 + column, 25 + column));
+    end
+    token_queue.push_back(make_token(PICTURE_END, 3, 0, 0));
+    for (int column = 1; column < 12; column += 2) entry_queue.push_back(make_entry(3, 24 + column, 24, -12, 1, 1'b0));
+    for (int block = 0; block < 24; block++) entry_queue.push_back(make_entry(3, block, 24, -12, 1, 1'b0));
+
+    // Tag 4 wholly lost, then stale tokens of tag 3, still held, and of tag 0, four behind
+    token_queue.push_back(make_token(LOSS, 4, 0, 35));
+    token_queue.push_back(make_token(COMPLETION, 3, 0, 0));
+    token_queue.push_back(make_token(COMPLETION, 0, 0, 0));
+    token_queue.push_back(make_token(PICTURE_END, 4, 0, 0));
+    wait_for_tokens(40000);
+    held = picture_total - 2;
+    if (pic_tag[held] != 3 || !pic_dropped[held] || head_picture != held)
+      fail("tag 3 was released before its stale token and the entries of tag 6 arrived");
+
+    // Tag 6 skips tag 5 and restarts without predecessor while tag 4 is still held. Its entries
+    // wait behind tag 3, three ahead, and its inter entries name tag 3, which the map still
+    // holds from before the restart.
+    token_queue.push_back(make_token(COMPLETION, 6, 0, 35));
+    token_queue.push_back(make_token(PICTURE_END, 6, 0, 0));
+    for (int block = 0; block < 36; block++) begin
+      if (block < 24) entry_queue.push_back(make_entry(6, block, 0, 0, 3, 1'b0));
+      else entry_queue.push_back(make_entry(6, block, 0, 0, 1, 1'b1));
+      // Five ahead of a first picture, so taken and discarded
+      if (block == 11) entry_queue.push_back(make_entry(11, 0, 0, 0, 1, 1'b1));
+    end
+    wait_for_releases(6, 40000);
+    settle_and_check(200);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2072,6 +2140,7 @@ module slice_conceal_tb;
       "tracker_limits": run_tracker_limits();
       "deadlines": run_deadlines();
       "registers_and_errors": run_registers_and_errors();
+      "field_and_map": run_field_and_map();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

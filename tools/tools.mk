@@ -36,6 +36,20 @@ EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e 's|@TH
 EQUIV_RUN = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
   status=$$?; tail -3 eqcheck.out; exit $$status
 
+# NETLIST SIMULATION
+# poppy runs a netlist from X in four states, with the kit's cell models, the
+# SRAMs' functional models and no timing. The arguments are the testbench in
+# tests/scan, the netlist, the log and the plusargs. The status is poppy's.
+SIM_THREADS ?= 3
+SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+NETLIST_SIM = ( printf '%s\n' +define+FUNCTIONAL -nospecify $(SIM_MODELS) $(2) tests/scan/$(1).sv > $(basename $(3)).f && \
+  poppy sim -f $(basename $(3)).f --top $(1) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(3) 2>&1; \
+  status=$$?; tail -n 15 $(3); exit $$status )
+
 # VERSIONS
 tool-versions:
 	@$(GATESYN) --version

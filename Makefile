@@ -9,6 +9,7 @@ LAYOUT_DIR   := $(BUILD)/layout
 STAMP_DIR    := $(BUILD)/stamps
 RESULTS      := $(abspath $(LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/base
 REPORTS      := $(abspath $(LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/base
+LOGS         := $(abspath $(LAYOUT_DIR))/logs/ihp-sg13g2/$(TOP)/base
 PLACED_DEF   := $(LAYOUT_DIR)/placed.def
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -19,7 +20,7 @@ EQUIV_DIR    := $(shell readlink -f $(BUILD))/equivalence
 
 # THREADS
 SYNTH_THREADS  ?= 4
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 
 # DESIGN
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -35,8 +36,13 @@ update_stamp = mkdir -p $(@D) && cat $(1) > /dev/null && \
   sum=$$( { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-64 ) && \
   if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 
+# The clock tree and routing files are left out of the placement's sum, so
+# that their changes restart the layout at the clock tree.
+ROUTE_FILES   = flow/route.mk flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
+
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(wildcard flow/*) scripts/eco_forecast.tcl tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES),$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
+ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
 EQUIV_INPUTS  = $(RESULTS)/3_5_place_dp.v $(RTL_COPY) $(EQUIV_TEMPLATE) tools/tools.mk
 
 $(STAMP_DIR)/synth.sha256: FORCE
@@ -44,6 +50,9 @@ $(STAMP_DIR)/synth.sha256: FORCE
 
 $(STAMP_DIR)/layout.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
 	@$(call update_stamp,$(LAYOUT_INPUTS),$(FLOW_SDC) $(LAYOUT_THREADS))
+
+$(STAMP_DIR)/route.sha256: $(PLACED_DEF) FORCE
+	@$(call update_stamp,$(ROUTE_INPUTS),$(LAYOUT_THREADS))
 
 $(STAMP_DIR)/equiv.sha256: $(PLACED_DEF) FORCE
 	@$(call update_stamp,$(EQUIV_INPUTS),$(RTL_FILES))
@@ -87,6 +96,65 @@ $(PLACED_DEF): $(STAMP_DIR)/layout.sha256
 	cp $(RESULTS)/3_5_place_dp.def $@
 	@cat $(REPORTS)/3_place_summary.txt $(REPORTS)/3_place_eco_forecast.txt
 
+# CLOCK TREE AND ROUTING
+# Each stage keeps its database. Give ROUTE_STAGES the later stages alone to
+# restart there, such as ROUTE_STAGES="5_1_grt 5_2_route".
+ROUTED_DEF   := $(LAYOUT_DIR)/routed.def
+ROUTE_STAGES ?= 4_1_cts 4_cts 5_1_grt 5_2_route
+
+route: $(ROUTED_DEF)
+
+$(ROUTED_DEF): $(STAMP_DIR)/route.sha256
+	rm -f $@
+	$(FLOW_MAKE) $(addprefix do-,$(ROUTE_STAGES))
+	$(FLOW_MAKE) 4_cts.odb.def 5_1_grt.odb.def 5_2_route.odb.def
+	cp $(RESULTS)/5_2_route.odb.def $@
+	@cat $(REPORTS)/4_cts_summary.txt $(REPORTS)/5_global_route_summary.txt
+
+# FILL, GDS AND FINAL VIEWS
+FINAL_DIR := $(LAYOUT_DIR)/final
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+
+final: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED_DEF)
+	rm -rf $(FINAL_DIR)
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(RESULTS)/6_final.gds $@
+	@cat $(REPORTS)/6_final_summary.txt $(REPORTS)/6_final_eco_forecast.txt
+
+# BLOCK VIEWS
+# The views are written by the layout tool, which reads the flow's database.
+# Each Liberty view comes from a session of its own corner and an SDC without
+# set_driving_cell, which would count the clock port's driver into every arc.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# The fast SRAM views exist only at -55 C.
+sram_corner = $(subst m40C,m55C,$(1))
+view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(call sram_corner,$(1)).lib)
+
+views: $(VIEWS_DIR)/$(TOP).lef
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(VIEWS_DIR)/
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/$(TOP).sdc
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
+	  VIEW_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_DIR)) TOP=$(TOP) \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_views.tcl > $(VIEWS_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$(corner).log; exit 1; };)
+	ls -l $(VIEWS_DIR)
+
+# SIGN-OFF
+signoff: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/full
+
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan held off.
 equivalence: $(EQUIV_DIR)/passed
@@ -112,11 +180,79 @@ check-layout: $(PLACED_DEF)
 check-layout-test:
 	python3 scripts/check_layout.py --expect-failure --def tests/cases/layout_bad.def --config tests/cases/layout_bad.mk
 
-# CI
-ci-flow: synth place equivalence signoff-early check-layout check-layout-test
-	@echo "ci-flow: 6 passed, 0 failed"
+# Clock arrivals are read in a session of each corner, as sign-off times them.
+CHECK_DIR := $(LAYOUT_DIR)/checks
 
-test: ci-flow
+check-route: $(FINAL_GDS)
+	rm -rf $(CHECK_DIR)
+	mkdir -p $(CHECK_DIR)
+	$(foreach corner,$(VIEW_CORNERS),CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
+	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(RESULTS)/6_final.spef \
+	  CHECK_REPORT=$(abspath $(CHECK_DIR))/clocks_$(corner).txt \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/clock_report.tcl > $(CHECK_DIR)/clocks_$(corner).log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/clocks_$(corner).log; exit 1; };)
+	python3 scripts/check_route.py --def $(FINAL_DIR)/$(TOP).def --forecast $(REPORTS)/6_final_eco_forecast.txt \
+	  --clocks $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/clocks_$(corner).txt)
+
+check-route-test:
+	python3 scripts/check_route.py --expect-failure --def tests/cases/route_bad/final.def \
+	  --clocks tests/cases/route_bad/clocks.txt --forecast tests/cases/route_bad/eco_forecast.txt
+
+# SCAN AND RESET SIMULATION
+# The shift runs on the final netlist, the reset check on the synthesized and
+# the final one. A -test target passes only where its check fails on a broken
+# copy of the netlist with the message of that fault, so a crash never passes.
+SIM_DIR        := $(BUILD)/simcheck
+FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
+RESET_OFF_PORT := fs_arvalid
+scan_flops      = +scan_flops=$$(grep -c '^ *sg13g2_sdf' $(FINAL_NETLIST))
+
+scan-check: $(FINAL_GDS)
+	mkdir -p $(SIM_DIR)
+	$(call NETLIST_SIM,scan_shift_tb,$(FINAL_NETLIST),$(SIM_DIR)/scan.log,$(scan_flops))
+
+scan-check-test: $(FINAL_GDS)
+	mkdir -p $(SIM_DIR)
+	python3 tests/scan/break_netlist.py cut-chain $(FINAL_NETLIST) $(SIM_DIR)/cut_chain.v
+	! $(call NETLIST_SIM,scan_shift_tb,$(SIM_DIR)/cut_chain.v,$(SIM_DIR)/scan_cut_chain.log,$(scan_flops))
+	grep -q "no length found" $(SIM_DIR)/scan_cut_chain.log
+	python3 tests/scan/break_netlist.py skip-flop $(FINAL_NETLIST) $(SIM_DIR)/skip_flop.v
+	! $(call NETLIST_SIM,scan_shift_tb,$(SIM_DIR)/skip_flop.v,$(SIM_DIR)/scan_skip_flop.log,$(scan_flops))
+	grep -q "chains hold" $(SIM_DIR)/scan_skip_flop.log
+	@echo "scan-check-test: the cut chain and the skipped flop were both found"
+
+reset-x-check: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
+	mkdir -p $(SIM_DIR)
+	$(call NETLIST_SIM,reset_x_tb,$(SYNTH_DIR)/$(TOP).v,$(SIM_DIR)/reset_synth.log)
+	$(call NETLIST_SIM,reset_x_tb,$(FINAL_NETLIST),$(SIM_DIR)/reset_final.log)
+
+reset-x-check-test: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
+	mkdir -p $(SIM_DIR)
+	python3 tests/scan/break_netlist.py reset-off --port $(RESET_OFF_PORT) $(SYNTH_DIR)/$(TOP).v $(SIM_DIR)/reset_off_synth.v
+	! $(call NETLIST_SIM,reset_x_tb,$(SIM_DIR)/reset_off_synth.v,$(SIM_DIR)/reset_off_synth.log)
+	grep -q "$(RESET_OFF_PORT) is x" $(SIM_DIR)/reset_off_synth.log
+	python3 tests/scan/break_netlist.py reset-off --port $(RESET_OFF_PORT) $(FINAL_NETLIST) $(SIM_DIR)/reset_off_final.v
+	! $(call NETLIST_SIM,reset_x_tb,$(SIM_DIR)/reset_off_final.v,$(SIM_DIR)/reset_off_final.log)
+	grep -q "$(RESET_OFF_PORT) is x" $(SIM_DIR)/reset_off_final.log
+	@echo "reset-x-check-test: $(RESET_OFF_PORT) without reset was found in both netlists"
+
+.PHONY: scan-check scan-check-test reset-x-check reset-x-check-test
+
+# CI
+ci-flow: synth place equivalence signoff-early check-layout check-layout-test check-route-test
+	@echo "ci-flow: 7 passed, 0 failed"
+
+# FUNCTION
+# The model's tests, then the testbench on the RTL with its coverage and mutants.
+BENCH_THREADS ?= 8
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+bench:
+	signoff run -j $(BENCH_THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+
+test: model-test bench ci-flow
 
 # PICTURES
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
@@ -125,10 +261,11 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(
 pictures: $(PLACED_DEF)
 	PICTURE_GRID=1 PICTURE_DEF=$(RESULTS)/2_floorplan.odb.def PICTURE_PNG=$(abspath runs/floorplan.png) $(PICTURE_RUN)
 	PICTURE_GRID=0 PICTURE_DEF=$(RESULTS)/3_5_place_dp.def PICTURE_PNG=$(abspath runs/placement.png) $(PICTURE_RUN)
+	PICTURE_GRID=0 PICTURE_PIXELS=600 PICTURE_DEF=$(RESULTS)/3_5_place_dp.def PICTURE_PNG=$(abspath runs/placement_small.png) $(PICTURE_RUN)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(BUILD)/signoff_early
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early
 
 FORCE:
 
-.PHONY: synth place equivalence signoff-early check-layout check-layout-test ci-flow test pictures clean FORCE
+.PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test check-route check-route-test ci-flow model-test bench test pictures clean FORCE

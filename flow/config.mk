@@ -55,9 +55,12 @@ export POST_PDN_TCL         = $(FLOW_DIR)/check_supply.tcl
 
 # Halo of the rows around every macro, in um
 export MACRO_ROW_HALO       = 8
-# Space between paired macros and the map macros' pin channel, in um
+# Space between paired macros and the map macros' pin channel, in um. Every
+# map macro net and the release pins leave the channel by its west mouth: at
+# 100 um global route overflowed there (34 wires on 20 tracks a gcell), so it
+# is 180 um.
 export MACRO_PAIR_GAP       = 10
-export MAP_CHANNEL          = 100
+export MAP_CHANNEL          = 180
 # Rows are cut around the macros instead of the macro placer's soft halos.
 export MACRO_PLACE_HALO     = 0 0
 # Depth of the strip that holds each macro's registers along its pin edge, in um
@@ -85,3 +88,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# CLOCK TREE, ROUTING AND FINISH
+# These stages have a file of their own, so that their settings can change
+# without placing the design again.
+include $(FLOW_DIR)/route.mk

@@ -69,7 +69,8 @@ proc output_net { inst pin } {
   return $net
 }
 
-# The port's old driver (a tie cell) is removed and a buffer drives it from the chain.
+# The port's old driver (a tie cell) is removed. An AND with test_mode drives
+# it from the chain, so scan_out stays low in functional mode as the RTL has it.
 proc drive_scan_out { port from_net } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -93,9 +94,10 @@ proc drive_scan_out { port from_net } {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${port}_scan_buffer"]
-  [$buffer findITerm A] connect $from_net
-  [$buffer findITerm X] connect $net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "${port}_scan_gate"]
+  [$gate findITerm A] connect $from_net
+  [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+  [$gate findITerm X] connect $net
 }
 
 proc scan_in_net { port } {

@@ -25,7 +25,7 @@ PIN_SIDES = [
     (["rel_*"], "east", False),
 ]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
-PASS_THROUGH = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate", "sg13g2_and2_")
 
 
 class Layout:

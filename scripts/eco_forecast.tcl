@@ -21,7 +21,13 @@ proc eco_forecast { file } {
 
   set hold_ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_limit]
 
-  set instances [llength [[ord::get_db_block] getInsts]]
+  # Fill cells are not counted, as an ECO never changes them.
+  set instances 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+      incr instances
+    }
+  }
   set out [open $file w]
   puts $out [format "instances: %d" $instances]
   puts $out [format "nets over %.1f ns transition: %d" $slew_limit [dict size $slow_nets]]

@@ -20,6 +20,10 @@ if { $::env(PICTURE_GRID) == 0 } {
   }
 }
 
-# The strip is drawn about 1,200 pixels wide.
+# The strip is drawn PICTURE_PIXELS wide, 1,200 unless set.
+set pixels 1200
+if { [info exists ::env(PICTURE_PIXELS)] } {
+  set pixels $::env(PICTURE_PIXELS)
+}
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr { $width / 1200.0 }] $::env(PICTURE_PNG)
+save_image -resolution [expr { $width / double($pixels) }] $::env(PICTURE_PNG)

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # REPAIR
 # Setup at the slow corner and hold at both, with the hold margin that the
 # SRAM inputs need (HOLD_SLACK_MARGIN).
-repair_timing_helper
+repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 

@@ -100,3 +100,10 @@ reason = "AXI4 fields that the engine never varies: 16-byte INCR transfers that 
 what = "unread_input"
 names = ["mf_data[31]"]
 reason = "The concealed flag of a motion-field entry is ignored on input. The engine sets it only on the entries that it writes back."
+
+# DESIGN RULES
+# The kit's main rules run on every sign-off; the extra rule set, which runs on
+# one core and took about two hours on this die, is left out as the release
+# run leaves it out for a block of over 10,000 cells.
+[decks]
+extra_rules = false

@@ -180,6 +180,16 @@ check-layout: $(PLACED_DEF)
 check-layout-test:
 	python3 scripts/check_layout.py --expect-failure --def tests/cases/layout_bad.def --config tests/cases/layout_bad.mk
 
+# OUTLINE
+# The outline derived from the placed cells and macros at 52% as a 4:1 strip;
+# the flow's core must lie within 1% of it. The -test target holds the
+# provisional outline of the plan to it, which must fail.
+outline: $(PLACED_DEF)
+	python3 scripts/derive_outline.py --def $(PLACED_DEF) --config flow/config.mk
+
+outline-test: $(PLACED_DEF)
+	python3 scripts/derive_outline.py --expect-failure --def $(PLACED_DEF) --config tests/cases/layout_bad.mk
+
 # Clock arrivals are read in a session of each corner, as sign-off times them.
 CHECK_DIR := $(LAYOUT_DIR)/checks
 
@@ -239,8 +249,8 @@ reset-x-check-test: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
 .PHONY: scan-check scan-check-test reset-x-check reset-x-check-test
 
 # CI
-ci-flow: synth place equivalence signoff-early check-layout check-layout-test check-route-test
-	@echo "ci-flow: 7 passed, 0 failed"
+ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test
+	@echo "ci-flow: 9 passed, 0 failed"
 
 # FUNCTION
 # The model's tests, then the testbench on the RTL with its coverage and mutants.
@@ -252,7 +262,13 @@ model-test:
 bench:
 	signoff run -j $(BENCH_THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-test: model-test bench ci-flow
+# The routed layout and the checks that read it: the scan shift and the reset
+# check on its netlist, and the clock and hold-buffer figures, each with the
+# target that must fail on a broken input.
+ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test check-route
+	@echo "ci-layout: 6 passed, 0 failed"
+
+test: model-test bench ci-flow ci-layout
 
 # PICTURES
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
@@ -268,4 +284,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test check-route check-route-test ci-flow model-test bench test pictures clean FORCE
+.PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE

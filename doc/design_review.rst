@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. The first round (R1 to R10) hunted faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later from a reading of the plan and the requirements. Every finding below holds against the plan as it then stood; the fix is now part of the specification, and the last column names the testbench run (``+test=``) or layout run that covers it.
+The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
 
 .. list-table::
    :header-rows: 1

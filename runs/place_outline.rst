@@ -1,14 +1,14 @@
 First placements and the outline
 ================================
 
-The first synthesis of the full RTL with 16 lanes gave 54,709 cells (datapath 19,002, tracker 12,298, extrapolator 8,051, store 7,246, map 3,771, register file 2,665). That is about twice the plan's 24,700, mostly in the tracker's range queues and the datapath. We set ``LANES`` to 8, the end of the accepted range nearest the planned size; eight lanes still compute a line every two cycles, which outruns the read port. Synthesis then gave 50,799 cells (datapath 15,027).
+The first synthesis of the full RTL with 16 lanes gave 54,709 cells (datapath 19,002, tracker 12,298, extrapolator 8,051, store 7,246, map 3,771, register file 2,665). That is about twice the plan's 24,700, mostly in the tracker's range queues and the datapath. ``LANES`` was then set to 8, the end of the accepted range nearest the planned size; eight lanes still compute a line every two cycles, which outruns the read port. Synthesis then gave 50,799 cells (datapath 15,027).
 
-place-1 used the plan's provisional core of 4,065 x 1,017 um and met setup at the slow corner by 0.205 ns, but its utilization came out at 59.6% with the measured cell area. We derived the core again from the placed area at 52% as a 4:1 strip (place-2). place-2 then missed by 0.474 ns on two causes seen in its worst paths:
+place-1 used the plan's provisional core of 4,065 x 1,017 um and met setup at the slow corner by 0.205 ns, but its utilization came out at 59.6% with the measured cell area. The core was then derived again from the placed area at 52% as a 4:1 strip (place-2). place-2 then missed by 0.474 ns on two causes seen in its worst paths:
 
 - ``test_mode`` reached the reset pins of far registers through the reset bypass, and its pin sat at the west end.
 - bank 3's read-data register was placed about 1 mm from its macro's pins, so the 6.4 ns SRAM access plus the wire did not fit.
 
-For place-3 we kept each macro's input and output registers in a 48 um strip along its pin edge, moved ``test_mode`` next to ``rst_n`` in the north opening, and ran setup repair before detailed placement. Setup was met again (+0.180 ns, worst path map tag register to ``A_REN``).
+place-3 kept each macro's input and output registers in a 48 um strip along its pin edge and moved ``test_mode`` next to ``rst_n`` in the north opening; setup repair ran before detailed placement. Setup was met again (+0.180 ns, worst path map tag register to ``A_REN``).
 
 .. list-table::
    :header-rows: 1

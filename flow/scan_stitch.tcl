@@ -71,7 +71,9 @@ proc output_net { inst pin } {
 
 # The port's old driver (a tie cell) is removed. An AND with test_mode drives
 # it from the chain, so scan_out stays low in functional mode as the RTL has it.
-proc drive_scan_out { port from_net } {
+# The gate's name holds no bracket: an escaped instance name in the extracted
+# parasitics did not match the layout's, and left its nets unannotated.
+proc drive_scan_out { port index from_net } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -94,7 +96,7 @@ proc drive_scan_out { port from_net } {
       }
     }
   }
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "${port}_scan_gate"]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_${index}"]
   [$gate findITerm A] connect $from_net
   [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
   [$gate findITerm X] connect $net
@@ -132,7 +134,7 @@ proc stitch { chain index } {
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst Q]
   }
-  drive_scan_out "scan_out\[$index\]" $previous
+  drive_scan_out "scan_out\[$index\]" $index $previous
 }
 
 # SCAN FLOPS BY CLOCK

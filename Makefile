@@ -274,10 +274,12 @@ test: model-test bench ci-flow ci-layout
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
   openroad -no_init -exit scripts/layout_pictures.tcl > $(LAYOUT_DIR)/pictures.log 2>&1
 
-pictures: $(PLACED_DEF)
+pictures: $(FINAL_GDS)
 	PICTURE_GRID=1 PICTURE_DEF=$(RESULTS)/2_floorplan.odb.def PICTURE_PNG=$(abspath runs/floorplan.png) $(PICTURE_RUN)
 	PICTURE_GRID=0 PICTURE_DEF=$(RESULTS)/3_5_place_dp.def PICTURE_PNG=$(abspath runs/placement.png) $(PICTURE_RUN)
 	PICTURE_GRID=0 PICTURE_PIXELS=600 PICTURE_DEF=$(RESULTS)/3_5_place_dp.def PICTURE_PNG=$(abspath runs/placement_small.png) $(PICTURE_RUN)
+	PICTURE_GRID=1 PICTURE_DEF=$(abspath $(FINAL_DIR))/$(TOP).def PICTURE_PNG=$(abspath runs/layout.png) $(PICTURE_RUN)
+	PICTURE_GRID=1 PICTURE_PIXELS=600 PICTURE_DEF=$(abspath $(FINAL_DIR))/$(TOP).def PICTURE_PNG=$(abspath runs/layout_small.png) $(PICTURE_RUN)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early

@@ -1,4 +1,4 @@
-# Floorplan and placement pictures from the flow's DEF files.
+# Floorplan, placement and routed-layout pictures from the flow's DEF files.
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 

@@ -33,8 +33,8 @@ Targets
      - motion field 3.3 ns, AXI4 3.8 ns, tokens and release 4.6 ns, register port 8 ns of 20 ns
    * - Corners
      - setup at slow (1.08 V, 125 C), hold at slow and fast (1.32 V, -40 C), 5% OCV
-   * - Outline
-     - 4:1 strip at 52% utilization
+   * - Outline (fixed at RTL freeze)
+     - die 4,324.80 x 1,092.42 um; core 4,305.60 x 1,077.30 um at (9.60, 7.56), a 4:1 strip at 52% placed utilization
    * - Routing
      - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip
    * - Static IR drop
@@ -249,7 +249,27 @@ All signals are on ``clk`` and active high. Valid/ready pairs follow the port ru
 Floorplan
 ---------
 
-The block is a 4:1 strip between the reconstruction core (north) and the frame-store controller (south). The macros take 8 x 150,102 um2 + 4 x 49,489 um2 = 1.40 mm2. With about 0.75 mm2 of standard cells after placement, 52% utilization gives a core of about 4.13 mm2, near 4,065 x 1,016 um. The outline is provisional until it is derived from the measured placed area at RTL freeze.
+The block is a 4:1 strip between the reconstruction core (north) and the frame-store controller (south). The macros take 8 x 150,102 um2 + 4 x 49,489 um2 = 1.40 mm2. The plan's estimate of 0.75 mm2 of placed cells gave a provisional core near 4,065 x 1,016 um. The RTL as built places about 1.01 mm2 of cells, so the outline was derived again from the measured placed area, and fixed at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Placed cells (detailed placement, with scan and repair, before the clock tree)
+     - 1,009,423 um2
+   * - Macros
+     - 1,398,773 um2
+   * - Core at 52%, as 4:1
+     - (1,009,423 + 1,398,773) / 0.52 = 4.63 mm2: 4,304.16 x 1,077.30 um derived; the flow's core is 8,970 sites of 0.48 um by 285 rows of 3.78 um = 4,305.60 x 1,077.30 um
+   * - Margins, core to die
+     - 9.60 um east and west (20 sites), 7.56 um north and south (2 rows)
+   * - Die
+     - 4,324.80 x 1,092.42 um (4.72 mm2)
+   * - Placed utilization
+     - 51.9%
+
+The derivation is ``scripts/derive_outline.py`` (``make outline``), which reads the placed layout and fails where the flow's core differs from the derived one by more than 1%. The figures above are from the placement of the frozen RTL in the sign-off layout run route-4 (see the run table). From RTL freeze on, this outline is one of the specification's limits.
 
 - North edge: four motion-field banks in R0 with their pins facing south, two at the west end and two at the east end, leaving an opening of about 900 um at the middle for the motion-field port, ``clk`` and ``rst_n``.
 - South edge: the other four banks flipped (MX), pins facing north, with an opening of the same width at the middle for the AXI4 pins and the concealment datapath.
@@ -258,12 +278,14 @@ The block is a 4:1 strip between the reconstruction core (north) and the frame-s
 - Motion-field control and the extrapolator at the middle of the band, between the two openings.
 - Bank input and output registers in a row along each macro's pin edge.
 
-The middle band is 1,016 - 2 x 191.3 = 633 um high. Port traffic passes through the two openings and never through gaps between macros.
+The middle band is 1,077.3 - 2 x 191.3 = 695 um high. Port traffic passes through the two openings and never through gaps between macros.
 
 Clock tree and power grid
 -------------------------
 
 The ``clk`` tree starts at the north opening and runs as a trunk east and west along the middle band. SRAM clock pins are balanced against their input and output registers, with any useful skew going to the read path. The ``clk_cfg`` tree is local to the west end.
+
+As built so far, the tree is the tree builder's own, from the ``clk`` pin in the north opening, with leaf clusters of at most 8 sinks (Liberty's fanout limit) and a skew bound of 0.3 ns; the planned trunk along the middle band is not built yet and stays an open item. In the sign-off layout run route-4 the SRAM clock pins arrive 0.17 to 0.23 ns before the mean of their own registers at the slow corner (``make check-route``), which gives that time to the read paths, the binding ones, and adds it to the hold margin of the SRAM inputs.
 
 The grid uses Metal1 rails, Metal5 horizontal straps (which also cross the SRAMs' Metal4 supply pins) and TopMetal1 vertical straps that carry the block's supply pins. TopMetal2 is left to the chip. Static IR drop must stay under 3% per rail. The chip's grid adds its own drop above ours, so the share taken here is the whole 3% until the chip team gives a split.
 
@@ -299,4 +321,4 @@ A bit-exact reference model in Python covers tracker scheduling, vector normaliz
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first picture), the last commit that changed ``rtl/``. The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole run on route-4 then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it.

@@ -56,3 +56,45 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - not routed
      - 1.008
      - :doc:`place_outline`
+   * - route-1
+     - as place-4, map pin channel 100 um
+     - global route
+     - not kept
+     - -2.694 / not kept
+     - not kept
+     - 4,273 tracks
+     - not routed
+     - not kept
+     - :doc:`route_first`
+   * - route-2
+     - map pin channel 180 um
+     - global route
+     - not kept
+     - +0.673 / 0
+     - not kept
+     - 1 track
+     - not routed
+     - not kept
+     - :doc:`route_first`
+   * - route-3
+     - Metal2 adjustment 0.6 at global route
+     - GDS, whole sign-off (FAIL)
+     - not kept
+     - +0.658 / 0 (sign-off)
+     - +0.043 (sign-off)
+     - 0
+     - 0
+     - not kept
+     - :doc:`route_first`
+   * - route-4
+     - RTL frozen (cabf3a2), ``scan_out`` gated, layout of commit 2a31f25
+     - GDS, whole sign-off (PASS)
+     - 62,494
+     - +0.659 / 0 (sign-off)
+     - +0.041 (sign-off)
+     - 0
+     - 0
+     - 1.053
+     - :doc:`signoff_route4`
+
+``runs/signoff.csv`` holds the main figures of route-4's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.

@@ -152,8 +152,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS)
 	ls -l $(VIEWS_DIR)
 
 # SIGN-OFF
+# The whole sign-off, then the project's own checks of what it doesn't measure.
 signoff: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory outline check-route scan-check reset-x-check
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan held off.

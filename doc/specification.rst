@@ -269,7 +269,7 @@ The block is a 4:1 strip between the reconstruction core (north) and the frame-s
    * - Placed utilization
      - 51.9%
 
-The derivation is ``scripts/derive_outline.py`` (``make outline``), which reads the placed layout and fails where the flow's core differs from the derived one by more than 1%. The figures above are from the placement of the frozen RTL in the sign-off layout run route-4 (see the run table). From RTL freeze on, this outline is one of the specification's limits.
+The derivation is ``scripts/derive_outline.py`` (``make outline``), which reads the placed layout and fails where the flow's core differs from the derived one by more than 1%. The figures above are from the placement of the frozen RTL in the sign-off layout run route-4 (see the run table). From RTL freeze on, this outline is one of the specification's limits: the sign-off configuration holds the die's width and height to it as goals.
 
 - North edge: four motion-field banks in R0 with their pins facing south, two at the west end and two at the east end, leaving an opening of about 900 um at the middle for the motion-field port, ``clk`` and ``rst_n``.
 - South edge: the other four banks flipped (MX), pins facing north, with an opening of the same width at the middle for the AXI4 pins and the concealment datapath.

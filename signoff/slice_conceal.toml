@@ -107,3 +107,15 @@ reason = "The concealed flag of a motion-field entry is ignored on input. The en
 # run leaves it out for a block of over 10,000 cells.
 [decks]
 extra_rules = false
+
+# OUTLINE
+# Fixed at RTL freeze from the placed area at 52%, as a 4:1 strip.
+[[goal]]
+figure = "die_width_um"
+min = 4324.7
+max = 4324.9
+
+[[goal]]
+figure = "die_height_um"
+min = 1092.3
+max = 1092.5

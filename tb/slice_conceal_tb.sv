@@ -1640,6 +1640,21 @@ module slice_conceal_tb;
   endtask
 
   // RUN: REGISTER PORT RESET
+  realtime clk_rise = 0.0;
+  realtime clk_rise_period = 8.333;
+
+  always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
+  // Time since the last clk rise at a point ahead of now
+  function automatic real clk_phase_at(real ahead_ns);
+    real offset;
+    offset = $realtime + ahead_ns - clk_rise;
+    return offset - clk_rise_period * $floor(offset / clk_rise_period);
+  endfunction
+
   task automatic cfg_reset_pulse(input int edges);
     #(real'(random_range(1, 19)));
     rst_cfg_n = 1'b0;
@@ -1680,6 +1695,30 @@ module slice_conceal_tb;
       register_read(LEAD_ADDRESS, data);
       if (data != setting_lead && data != 7000 + round) fail($sformatf("LEAD is %0d after a write that met rst_cfg_n", data));
       setting_lead = data;
+    end
+
+    // Writes cut by the reset just after the second clk_cfg edge that sees the request, with no
+    // clk edge in between. The pin register holds the request back until that edge, so it cannot
+    // have crossed and the write must be lost. The request is raised between edges to avoid a race
+    // with the edge.
+    for (int round = 1; round <= 3; round++) begin
+      do @(posedge clk_cfg); while (clk_phase_at(40.0) < 1.0 || clk_phase_at(40.0) > clk_rise_period - 2.0);
+      #(2.0);
+      cfg_write = 1'b1;
+      cfg_addr = LEAD_ADDRESS;
+      cfg_wdata = 32'(8000 + round);
+      cfg_req = 1'b1;
+      repeat (2) @(posedge clk_cfg);
+      #(0.5);
+      rst_cfg_n = 1'b0;
+      cfg_req = 1'b0;
+      repeat (random_range(2, 6)) @(posedge clk_cfg);
+      #(real'(random_range(1, 19)));
+      rst_cfg_n = 1'b1;
+      register_read(LEAD_ADDRESS, data);
+      if (data != setting_lead)
+        fail($sformatf("LEAD is %0d after a write cut by rst_cfg_n before a clk edge could see its request, expected %0d",
+                       data, setting_lead));
     end
 
     // A request that stands across the end of the reset

@@ -38,7 +38,7 @@ update_stamp = mkdir -p $(@D) && cat $(1) > /dev/null && \
 
 # The clock tree and routing files are left out of the placement's sum, so
 # that their changes restart the layout at the clock tree.
-ROUTE_FILES   = flow/route.mk flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
+ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
 
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES),$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk

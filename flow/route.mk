@@ -1,11 +1,14 @@
 # CLOCK TREE
-# The builder's own tree from the clk port at the north opening stands in for
-# the planned trunk along the middle band. The SRAM clock pins are its sinks,
-# and check-route holds them against their own registers. Liberty's fanout
-# limit of 8 binds the tree too, so leaf clusters take at most 8 sinks.
-# CTS_ARGS replaces every other CTS variable. The skew bound keeps the tree
-# from spending skew on data paths beyond what the port registers allow.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+# The project's trunk runs from the clk pin in the north opening to eight taps
+# along the middle band, and the builder builds only below the taps, behind
+# the clock gates and on clk_cfg. The SRAM clock pins are tap sinks, and
+# check-route holds them against their own registers. Liberty's fanout limit
+# of 8 binds the tree too, so leaf clusters take at most 8 sinks. CTS_ARGS
+# replaces every other CTS variable. The skew bound keeps the tree from
+# spending skew on data paths beyond what the port registers allow.
+export PRE_CTS_TCL      = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CTS_ARGS         = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
 
 # Timing is repaired in the hook, once the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -59,6 +59,7 @@ foreach side {west east} sign {-1 1} {
       set tap_net [trunk_buffer clk_tap_$tap_index $tap_x $middle_y $branch_net]
       set tap_net_of($tap_index) $tap_net
       set branch_net_of($tap_index) $branch_net
+      set quarter_net_of($tap_index) $quarter_net
     }
   }
 }
@@ -83,16 +84,30 @@ foreach iterm $::trunk_sinks {
 }
 
 # Liberty's fanout limit of 8 binds the trunk too, so the gates of a tap hang
-# on feed buffers of eight gates each, beside the tap.
+# on feed buffers of eight gates each, beside the tap. A gate with over 256
+# registers has a tree one level deeper than a tap's subtree, so its feed
+# buffer starts one trunk level higher.
 foreach tap_index [array names gates_of] {
   set tap_inst [[ord::get_db_block] findInst clk_tap_$tap_index]
   set tap_x [[$tap_inst getBBox] xMin]
-  set gates $gates_of($tap_index)
-  for { set first 0 } { $first < [llength $gates] } { incr first 8 } {
-    set feed [expr { $first / 8 }]
-    set feed_net [trunk_buffer clk_gate_feed_${tap_index}_$feed $tap_x $middle_y $branch_net_of($tap_index)]
-    foreach iterm [lrange $gates $first [expr { $first + 7 }]] {
-      $iterm connect $feed_net
+  set groups(shallow) {}
+  set groups(deep) {}
+  foreach iterm $gates_of($tap_index) {
+    set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+    if { [llength [$gated_net getITerms]] > 257 } {
+      lappend groups(deep) $iterm
+    } else {
+      lappend groups(shallow) $iterm
+    }
+  }
+  foreach depth {shallow deep} feed_input [list $branch_net_of($tap_index) $quarter_net_of($tap_index)] {
+    set gates $groups($depth)
+    for { set first 0 } { $first < [llength $gates] } { incr first 8 } {
+      set feed [expr { $first / 8 }]
+      set feed_net [trunk_buffer clk_gate_feed_${depth}_${tap_index}_$feed $tap_x $middle_y $feed_input]
+      foreach iterm [lrange $gates $first [expr { $first + 7 }]] {
+        $iterm connect $feed_net
+      }
     }
   }
 }

@@ -269,7 +269,7 @@ The block is a 4:1 strip between the reconstruction core (north) and the frame-s
    * - Placed utilization
      - 51.9%
 
-The derivation is ``scripts/derive_outline.py`` (``make outline``), which reads the placed layout and fails where the flow's core differs from the derived one by more than 1%. The figures above are from the placement of the frozen RTL in the sign-off layout run route-4 (see the run table). From RTL freeze on, this outline is one of the specification's limits: the sign-off configuration holds the die's width and height to it as goals.
+The derivation is ``scripts/derive_outline.py`` (``make outline``), which reads the placed layout and fails where the flow's core differs from the derived one by more than 1%. The figures above are from the placement of the frozen RTL in the layout runs route-4 to route-8, which share one placement (see the run table). From RTL freeze on, this outline is one of the specification's limits: the sign-off configuration holds the die's width and height to it as goals.
 
 - North edge: four motion-field banks in R0 with their pins facing south, two at the west end and two at the east end, leaving an opening of about 900 um at the middle for the motion-field port, ``clk`` and ``rst_n``.
 - South edge: the other four banks flipped (MX), pins facing north, with an opening of the same width at the middle for the AXI4 pins and the concealment datapath.
@@ -285,7 +285,7 @@ Clock tree and power grid
 
 The ``clk`` tree starts at the north opening and runs as a trunk east and west along the middle band. SRAM clock pins are balanced against their input and output registers, with any useful skew going to the read path. The ``clk_cfg`` tree is local to the west end.
 
-As built so far, the tree is the tree builder's own, from the ``clk`` pin in the north opening, with leaf clusters of at most 8 sinks (Liberty's fanout limit) and a skew bound of 0.3 ns; the planned trunk along the middle band is not built yet and stays an open item. In the sign-off layout run route-4 the SRAM clock pins arrive 0.17 to 0.23 ns before the mean of their own registers at the slow corner (``make check-route``), which gives that time to the read paths, the binding ones, and adds it to the hold margin of the SRAM inputs.
+The trunk is 25 ``sg13g2_buf_16`` cells placed by the project's own script: one under the pin, one at the middle of the band, then a balanced tree east and west along the band to eight taps, one for each eighth of the strip, with no segment longer than 538 um (an eighth of the core). Each ``clk`` register and SRAM clock pin joins the tap of its eighth. Each clock gate hangs on a feed buffer of at most eight gates beside its tap, so that the gate and the tree behind it take the place of the tap's subtree. A gate with over 256 registers, whose tree is a level deeper, takes its feed from one trunk level higher. The tree builder builds only the subtrees below the taps and the gates, and the ``clk_cfg`` tree. In route-8 the ``clk`` registers are clocked 1.29 to 1.67 ns after the pin at the slow corner (mean 1.60 ns in sign-off), and the SRAM clock pins 0.19 to 0.28 ns before the mean of their own registers, which gives that time to the read paths and adds it to the hold margin of the SRAM inputs.
 
 The grid uses Metal1 rails, Metal5 horizontal straps (which also cross the SRAMs' Metal4 supply pins) and TopMetal1 vertical straps that carry the block's supply pins. TopMetal2 is left to the chip. Static IR drop must stay under 3% per rail. The chip's grid adds its own drop above ours, so the share taken here is the whole 3% until the chip team gives a split.
 
@@ -321,4 +321,4 @@ A bit-exact reference model in Python covers tracker scheduling, vector normaliz
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first picture), the last commit that changed ``rtl/``. The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole run on route-4 then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it.
+The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first picture), the last commit that changed ``rtl/``. The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it.

@@ -96,5 +96,45 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0
      - 1.053
      - :doc:`signoff_route4`
+   * - route-5
+     - clock trunk, gates on their tap
+     - global route
+     - not kept
+     - +0.619 / 0
+     - +0.100 (flow)
+     - 0
+     - not routed
+     - 1.056
+     - :doc:`clock_trunk`
+   * - route-6
+     - gates on the net ahead of their tap
+     - GDS, slack, clocks and electrical checks (FAIL)
+     - not kept
+     - +0.712 / 0 (sign-off)
+     - +0.032 (sign-off)
+     - 0
+     - not run
+     - 1.056
+     - :doc:`clock_trunk`
+   * - route-7
+     - gates on feed buffers beside their tap
+     - GDS, whole sign-off (PASS), routed-layout check (FAIL)
+     - not kept
+     - +0.712 / 0 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 1.056
+     - :doc:`clock_trunk`
+   * - route-8
+     - deep gates fed one trunk level higher
+     - GDS, whole sign-off (PASS), own checks pass
+     - 62,553
+     - +0.708 / 0 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - 0
+     - 1.056
+     - :doc:`signoff_route8`
 
-``runs/signoff.csv`` holds the main figures of route-4's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.
+``runs/signoff.csv`` holds the main figures of route-8's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.

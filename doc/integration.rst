@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``slice_conceal`` is delivered as a hard block for the receiver chip: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the final netlist, SPEF and the block's SDC, for the base revision and for the ECO revision. This note lists what the chip team has to provide or respect around it.
+``slice_conceal`` is delivered as a hard block for the receiver chip: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the final netlist, SPEF and the block's SDC, for the base revision and for the ECO revision (the ECO revision is not built yet). This note lists what the chip team has to provide or respect around it.
 
 Placement in the chip
 ---------------------
@@ -27,7 +27,7 @@ Clocks and resets
 Timing at the boundary
 ----------------------
 
-Every data port is registered next to its pin, and the block's constraints assume the external budgets of the specification: 3.3 ns on the motion-field port, 3.8 ns on AXI4, 4.6 ns on tokens and release, and 8 ns of the 20 ns ``clk_cfg`` period on the register port, each counted from the mean clock arrival at the block's port registers. The Liberty views carry the block's own clock latency.
+Every data port is registered next to its pin, and the block's constraints assume the external budgets of the specification: 3.3 ns on the motion-field port, 3.8 ns on AXI4, 4.6 ns on tokens and release, and 8 ns of the 20 ns ``clk_cfg`` period on the register port, each counted from the mean clock arrival at the block's port registers. The Liberty views carry the block's own clock latency: in route-8 the mean ``clk`` arrival at the port registers is 1.60 ns at the slow corner, and ``make views`` writes each corner's view in a session of its own.
 
 Test
 ----

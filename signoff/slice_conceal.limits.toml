@@ -96,3 +96,10 @@ max = 4
 figure = "lost_picture_ms"         # a wholly lost picture at the signed-off period
 value = "bench_conceal_cycles_per_mb * 3600 * period_ns / 1000000"
 max = 2.0
+
+# Outline fixed at RTL freeze: a 4:1 strip, 4,324.80 x 1,092.42 um die, from
+# the placed area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4724000
+max = 4725000

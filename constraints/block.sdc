@@ -1,7 +1,22 @@
 # MARGINS
+# The ECO revision (REVISION=eco, set by its sign-off modes and the ECO stage) takes the final limits: 60 ps of hold
+# uncertainty and 1.0 ns of transition. Everything else is the base revision's.
+set revision base
+if { [info exists ::env(REVISION)] } {
+  set revision $::env(REVISION)
+}
+if { $revision == "eco" } {
+  set hold_uncertainty 0.06
+  set max_transition 1.0
+} elseif { $revision == "base" } {
+  set hold_uncertainty 0.04
+  set max_transition 1.5
+} else {
+  error "unknown REVISION $revision"
+}
 set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
-set_max_transition 1.5 [current_design]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+set_max_transition $max_transition [current_design]
 
 # ON-CHIP VARIATION
 # The SRAMs have slow, typical and fast views, so the 5% on the whole design covers them too.

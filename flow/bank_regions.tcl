@@ -134,3 +134,6 @@ foreach macro $macros {
   }
   utl::info FLW 950 "[$macro getName]: $members registers kept along its pin edge"
 }
+
+# PORT REGISTERS
+source [file join $::env(FLOW_DIR) port_regions.tcl]

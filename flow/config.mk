@@ -65,6 +65,8 @@ export MAP_CHANNEL          = 180
 export MACRO_PLACE_HALO     = 0 0
 # Depth of the strip that holds each macro's registers along its pin edge, in um
 export BANK_REGISTER_STRIP  = 48
+# Depth of the strips that hold the port registers along the core edge by their pins, in um
+export PORT_REGISTER_STRIP  = 48
 
 # SCAN
 export SCAN_CHAINS_CLK      = 8

@@ -156,25 +156,53 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS ON CLK
-# The clk flops are cut into vertical slabs of equal count from west to east,
-# one chain each. Within a slab the order snakes through bands of 25 um.
-set chain_count $::env(SCAN_CHAINS_CLK)
-set by_x {}
-foreach inst $clk_flops {
-  lappend by_x [list [flop_x $inst] $inst]
+# The clk flops are cut into horizontal bands of equal count, one chain each.
+# A chain runs east through the upper half of its band and back west through
+# the lower half, column by column, so that both of its ends lie at the west
+# edge beside the scan pins.
+proc out_and_back { flops column } {
+  set by_y {}
+  foreach inst $flops {
+    lappend by_y [list [flop_y $inst] $inst]
+  }
+  set by_y [lsort -integer -index 0 $by_y]
+  set half [expr { [llength $by_y] / 2 }]
+  set result {}
+  foreach part [list [lrange $by_y $half end] [lrange $by_y 0 [expr { $half - 1 }]]] direction {1 -1} {
+    set keyed {}
+    foreach entry $part {
+      set inst [lindex $entry 1]
+      set step [expr { [flop_x $inst] / $column }]
+      set y [flop_y $inst]
+      if { $step % 2 } {
+        set y [expr { -$y }]
+      }
+      lappend keyed [list [expr { $direction * $step }] $y $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend result [lindex $entry 2]
+    }
+  }
+  return $result
 }
-set by_x [lsort -integer -index 0 $by_x]
-set total [llength $by_x]
+
+set chain_count $::env(SCAN_CHAINS_CLK)
+set by_y {}
+foreach inst $clk_flops {
+  lappend by_y [list [flop_y $inst] $inst]
+}
+set by_y [lsort -integer -index 0 $by_y]
+set total [llength $by_y]
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set first [expr { $chain * $total / $chain_count }]
   set last [expr { ($chain + 1) * $total / $chain_count - 1 }]
-  set slab {}
-  foreach entry [lrange $by_x $first $last] {
-    lappend slab [lindex $entry 1]
+  set band_flops {}
+  foreach entry [lrange $by_y $first $last] {
+    lappend band_flops [lindex $entry 1]
   }
-  set ordered [keep_sync_off_end [snake $slab $band]]
+  set ordered [keep_sync_off_end [out_and_back $band_flops $band]]
   stitch $ordered $chain
-  utl::info FLW 932 "chain $chain on clk: [llength $ordered] flops, ends at [[lindex $ordered end] getName]"
+  utl::info FLW 932 "chain $chain on clk: [llength $ordered] flops, from [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
 }
 
 # CHAIN ON CLK_CFG

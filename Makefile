@@ -210,6 +210,51 @@ check-route-test:
 	python3 scripts/check_route.py --expect-failure --def tests/cases/route_bad/final.def \
 	  --clocks tests/cases/route_bad/clocks.txt --forecast tests/cases/route_bad/eco_forecast.txt
 
+# PORT DISTANCES
+# Each port against the registers that it meets first or last, timed in a
+# session of the slow corner. The final layout has its extracted parasitics,
+# a placed DEF only wires estimated from the placement. The -test target moves
+# the register behind scan_in[8] and cfg_wdata[27] to the far east end of a
+# copy of the placed DEF, which must then be the worst of its group.
+PORT_DISTANCE  ?= 250     # um, pin to register
+PORT_WIRE      ?= 0.25    # ns, net delays along the path
+PORT_BROADCAST := clk clk_cfg rst_n rst_cfg_n test_mode scan_en
+PORT_DIR       := $(LAYOUT_DIR)/port_distance
+PORT_TEST_CELL := port.pin_write_data[27]$$_DFF_P_
+SLOW_CORNER    := slow_1p08V_125C
+PLACED_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+# The arguments are the layout's settings, the report's name and the log.
+port_session = $(1) CHECK_LIBS="$(call view_libs,$(SLOW_CORNER))" CHECK_SDC=$(FLOW_SDC) \
+  PORT_BROADCAST="$(PORT_BROADCAST)" CHECK_REPORT=$(abspath $(2)) \
+  $(LAYOUT_EXE) -threads 1 -exit scripts/port_distance.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+routed_layout = CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef
+placed_layout = CHECK_DEF=$(abspath $(1)) CHECK_LEFS="$(PLACED_LEFS)" CHECK_RC=$(PLATFORM_DIR)/setRC.tcl
+port_judge = python3 scripts/port_distance.py --distance $(strip $(PORT_DISTANCE)) --wire $(strip $(PORT_WIRE)) \
+  --report $(1) --table $(basename $(1))_ports.txt
+
+port-distance: $(FINAL_GDS)
+	mkdir -p $(PORT_DIR)
+	$(call port_session,$(call routed_layout),$(PORT_DIR)/routed.txt,$(PORT_DIR)/routed.log)
+	$(call port_judge,$(PORT_DIR)/routed.txt)
+
+port-distance-placed: $(PLACED_DEF)
+	mkdir -p $(PORT_DIR)
+	$(call port_session,$(call placed_layout,$(PLACED_DEF)),$(PORT_DIR)/placed.txt,$(PORT_DIR)/placed.log)
+	$(call port_judge,$(PORT_DIR)/placed.txt)
+
+port-distance-test: $(PLACED_DEF)
+	mkdir -p $(PORT_DIR)
+	python3 tests/layout/move_cell.py $(PLACED_DEF) $(PORT_DIR)/moved.def '$(PORT_TEST_CELL)' 4300 1000
+	$(call port_session,$(call placed_layout,$(PORT_DIR)/moved.def),$(PORT_DIR)/moved.txt,$(PORT_DIR)/moved.log)
+	! $(call port_judge,$(PORT_DIR)/moved.txt) > $(PORT_DIR)/moved_judge.log
+	grep -F 'group scan_: scan_in[8] reaches $(PORT_TEST_CELL)/SCD at' $(PORT_DIR)/moved_judge.log
+	grep -F 'group cfg_: cfg_wdata[27] reaches $(PORT_TEST_CELL)/D at' $(PORT_DIR)/moved_judge.log
+	@echo "port-distance-test: the moved register was found in both of its groups"
+
+.PHONY: port-distance port-distance-placed port-distance-test
+
 # SCAN AND RESET SIMULATION
 # The shift runs on the final netlist, the reset check on the synthesized and
 # the final one. A -test target passes only where its check fails on a broken

@@ -255,6 +255,33 @@ port-distance-test: $(PLACED_DEF)
 
 .PHONY: port-distance port-distance-placed port-distance-test
 
+# CURRENT DENSITY
+# The currents of the sign-off's IR analysis against the process
+# specification's ratings. Give SIGNOFF_IR the ir folder of another sign-off
+# run to check that one. The -test target scales the largest rail segment and
+# via array of a copy over the rating, and breaks a line of another copy.
+SIGNOFF_IR  ?= $(BUILD)/signoff/full/ir
+CURRENT_DEF ?= $(FINAL_DIR)/$(TOP).def
+CURRENT_DIR := $(LAYOUT_DIR)/current_density
+current_check = python3 scripts/current_density.py --ir $(1) --def $(CURRENT_DEF) \
+  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+current-density:
+	$(call current_check,$(SIGNOFF_IR))
+
+current-density-test:
+	rm -rf $(CURRENT_DIR)
+	python3 tests/layout/scale_current.py $(SIGNOFF_IR) $(CURRENT_DIR)/scaled --scale Metal1 Metal1 10 --scale Metal2 Metal3 100
+	! $(call current_check,$(CURRENT_DIR)/scaled) > $(CURRENT_DIR)/scaled.log
+	grep "FAIL: VDD Metal1 rail carries" $(CURRENT_DIR)/scaled.log
+	grep "FAIL: VDD Via2 via2_3_[0-9_]* carries" $(CURRENT_DIR)/scaled.log
+	python3 tests/layout/scale_current.py $(SIGNOFF_IR) $(CURRENT_DIR)/broken --break-line
+	! $(call current_check,$(CURRENT_DIR)/broken) > $(CURRENT_DIR)/broken.log
+	grep "FAIL: currents could not be read: .*VSS.current.csv line [0-9]* unparsed" $(CURRENT_DIR)/broken.log
+	@echo "current-density-test: the scaled rail and via and the broken line were all found"
+
+.PHONY: current-density current-density-test
+
 # SCAN AND RESET SIMULATION
 # The shift runs on the final netlist, the reset check on the synthesized and
 # the final one. A -test target passes only where its check fails on a broken

@@ -155,7 +155,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS)
 # The whole sign-off, then the project's own checks of what it doesn't measure.
 signoff: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory outline check-route scan-check reset-x-check
+	$(MAKE) --no-print-directory outline check-route scan-check reset-x-check current-density
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan held off.
@@ -192,10 +192,45 @@ outline: $(PLACED_DEF)
 outline-test: $(PLACED_DEF)
 	python3 scripts/derive_outline.py --expect-failure --def $(PLACED_DEF) --config tests/cases/layout_bad.mk
 
+# ECO FORECAST
+# What the ECO revision's limits would fail on the final layout: hold at 60 ps
+# of uncertainty and transitions over 1.0 ns, counted in a session of each
+# corner with REVISION=eco and joined over the corners by class. check-route
+# judges the forecast. The -test target joins made-up corner reports, whose
+# forecast check-route's script must fail, and one that is cut short.
+ECO_DIR  := $(LAYOUT_DIR)/eco_forecast
+ECO_BAD  := tests/layout/eco_bad
+eco_join  = python3 scripts/eco_by_class.py --reports $(1) --summary $(2)
+
+eco-forecast: $(FINAL_GDS)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	$(foreach corner,$(VIEW_CORNERS),REVISION=eco CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
+	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(RESULTS)/6_final.spef \
+	  CHECK_REPORT=$(abspath $(ECO_DIR))/$(corner).txt \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/eco_by_class.tcl > $(ECO_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/$(corner).log; exit 1; };)
+	$(call eco_join,$(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/$(corner).txt),$(ECO_DIR)/eco_forecast.txt)
+
+eco-forecast-test:
+	mkdir -p $(BUILD)/eco_forecast_test
+	$(call eco_join,$(ECO_BAD)/slow.txt $(ECO_BAD)/typ.txt $(ECO_BAD)/fast.txt,$(BUILD)/eco_forecast_test/summary.txt)
+	grep -E "^SRAM inputs +1 +1 " $(BUILD)/eco_forecast_test/summary.txt
+	python3 scripts/check_route.py --expect-failure --def tests/cases/route_bad/final.def \
+	  --clocks tests/cases/route_bad/clocks.txt --forecast $(BUILD)/eco_forecast_test/summary.txt \
+	  > $(BUILD)/eco_forecast_test/check_route.log
+	grep "FAIL: the ECO forecast is 2.50% of instances, not under 2%" $(BUILD)/eco_forecast_test/check_route.log
+	! $(call eco_join,$(ECO_BAD)/slow.txt $(ECO_BAD)/cut_short.txt,$(BUILD)/eco_forecast_test/cut.txt) \
+	  > $(BUILD)/eco_forecast_test/cut_short.log
+	grep "cut_short.txt is cut short" $(BUILD)/eco_forecast_test/cut_short.log
+	@echo "eco-forecast-test: the joined forecast failed check-route and the cut report was refused"
+
+.PHONY: eco-forecast eco-forecast-test
+
 # Clock arrivals are read in a session of each corner, as sign-off times them.
 CHECK_DIR := $(LAYOUT_DIR)/checks
 
-check-route: $(FINAL_GDS)
+check-route: $(FINAL_GDS) eco-forecast
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
 	$(foreach corner,$(VIEW_CORNERS),CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
@@ -203,7 +238,7 @@ check-route: $(FINAL_GDS)
 	  CHECK_REPORT=$(abspath $(CHECK_DIR))/clocks_$(corner).txt \
 	  $(LAYOUT_EXE) -threads 1 -exit scripts/clock_report.tcl > $(CHECK_DIR)/clocks_$(corner).log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/clocks_$(corner).log; exit 1; };)
-	python3 scripts/check_route.py --def $(FINAL_DIR)/$(TOP).def --forecast $(REPORTS)/6_final_eco_forecast.txt \
+	python3 scripts/check_route.py --def $(FINAL_DIR)/$(TOP).def --forecast $(ECO_DIR)/eco_forecast.txt \
 	  --clocks $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/clocks_$(corner).txt)
 
 check-route-test:
@@ -323,8 +358,9 @@ reset-x-check-test: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
 .PHONY: scan-check scan-check-test reset-x-check reset-x-check-test
 
 # CI
-ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test
-	@echo "ci-flow: 9 passed, 0 failed"
+ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test \
+  eco-forecast-test port-distance-test
+	@echo "ci-flow: 11 passed, 0 failed"
 
 # FUNCTION
 # The model's tests, then the testbench on the RTL with its coverage and mutants.

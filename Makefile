@@ -250,7 +250,7 @@ check-route-test:
 # session of the slow corner. The final layout has its extracted parasitics,
 # a placed DEF only wires estimated from the placement. The -test target moves
 # the register behind scan_in[8] and cfg_wdata[27] to the far east end of a
-# copy of the placed DEF, which must then be the worst of its group.
+# copy of the placed DEF, which must then be the worst of both its groups.
 PORT_DISTANCE  ?= 250     # um, pin to register
 PORT_WIRE      ?= 0.25    # ns, net delays along the path
 PORT_BROADCAST := clk clk_cfg rst_n rst_cfg_n test_mode scan_en

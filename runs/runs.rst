@@ -137,4 +137,4 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 1.056
      - :doc:`signoff_route8`
 
-``runs/signoff.csv`` holds the main figures of route-8's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`. ``runs/signoff.csv`` holds the main figures of route-8's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.

@@ -155,7 +155,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS)
 # The whole sign-off, then the project's own checks of what it doesn't measure.
 signoff: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory outline check-route scan-check reset-x-check
+	$(MAKE) --no-print-directory outline check-route scan-check reset-x-check current-density
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan held off.
@@ -192,10 +192,45 @@ outline: $(PLACED_DEF)
 outline-test: $(PLACED_DEF)
 	python3 scripts/derive_outline.py --expect-failure --def $(PLACED_DEF) --config tests/cases/layout_bad.mk
 
+# ECO FORECAST
+# What the ECO revision's limits would fail on the final layout: hold at 60 ps
+# of uncertainty and transitions over 1.0 ns, counted in a session of each
+# corner with REVISION=eco and joined over the corners by class. check-route
+# judges the forecast. The -test target joins made-up corner reports, whose
+# forecast check-route's script must fail, and one that is cut short.
+ECO_DIR  := $(LAYOUT_DIR)/eco_forecast
+ECO_BAD  := tests/layout/eco_bad
+eco_join  = python3 scripts/eco_by_class.py --reports $(1) --summary $(2)
+
+eco-forecast: $(FINAL_GDS)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	$(foreach corner,$(VIEW_CORNERS),REVISION=eco CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
+	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(RESULTS)/6_final.spef \
+	  CHECK_REPORT=$(abspath $(ECO_DIR))/$(corner).txt \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/eco_by_class.tcl > $(ECO_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/$(corner).log; exit 1; };)
+	$(call eco_join,$(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/$(corner).txt),$(ECO_DIR)/eco_forecast.txt)
+
+eco-forecast-test:
+	mkdir -p $(BUILD)/eco_forecast_test
+	$(call eco_join,$(ECO_BAD)/slow.txt $(ECO_BAD)/typ.txt $(ECO_BAD)/fast.txt,$(BUILD)/eco_forecast_test/summary.txt)
+	grep -E "^SRAM inputs +1 +1 " $(BUILD)/eco_forecast_test/summary.txt
+	python3 scripts/check_route.py --expect-failure --def tests/cases/route_bad/final.def \
+	  --clocks tests/cases/route_bad/clocks.txt --forecast $(BUILD)/eco_forecast_test/summary.txt \
+	  > $(BUILD)/eco_forecast_test/check_route.log
+	grep "FAIL: the ECO forecast is 2.50% of instances, not under 2%" $(BUILD)/eco_forecast_test/check_route.log
+	! $(call eco_join,$(ECO_BAD)/slow.txt $(ECO_BAD)/cut_short.txt,$(BUILD)/eco_forecast_test/cut.txt) \
+	  > $(BUILD)/eco_forecast_test/cut_short.log
+	grep "cut_short.txt is cut short" $(BUILD)/eco_forecast_test/cut_short.log
+	@echo "eco-forecast-test: the joined forecast failed check-route and the cut report was refused"
+
+.PHONY: eco-forecast eco-forecast-test
+
 # Clock arrivals are read in a session of each corner, as sign-off times them.
 CHECK_DIR := $(LAYOUT_DIR)/checks
 
-check-route: $(FINAL_GDS)
+check-route: $(FINAL_GDS) eco-forecast
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
 	$(foreach corner,$(VIEW_CORNERS),CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
@@ -203,12 +238,84 @@ check-route: $(FINAL_GDS)
 	  CHECK_REPORT=$(abspath $(CHECK_DIR))/clocks_$(corner).txt \
 	  $(LAYOUT_EXE) -threads 1 -exit scripts/clock_report.tcl > $(CHECK_DIR)/clocks_$(corner).log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/clocks_$(corner).log; exit 1; };)
-	python3 scripts/check_route.py --def $(FINAL_DIR)/$(TOP).def --forecast $(REPORTS)/6_final_eco_forecast.txt \
+	python3 scripts/check_route.py --def $(FINAL_DIR)/$(TOP).def --forecast $(ECO_DIR)/eco_forecast.txt \
 	  --clocks $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/clocks_$(corner).txt)
 
 check-route-test:
 	python3 scripts/check_route.py --expect-failure --def tests/cases/route_bad/final.def \
 	  --clocks tests/cases/route_bad/clocks.txt --forecast tests/cases/route_bad/eco_forecast.txt
+
+# PORT DISTANCES
+# Each port against the registers that it meets first or last, timed in a
+# session of the slow corner. The final layout has its extracted parasitics,
+# a placed DEF only wires estimated from the placement. The -test target moves
+# the register behind scan_in[8] and cfg_wdata[27] to the far east end of a
+# copy of the placed DEF, which must then be the worst of both its groups.
+PORT_DISTANCE  ?= 250     # um, pin to register
+PORT_WIRE      ?= 0.25    # ns, net delays along the path
+PORT_BROADCAST := clk clk_cfg rst_n rst_cfg_n test_mode scan_en
+PORT_DIR       := $(LAYOUT_DIR)/port_distance
+PORT_TEST_CELL := port.pin_write_data[27]$$_DFF_P_
+SLOW_CORNER    := slow_1p08V_125C
+PLACED_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+# The arguments are the layout's settings, the report's name and the log.
+port_session = $(1) CHECK_LIBS="$(call view_libs,$(SLOW_CORNER))" CHECK_SDC=$(FLOW_SDC) \
+  PORT_BROADCAST="$(PORT_BROADCAST)" CHECK_REPORT=$(abspath $(2)) \
+  $(LAYOUT_EXE) -threads 1 -exit scripts/port_distance.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+routed_layout = CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef
+placed_layout = CHECK_DEF=$(abspath $(1)) CHECK_LEFS="$(PLACED_LEFS)" CHECK_RC=$(PLATFORM_DIR)/setRC.tcl
+port_judge = python3 scripts/port_distance.py --distance $(strip $(PORT_DISTANCE)) --wire $(strip $(PORT_WIRE)) \
+  --report $(1) --table $(basename $(1))_ports.txt
+
+port-distance: $(FINAL_GDS)
+	mkdir -p $(PORT_DIR)
+	$(call port_session,$(call routed_layout),$(PORT_DIR)/routed.txt,$(PORT_DIR)/routed.log)
+	$(call port_judge,$(PORT_DIR)/routed.txt)
+
+port-distance-placed: $(PLACED_DEF)
+	mkdir -p $(PORT_DIR)
+	$(call port_session,$(call placed_layout,$(PLACED_DEF)),$(PORT_DIR)/placed.txt,$(PORT_DIR)/placed.log)
+	$(call port_judge,$(PORT_DIR)/placed.txt)
+
+port-distance-test: $(PLACED_DEF)
+	mkdir -p $(PORT_DIR)
+	python3 tests/layout/move_cell.py $(PLACED_DEF) $(PORT_DIR)/moved.def '$(PORT_TEST_CELL)' 4300 1000
+	$(call port_session,$(call placed_layout,$(PORT_DIR)/moved.def),$(PORT_DIR)/moved.txt,$(PORT_DIR)/moved.log)
+	! $(call port_judge,$(PORT_DIR)/moved.txt) > $(PORT_DIR)/moved_judge.log
+	grep -F 'group scan_: scan_in[8] reaches $(PORT_TEST_CELL)/SCD at' $(PORT_DIR)/moved_judge.log
+	grep -F 'group cfg_: cfg_wdata[27] reaches $(PORT_TEST_CELL)/D at' $(PORT_DIR)/moved_judge.log
+	@echo "port-distance-test: the moved register was found in both of its groups"
+
+.PHONY: port-distance port-distance-placed port-distance-test
+
+# CURRENT DENSITY
+# The currents of the sign-off's IR analysis against the process
+# specification's ratings. Give SIGNOFF_IR the ir folder of another sign-off
+# run to check that one. The -test target scales the largest rail segment and
+# via array of a copy over the rating, and breaks a line of another copy.
+SIGNOFF_IR  ?= $(BUILD)/signoff/full/ir
+CURRENT_DEF ?= $(FINAL_DIR)/$(TOP).def
+CURRENT_DIR := $(LAYOUT_DIR)/current_density
+current_check = python3 scripts/current_density.py --ir $(1) --def $(CURRENT_DEF) \
+  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+current-density:
+	$(call current_check,$(SIGNOFF_IR))
+
+current-density-test:
+	rm -rf $(CURRENT_DIR)
+	python3 tests/layout/scale_current.py $(SIGNOFF_IR) $(CURRENT_DIR)/scaled --scale Metal1 Metal1 10 --scale Metal2 Metal3 100
+	! $(call current_check,$(CURRENT_DIR)/scaled) > $(CURRENT_DIR)/scaled.log
+	grep "FAIL: VDD Metal1 rail carries" $(CURRENT_DIR)/scaled.log
+	grep "FAIL: VDD Via2 via2_3_[0-9_]* carries" $(CURRENT_DIR)/scaled.log
+	python3 tests/layout/scale_current.py $(SIGNOFF_IR) $(CURRENT_DIR)/broken --break-line
+	! $(call current_check,$(CURRENT_DIR)/broken) > $(CURRENT_DIR)/broken.log
+	grep "FAIL: currents could not be read: .*VSS.current.csv line [0-9]* unparsed" $(CURRENT_DIR)/broken.log
+	@echo "current-density-test: the scaled rail and via and the broken line were all found"
+
+.PHONY: current-density current-density-test
 
 # SCAN AND RESET SIMULATION
 # The shift runs on the final netlist, the reset check on the synthesized and
@@ -251,8 +358,9 @@ reset-x-check-test: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
 .PHONY: scan-check scan-check-test reset-x-check reset-x-check-test
 
 # CI
-ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test
-	@echo "ci-flow: 9 passed, 0 failed"
+ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test \
+  eco-forecast-test port-distance-test
+	@echo "ci-flow: 11 passed, 0 failed"
 
 # FUNCTION
 # The model's tests, then the testbench on the RTL with its coverage and mutants.

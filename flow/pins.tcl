@@ -65,6 +65,55 @@ set channel_y1 [expr { [um [tcl::mathfunc::max {*}$map_bottoms]] - $halo }]
 # reset bypass feeds the core reset tree, which starts at the middle of the strip.
 set_io_pin_constraint -pin_names [ports_like {mf_* clk rst_n test_mode}] -region top:$opening_x0-$opening_x1
 set_io_pin_constraint -pin_names [ports_like {fs_*}] -region bottom:$opening_x0-$opening_x1
-set_io_pin_constraint -pin_names [ports_like {tok_* cfg_* clk_cfg rst_cfg_n scan_*}] \
+set_io_pin_constraint -pin_names [ports_like {tok_* cfg_* clk_cfg rst_cfg_n}] \
   -region left:$band_y0-$band_y1
 set_io_pin_constraint -pin_names [ports_like {rel_*}] -region right:$channel_y0-$channel_y1
+
+# SCAN PINS
+# Each chain starts and ends at the west end of its band. Its scan_in and
+# scan_out pins stand on the west edge within 20 um of the height of the
+# chain's first and last flop.
+# Repair may have buffered a chain's ends, so the search passes through buffers.
+proc flop_height { net pin } {
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [[$iterm getMTerm] getName] == $pin && [string match sg13g2_sdf* $master] } {
+        return [um [lindex [$inst getLocation] 1]]
+      }
+      if { [string match sg13g2_buf* $master] && (($pin == "SCD" && [$iterm isInputSignal]) ||
+                                                   ($pin == "Q" && [$iterm isOutputSignal])) } {
+        set through [expr { $pin == "SCD" ? "X" : "A" }]
+        set next [[$inst findITerm $through] getNet]
+      }
+    }
+    if { $next == "NULL" } {
+      break
+    }
+    set net $next
+  }
+  utl::error FLW 970 "[$net getName] reaches no scan flop on its $pin pin"
+}
+
+proc west_near { pin y0 y1 y } {
+  set low [expr { max($y0, $y - 20.0) }]
+  set high [expr { min($y1, $y + 20.0) }]
+  if { $high - $low < 40.0 } {
+    set low [expr { min($low, $y1 - 40.0) }]
+    set high [expr { max($high, $y0 + 40.0) }]
+  }
+  set_io_pin_constraint -pin_names [list $pin] -region left:$low-$high
+}
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [string match {scan_in*} $name] } {
+    west_near $name $band_y0 $band_y1 [flop_height [$bterm getNet] SCD]
+  } elseif { [string match {scan_out*} $name] } {
+    set index [string trim [string range $name 8 end] {[]}]
+    set gate [$block findInst scan_out_gate_$index]
+    west_near $name $band_y0 $band_y1 [flop_height [[$gate findITerm A] getNet] Q]
+  }
+}

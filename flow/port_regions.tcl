@@ -3,7 +3,7 @@ set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $::env(MACRO_ROW_HALO)]
 set strip [ord::microns_to_dbu $::env(BANK_REGISTER_STRIP)]
 set depth [ord::microns_to_dbu $::env(PORT_REGISTER_STRIP)]
-set levels 3
+set levels 12
 
 # Clocks, resets and the mode pins reach every register, and the scan pins are
 # joined to the chains later by location.
@@ -133,10 +133,11 @@ set channel_y1 [expr { [tcl::mathfunc::max {*}$map_bottoms] - $strip }]
 
 # STRIPS BY EDGE
 # Each strip lies against the core edge where its pins are, clear of the bank
-# register strips.
+# register strips. The east strip, in the mouth of the map macros' channel, is
+# twice as deep, because it also holds the whole release unit.
 set strips [dict create \
   west  [list [$core xMin] [expr { $south_top + $strip }] [expr { [$core xMin] + $depth }] [expr { $north_bottom - $strip }]] \
-  east  [list [expr { [$core xMax] - $depth }] $channel_y0 [$core xMax] $channel_y1] \
+  east  [list [expr { [$core xMax] - 2 * $depth }] $channel_y0 [$core xMax] $channel_y1] \
   north [list $opening_x0 [expr { [$core yMax] - $depth }] $opening_x1 [$core yMax]] \
   south [list $opening_x0 [$core yMin] $opening_x1 [expr { [$core yMin] + $depth }]]]
 set edge_of_group [dict create tok west cfg west rel east mf north fs south]
@@ -164,6 +165,14 @@ foreach bterm [$block getBTerms] {
     if { [$register getGroup] == "NULL" } {
       dict lappend owners [$register getName] [dict get $edge_of_group $group]
     }
+  }
+}
+
+# The release unit's state follows rel_ready and rel_start, so all of its
+# registers stand by the release pins.
+foreach inst [$block getInsts] {
+  if { [is_register $inst] && [$inst getGroup] == "NULL" && [string match release_control.* [$inst getName]] } {
+    dict set owners [$inst getName] east
   }
 }
 

@@ -157,39 +157,58 @@ foreach inst [$block getInsts] {
 
 # CHAINS ON CLK
 # The clk flops are cut into horizontal bands of equal count, one chain each.
-# A chain runs east through the upper half of its band and back west through
-# the lower half, column by column, so that both of its ends lie at the west
-# edge beside the scan pins.
+# Each band is cut into columns. A chain runs east through the even columns and
+# back west through the odd ones, so that both of its ends lie at the west end
+# of its band, beside its scan pins.
 proc out_and_back { flops column } {
-  set by_y {}
+  set legs [dict create 0 {} 1 {}]
   foreach inst $flops {
-    lappend by_y [list [flop_y $inst] $inst]
-  }
-  set by_y [lsort -integer -index 0 $by_y]
-  set half [expr { [llength $by_y] / 2 }]
-  set result {}
-  foreach part [list [lrange $by_y $half end] [lrange $by_y 0 [expr { $half - 1 }]]] direction {1 -1} {
-    set keyed {}
-    foreach entry $part {
-      set inst [lindex $entry 1]
-      set step [expr { [flop_x $inst] / $column }]
-      set y [flop_y $inst]
-      if { $step % 2 } {
-        set y [expr { -$y }]
-      }
-      lappend keyed [list [expr { $direction * $step }] $y $inst]
+    set step [expr { [flop_x $inst] / $column }]
+    set leg [expr { $step % 2 }]
+    set y [flop_y $inst]
+    if { ($step / 2) % 2 } {
+      set y [expr { -$y }]
     }
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    if { $leg } {
+      set step [expr { -$step }]
+    }
+    dict lappend legs $leg [list $step $y $inst]
+  }
+  set result {}
+  foreach leg {0 1} {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $legs $leg]]] {
       lappend result [lindex $entry 2]
     }
   }
   return $result
 }
 
+# Two clk registers of the west port strip, spread by height, open and close
+# each chain, since the top and bottom bands have no flops at the west edge.
 set chain_count $::env(SCAN_CHAINS_CLK)
+set west_flops {}
+foreach inst $clk_flops {
+  set group [$inst getGroup]
+  if { $group != "NULL" && [$group getName] == "west_port_registers" &&
+       ![string match $::env(SCAN_SYNC_FIRST) [$inst getName]] } {
+    lappend west_flops [list [flop_y $inst] $inst]
+  }
+}
+set west_flops [lsort -integer -index 0 $west_flops]
+set west_count [llength $west_flops]
+if { $west_count < 2 * $chain_count } {
+  utl::error FLW 934 "only $west_count clk registers in the west port strip for $chain_count chains"
+}
+set chain_ends {}
+for { set end 0 } { $end < 2 * $chain_count } { incr end } {
+  lappend chain_ends [lindex $west_flops [expr { (2 * $end + 1) * $west_count / (4 * $chain_count) }] 1]
+}
+
 set by_y {}
 foreach inst $clk_flops {
-  lappend by_y [list [flop_y $inst] $inst]
+  if { [lsearch -exact $chain_ends $inst] < 0 } {
+    lappend by_y [list [flop_y $inst] $inst]
+  }
 }
 set by_y [lsort -integer -index 0 $by_y]
 set total [llength $by_y]
@@ -200,7 +219,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   foreach entry [lrange $by_y $first $last] {
     lappend band_flops [lindex $entry 1]
   }
-  set ordered [keep_sync_off_end [out_and_back $band_flops $band]]
+  set ordered [concat [lindex $chain_ends [expr { 2 * $chain }]] [out_and_back $band_flops $band] \
+    [lindex $chain_ends [expr { 2 * $chain + 1 }]]]
   stitch $ordered $chain
   utl::info FLW 932 "chain $chain on clk: [llength $ordered] flops, from [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
 }

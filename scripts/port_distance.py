@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--distance", type=float, required=True, help="um, pin to register")
     parser.add_argument("--wire", type=float, required=True, help="ns, sum of net delays along the path")
     parser.add_argument("--table", help="file for the table of every port")
+    parser.add_argument("--bus-enable", nargs="*", default=[],
+                        help="handshake inputs that load a whole bus's registers, judged on wire delay alone")
     args = parser.parse_args()
 
     try:
@@ -101,7 +103,8 @@ def main():
         print("FAIL: port distances could not be read: %s" % error)
         return 1
 
-    failures = []
+    failures = ["--bus-enable %s names no port" % name for name in args.bus_enable if name not in ports]
+    spread = []
     unjudged = []
     rows = []
     groups = {group: [] for group in GROUPS}
@@ -118,10 +121,11 @@ def main():
         far_register, (distance, far_wire) = port.worst(0)
         slow_register, (_, wire) = port.worst(1)
         groups[group].append((port, far_register, distance, far_wire, wire))
-        over = distance > args.distance or wire > args.wire
-        rows.append("%-18s %-6s %9.1f %7.1f  %-52s %7.1f um %6.3f ns %6.3f ns%s" % (
+        enable = port.name in args.bus_enable
+        over = (distance > args.distance and not enable) or wire > args.wire
+        rows.append("%-18s %-6s %9.1f %7.1f  %-52s %7.1f um %6.3f ns %6.3f ns%s%s" % (
             port.name, port.direction, port.x, port.y, far_register, distance, far_wire, wire,
-            "  over" if over else ""))
+            "  bus enable, wire delay judged alone" if enable else "", "  over" if over else ""))
 
     # PORT TABLE
     if args.table:
@@ -142,10 +146,15 @@ def main():
         if not entries:
             failures.append("group %s has no port with a register" % group)
             continue
-        port, register, distance, far_wire, _ = max(entries, key=lambda entry: entry[2])
+        placed = [entry for entry in entries if entry[0].name not in args.bus_enable] or entries
+        port, register, distance, far_wire, _ = max(placed, key=lambda entry: entry[2])
         slow_port, _, _, _, wire = max(entries, key=lambda entry: entry[4])
         slow_register = slow_port.worst(1)[0]
-        over = [entry for entry in entries if entry[2] > args.distance or entry[4] > args.wire]
+        over = [entry for entry in entries if (entry[2] > args.distance and entry[0].name not in args.bus_enable)
+                or entry[4] > args.wire]
+        for entry in entries:
+            if entry[0].name in args.bus_enable:
+                spread.append(entry)
         print("%-6s %5d %5d  %-18s %-52s %6.1f um %6.3f ns  %-18s %.3f ns" % (
             group, len(entries), len(over), port.name, register, distance, far_wire, slow_port.name, wire))
         if distance > args.distance:
@@ -155,6 +164,9 @@ def main():
             failures.append("group %s: %s has %.3f ns of wire delay to %s, over %.2f ns" % (
                 group, slow_port.name, wire, slow_register, args.wire))
 
+    print("bus enables, judged on wire delay alone:")
+    for port, register, distance, far_wire, wire in spread:
+        print("  %-18s %-52s %6.1f um %6.3f ns" % (port.name, register, distance, wire))
     print("not judged:")
     for names, reason in bus_ranges(unjudged):
         print("  %-18s %s" % (names, reason))

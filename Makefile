@@ -42,7 +42,7 @@ ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_rout
 
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES),$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
-ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
+ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/config.mk flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
 EQUIV_INPUTS  = $(RESULTS)/3_5_place_dp.v $(RTL_COPY) $(EQUIV_TEMPLATE) tools/tools.mk
 
 $(STAMP_DIR)/synth.sha256: FORCE

@@ -124,6 +124,9 @@ foreach inst $::trunk_cells {
 }
 
 # TREE BELOW THE TAPS
+# Liberty's fanout limit of 8 must bind every level of the subtrees, and the
+# builder heeds it above the leaf clusters only when it is set on the design.
+set_max_fanout 8 [current_design]
 set tree_nets [list clk_cfg]
 foreach index [lsort -integer [array names tap_net_of]] {
   lappend tree_nets [$tap_net_of($index) getName]

@@ -83,9 +83,11 @@ export IO_PLACER_V    = Metal2
 export PLACE_DENSITY  = 0.60
 
 # REPAIR
-# Hold into the SRAM inputs needs 0.1 ns of margin. It applies from the clock
-# tree on, because placement repairs setup only.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAM inputs needs 0.14 ns of margin: route-9 lost 0.10 ns on a
+# bank input between the flow's global-route estimate and sign-off, and the
+# uncertainty is 0.04 ns. It applies from the clock tree on, because placement
+# repairs setup only.
+export HOLD_SLACK_MARGIN = 0.14
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

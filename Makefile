@@ -157,6 +157,29 @@ signoff: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory outline check-route scan-check reset-x-check current-density
 
+# NETLIST FREEZE
+# The frozen base's netlist and DEF, as make rebuilds them from the frozen
+# commit's files. freeze-record writes their checksums, freeze-check compares a
+# build with them.
+FREEZE_SUMS  := runs/netlist_freeze.sha256
+FREEZE_FILES  = $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def
+
+freeze-record: $(FINAL_GDS)
+	{ echo "# written by make freeze-record"; sha256sum $(FREEZE_FILES); } > $(FREEZE_SUMS)
+
+freeze-check: $(FINAL_GDS)
+	grep -v '^#' $(FREEZE_SUMS) | sha256sum --check --strict
+
+# The -test target flips a digit of each sum in a copy, which must fail.
+freeze-check-test: $(FINAL_GDS)
+	mkdir -p $(BUILD)/freeze_test
+	grep -v '^#' $(FREEZE_SUMS) | sed -e 's/^0/x/' -e 's/^[1-9a-f]/0/' -e 's/^x/1/' > $(BUILD)/freeze_test/bad.sha256
+	! sha256sum --check --strict $(BUILD)/freeze_test/bad.sha256 > $(BUILD)/freeze_test/bad.log 2>&1
+	grep -q "slice_conceal.v: FAILED" $(BUILD)/freeze_test/bad.log
+	@echo "freeze-check-test: the altered sums were refused"
+
+.PHONY: freeze-record freeze-check freeze-check-test
+
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan held off.
 equivalence: $(EQUIV_DIR)/passed

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
+The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,23 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - high
      - ``CONTROL.ENABLE``, cleared by ``rst_n``: until it is set every token is dropped and no frame-store transfer is issued.
      - ``core_reset``
+   * - F1
+     - The port logic stood far from its pins although the plan puts it there: in route-8 the token registers were 1.98 mm from the ``tok_`` pins, the register port 1.0 mm from ``cfg_``, the release registers up to 2.7 mm from ``rel_`` and scan chain ends up to 3.9 mm from their pins, and no run measured it.
+     - medium
+     - Port registers kept in strips along the core edge by their pins, the release unit at the east edge, scan chains opening and closing at the west edge, pins placed again after the last global placement; the tracker stays near the middle for its connections, with the measured reason in the specification.
+     - ``make port-distance`` (route-10: every group within 158 um, wire delay at most 0.007 ns)
+   * - F2
+     - The plan puts the grid on Metal5 and TopMetal1, but route-8 had Metal5 straps over the SRAMs only. Straps across the cell rows had stopped the grid generator on unrepaired Metal1 channels.
+     - low
+     - Metal5 straps 1.0 um wide halfway between rails across the cell rows, joining the TopMetal1 straps. The cause of the stop was a strap over or near a rail, which blocks that rail's stacked vias to TopMetal1.
+     - route-10 sign-off (grid, IR, DRC); ``make current-density``
+   * - F3
+     - Four mutants survived (extrapolator in-flight flag, tracker head-slot flag, map mark-index enable, register port held-address enable), argued unobservable but not proved.
+     - low
+     - See the README's open items and ``runs/mutant_proofs.rst`` for each mutant's test or proof.
+     - mutant check; mutant proofs
+   * - F4
+     - Fast-corner hold in route-8 was +0.035 ns against 40 ps of uncertainty on an SRAM input, and the ECO revision raises the uncertainty to 60 ps. route-9 then missed hold by 1.4 ps on bank 4's ``A_DIN[17]``, 0.10 ns below the flow's global-route estimate.
+     - medium
+     - Hold margin of the flow raised to 0.14 ns; the ECO forecast is counted by class (SRAM inputs, port outputs, other) at every corner with the ECO revision's limits.
+     - ``make eco-forecast``; route-10 sign-off

@@ -136,5 +136,25 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0
      - 1.056
      - :doc:`signoff_route8`
+   * - route-9
+     - port registers by their pins, Metal5 straps across the rows
+     - GDS, whole sign-off (FAIL: hold, fanout)
+     - 61,968
+     - +0.590 / 0 (sign-off)
+     - -0.001 (sign-off)
+     - 0
+     - 0
+     - 1.051
+     - :doc:`closure_route10`
+   * - route-10
+     - hold margin 0.14 ns, fanout limit on the tree; frozen base
+     - GDS, whole sign-off (PASS), own checks pass
+     - 62,234
+     - +0.534 / 0 (sign-off)
+     - +0.036 (sign-off)
+     - 0
+     - 0
+     - 1.055
+     - :doc:`closure_route10`
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`. ``runs/signoff.csv`` holds the main figures of route-8's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`. ``runs/signoff.csv`` holds the main figures of route-10's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.

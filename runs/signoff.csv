@@ -2,17 +2,17 @@ name,figure,value
 slice_conceal,bench_conceal_cycles_per_mb,56.81
 slice_conceal,bench_map_cycles_per_mb,4
 slice_conceal,bench_vector_latency_cycles,12
-slice_conceal,cell_area_um2,1.05565e+06
+slice_conceal,cell_area_um2,1.05506e+06
 slice_conceal,core_area_um2,4.63842e+06
 slice_conceal,die_area_um2,4.7245e+06
 slice_conceal,excepted_endpoints,5022
 slice_conceal,exceptions,12
-slice_conceal,hold_slack_ns,0.034558
+slice_conceal,hold_slack_ns,0.036461
 slice_conceal,lost_picture_ms,1.70423
 slice_conceal,max_delays_ns,28.333
 slice_conceal,period_ns,8.333
-slice_conceal,power_mw,56.7439
-slice_conceal,setup_slack_ns,0.708395
+slice_conceal,power_mw,55.8335
+slice_conceal,setup_slack_ns,0.534326
 slice_conceal,synth_cells,50800
 slice_conceal,timed_endpoints,44081
-slice_conceal,wire_length_um,4.45965e+06
+slice_conceal,wire_length_um,4.15679e+06

@@ -399,10 +399,12 @@ bench:
 	signoff run -j $(BENCH_THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 # The routed layout and the checks that read it: the scan shift and the reset
-# check on its netlist, and the clock and hold-buffer figures, each with the
-# target that must fail on a broken input.
-ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test check-route
-	@echo "ci-layout: 6 passed, 0 failed"
+# check on its netlist, the clock and hold-buffer figures, the port distances
+# and the frozen netlist's checksums, each with the target that must fail on a
+# broken input.
+ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test check-route port-distance \
+  freeze-check freeze-check-test
+	@echo "ci-layout: 9 passed, 0 failed"
 
 test: model-test bench ci-flow ci-layout
 

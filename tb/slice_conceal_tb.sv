@@ -1843,6 +1843,38 @@ module slice_conceal_tb;
     settle_and_check(200);
   endtask
 
+  // RUN: QUEUE TIMING
+  // Not among the sign-off runs. The mutant runs use it to keep tokens waiting on
+  // a full range queue while the scheduler starts on a new head picture.
+  task automatic run_queue_timing();
+    model_on = 1'b1;
+    configure(30, 9, 1'b1);
+
+    // Tags 0 and 1 whole; tag 1 stays unreleased
+    token_queue.push_back(make_token(COMPLETION, 0, 0, 269));
+    queue_entries(0, 0, 269, 20);
+    token_queue.push_back(make_token(COMPLETION, 1, 0, 269));
+    queue_entries(1, 0, 269, 20);
+    wait_for_releases(1, 20000);
+    rel_hold = 1'b1;
+    wait_for_tokens(20000);
+    wait_for_entries(20000);
+
+    // Tag 2: 45 ranges of five lost macroblocks, of which 13 wait for the queue
+    for (int index = 0; index < 45; index++) begin
+      token_queue.push_back(make_token(LOSS, 2, 6 * index, 6 * index + 4));
+      token_queue.push_back(make_token(COMPLETION, 2, 6 * index + 5, 6 * index + 5));
+    end
+    token_queue.push_back(make_token(PICTURE_END, 2, 0, 0));
+    wait_cycles(600);
+    if (tok_ready !== 1'b0 || token_queue.size() == 0) fail("the tokens of tag 2 are not held behind a full range queue");
+    rel_hold = 1'b0;
+    wait_for_tokens(40000);
+    for (int index = 0; index < 45; index++) entry_queue.push_back(random_entry(2, 6 * index + 5, 20, 40, 24));
+    wait_for_releases(3, 40000);
+    settle_and_check(200);
+  endtask
+
   // RUN: ROW DEADLINES
   task automatic wait_until_cycle(input longint target);
     while (cycle < target) @(posedge clk);
@@ -2180,6 +2212,7 @@ module slice_conceal_tb;
       "deadlines": run_deadlines();
       "registers_and_errors": run_registers_and_errors();
       "field_and_map": run_field_and_map();
+      "queue_timing": run_queue_timing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -21,6 +21,7 @@ EQUIV_DIR    := $(shell readlink -f $(BUILD))/equivalence
 # THREADS
 SYNTH_THREADS  ?= 4
 LAYOUT_THREADS ?= 8
+MUTANT_THREADS ?= 3
 
 # DESIGN
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -272,6 +273,150 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
 
 test: model-test bench ci-flow ci-layout
 
+# MUTANT PROOFS
+# Each patch in tests/mutants puts one surviving mutant of the sign-off's draw
+# into a copy of the RTL, and the unit is proved equal to the original at its
+# ports. The tracker needs no assumption and goes to the equivalence check,
+# once against the original and once against its own RTL. The register port
+# and the map are equal only under rules of their inputs, which the
+# equivalence check can't take, so sby proves them with the rules as
+# assumptions (abc pdr, unbounded); the buffer in front of the map is proved
+# to keep the rule that the map's proof assumes of it. A proof that ends
+# undecided or in its time limit fails. mutant-proofs-test runs each proof on
+# a patch that is a real fault and passes only where that proof fails with
+# the expected message.
+MUTANT_SET   ?= proof
+MUTANT_DIR    = $(shell readlink -f $(BUILD))/mutants/$(MUTANT_SET)
+MUTANT_TESTS := tests/mutants
+
+TRACKER_PATCH ?= $(MUTANT_TESTS)/tracker_free_slot.patch
+PORT_PATCH    ?= $(MUTANT_TESTS)/port_held_address.patch
+MAP_PATCH     ?= $(MUTANT_TESTS)/map_mark_index.patch
+BUFFER_PATCH  ?=
+
+TRACKER_FILES = rtl/slice_tracker.sv rtl/clock_gate.sv
+PORT_FILES    = rtl/register_port.sv rtl/sync_2ff.sv
+MAP_FILES     = rtl/propagation_map.sv
+BUFFER_FILES  = rtl/pipeline_register.sv
+
+# Arguments: the work folder, the patch and the files. Without a patch the
+# copy in mutant/ is the original; the buffer and the mark runs are patched
+# only in their failing runs.
+mutant_copy = rm -rf $(1) && mkdir -p $(1)/original $(1)/mutant && \
+  cp --parents $(3) $(1)/original/ && cp --parents $(3) $(1)/mutant/ \
+  $(if $(2),&& patch --quiet --fuzz=0 -p1 -d $(1)/mutant < $(2))
+
+# The mutated module is renamed, so that sby reads both copies side by side.
+mutant_rename = sed -i 's/^module $(2) (/module $(2)_mutant (/' $(1)/mutant/rtl/$(2).sv
+
+# Arguments: the work folder and the job's name.
+mutant_sby = cd $(1) && sby -j $(MUTANT_THREADS) -f $(2).sby > $(2).out 2>&1; \
+  status=$$?; grep -E 'summary: (engine|Elapsed clock)|failed assertion|DONE' $(2).out | cut -c 14-; exit $$status
+
+mutant-proofs: mutant-tracker mutant-port mutant-map mutant-buffer
+	@echo "mutant-proofs: 4 passed, 0 failed"
+
+mutant-tracker:
+	$(call mutant_copy,$(MUTANT_DIR)/tracker,$(TRACKER_PATCH),$(TRACKER_FILES))
+	mkdir -p $(MUTANT_DIR)/tracker/net
+	$(call MUTANT_SYNTH,slice_tracker,$(MUTANT_DIR)/tracker,$(TRACKER_FILES))
+	$(call MUTANT_REFERENCE,slice_tracker,$(MUTANT_DIR)/tracker,$(TRACKER_FILES),mutant)
+	$(call MUTANT_REFERENCE,slice_tracker,$(MUTANT_DIR)/tracker,$(TRACKER_FILES),original)
+	$(call MUTANT_JOB,slice_tracker,$(MUTANT_DIR)/tracker,mutant)
+	$(call MUTANT_JOB,slice_tracker,$(MUTANT_DIR)/tracker,original)
+	$(call MUTANT_EQUIV,$(MUTANT_DIR)/tracker,mutant)
+	$(call MUTANT_EQUIV,$(MUTANT_DIR)/tracker,original)
+
+mutant-port:
+	$(call mutant_copy,$(MUTANT_DIR)/port,$(PORT_PATCH),$(PORT_FILES))
+	$(call mutant_rename,$(MUTANT_DIR)/port,register_port)
+	cp $(MUTANT_TESTS)/register_port.sby $(MUTANT_TESTS)/register_port_proof.sv $(MUTANT_DIR)/port/
+	$(call mutant_sby,$(MUTANT_DIR)/port,register_port)
+
+mutant-map:
+	$(call mutant_copy,$(MUTANT_DIR)/map,$(MAP_PATCH),$(MAP_FILES))
+	$(call mutant_rename,$(MUTANT_DIR)/map,propagation_map)
+	cp $(MUTANT_TESTS)/propagation_map.sby $(MUTANT_TESTS)/propagation_map_proof.sv $(MUTANT_TESTS)/stand_ins.v $(MUTANT_DIR)/map/
+	$(call mutant_sby,$(MUTANT_DIR)/map,propagation_map)
+
+mutant-buffer:
+	$(call mutant_copy,$(MUTANT_DIR)/buffer,$(BUFFER_PATCH),$(BUFFER_FILES))
+	cp $(MUTANT_TESTS)/pipeline_register.sby $(MUTANT_TESTS)/pipeline_register_proof.sv $(MUTANT_DIR)/buffer/
+	$(call mutant_sby,$(MUTANT_DIR)/buffer,pipeline_register)
+
+FAULT = $(MAKE) --no-print-directory MUTANT_SET=fault
+FAULT_DIR = $(shell readlink -f $(BUILD))/mutants/fault
+
+mutant-proofs-test:
+	! $(FAULT) mutant-tracker TRACKER_PATCH=$(MUTANT_TESTS)/tracker_free_slot_fault.patch
+	grep -qF '$(MUTANT_NOT_EQUAL)' $(call mutant_equiv_out,$(FAULT_DIR)/tracker,original)
+	! $(FAULT) mutant-port PORT_PATCH=$(MUTANT_TESTS)/port_held_address_fault.patch
+	grep -q 'failed assertion register_port_proof.address_equal' $(FAULT_DIR)/port/register_port.out
+	! $(FAULT) mutant-map MAP_PATCH=$(MUTANT_TESTS)/map_mark_index_fault.patch
+	grep -q 'failed assertion propagation_map_proof' $(FAULT_DIR)/map/propagation_map.out
+	! $(FAULT) mutant-buffer BUFFER_PATCH=$(MUTANT_TESTS)/pipeline_register_fault.patch
+	grep -q 'failed assertion pipeline_register_proof.word_held' $(FAULT_DIR)/buffer/pipeline_register.out
+	@echo "mutant-proofs-test: each of the 4 proofs failed on its fault"
+
+# MUTANT RUNS
+# Simulations behind the record of the mutants, on copies of the RTL.
+# - The map's proof assumes that the datapath never waits for the map to take a
+#   mark. Every sign-off run of the testbench is repeated with a monitor that
+#   fails on such a wait.
+# - The extrapolator's mutant is not equal to the original at the ports. Every
+#   sign-off run and the run queue_timing are made on both copies with a trace
+#   of the outputs, and the target fails unless some traces differ while every
+#   run passes.
+RUNS_DIR        = $(shell readlink -f $(BUILD))/mutant_runs
+MARK_PATCH     ?=
+TIMING_PATCH   ?= $(MUTANT_TESTS)/extrapolator_in_flight.patch
+BENCH_PLUSARGS  = python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'
+CLK_PERIOD      = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+mutant-runs: mutant-marks mutant-timing
+	@echo "mutant-runs: 2 passed, 0 failed"
+
+mutant-marks:
+	$(call mutant_copy,$(RUNS_DIR)/marks,$(MARK_PATCH),$(RTL_FILES))
+	@$(BENCH_PLUSARGS) | while read -r args; do \
+	  log=$(RUNS_DIR)/marks/$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
+	  $(call RTL_SIM,$(RUNS_DIR)/marks/mutant,$(MUTANT_TESTS)/mark_monitor.sv,$$log,$$args +period_ns=$(CLK_PERIOD)); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log || ! grep -q 'mark monitor:' $$log; then \
+	    grep -m 3 -i -E 'mark waited|bench fail|error' $$log; echo "mutant-marks: $$args failed (status $$status)"; exit 1; fi; \
+	  echo "$$args: $$(grep -o 'mark monitor: .*' $$log)"; \
+	done
+
+mutant-timing:
+	$(call mutant_copy,$(RUNS_DIR)/timing,$(TIMING_PATCH),$(RTL_FILES))
+	@{ $(BENCH_PLUSARGS); echo +test=queue_timing; } | { differing=0; while read -r args; do \
+	  name=$(RUNS_DIR)/timing/$$(echo $$args | tr -d '+' | tr ' =' ',_'); \
+	  for copy in original mutant; do \
+	    $(call RTL_SIM,$(RUNS_DIR)/timing/$$copy,$(MUTANT_TESTS)/port_trace.sv,$$name.$$copy.log,$$args +period_ns=$(CLK_PERIOD) +trace=$$name.$$copy.txt); \
+	    grep -qx 'BENCH PASS' $$name.$$copy.log && ! grep -q 'BENCH FAIL' $$name.$$copy.log \
+	      || { echo "mutant-timing: $$args failed on the $$copy copy"; exit 1; }; \
+	  done; \
+	  if python3 $(MUTANT_TESTS)/compare_traces.py $$name.original.txt $$name.mutant.txt > $$name.compare; then \
+	    differing=$$((differing + 1)); echo "$$args: $$(cat $$name.compare)"; \
+	  elif [ $$? -ne 3 ]; then cat $$name.compare; exit 1; fi; \
+	done; \
+	if [ $$differing -eq 0 ]; then echo "mutant-timing: no port difference in any run"; exit 1; fi; \
+	echo "mutant-timing: the ports differ in $$differing runs, and every run passed on both copies"; }
+
+mutant-runs-test:
+	mkdir -p $(RUNS_DIR)
+	! $(MAKE) --no-print-directory mutant-marks RUNS_DIR=$(RUNS_DIR)/fault MARK_PATCH=$(MUTANT_TESTS)/map_mark_ready_fault.patch > $(RUNS_DIR)/fault_marks.out 2>&1
+	grep -q 'a mark waited for the map' $(RUNS_DIR)/fault_marks.out
+	! $(MAKE) --no-print-directory mutant-timing RUNS_DIR=$(RUNS_DIR)/fault TIMING_PATCH= > $(RUNS_DIR)/fault_timing.out 2>&1
+	grep -q 'no port difference in any run' $(RUNS_DIR)/fault_timing.out
+	@echo "mutant-runs-test: the monitor found the waits and equal copies showed no difference"
+
+ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test
+	@echo "ci-mutants: 4 passed, 0 failed"
+
+.PHONY: mutant-proofs mutant-tracker mutant-port mutant-map mutant-buffer mutant-proofs-test
+.PHONY: mutant-runs mutant-marks mutant-timing mutant-runs-test ci-mutants
+
 # PICTURES
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
   openroad -no_init -exit scripts/layout_pictures.tcl > $(LAYOUT_DIR)/pictures.log 2>&1
@@ -284,7 +429,7 @@ pictures: $(FINAL_GDS)
 	PICTURE_GRID=1 PICTURE_PIXELS=600 PICTURE_DEF=$(abspath $(FINAL_DIR))/$(TOP).def PICTURE_PNG=$(abspath runs/layout_small.png) $(PICTURE_RUN)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early $(BUILD)/mutants $(BUILD)/mutant_runs
 
 FORCE:
 

@@ -29,6 +29,7 @@ FLOW_SDC  ?= constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
+include tools/proofs.mk
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and settings. It is rewritten

@@ -408,7 +408,7 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
   freeze-check freeze-check-test
 	@echo "ci-layout: 9 passed, 0 failed"
 
-test: model-test bench ci-flow ci-layout
+test: model-test bench ci-mutants ci-flow ci-layout
 
 # MUTANT PROOFS
 # Each patch in tests/mutants puts one surviving mutant of the sign-off's draw

@@ -50,12 +50,9 @@ Tracker's free slot (27)
 
 ``free_slot`` is true when either picture slot is empty. The mutant looks only at the slot after the head, so the two differ only while the head slot is empty and the other one is full. No input reaches that state. The reset empties both slots, a picture opens into the head slot whenever that one is empty, and a release empties the head slot and moves the head to the other one.
 
-The mutated tracker is synthesized alone (12,186 cells, 2,353 registers) and the equivalence check compares that netlist with the reference of the original unit and with the reference of its own RTL. Both runs start from two cycles of ``rst_n``, with ``scan_en`` held at 0 and the registers free to differ in encoding::
+The mutated tracker is synthesized alone (12,186 cells, 2,353 registers) and the equivalence check compares that netlist with the reference of the original unit and with the reference of its own RTL. Both runs start from two cycles of ``rst_n``, with ``scan_en`` held at 0 and the registers free to differ in encoding. Both proved the two equal, with exit status 0 (the check's own verdict line is quoted in ``tools/README.rst``).
 
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free
-    (not paired one to one), assuming inputs held at constants: scan_en=0 ...
-
-With ``tracker_free_slot_fault.patch`` (the other slot's flag stuck at 1, so a second picture can't open) the same job ends in ``Verdict: NOT-EQUIVALENT (exit 1)`` after 26 s.
+With ``tracker_free_slot_fault.patch`` (the other slot's flag stuck at 1, so a second picture can't open) the same job finds the two different, with exit status 1, after 26 s.
 
 Register port's held address (102)
 ----------------------------------

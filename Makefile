@@ -40,8 +40,9 @@ update_stamp = mkdir -p $(@D) && cat $(1) > /dev/null && \
 # that their changes restart the layout at the clock tree.
 ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
 
+# The ECO's scripts lie in flow/eco, which is no input of the base layout.
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES),$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
 ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
 EQUIV_INPUTS  = $(RESULTS)/3_5_place_dp.v $(RTL_COPY) $(EQUIV_TEMPLATE) tools/tools.mk
 
@@ -150,6 +151,50 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS)
 	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_views.tcl > $(VIEWS_DIR)/$(corner).log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/$(corner).log; exit 1; };)
 	ls -l $(VIEWS_DIR)
+
+# ECO REVISION
+# The ECO is made on the frozen base's final database, in a flow variant of
+# its own, and never starts the base's stages. Its stamp holds the base
+# database's content, so a new base makes it run again. The steps are in
+# flow/eco, each writing a database and a report into build/eco, and the
+# flow's final report and GDS steps finish it. Hold is repaired at the
+# typical corner too.
+include tools/eco.mk
+
+ECO_DIR      := $(BUILD)/eco
+ECO_FINAL    := $(ECO_DIR)/final
+ECO_GDS      := $(ECO_FINAL)/$(TOP).gds
+ECO_RESULTS  := $(abspath $(LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/eco
+ECO_REPORTS  := $(abspath $(LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/eco
+ECO_WORK     := $(foreach kind,results logs reports objects,$(abspath $(LAYOUT_DIR))/$(kind)/ihp-sg13g2/$(TOP)/eco)
+BASE_DB      := $(RESULTS)/6_final.odb
+BASE_DEF     := $(FINAL_DIR)/$(TOP).def
+ECO_INPUTS    = $(BASE_DB) $(SDC_FILES) $(wildcard flow/eco/*.tcl) flow/config.mk flow/route.mk flow/fastroute.tcl \
+  flow/global_route_layers.tcl flow/final_report.tcl flow/timing_summary.tcl scripts/stage_report.tcl \
+  scripts/eco_forecast.tcl tools/tools.mk tools/eco.mk
+ECO_MAKE      = REVISION=eco $(FLOW_MAKE) FLOW_VARIANT=eco CORNERS="slow typ fast" \
+  TYP_LIB_FILES="$(call view_libs,typ_1p20V_25C)"
+
+$(STAMP_DIR)/eco.sha256: FORCE | $(BASE_DB)
+	@$(call update_stamp,$(ECO_INPUTS),$(LAYOUT_THREADS))
+
+$(BASE_DB):
+	@echo "the ECO needs the base layout's $@, which make final builds"; exit 1
+
+eco: $(ECO_GDS)
+
+$(ECO_GDS): $(STAMP_DIR)/eco.sha256
+	rm -rf $(ECO_DIR) $(ECO_WORK)
+	mkdir -p $(ECO_DIR)
+	ECO_BASE_DB=$(BASE_DB) ECO_DIR=$(abspath $(ECO_DIR)) ECO_HOLD_REPAIR="$(ECO_HOLD_REPAIR)" \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=6_eco > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	$(ECO_MAKE) do-6_report do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.gds $@
+	@cat $(ECO_DIR)/0_base_timing.txt $(ECO_DIR)/5_eco_timing.txt $(ECO_REPORTS)/6_final_summary.txt
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it doesn't measure.
@@ -284,8 +329,9 @@ pictures: $(FINAL_GDS)
 	PICTURE_GRID=1 PICTURE_PIXELS=600 PICTURE_DEF=$(abspath $(FINAL_DIR))/$(TOP).def PICTURE_PNG=$(abspath runs/layout_small.png) $(PICTURE_RUN)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early $(ECO_DIR)
 
 FORCE:
 
+.PHONY: eco
 .PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE

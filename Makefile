@@ -196,6 +196,24 @@ $(ECO_GDS): $(STAMP_DIR)/eco.sha256
 	cp $(ECO_RESULTS)/6_final.gds $@
 	@cat $(ECO_DIR)/0_base_timing.txt $(ECO_DIR)/5_eco_timing.txt $(ECO_REPORTS)/6_final_summary.txt
 
+# ECO CHANGES
+# Every cell that the ECO moved, with the added or resized cell that it made
+# room for, and the share of the base's instances that it added or resized.
+eco-changes: $(ECO_GDS)
+	python3 scripts/eco_changes.py --base $(BASE_DEF) --eco $(ECO_FINAL)/$(TOP).def
+
+# The bad case adds and resizes a fifth of its cells, removes one, moves one
+# beside no change and one too far.
+eco-changes-test:
+	mkdir -p $(BUILD)/eco_test
+	python3 scripts/eco_changes.py --expect-failure --base tests/cases/eco_bad/base.def --eco tests/cases/eco_bad/eco.def \
+	  > $(BUILD)/eco_test/changes.log || { cat $(BUILD)/eco_test/changes.log; exit 1; }
+	grep -q "base's instances, over 3%" $(BUILD)/eco_test/changes.log
+	grep -q "_003_ (sg13g2_a21oi_1) was removed" $(BUILD)/eco_test/changes.log
+	grep -q "_005_ moved 1.00 um with no added or resized cell within 20 um" $(BUILD)/eco_test/changes.log
+	grep -q "hold2 moved 90.00 um for hold3" $(BUILD)/eco_test/changes.log
+	@echo "eco-changes-test: the share, the removed cell and both moves were found"
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it doesn't measure.
 signoff: $(FINAL_GDS)
@@ -237,19 +255,32 @@ outline: $(PLACED_DEF)
 outline-test: $(PLACED_DEF)
 	python3 scripts/derive_outline.py --expect-failure --def $(PLACED_DEF) --config tests/cases/layout_bad.mk
 
+# The ECO's cells, filler left out, must still fit the frozen outline.
+outline-eco: $(ECO_GDS)
+	python3 scripts/derive_outline.py --def $(ECO_FINAL)/$(TOP).def --config flow/config.mk
+
 # Clock arrivals are read in a session of each corner, as sign-off times them.
 CHECK_DIR := $(LAYOUT_DIR)/checks
 
+# $(1) the flow's results and reports, $(2) the final folder, $(3) the check
+# folder, $(4) the environment of the revision
+define check_route
+	rm -rf $(3)
+	mkdir -p $(3)
+	$(foreach corner,$(VIEW_CORNERS),$(4) CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
+	  CHECK_DB=$(1)/6_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(1)/6_final.spef \
+	  CHECK_REPORT=$(abspath $(3))/clocks_$(corner).txt \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/clock_report.tcl > $(3)/clocks_$(corner).log 2>&1 \
+	  || { tail -20 $(3)/clocks_$(corner).log; exit 1; };)
+	python3 scripts/check_route.py --def $(2)/$(TOP).def --forecast $(subst /results/,/reports/,$(1))/6_final_eco_forecast.txt \
+	  --clocks $(foreach corner,$(VIEW_CORNERS),$(3)/clocks_$(corner).txt)
+endef
+
 check-route: $(FINAL_GDS)
-	rm -rf $(CHECK_DIR)
-	mkdir -p $(CHECK_DIR)
-	$(foreach corner,$(VIEW_CORNERS),CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
-	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(RESULTS)/6_final.spef \
-	  CHECK_REPORT=$(abspath $(CHECK_DIR))/clocks_$(corner).txt \
-	  $(LAYOUT_EXE) -threads 1 -exit scripts/clock_report.tcl > $(CHECK_DIR)/clocks_$(corner).log 2>&1 \
-	  || { tail -20 $(CHECK_DIR)/clocks_$(corner).log; exit 1; };)
-	python3 scripts/check_route.py --def $(FINAL_DIR)/$(TOP).def --forecast $(REPORTS)/6_final_eco_forecast.txt \
-	  --clocks $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/clocks_$(corner).txt)
+	$(call check_route,$(RESULTS),$(FINAL_DIR),$(CHECK_DIR),)
+
+check-route-eco: $(ECO_GDS)
+	$(call check_route,$(ECO_RESULTS),$(ECO_FINAL),$(ECO_DIR)/checks,REVISION=eco)
 
 check-route-test:
 	python3 scripts/check_route.py --expect-failure --def tests/cases/route_bad/final.def \
@@ -293,11 +324,23 @@ reset-x-check-test: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
 	grep -q "$(RESET_OFF_PORT) is x" $(SIM_DIR)/reset_off_final.log
 	@echo "reset-x-check-test: $(RESET_OFF_PORT) without reset was found in both netlists"
 
-.PHONY: scan-check scan-check-test reset-x-check reset-x-check-test
+# The ECO's final netlist must shift through as many flops as the base's,
+# since the ECO adds no register.
+ECO_NETLIST := $(ECO_FINAL)/$(TOP).v
+
+scan-check-eco: $(ECO_GDS)
+	mkdir -p $(SIM_DIR)/eco
+	$(call NETLIST_SIM,scan_shift_tb,$(ECO_NETLIST),$(SIM_DIR)/eco/scan.log,$(scan_flops))
+
+reset-x-check-eco: $(ECO_GDS)
+	mkdir -p $(SIM_DIR)/eco
+	$(call NETLIST_SIM,reset_x_tb,$(ECO_NETLIST),$(SIM_DIR)/eco/reset_final.log)
+
+.PHONY: scan-check scan-check-test reset-x-check reset-x-check-test scan-check-eco reset-x-check-eco
 
 # CI
-ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test
-	@echo "ci-flow: 9 passed, 0 failed"
+ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test eco-changes-test
+	@echo "ci-flow: 10 passed, 0 failed"
 
 # FUNCTION
 # The model's tests, then the testbench on the RTL with its coverage and mutants.
@@ -333,5 +376,5 @@ clean:
 
 FORCE:
 
-.PHONY: eco
+.PHONY: eco eco-changes eco-changes-test outline-eco check-route-eco
 .PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE

@@ -19,12 +19,15 @@ SITE = 0.48             # um, site width
 ROW = 3.78              # um, row height
 MARGIN = (9.6, 7.56)    # um between die and core, x and y: 20 sites, 2 rows
 TOLERANCE = 0.01        # largest share by which the flow's core may differ
+FILLER = ("sg13g2_fill_", "sg13g2_decap_")   # filler of a final layout takes no share
 
 
 def derive(layout):
     sizes = cell_sizes()
     cells = macros = 0.0
     for master, *_rest in layout.components.values():
+        if master.startswith(FILLER):
+            continue
         if master in (BANK, MAP):
             width, height = macro_size(master)
             macros += width * height

@@ -138,19 +138,34 @@ sram_corner = $(subst m40C,m55C,$(1))
 view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(call sram_corner,$(1)).lib)
 
+# The SDC of each sign-off mode is written from a session of the slow corner
+# with the parasitics in, since its port budgets count from register clock
+# pins that the layout decides.
+MODES = func shift
+
+# $(1) the flow's results, $(2) the final folder, $(3) the views folder,
+# $(4) the environment of the revision
+define write_views
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(2)/$(TOP).gds $(2)/$(TOP).v $(3)/
+	cp $(1)/6_final.spef $(3)/$(TOP).spef
+	grep -v "^set_driving_cell" $(1)/6_final.sdc > $(3)/$(TOP).sdc
+	$(foreach corner,$(VIEW_CORNERS),$(4) VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
+	  VIEW_DB=$(1)/6_final.odb VIEWS_DIR=$(abspath $(3)) TOP=$(TOP) \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_views.tcl > $(3)/$(corner).log 2>&1 \
+	  || { tail -20 $(3)/$(corner).log; exit 1; };)
+	$(foreach mode,$(MODES),$(4) VIEW_LIBS="$(call view_libs,slow_1p08V_125C)" VIEW_DB=$(1)/6_final.odb \
+	  VIEW_SPEF=$(1)/6_final.spef VIEW_MODE_SDC=constraints/$(mode).sdc VIEW_SDC=$(abspath $(3))/$(TOP)_$(mode).sdc \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_mode_sdc.tcl > $(3)/$(mode).log 2>&1 \
+	  || { tail -20 $(3)/$(mode).log; exit 1; };)
+	ls -l $(3)
+endef
+
 views: $(VIEWS_DIR)/$(TOP).lef
 
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS)
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(VIEWS_DIR)/
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/$(TOP).sdc
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_DIR)) TOP=$(TOP) \
-	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_views.tcl > $(VIEWS_DIR)/$(corner).log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/$(corner).log; exit 1; };)
-	ls -l $(VIEWS_DIR)
+	$(call write_views,$(RESULTS),$(FINAL_DIR),$(VIEWS_DIR),)
 
 # ECO REVISION
 # The ECO is made on the frozen base's final database, in a flow variant of
@@ -195,6 +210,14 @@ $(ECO_GDS): $(STAMP_DIR)/eco.sha256
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
 	cp $(ECO_RESULTS)/6_final.gds $@
 	@cat $(ECO_DIR)/0_base_timing.txt $(ECO_DIR)/5_eco_timing.txt $(ECO_REPORTS)/6_final_summary.txt
+
+# ECO VIEWS
+ECO_VIEWS_DIR := $(BUILD)/views_eco
+
+views-eco: $(ECO_VIEWS_DIR)/$(TOP).lef
+
+$(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_GDS)
+	$(call write_views,$(ECO_RESULTS),$(ECO_FINAL),$(ECO_VIEWS_DIR),REVISION=eco)
 
 # ECO CHANGES
 # Every cell that the ECO moved, with the added or resized cell that it made
@@ -372,9 +395,9 @@ pictures: $(FINAL_GDS)
 	PICTURE_GRID=1 PICTURE_PIXELS=600 PICTURE_DEF=$(abspath $(FINAL_DIR))/$(TOP).def PICTURE_PNG=$(abspath runs/layout_small.png) $(PICTURE_RUN)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early $(ECO_DIR) $(ECO_VIEWS_DIR)
 
 FORCE:
 
-.PHONY: eco eco-changes eco-changes-test outline-eco check-route-eco
+.PHONY: eco views-eco eco-changes eco-changes-test outline-eco check-route-eco
 .PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE

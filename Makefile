@@ -238,10 +238,20 @@ eco-changes-test:
 	@echo "eco-changes-test: the share, the removed cell and both moves were found"
 
 # SIGN-OFF
-# The whole sign-off, then the project's own checks of what it doesn't measure.
+# The whole sign-off of each revision, the base first, then the project's own
+# checks of what it doesn't measure. The checks of port distances and current
+# density are to join both lists.
+OWN_CHECKS     = outline check-route scan-check reset-x-check
+OWN_CHECKS_ECO = outline-eco check-route-eco scan-check-eco reset-x-check-eco eco-changes
+
 signoff: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory outline check-route scan-check reset-x-check
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory signoff-eco
+
+signoff-eco: $(ECO_GDS)
+	signoff run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/eco
+	$(MAKE) --no-print-directory $(OWN_CHECKS_ECO)
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan held off.
@@ -399,5 +409,5 @@ clean:
 
 FORCE:
 
-.PHONY: eco views-eco eco-changes eco-changes-test outline-eco check-route-eco
+.PHONY: eco views-eco eco-changes eco-changes-test signoff-eco outline-eco check-route-eco
 .PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE

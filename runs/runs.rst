@@ -136,5 +136,15 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0
      - 1.056
      - :doc:`signoff_route8`
+   * - eco-route8
+     - ECO revision on route-8 (60 ps hold uncertainty, 1.0 ns transition)
+     - GDS, whole ECO sign-off (PASS), own checks pass
+     - 62,595
+     - +0.708 / 0 (sign-off)
+     - +0.032 (sign-off)
+     - 0
+     - 0
+     - 1.056
+     - :doc:`eco_trial_route8`
 
-``runs/signoff.csv`` holds the main figures of route-8's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.
+``runs/signoff.csv`` holds the main figures of route-8's sign-off run, and under ``slice_conceal_eco`` those of the ECO trial on route-8. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.

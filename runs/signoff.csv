@@ -16,3 +16,21 @@ slice_conceal,setup_slack_ns,0.708395
 slice_conceal,synth_cells,50800
 slice_conceal,timed_endpoints,44081
 slice_conceal,wire_length_um,4.45965e+06
+slice_conceal_eco,bench_conceal_cycles_per_mb,56.81
+slice_conceal_eco,bench_map_cycles_per_mb,4
+slice_conceal_eco,bench_vector_latency_cycles,12
+slice_conceal_eco,cell_area_um2,1.05599e+06
+slice_conceal_eco,core_area_um2,4.63842e+06
+slice_conceal_eco,die_area_um2,4.7245e+06
+slice_conceal_eco,eco_changed_pct,0.0735376
+slice_conceal_eco,excepted_endpoints,5022
+slice_conceal_eco,exceptions,12
+slice_conceal_eco,hold_slack_ns,0.032281
+slice_conceal_eco,lost_picture_ms,1.70423
+slice_conceal_eco,max_delays_ns,28.333
+slice_conceal_eco,period_ns,8.333
+slice_conceal_eco,power_mw,56.7456
+slice_conceal_eco,setup_slack_ns,0.708395
+slice_conceal_eco,synth_cells,62479
+slice_conceal_eco,timed_endpoints,44081
+slice_conceal_eco,wire_length_um,4.46015e+06

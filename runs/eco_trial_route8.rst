@@ -170,7 +170,7 @@ What failed and what was not run
 --------------------------------
 
 - The first whole run, with a transition aim of 5% under the limit, failed only on ``record``, since ``runs/signoff.csv`` had no row for ``slice_conceal_eco``. Its worst slew was 0.959 ns at ``rebuffer10783/A``, where the ECO had read 0.947 ns. We raised the aim to 10%, which added 20 buffers, and the second run recorded the figures.
-- ``lock`` is not applicable in this worktree, which has no shared lock folder beside it. A copy of the project beside that folder passed ``lock``, with the note that the ECO's limits are its own: ``signoff/slice_conceal_eco.limits.toml`` is not locked.
+- ``lock`` was not applicable in this checkout, where the sign-off found no locked files to compare. In a checkout where it applies, ``lock`` passed on the ECO's configuration with the note that the ECO's limits are its own: ``signoff/slice_conceal_eco.limits.toml`` is not among the locked files.
 - The base's stamps in this build predate the last change of ``constraints/block.sdc`` and were made with ``LAYOUT_THREADS=8``, so ``make final`` here would start again from synthesis. The ECO never starts the base's stages and was not affected. ``make views`` and ``make check-route`` on the base were run with ``-o build/layout/final/slice_conceal.gds``.
 - ``make signoff`` as a whole (both revisions) was not run. The base's sign-off was not run again, and ``make test`` was not run.
 - The ECO's own extraction read fast hold 10 ps below the sign-off's (+0.022 against +0.032) and the worst slew about 1% under it.

@@ -36,7 +36,7 @@ Forecast and result
      - none below 0 at 60 ps; 2 below the 20 ps margin, both SRAM ``A_DIN`` at fast
    * - Instances changed
      - 7 (0.01%)
-     - 42 added and 4 resized, 0.074% of 62,565
+     - 42 added and 4 resized, 0.074% of the base's 62,553 standard cells
 
 The forecast reads the nominal extraction, while the ECO times the slow corner with 12% more capacitance and repairs every net from 0.9 ns up. Most nets over the limit are the ``store.bank_data`` outputs of the SRAM read registers (``sg13g2_sdfrbpq_1``), which drive the scan chain and the read logic. The forecast's three hold endpoints are its slack under 60 ps at 40 ps of uncertainty, which is slack under 40 ps at 60 ps. With the corner's capacitance the ECO found two of them under its own margin.
 

@@ -102,13 +102,13 @@ class Checker:
     # SHARE
     def check_share(self):
         added, resized = self.changed()
-        instances = len(self.base)
+        instances = sum(1 for master, *_rest in self.base.values() if cell_class(master) != "macro")
         counts = collections.Counter()
         for name in added:
             counts[("added", cell_class(self.eco[name][0]))] += 1
         for name in resized:
             counts[("resized", cell_class(self.base[name][0]))] += 1
-        print("  base instances: %d (filler left out)" % instances)
+        print("  base instances: %d standard cells (filler and macros left out)" % instances)
         print("  %-8s %-10s %6s %8s" % ("change", "class", "cells", "share"))
         for (kind, name), count in sorted(counts.items()):
             print("  %-8s %-10s %6d %7.3f%%" % (kind, name, count, 100.0 * count / instances))

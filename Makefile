@@ -225,7 +225,7 @@ $(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_GDS)
 eco-changes: $(ECO_GDS)
 	python3 scripts/eco_changes.py --base $(BASE_DEF) --eco $(ECO_FINAL)/$(TOP).def
 
-# The bad case adds and resizes a fifth of its cells, removes one, moves one
+# The bad case adds and resizes 2 of its 11 cells, removes one, moves one
 # beside no change and one too far.
 eco-changes-test:
 	mkdir -p $(BUILD)/eco_test

@@ -42,8 +42,9 @@ update_stamp = mkdir -p $(@D) && cat $(1) > /dev/null && \
 # that their changes restart the layout at the clock tree.
 ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
 
+# The ECO's scripts lie in flow/eco, which is no input of the base layout.
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES),$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
 ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/config.mk flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
 EQUIV_INPUTS  = $(RESULTS)/3_5_place_dp.v $(RTL_COPY) $(EQUIV_TEMPLATE) tools/tools.mk
 
@@ -139,25 +140,121 @@ sram_corner = $(subst m40C,m55C,$(1))
 view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(call sram_corner,$(1)).lib)
 
+# The SDC of each sign-off mode is written from a session of the slow corner
+# with the parasitics in, since its port budgets count from register clock
+# pins that the layout decides.
+MODES = func shift
+
+# $(1) the flow's results, $(2) the final folder, $(3) the views folder,
+# $(4) the environment of the revision
+define write_views
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(2)/$(TOP).gds $(2)/$(TOP).v $(3)/
+	cp $(1)/6_final.spef $(3)/$(TOP).spef
+	grep -v "^set_driving_cell" $(1)/6_final.sdc > $(3)/$(TOP).sdc
+	$(foreach corner,$(VIEW_CORNERS),$(4) VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
+	  VIEW_DB=$(1)/6_final.odb VIEWS_DIR=$(abspath $(3)) TOP=$(TOP) \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_views.tcl > $(3)/$(corner).log 2>&1 \
+	  || { tail -20 $(3)/$(corner).log; exit 1; };)
+	$(foreach mode,$(MODES),$(4) VIEW_LIBS="$(call view_libs,slow_1p08V_125C)" VIEW_DB=$(1)/6_final.odb \
+	  VIEW_SPEF=$(1)/6_final.spef VIEW_MODE_SDC=constraints/$(mode).sdc VIEW_SDC=$(abspath $(3))/$(TOP)_$(mode).sdc \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_mode_sdc.tcl > $(3)/$(mode).log 2>&1 \
+	  || { tail -20 $(3)/$(mode).log; exit 1; };)
+	ls -l $(3)
+endef
+
 views: $(VIEWS_DIR)/$(TOP).lef
 
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS)
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(VIEWS_DIR)/
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/$(TOP).sdc
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS_DIR)) TOP=$(TOP) \
-	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_views.tcl > $(VIEWS_DIR)/$(corner).log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/$(corner).log; exit 1; };)
-	ls -l $(VIEWS_DIR)
+	$(call write_views,$(RESULTS),$(FINAL_DIR),$(VIEWS_DIR),)
+
+# ECO REVISION
+# The ECO is made on the frozen base's final database, in a flow variant of
+# its own, and never starts the base's stages. Its stamp holds the base
+# database's content, so a new base makes it run again. The steps are in
+# flow/eco, each writing a database and a report into build/eco, and the
+# flow's final report and GDS steps finish it. Hold is repaired at the
+# typical corner too.
+include tools/eco.mk
+
+ECO_DIR      := $(BUILD)/eco
+ECO_FINAL    := $(ECO_DIR)/final
+ECO_GDS      := $(ECO_FINAL)/$(TOP).gds
+ECO_RESULTS  := $(abspath $(LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/eco
+ECO_REPORTS  := $(abspath $(LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/eco
+ECO_WORK     := $(foreach kind,results logs reports objects,$(abspath $(LAYOUT_DIR))/$(kind)/ihp-sg13g2/$(TOP)/eco)
+BASE_DB      := $(RESULTS)/6_final.odb
+BASE_DEF     := $(FINAL_DIR)/$(TOP).def
+ECO_INPUTS    = $(BASE_DB) $(SDC_FILES) $(wildcard flow/eco/*.tcl) flow/config.mk flow/route.mk flow/fastroute.tcl \
+  flow/global_route_layers.tcl flow/final_report.tcl flow/timing_summary.tcl scripts/stage_report.tcl \
+  scripts/eco_forecast.tcl tools/tools.mk tools/eco.mk
+ECO_MAKE      = REVISION=eco $(FLOW_MAKE) FLOW_VARIANT=eco CORNERS="slow typ fast" \
+  TYP_LIB_FILES="$(call view_libs,typ_1p20V_25C)"
+
+$(STAMP_DIR)/eco.sha256: FORCE | $(BASE_DB)
+	@$(call update_stamp,$(ECO_INPUTS),$(LAYOUT_THREADS))
+
+$(BASE_DB):
+	@echo "the ECO needs the base layout's $@, which make final builds"; exit 1
+
+eco: $(ECO_GDS)
+
+$(ECO_GDS): $(STAMP_DIR)/eco.sha256
+	rm -rf $(ECO_DIR) $(ECO_WORK)
+	mkdir -p $(ECO_DIR)
+	ECO_BASE_DB=$(BASE_DB) ECO_DIR=$(abspath $(ECO_DIR)) ECO_HOLD_REPAIR="$(ECO_HOLD_REPAIR)" \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=6_eco > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	$(ECO_MAKE) do-6_report do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.gds $@
+	@cat $(ECO_DIR)/0_base_timing.txt $(ECO_DIR)/5_eco_timing.txt $(ECO_REPORTS)/6_final_summary.txt
+
+# ECO VIEWS
+ECO_VIEWS_DIR := $(BUILD)/views_eco
+
+views-eco: $(ECO_VIEWS_DIR)/$(TOP).lef
+
+$(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_GDS)
+	$(call write_views,$(ECO_RESULTS),$(ECO_FINAL),$(ECO_VIEWS_DIR),REVISION=eco)
+
+# ECO CHANGES
+# Every cell that the ECO moved, with the added or resized cell that it made
+# room for, and the share of the base's instances that it added or resized.
+eco-changes: $(ECO_GDS)
+	python3 scripts/eco_changes.py --base $(BASE_DEF) --eco $(ECO_FINAL)/$(TOP).def
+
+# The bad case adds and resizes 2 of its 11 cells, removes one, moves one
+# beside no change and one too far.
+eco-changes-test:
+	mkdir -p $(BUILD)/eco_test
+	python3 scripts/eco_changes.py --expect-failure --base tests/cases/eco_bad/base.def --eco tests/cases/eco_bad/eco.def \
+	  > $(BUILD)/eco_test/changes.log || { cat $(BUILD)/eco_test/changes.log; exit 1; }
+	grep -q "base's instances, over 3%" $(BUILD)/eco_test/changes.log
+	grep -q "_003_ (sg13g2_a21oi_1) was removed" $(BUILD)/eco_test/changes.log
+	grep -q "_005_ moved 1.00 um with no added or resized cell within 20 um" $(BUILD)/eco_test/changes.log
+	grep -q "hold2 moved 90.00 um for hold3" $(BUILD)/eco_test/changes.log
+	@echo "eco-changes-test: the share, the removed cell and both moves were found"
 
 # SIGN-OFF
-# The whole sign-off, then the project's own checks of what it doesn't measure.
+# The whole sign-off of each revision, the base first, then the project's own
+# checks of what it doesn't measure. The checks of port distances and current
+# density run on both.
+OWN_CHECKS     = outline check-route scan-check reset-x-check port-distance current-density
+OWN_CHECKS_ECO = outline-eco check-route-eco scan-check-eco reset-x-check-eco eco-changes port-distance-eco \
+  current-density-eco
+
 signoff: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory outline check-route scan-check reset-x-check current-density
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory signoff-eco
+
+signoff-eco: $(ECO_GDS)
+	signoff run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/eco
+	$(MAKE) --no-print-directory $(OWN_CHECKS_ECO)
 
 # NETLIST FREEZE
 # The frozen base's netlist and DEF, as make rebuilds them from the frozen
@@ -223,19 +320,19 @@ outline-test: $(PLACED_DEF)
 # corner with REVISION=eco and joined over the corners by class. check-route
 # judges the forecast. The -test target joins made-up corner reports, whose
 # forecast check-route's script must fail, and one that is cut short.
-ECO_DIR  := $(LAYOUT_DIR)/eco_forecast
+FORECAST_DIR  := $(LAYOUT_DIR)/eco_forecast
 ECO_BAD  := tests/layout/eco_bad
 eco_join  = python3 scripts/eco_by_class.py --reports $(1) --summary $(2)
 
 eco-forecast: $(FINAL_GDS)
-	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR)
+	rm -rf $(FORECAST_DIR)
+	mkdir -p $(FORECAST_DIR)
 	$(foreach corner,$(VIEW_CORNERS),REVISION=eco CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
 	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(RESULTS)/6_final.spef \
-	  CHECK_REPORT=$(abspath $(ECO_DIR))/$(corner).txt \
-	  $(LAYOUT_EXE) -threads 1 -exit scripts/eco_by_class.tcl > $(ECO_DIR)/$(corner).log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/$(corner).log; exit 1; };)
-	$(call eco_join,$(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/$(corner).txt),$(ECO_DIR)/eco_forecast.txt)
+	  CHECK_REPORT=$(abspath $(FORECAST_DIR))/$(corner).txt \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/eco_by_class.tcl > $(FORECAST_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(FORECAST_DIR)/$(corner).log; exit 1; };)
+	$(call eco_join,$(foreach corner,$(VIEW_CORNERS),$(FORECAST_DIR)/$(corner).txt),$(FORECAST_DIR)/eco_forecast.txt)
 
 eco-forecast-test:
 	mkdir -p $(BUILD)/eco_forecast_test
@@ -252,19 +349,32 @@ eco-forecast-test:
 
 .PHONY: eco-forecast eco-forecast-test
 
+# The ECO's cells, filler left out, must still fit the frozen outline.
+outline-eco: $(ECO_GDS)
+	python3 scripts/derive_outline.py --def $(ECO_FINAL)/$(TOP).def --config flow/config.mk
+
 # Clock arrivals are read in a session of each corner, as sign-off times them.
 CHECK_DIR := $(LAYOUT_DIR)/checks
 
+# $(1) the flow's results and reports, $(2) the final folder, $(3) the check
+# folder, $(4) the environment of the revision, $(5) the ECO forecast
+define check_route
+	rm -rf $(3)
+	mkdir -p $(3)
+	$(foreach corner,$(VIEW_CORNERS),$(4) CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
+	  CHECK_DB=$(1)/6_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(1)/6_final.spef \
+	  CHECK_REPORT=$(abspath $(3))/clocks_$(corner).txt \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/clock_report.tcl > $(3)/clocks_$(corner).log 2>&1 \
+	  || { tail -20 $(3)/clocks_$(corner).log; exit 1; };)
+	python3 scripts/check_route.py --def $(2)/$(TOP).def --forecast $(5) \
+	  --clocks $(foreach corner,$(VIEW_CORNERS),$(3)/clocks_$(corner).txt)
+endef
+
 check-route: $(FINAL_GDS) eco-forecast
-	rm -rf $(CHECK_DIR)
-	mkdir -p $(CHECK_DIR)
-	$(foreach corner,$(VIEW_CORNERS),CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
-	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(RESULTS)/6_final.spef \
-	  CHECK_REPORT=$(abspath $(CHECK_DIR))/clocks_$(corner).txt \
-	  $(LAYOUT_EXE) -threads 1 -exit scripts/clock_report.tcl > $(CHECK_DIR)/clocks_$(corner).log 2>&1 \
-	  || { tail -20 $(CHECK_DIR)/clocks_$(corner).log; exit 1; };)
-	python3 scripts/check_route.py --def $(FINAL_DIR)/$(TOP).def --forecast $(ECO_DIR)/eco_forecast.txt \
-	  --clocks $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/clocks_$(corner).txt)
+	$(call check_route,$(RESULTS),$(FINAL_DIR),$(CHECK_DIR),,$(FORECAST_DIR)/eco_forecast.txt)
+
+check-route-eco: $(ECO_GDS)
+	$(call check_route,$(ECO_RESULTS),$(ECO_FINAL),$(ECO_DIR)/checks,REVISION=eco,$(ECO_REPORTS)/6_final_eco_forecast.txt)
 
 check-route-test:
 	python3 scripts/check_route.py --expect-failure --def tests/cases/route_bad/final.def \
@@ -303,6 +413,11 @@ port-distance: $(FINAL_GDS)
 	$(call port_session,$(call routed_layout),$(PORT_DIR)/routed.txt,$(PORT_DIR)/routed.log)
 	$(call port_judge,$(PORT_DIR)/routed.txt)
 
+port-distance-eco: $(ECO_GDS)
+	mkdir -p $(ECO_DIR)/port_distance
+	$(call port_session,REVISION=eco CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef,$(ECO_DIR)/port_distance/routed.txt,$(ECO_DIR)/port_distance/routed.log)
+	$(call port_judge,$(ECO_DIR)/port_distance/routed.txt)
+
 port-distance-placed: $(PLACED_DEF)
 	mkdir -p $(PORT_DIR)
 	$(call port_session,$(call placed_layout,$(PLACED_DEF)),$(PORT_DIR)/placed.txt,$(PORT_DIR)/placed.log)
@@ -316,7 +431,7 @@ port-distance-test: $(PLACED_DEF)
 	grep -F 'group cfg_: cfg_wdata[27] reaches $(PORT_TEST_CELL)/D at' $(PORT_DIR)/moved_judge.log
 	@echo "port-distance-test: the moved register was found"
 
-.PHONY: port-distance port-distance-placed port-distance-test
+.PHONY: port-distance port-distance-eco port-distance-placed port-distance-test
 
 # CURRENT DENSITY
 # The currents of the sign-off's IR analysis against the process
@@ -332,6 +447,9 @@ current_check = python3 scripts/current_density.py --ir $(1) --def $(CURRENT_DEF
 current-density:
 	$(call current_check,$(SIGNOFF_IR))
 
+current-density-eco:
+	$(MAKE) --no-print-directory current-density SIGNOFF_IR=$(BUILD)/signoff/eco/ir CURRENT_DEF=$(ECO_FINAL)/$(TOP).def
+
 current-density-test:
 	rm -rf $(CURRENT_DIR)
 	python3 tests/layout/scale_current.py $(SIGNOFF_IR) $(CURRENT_DIR)/scaled --scale Metal1 Metal1 10 --scale Metal2 Metal3 100
@@ -343,7 +461,7 @@ current-density-test:
 	grep "FAIL: currents could not be read: .*VSS.current.csv line [0-9]* unparsed" $(CURRENT_DIR)/broken.log
 	@echo "current-density-test: the scaled rail and via and the broken line were all found"
 
-.PHONY: current-density current-density-test
+.PHONY: current-density current-density-eco current-density-test
 
 # SCAN AND RESET SIMULATION
 # The shift runs on the final netlist, the reset check on the synthesized and
@@ -383,12 +501,24 @@ reset-x-check-test: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
 	grep -q "$(RESET_OFF_PORT) is x" $(SIM_DIR)/reset_off_final.log
 	@echo "reset-x-check-test: $(RESET_OFF_PORT) without reset was found in both netlists"
 
-.PHONY: scan-check scan-check-test reset-x-check reset-x-check-test
+# The ECO's final netlist must shift through as many flops as the base's,
+# since the ECO adds no register.
+ECO_NETLIST := $(ECO_FINAL)/$(TOP).v
+
+scan-check-eco: $(ECO_GDS)
+	mkdir -p $(SIM_DIR)/eco
+	$(call NETLIST_SIM,scan_shift_tb,$(ECO_NETLIST),$(SIM_DIR)/eco/scan.log,$(scan_flops))
+
+reset-x-check-eco: $(ECO_GDS)
+	mkdir -p $(SIM_DIR)/eco
+	$(call NETLIST_SIM,reset_x_tb,$(ECO_NETLIST),$(SIM_DIR)/eco/reset_final.log)
+
+.PHONY: scan-check scan-check-test reset-x-check reset-x-check-test scan-check-eco reset-x-check-eco
 
 # CI
 ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test \
-  eco-forecast-test port-distance-test
-	@echo "ci-flow: 11 passed, 0 failed"
+  eco-forecast-test port-distance-test eco-changes-test
+	@echo "ci-flow: 12 passed, 0 failed"
 
 # FUNCTION
 # The model's tests, then the testbench on the RTL with its coverage and mutants.
@@ -566,8 +696,10 @@ pictures: $(FINAL_GDS)
 	PICTURE_GRID=1 PICTURE_PIXELS=600 PICTURE_DEF=$(abspath $(FINAL_DIR))/$(TOP).def PICTURE_PNG=$(abspath runs/layout_small.png) $(PICTURE_RUN)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early $(BUILD)/mutants $(BUILD)/mutant_runs
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early $(BUILD)/mutants $(BUILD)/mutant_runs \
+	  $(ECO_DIR) $(ECO_VIEWS_DIR)
 
 FORCE:
 
+.PHONY: eco views-eco eco-changes eco-changes-test signoff-eco outline-eco check-route-eco
 .PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE

@@ -157,4 +157,16 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 1.055
      - :doc:`closure_route10`
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`. ``runs/signoff.csv`` holds the main figures of route-10's sign-off run. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.
+   * - eco-route8
+     - ECO revision on route-8 (60 ps hold uncertainty, 1.0 ns transition)
+     - GDS, whole ECO sign-off (PASS), own checks pass
+     - 62,595
+     - +0.708 / 0 (sign-off)
+     - +0.032 (sign-off)
+     - 0
+     - 0
+     - 1.056
+     - :doc:`eco_trial_route8`
+
+
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.

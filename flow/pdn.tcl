@@ -16,10 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # over a rail, or one of 1.6 um or more, blocks the stacked vias from the rails
 # beside it to TopMetal1, which left those rails unconnected. Joining the rails
 # to Metal5 instead draws a via array along the whole strap, which walls off
-# Metal2 to Metal4.
+# Metal2 to Metal4. The straps end at the core, so that only TopMetal1 carries
+# the supply pins.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer Metal5 -width 1.0 -pitch 75.6 -offset 20.29 -spacing 36.8 -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer Metal5 -width 1.0 -pitch 75.6 -offset 20.29 -spacing 36.8
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}

@@ -65,7 +65,7 @@ set channel_y1 [expr { [um [tcl::mathfunc::max {*}$map_bottoms]] - $halo }]
 # reset bypass feeds the core reset tree, which starts at the middle of the strip.
 set_io_pin_constraint -pin_names [ports_like {mf_* clk rst_n test_mode}] -region top:$opening_x0-$opening_x1
 set_io_pin_constraint -pin_names [ports_like {fs_*}] -region bottom:$opening_x0-$opening_x1
-set_io_pin_constraint -pin_names [ports_like {tok_* cfg_* clk_cfg rst_cfg_n}] \
+set_io_pin_constraint -pin_names [ports_like {tok_* cfg_* clk_cfg rst_cfg_n scan_en}] \
   -region left:$band_y0-$band_y1
 set_io_pin_constraint -pin_names [ports_like {rel_*}] -region right:$channel_y0-$channel_y1
 

@@ -2,35 +2,35 @@ name,figure,value
 slice_conceal,bench_conceal_cycles_per_mb,56.81
 slice_conceal,bench_map_cycles_per_mb,4
 slice_conceal,bench_vector_latency_cycles,12
-slice_conceal,cell_area_um2,1.05506e+06
+slice_conceal,cell_area_um2,1.05485e+06
 slice_conceal,core_area_um2,4.63842e+06
 slice_conceal,die_area_um2,4.7245e+06
 slice_conceal,excepted_endpoints,5022
 slice_conceal,exceptions,12
-slice_conceal,hold_slack_ns,0.036461
+slice_conceal,hold_slack_ns,0.059036
 slice_conceal,lost_picture_ms,1.70423
 slice_conceal,max_delays_ns,28.333
 slice_conceal,period_ns,8.333
-slice_conceal,power_mw,55.8335
-slice_conceal,setup_slack_ns,0.534326
+slice_conceal,power_mw,55.8635
+slice_conceal,setup_slack_ns,0.725204
 slice_conceal,synth_cells,50800
 slice_conceal,timed_endpoints,44081
-slice_conceal,wire_length_um,4.15679e+06
+slice_conceal,wire_length_um,4.17682e+06
 slice_conceal_eco,bench_conceal_cycles_per_mb,56.81
 slice_conceal_eco,bench_map_cycles_per_mb,4
 slice_conceal_eco,bench_vector_latency_cycles,12
-slice_conceal_eco,cell_area_um2,1.05599e+06
+slice_conceal_eco,cell_area_um2,1.05494e+06
 slice_conceal_eco,core_area_um2,4.63842e+06
 slice_conceal_eco,die_area_um2,4.7245e+06
-slice_conceal_eco,eco_changed_pct,0.0735376
+slice_conceal_eco,eco_changed_pct,0.0193165
 slice_conceal_eco,excepted_endpoints,5022
 slice_conceal_eco,exceptions,12
-slice_conceal_eco,hold_slack_ns,0.032281
+slice_conceal_eco,hold_slack_ns,0.039035
 slice_conceal_eco,lost_picture_ms,1.70423
 slice_conceal_eco,max_delays_ns,28.333
 slice_conceal_eco,period_ns,8.333
-slice_conceal_eco,power_mw,56.7456
-slice_conceal_eco,setup_slack_ns,0.708395
-slice_conceal_eco,synth_cells,62479
+slice_conceal_eco,power_mw,55.8658
+slice_conceal_eco,setup_slack_ns,0.725205
+slice_conceal_eco,synth_cells,62120
 slice_conceal_eco,timed_endpoints,44081
-slice_conceal_eco,wire_length_um,4.46015e+06
+slice_conceal_eco,wire_length_um,4.17687e+06

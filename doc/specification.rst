@@ -326,11 +326,6 @@ Test structures
 - Scan ports stand in the RTL with ``scan_out`` tied low; the chains are stitched in the layout.
 - The tester's share on the scan pins is 4 ns of each chain's clock, in both modes, with a minimum of 0.
 
-ECO revision
-------------
-
-The ECO revision must hold hold uncertainty at 60 ps and maximum transition at 1.0 ns, changing at most 3% of instances, with function, clock tree, macros and pins frozen. The base revision is closed against the base limits with the flow's usual repair margins, with a hold margin sized for the SRAM inputs, and keeps placement room near the SRAM input registers. Every base layout reports the ECO forecast: how many nets exceed 1.0 ns and how many endpoints have less than 60 ps of hold slack. The forecast must stay under 2% of instances at netlist freeze, or the base margins are raised first.
-
 Verification
 ------------
 
@@ -344,4 +339,15 @@ The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first 
 Netlist freeze
 --------------
 
-The base revision's netlist is frozen at the layout run route-10, built by ``make final`` from the files of commit ab33011 (``LAYOUT_THREADS`` 8). Its routed database (``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``), DEF and netlist (``build/layout/final/``) are what the ECO revision starts from. ``runs/netlist_freeze.sha256`` holds the checksums of the netlist and the DEF, and ``make freeze-check`` holds a rebuild to them. A second build at 4 threads in a separate folder gave the same files (see ``runs/closure_route10.rst``).
+The base revision's netlist is frozen at the layout run route-11, built by ``make final`` (``LAYOUT_THREADS`` 8) from the files of the commit that records it in ``runs/runs.rst``. Its routed database (``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``), DEF and netlist (``build/layout/final/``) are what the ECO revision starts from. ``runs/netlist_freeze.sha256`` holds the checksums of the netlist and the DEF, and ``make freeze-check`` holds a rebuild to them. Builds at 8 and at 4 threads, in separate folders, gave the same files (see ``runs/base_closure.rst``).
+
+ECO revision
+------------
+
+The ECO revision is the base revision held to the final limits: 60 ps of hold uncertainty (40 ps in the base) and 1.0 ns of maximum transition on core nets (1.5 ns in the base). Every other limit, the corners, the port budgets, the IR drop and the outline are the base's. The limits stand in ``signoff/slice_conceal_eco.limits.toml``, and both revisions read the same constraint files, in which ``REVISION=eco`` chooses the two margins.
+
+The base revision is closed against the base limits with the flow's usual repair margins, with a hold margin sized for the SRAM inputs, and keeps placement room near the SRAM input registers. Every base layout reports the ECO forecast: how many nets exceed 1.0 ns and how many endpoints have less than 60 ps of hold slack. The forecast must stay under 2% of instances at netlist freeze, or the base margins are raised first.
+
+Function, clock tree, macros and pins are frozen. The ECO may add or resize cells on at most 3% of the base's instances (standard cells, without filler and macros), and moves cells only to legalize them. It is a stage of the flow (``make eco``, scripts in ``flow/eco``) on the frozen base's routed database: transition repair, then hold repair at every corner, legalization of the changed cells alone, incremental routing of the changed nets, filler, and a final extraction that must meet setup, hold and transition at every corner. The ECO times each corner with the sign-off's capacitance (1.12 and 0.88 times the nominal extraction at the slow and fast corners). Its repair margins cover the rest of the difference from the sign-off. The transition repair aims 10% under 1.0 ns, since in the trial on route-8 a repair that aimed 5% under left a net at 0.959 ns in sign-off where the ECO had read 0.947 ns. The hold repair aims 20 ps above the 60 ps of uncertainty, twice the 10 ps by which the ECO's fast hold differed from the sign-off's in that trial.
+
+The ECO's sign-off configuration (``signoff/slice_conceal_eco.toml``) proves the ECO netlist equal to the frozen base's final netlist and holds ports, logic, clock tree, pins, pin order and outline to the base's DEF. What the ECO changed on route-11 is recorded in ``runs/eco_route11.rst``.

@@ -145,7 +145,7 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0
      - 0
      - 1.051
-     - :doc:`closure_route10`
+     - :doc:`base_closure`
    * - route-10
      - hold margin 0.14 ns, fanout limit on the tree; frozen base
      - GDS, whole sign-off (PASS), own checks pass
@@ -155,7 +155,7 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0
      - 0
      - 1.055
-     - :doc:`closure_route10`
+     - :doc:`base_closure`
 
    * - eco-route8
      - ECO revision on route-8 (60 ps hold uncertainty, 1.0 ns transition)

@@ -1,7 +1,7 @@
-Base closure: port registers by their pins, Metal5 straps, netlist freeze (route-9, route-10)
-============================================================================================
+Base closure: port registers by their pins, Metal5 straps, netlist freeze (route-9 to route-11)
+===============================================================================================
 
-route-8 was signed off with the port logic near the middle of the strip and Metal5 straps over the SRAMs only. Two more base layouts put the port registers by their pins (F1 of the design review) and Metal5 straps across the cell rows (F2). route-9 failed sign-off on two items, route-10 mended both and passed, and its netlist is the frozen base of the ECO revision. The RTL did not change (cabf3a2).
+route-8 was signed off with the port logic near the middle of the strip and Metal5 straps over the SRAMs only. Three more base layouts put the port registers by their pins (F1 of the design review) and Metal5 straps across the cell rows (F2). route-9 failed sign-off on two items and route-10 mended both and passed. The layout check of the CI flow then found two faults in route-10 that the sign-off does not judge, and route-11 mended them. Its netlist is the frozen base of the ECO revision. The RTL did not change (cabf3a2).
 
 What changed
 ------------
@@ -9,6 +9,7 @@ What changed
 - Port registers (``flow/port_regions.tcl``). Every register in the combinational cone of a data port joins a strip 48 um deep against the core edge of its pins: 133 at the west edge, 50 in the north opening, 651 in the south opening and 53 in a 96 um strip in the mouth of the map channel on the east edge, which also holds the whole release unit. The pins are placed again after the last global placement (``flow/place_repair.tcl``), each scan chain opens and closes on a register of the west strip, and each scan pin stands within 20 um of the height of its chain's end (``flow/scan_stitch.tcl``, ``flow/pins.tcl``).
 - Grid (``flow/pdn.tcl``). Metal5 straps 1.0 um wide, a pair every 75.6 um, halfway between two rails, join every TopMetal1 strap across the cell rows.
 - After route-9: the hold margin of the flow from 0.10 to 0.14 ns, and ``set_max_fanout 8`` before the tree is built.
+- After route-10: ``scan_en`` is constrained to the west edge again (the per-pin constraints of the scan pins had left it free, and it was placed on the south edge), and the core's Metal5 straps stop at the core (they reached the die's east and west edges, so the abstract listed their ends as Metal5 supply pins, against TopMetal1 alone).
 - The routing stage's stamp now also sums ``flow/config.mk``. Before, a change of ``HOLD_SLACK_MARGIN`` alone left the routed layout as it was, because the placement came out the same.
 
 Finding the cause of the grid's earlier stop

@@ -91,19 +91,19 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - The port logic stood far from its pins although the plan puts it there: in route-8 the token registers were 1.98 mm from the ``tok_`` pins, the register port 1.0 mm from ``cfg_``, the release registers up to 2.7 mm from ``rel_`` and scan chain ends up to 3.9 mm from their pins, and no run measured it.
      - medium
      - Port registers kept in strips along the core edge by their pins, the release unit at the east edge, scan chains opening and closing at the west edge, pins placed again after the last global placement; the tracker stays near the middle for its connections, with the measured reason in the specification.
-     - ``make port-distance`` (route-10: every group within 158 um, wire delay at most 0.007 ns)
+     - ``make port-distance`` (route-11: every group within 155 um, wire delay at most 0.008 ns)
    * - F2
      - The plan puts the grid on Metal5 and TopMetal1, but route-8 had Metal5 straps over the SRAMs only. Straps across the cell rows had stopped the grid generator on unrepaired Metal1 channels.
      - low
      - Metal5 straps 1.0 um wide halfway between rails across the cell rows, joining the TopMetal1 straps. The cause of the stop was a strap over or near a rail, which blocks that rail's stacked vias to TopMetal1.
-     - route-10 sign-off (grid, IR, DRC); ``make current-density``
+     - route-10 and route-11 sign-off (grid, IR, DRC); ``make current-density``
    * - F3
      - Four mutants survived (extrapolator in-flight flag, tracker head-slot flag, map mark-index enable, register port held-address enable), argued unobservable but not proved.
      - low
-     - See the README's open items and ``runs/mutant_proofs.rst`` for each mutant's test or proof.
-     - mutant check; mutant proofs
+     - No design change. 27 is proved equal at the tracker's ports with no assumption; 102 and 90 are proved equal under the interface's rules by an unbounded model check (90's rule that the datapath never waits for the map is argued and monitored in every bench run, not proved); 23 is not equal, since it shifts cycles that the documents leave free, and stays a survivor.
+     - ``make mutant-proofs`` and ``mutant-runs`` (in CI), ``runs/mutant_proofs.rst``
    * - F4
      - Fast-corner hold in route-8 was +0.035 ns against 40 ps of uncertainty on an SRAM input, and the ECO revision raises the uncertainty to 60 ps. route-9 then missed hold by 1.4 ps on bank 4's ``A_DIN[17]``, 0.10 ns below the flow's global-route estimate.
      - medium
      - Hold margin of the flow raised to 0.14 ns; the ECO forecast is counted by class (SRAM inputs, port outputs, other) at every corner with the ECO revision's limits.
-     - ``make eco-forecast``; route-10 sign-off
+     - ``make eco-forecast``; route-10 and route-11 sign-off; ECO sign-off on route-11

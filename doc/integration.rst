@@ -64,14 +64,14 @@ The block is a 4:1 strip, 4,324.80 x 1,092.42 um. The reconstruction core sits n
      - ``rel_`` (39)
      - y 510 to 582
 
-Signals use Metal1 to Metal5 inside the block. TopMetal2 is free over the whole block for the chip's grid and wiring. Every data port is registered within 160 um of its pin (``make port-distance``). The AXI4 read-data valid and write-data ready each load the registers of their whole bus, up to 460 um from the pin.
+Signals use Metal1 to Metal5 inside the block. TopMetal2 is free over the whole block for the chip's grid and wiring. Every data port is registered within 160 um of its pin (``make port-distance``). The AXI4 read-data valid and write-data ready each load the registers of their whole bus, up to 450 um from the pin.
 
 Supplies
 --------
 
 - One supply pair, ``VDD`` and ``VSS`` (1.2 V nominal). Both are brought out as TopMetal1 vertical straps, 4.0 um wide at a pitch of 75.6 um, VDD and VSS alternating, over the whole height of the block. The LEF lists 171 pin shapes of each net on them. The chip's TopMetal2 grid joins them by vias anywhere along the straps.
 - Inside, Metal1 rails join the TopMetal1 straps directly, Metal5 straps 1.0 um wide cross the cell rows and join the TopMetal1 straps, and Metal5 straps cross the SRAMs' Metal4 supply pins.
-- The block's static IR drop, fed at every TopMetal1 pin shape, is 0.099% (base) of the supply in the workload at the typical corner. The specification's limit of 3% covers the block and the chip's grid together, so the chip's grid may add up to 2.9% at the straps.
+- The block's static IR drop, fed at every TopMetal1 pin shape, is 0.087% of the supply in the workload at the typical corner (route-11 and its ECO revision alike). The specification's limit of 3% covers the block and the chip's grid together, so the chip's grid may add up to 2.9% at the straps.
 - Metal fill and density are left to the chip: the block's GDS has no fill, and its density was not checked.
 
 Clocks, resets and start
@@ -85,7 +85,7 @@ Clocks, resets and start
 Timing at the boundary
 ----------------------
 
-The block's constraints assume the external budgets of the specification: 3.3 ns on the motion-field port, 3.8 ns on AXI4, 4.6 ns on tokens and release, and 8 ns of the 20 ns ``clk_cfg`` period on the register port, each counted from the mean clock arrival at the block's port registers. The Liberty views carry the block's own clock latency: the mean ``clk`` arrival at the registers is 1.56 ns at the slow corner in the base revision's sign-off. The views were written one corner to a session, so the fast view has the fast corner's clock-to-output.
+The block's constraints assume the external budgets of the specification: 3.3 ns on the motion-field port, 3.8 ns on AXI4, 4.6 ns on tokens and release, and 8 ns of the 20 ns ``clk_cfg`` period on the register port, each counted from the mean clock arrival at the block's port registers. The Liberty views carry the block's own clock latency: the mean ``clk`` arrival at the registers is 1.60 ns at the slow corner in the sign-off of both revisions. The views were written one corner to a session, so the fast view has the fast corner's clock-to-output.
 
 Test
 ----

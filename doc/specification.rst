@@ -287,16 +287,16 @@ Port registers
 
 Every register in the combinational cone of a data port (the registers that an input meets first, or that drive an output) is kept in a strip 48 um deep against the core edge where the port's pins are: the west edge for ``tok_`` and ``cfg_``, the north opening for ``mf_``, the south opening for ``fs_`` and the mouth of the map channel on the east edge for ``rel_``. The east strip is 96 um deep and also holds the whole release unit, whose state follows ``rel_ready`` and ``rel_start``. The pins are placed once more from the cells' final places, after the last global placement. Each scan chain opens and closes on a register of the west strip, and its two pins stand within 20 um of those registers' height.
 
-``make port-distance`` measures, for each port, the distance from its pin to the farthest register it meets and the wire delay of that path at the slow corner. A port group fails where a port is over 250 um or 0.25 ns. ``fs_rvalid`` and ``fs_wready`` each load the skid registers of a whole 128-bit bus, which lie along its pins across the south opening, so they are judged on wire delay alone. In route-10 the farthest registers are 68 um (``tok_``), 74 um (``cfg_``), 107 um (``mf_``), 158 um (``fs_``), 116 um (``rel_``) and 73 um (scan) from their pins, with at most 0.007 ns of wire delay. ``fs_rvalid`` and ``fs_wready`` reach 357 and 456 um.
+``make port-distance`` measures, for each port, the distance from its pin to the farthest register it meets and the wire delay of that path at the slow corner. A port group fails where a port is over 250 um or 0.25 ns. ``fs_rvalid`` and ``fs_wready`` each load the skid registers of a whole 128-bit bus, which lie along its pins across the south opening, so they are judged on wire delay alone. In route-11 the farthest registers are 70 um (``tok_``), 83 um (``cfg_``), 71 um (``mf_``), 155 um (``fs_``), 121 um (``rel_``) and 73 um (scan) from their pins, with at most 0.008 ns of wire delay. ``fs_rvalid`` and ``fs_wready`` reach 355 and 446 um.
 
-The slice tracker and the register file are not at the west end. The tracker's schedule goes to the extrapolator at the middle of the band, its head picture to the release unit at the east edge, and its row deadlines come from ``rel_start`` through the release unit. A trial layout that kept the tracker's, register file's and register port's registers in a region at the west end, between the west bank pairs, placed legally but with a placed WNS of -3.08 ns and 553 nets over 1.0 ns of transition, against -0.53 ns and 8 nets with only the port registers at the edge (both at placement, before the clock tree). In route-10 the tracker's registers lie 963 to 1,900 um from the west edge (10th to 90th percentile, median 1,581 um) and the register file's 669 to 1,022 um. Only their port registers stand at the west edge. The earlier failure of a placement region for the tracker was seen on a machine that has since been replaced, and its log was not kept. The trial above kept every region clear of the others and of the macros' halos and did not fail, so overlapping regions are the likely cause, but this was not confirmed.
+The slice tracker and the register file are not at the west end. The tracker's schedule goes to the extrapolator at the middle of the band, its head picture to the release unit at the east edge, and its row deadlines come from ``rel_start`` through the release unit. A trial layout that kept the tracker's, register file's and register port's registers in a region at the west end, between the west bank pairs, placed legally but with a placed WNS of -3.08 ns and 553 nets over 1.0 ns of transition, against -0.53 ns and 8 nets with only the port registers at the edge (both at placement, before the clock tree). In route-11 the tracker's registers lie 961 to 1,890 um from the west edge (10th to 90th percentile, median 1,573 um) and the register file's 663 to 1,026 um. Only their port registers stand at the west edge. The earlier failure of a placement region for the tracker was seen on a machine that has since been replaced, and its log was not kept. The trial above kept every region clear of the others and of the macros' halos and did not fail, so overlapping regions are the likely cause, but this was not confirmed.
 
 Clock tree and power grid
 -------------------------
 
 The ``clk`` tree starts at the north opening and runs as a trunk east and west along the middle band. SRAM clock pins are balanced against their input and output registers, with any useful skew going to the read path. The ``clk_cfg`` tree is local to the west end.
 
-The trunk is 25 ``sg13g2_buf_16`` cells placed by the project's own script: one under the pin, one at the middle of the band, then a balanced tree east and west along the band to eight taps, one for each eighth of the strip, with no segment longer than 538 um (an eighth of the core). Each ``clk`` register and SRAM clock pin joins the tap of its eighth. Each clock gate hangs on a feed buffer of at most eight gates beside its tap, so that the gate and the tree behind it take the place of the tap's subtree. A gate with over 256 registers, whose tree is a level deeper, takes its feed from one trunk level higher. The tree builder builds only the subtrees below the taps and the gates, and the ``clk_cfg`` tree. Liberty's fanout limit of 8 is set on the design before the tree is built, because the builder otherwise gave a tap up to 14 first-level branches (route-9). In route-10 the ``clk`` registers are clocked 1.28 to 1.61 ns after the pin at the slow corner (mean 1.56 ns in sign-off), and the SRAM clock pins 0.19 to 0.32 ns before the mean of their own registers, which gives that time to the read paths and adds it to the hold margin of the SRAM inputs.
+The trunk is 25 ``sg13g2_buf_16`` cells placed by the project's own script: one under the pin, one at the middle of the band, then a balanced tree east and west along the band to eight taps, one for each eighth of the strip, with no segment longer than 538 um (an eighth of the core). Each ``clk`` register and SRAM clock pin joins the tap of its eighth. Each clock gate hangs on a feed buffer of at most eight gates beside its tap, so that the gate and the tree behind it take the place of the tap's subtree. A gate with over 256 registers, whose tree is a level deeper, takes its feed from one trunk level higher. The tree builder builds only the subtrees below the taps and the gates, and the ``clk_cfg`` tree. Liberty's fanout limit of 8 is set on the design before the tree is built, because the builder otherwise gave a tap up to 14 first-level branches (route-9). In route-11 the ``clk`` registers are clocked 1.31 to 1.67 ns after the pin at the slow corner (mean 1.60 ns in sign-off), and the SRAM clock pins 0.20 to 0.30 ns before the mean of their own registers, which gives that time to the read paths and adds it to the hold margin of the SRAM inputs.
 
 The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps that carry the block's supply pins. TopMetal2 is left to the chip. Static IR drop must stay under 3% per rail. The chip's grid adds its own drop above ours, so the share taken here is the whole 3% until the chip team gives a split.
 
@@ -305,7 +305,7 @@ The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical stra
 - Over the cell rows, Metal5 straps 1.0 um wide, one pair every 75.6 um (20 rows), lie halfway between two rails and join every TopMetal1 strap they cross. A strap over a rail, or one of 1.6 um or more, blocks the stacked vias of the rails beside it, which the grid generator then reports as channels it cannot repair. Joining the rails to Metal5 instead draws a via array along the whole strap, which walls off Metal2 to Metal4, so the rails stay joined to TopMetal1 alone.
 - Over the SRAMs, Metal5 straps 2.2 um wide at an 18.9 um pitch cross the macros' Metal4 supply pins and join TopMetal1.
 
-The straps take 3.3% of the Metal5 routing resource (1,078,347 tracks against 1,115,186 without them, in route-10's global route). The currents through the grid are checked against the process specification's ratings by ``make current-density``.
+The straps take 3.3% of the Metal5 routing resource (1,078,347 tracks against 1,115,186 without them, in route-10's global route), and the worst static drop fell from 0.120% to 0.099% with them (route-10). They end at the core, so the block's supply pins are on TopMetal1 alone. The currents through the grid are checked against the process specification's ratings by ``make current-density``.
 
 Timing budget
 -------------
@@ -339,7 +339,7 @@ The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first 
 Netlist freeze
 --------------
 
-The base revision's netlist is frozen at the layout run route-11, built by ``make final`` (``LAYOUT_THREADS`` 8) from the files of the commit that records it in ``runs/runs.rst``. Its routed database (``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``), DEF and netlist (``build/layout/final/``) are what the ECO revision starts from. ``runs/netlist_freeze.sha256`` holds the checksums of the netlist and the DEF, and ``make freeze-check`` holds a rebuild to them. Builds at 8 and at 4 threads, in separate folders, gave the same files (see ``runs/base_closure.rst``).
+The base revision's netlist is frozen at the layout run route-11, built by ``make final`` (``LAYOUT_THREADS`` 8) from the layout flow as of commit 51c0b60. Its routed database (``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``), DEF and netlist (``build/layout/final/``) are what the ECO revision starts from. ``runs/netlist_freeze.sha256`` holds the checksums of the netlist and the DEF, and ``make freeze-check`` holds a rebuild to them. Builds at 8 and at 4 threads, in separate folders, gave the same files (see ``runs/base_closure.rst``).
 
 ECO revision
 ------------

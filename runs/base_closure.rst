@@ -155,15 +155,64 @@ route-10
 
 The own checks passed on route-10: ``make outline check-route scan-check reset-x-check port-distance`` and ``make current-density SIGNOFF_IR=build/signoff/slice_conceal/ir``. The ECO forecast by class (``make eco-forecast``, with the ECO revision's limits) is no endpoint failing hold at 60 ps at any corner (worst SRAM input +0.031 ns at fast, +0.075 ns at typical) and 2 nets over 1.0 ns in class other at the slow corner, 2 of 62,246 instances (0.003%).
 
+route-11
+--------
+
+The layout check of the CI flow (``make check-layout``) failed on route-10 with::
+
+    FAIL: pin scan_en is on the south edge, not west
+    FAIL: supply pins are on Metal5,TopMetal1, not TopMetal1
+
+route-11 mended both (see above) and placed, routed and signed off with the rest unchanged. ``signoff run -j 8 signoff/slice_conceal.toml --record``: **SIGNOFF PASS**, 29 checks passed (frozen, rebuilt, levels, faults and record not applicable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-10
+     - route-11
+   * - Setup WNS slow / typical / fast (ns), TNS
+     - +0.534 / +2.452 / +2.923, 0
+     - +0.725 / +2.595 / +2.907, 0
+   * - Hold slow / typical / fast (ns)
+     - +0.197 / +0.099 / +0.036
+     - +0.170 / +0.109 / +0.059
+   * - Shift mode setup / hold, worst (ns)
+     - +2.819 / +0.036
+     - +1.914 / +0.059
+   * - Placed cells, cell area (um2), utilization
+     - 62,234, 1,055,057, 52.9%
+     - 62,123, 1,054,854, 52.9%
+   * - Hold buffers (share of cell area)
+     - 0.99%
+     - 0.95%
+   * - Wire length (m), vias
+     - 4.157, 477,197
+     - 4.177, 478,382
+   * - Static IR drop, worst rail
+     - 0.099%
+     - 0.087%
+   * - Power, workload at typical (mW)
+     - 55.83
+     - 55.86
+   * - ``clk`` mean latency, skew, port skew (ns), clock slew (ps)
+     - 1.562, 0.369, 0.139, 55.5
+     - 1.596, 0.389, 0.123, 56.6
+   * - DRC markers, router violations, antenna
+     - 0, 0, 0
+     - 0, 0, 0
+
+The own checks passed on route-11: ``make check-layout outline check-route scan-check reset-x-check port-distance`` and ``make current-density SIGNOFF_IR=build/signoff/slice_conceal/ir``. Port distances: ``tok_`` 69.9 um, ``cfg_`` 82.7 um, ``mf_`` 70.7 um, ``fs_`` 154.7 um, ``rel_`` 121.0 um, scan 73.0 um, wire delay at most 0.008 ns, with ``fs_rvalid`` and ``fs_wready`` at 354.8 and 446.3 um (0.005 and 0.008 ns). Current density: worst Metal1 rail 0.0616 mA (0.140 mA/um, 14.0% of 1 mA/um), worst rail stack 0.0692 mA in 10 cuts (6.9 uA a cut, 1.7% of 0.4 mA), worst TopVia1 17.3 uA a cut (1.2% of 1.4 mA), TopMetal1 strap load at most 2.20 mA (3.7% of 60 mA), all against the SG13G2 Process Specification, section 2.15. ECO forecast by class: no endpoint failing hold at 60 ps (worst SRAM input +0.048 ns at fast), no net over 1.0 ns with the nominal extraction.
+
 Netlist freeze
 --------------
 
-route-10 is the frozen base. It is built by ``make final`` from the committed files (layout flow of commit ab33011, ``LAYOUT_THREADS`` 8). A second build in a separate folder at 4 threads gave the same files. Their checksums are in ``runs/netlist_freeze.sha256`` and ``make freeze-check`` compares a build with them::
+route-11 is the frozen base. It is built by ``make final`` from the committed files, the layout flow as of commit 51c0b60, at ``LAYOUT_THREADS`` 8. A second build of the same files in a separate folder at 4 threads gave the same netlist and DEF. Their checksums are in ``runs/netlist_freeze.sha256``, and ``make freeze-check`` (in CI) compares a build with them::
 
-    71c22f7dd344b0f7ee454ca87229f7faac7674aaae8331e34495ba69ffa85145  build/layout/final/slice_conceal.v
-    6f054c587f91b39fd872db4038024a0048aa7b9c5ba8ca5e100aa83a7c366405  build/layout/final/slice_conceal.def
+    b2c9a9084c2f58206d5e37ce50de4b1bab5a7dfe6536e64207c02fb180658979  build/layout/final/slice_conceal.v
+    399e170919f859d3f736d14c0da45834b5714dbb9595713b735fdc0c0776c31f  build/layout/final/slice_conceal.def
 
-The layout tool's database of the same run, ``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``, is what the ECO stage reads. Its checksum was the same in both builds (f9e0c5f9...) but is not compared by ``make freeze-check``, which holds the netlist and the DEF.
+The layout tool's database of the same run, ``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``, is what the ECO stage reads. route-10's checksums, which were recorded first, are replaced.
 
 Not checked
 -----------

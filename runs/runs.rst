@@ -147,7 +147,7 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 1.051
      - :doc:`base_closure`
    * - route-10
-     - hold margin 0.14 ns, fanout limit on the tree; frozen base
+     - hold margin 0.14 ns, fanout limit on the tree
      - GDS, whole sign-off (PASS), own checks pass
      - 62,234
      - +0.534 / 0 (sign-off)
@@ -157,6 +157,26 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 1.055
      - :doc:`base_closure`
 
+   * - route-11
+     - ``scan_en`` on the west edge, Metal5 straps end at the core; frozen base
+     - GDS, whole sign-off (PASS), own checks pass
+     - 62,123
+     - +0.725 / 0 (sign-off)
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 1.055
+     - :doc:`base_closure`
+   * - eco-route11
+     - ECO revision on route-11: 11 buffers added, 1 inverter resized
+     - GDS, whole ECO sign-off (PASS), own checks pass
+     - 62,134
+     - +0.725 / 0 (sign-off)
+     - +0.039 at 60 ps (sign-off)
+     - 0
+     - 0
+     - 1.055
+     - :doc:`eco_route11`
    * - eco-route8
      - ECO revision on route-8 (60 ps hold uncertainty, 1.0 ns transition)
      - GDS, whole ECO sign-off (PASS), own checks pass

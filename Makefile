@@ -145,8 +145,14 @@ view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 # pins that the layout decides.
 MODES = func shift
 
+# The text views are committed in views/, so each names the make target and
+# the layout run that wrote it, and the final DEF's checksum.
+LAYOUT_RUN := route-11
+ECO_RUN    := eco-route11
+TEXT_VIEWS  = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
+
 # $(1) the flow's results, $(2) the final folder, $(3) the views folder,
-# $(4) the environment of the revision
+# $(4) the environment of the revision, $(5) the make target, $(6) the run
 define write_views
 	rm -rf $(3)
 	mkdir -p $(3)
@@ -161,13 +167,17 @@ define write_views
 	  VIEW_SPEF=$(1)/6_final.spef VIEW_MODE_SDC=constraints/$(mode).sdc VIEW_SDC=$(abspath $(3))/$(TOP)_$(mode).sdc \
 	  $(LAYOUT_EXE) -threads 1 -exit scripts/write_mode_sdc.tcl > $(3)/$(mode).log 2>&1 \
 	  || { tail -20 $(3)/$(mode).log; exit 1; };)
+	sum=$$(sha256sum $(2)/$(TOP).def | cut -c1-64) && \
+	  for view in $(TEXT_VIEWS); do \
+	    python3 scripts/view_header.py $(3)/$$view "Written by make $(5) from layout run $(6), final DEF sha256 $$sum" || exit 1; \
+	  done
 	ls -l $(3)
 endef
 
 views: $(VIEWS_DIR)/$(TOP).lef
 
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL_GDS)
-	$(call write_views,$(RESULTS),$(FINAL_DIR),$(VIEWS_DIR),)
+	$(call write_views,$(RESULTS),$(FINAL_DIR),$(VIEWS_DIR),,views,$(LAYOUT_RUN))
 
 # ECO REVISION
 # The ECO is made on the frozen base's final database, in a flow variant of
@@ -219,7 +229,81 @@ ECO_VIEWS_DIR := $(BUILD)/views_eco
 views-eco: $(ECO_VIEWS_DIR)/$(TOP).lef
 
 $(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_GDS)
-	$(call write_views,$(ECO_RESULTS),$(ECO_FINAL),$(ECO_VIEWS_DIR),REVISION=eco)
+	$(call write_views,$(ECO_RESULTS),$(ECO_FINAL),$(ECO_VIEWS_DIR),REVISION=eco,views-eco,$(ECO_RUN))
+
+# COMMITTED VIEWS
+# The text views of both revisions are kept in views/, and each whole sign-off
+# compares them with those just built. The GDS, netlist and SPEF are not
+# committed, so their checksums are kept in runs/.
+HANDOFF_SUMS := runs/handoff.sha256
+
+views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
+	rm -rf views/base views/eco
+	mkdir -p views/base views/eco
+	cp $(addprefix $(VIEWS_DIR)/,$(TEXT_VIEWS)) views/base/
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/eco/
+	{ echo "# written by make views-record"; \
+	  echo "# GDS: sha256 with the write dates of the library and its structures blanked (scripts/gds_sum.py)"; \
+	  python3 scripts/gds_sum.py $(VIEWS_DIR)/$(TOP).gds $(ECO_VIEWS_DIR)/$(TOP).gds || exit 1; \
+	  echo "# netlist, SPEF and text views: sha256"; \
+	  sha256sum $(foreach folder,$(VIEWS_DIR) $(ECO_VIEWS_DIR),$(addprefix $(folder)/$(TOP).,v spef)) \
+	    $(addprefix views/base/,$(TEXT_VIEWS)) $(addprefix views/eco/,$(TEXT_VIEWS)); } > $(HANDOFF_SUMS)
+
+.PHONY: views-record
+
+# TIMING MODEL
+# Each corner's Liberty model, inside a wrapper that keeps the block's ports,
+# is timed with the functional SDC and held port by port to the block's flat
+# timing from the same database and parasitics. The port budgets count from a
+# register's clock pin, so the wrapper adds that pin's arrival in the flat
+# session to each. Flat slack is taken without the common clock path credit,
+# which a model can't give back. The tolerance covers the models' table
+# lookups between index points.
+MODEL_TOLERANCE := 0.005
+MODEL_CLOCKS    := clk clk_cfg
+MODEL_NOT_CARRIED := "rst_*=bounded by set_max_delay without clock latency" \
+  "scan_out*=held constant by test_mode inside the block, which case analysis can't see through a model"
+
+# $(1) the flow's results, $(2) the views folder, $(3) the check folder,
+# $(4) the environment of the revision, $(5) the corners
+define model_sessions
+	$(foreach corner,$(5),mkdir -p $(3)/$(corner) && \
+	  $(4) CHECK_STEP=flat CHECK_DIR=$(abspath $(3))/$(corner) TOP=$(TOP) CHECK_CORNER=$(corner) \
+	  CHECK_LIBS="$(call view_libs,$(corner))" CHECK_DB=$(1)/6_final.odb CHECK_SPEF=$(1)/6_final.spef \
+	  CHECK_SDC=constraints/func.sdc $(LAYOUT_EXE) -threads 1 -exit scripts/model_check.tcl > $(3)/$(corner)/flat.log 2>&1 \
+	  || { tail -20 $(3)/$(corner)/flat.log; exit 1; }; \
+	  $(4) CHECK_STEP=model CHECK_DIR=$(abspath $(3))/$(corner) TOP=$(TOP) CHECK_CORNER=$(corner) \
+	  CHECK_LIBS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib CHECK_MODEL=$(abspath $(2))/$(TOP)_$(corner).lib \
+	  CHECK_SDC=constraints/func.sdc $(LAYOUT_EXE) -threads 1 -exit scripts/model_check.tcl > $(3)/$(corner)/model.log 2>&1 \
+	  || { tail -20 $(3)/$(corner)/model.log; exit 1; };)
+endef
+
+model_judge = python3 scripts/model_check.py --tolerance $(MODEL_TOLERANCE) --clocks $(MODEL_CLOCKS) \
+  --not-carried $(MODEL_NOT_CARRIED) --folders $(1)
+
+model-check: $(VIEWS_DIR)/$(TOP).lef
+	rm -rf $(LAYOUT_DIR)/model_check
+	$(call model_sessions,$(RESULTS),$(VIEWS_DIR),$(LAYOUT_DIR)/model_check,,$(VIEW_CORNERS))
+	$(call model_judge,$(addprefix $(LAYOUT_DIR)/model_check/,$(VIEW_CORNERS))) --table $(LAYOUT_DIR)/model_check/table.txt
+
+model-check-eco: $(ECO_VIEWS_DIR)/$(TOP).lef
+	rm -rf $(ECO_DIR)/model_check
+	$(call model_sessions,$(ECO_RESULTS),$(ECO_VIEWS_DIR),$(ECO_DIR)/model_check,REVISION=eco,$(VIEW_CORNERS))
+	$(call model_judge,$(addprefix $(ECO_DIR)/model_check/,$(VIEW_CORNERS))) --table $(ECO_DIR)/model_check/table.txt
+
+# The bad model has tok_valid's setup arc 50 ps late at the slow corner.
+MODEL_TEST := $(BUILD)/model_check_test
+model-check-test: $(VIEWS_DIR)/$(TOP).lef
+	rm -rf $(MODEL_TEST)
+	mkdir -p $(MODEL_TEST)/views
+	python3 tests/model/shift_arc.py $(VIEWS_DIR)/$(TOP)_$(SLOW_CORNER).lib $(MODEL_TEST)/views/$(TOP)_$(SLOW_CORNER).lib \
+	  tok_valid 0.05
+	$(call model_sessions,$(RESULTS),$(MODEL_TEST)/views,$(MODEL_TEST),,$(SLOW_CORNER))
+	$(call model_judge,$(MODEL_TEST)/$(SLOW_CORNER)) --expect-failure > $(MODEL_TEST)/judge.log
+	grep "FAIL: $(SLOW_CORNER) tok_valid setup: .* over the" $(MODEL_TEST)/judge.log
+	@echo "model-check-test: the moved arc was found"
+
+.PHONY: model-check model-check-eco model-check-test
 
 # ECO CHANGES
 # Every cell that the ECO moved, with the added or resized cell that it made
@@ -240,21 +324,45 @@ eco-changes-test:
 	@echo "eco-changes-test: the share, the removed cell and both moves were found"
 
 # SIGN-OFF
-# The whole sign-off of each revision, the base first, then the project's own
-# checks of what it doesn't measure. The checks of port distances and current
-# density run on both.
-OWN_CHECKS     = outline check-route scan-check reset-x-check port-distance current-density
+# The whole sign-off of both revisions side by side, then the project's own
+# checks of what it doesn't measure. The views are built first, since each
+# sign-off compares them with the committed ones.
+SIGNOFF_THREADS ?= 6
+OWN_CHECKS     = outline check-route scan-check reset-x-check port-distance current-density model-check \
+  model-check-test
 OWN_CHECKS_ECO = outline-eco check-route-eco scan-check-eco reset-x-check-eco eco-changes port-distance-eco \
-  current-density-eco
+  current-density-eco model-check-eco
 
-signoff: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
-	$(MAKE) --no-print-directory signoff-eco
+# $(1) the configuration, $(2) the report folder
+signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(2) \
+  > $(2).log 2>&1; status=$$?; tail -n 40 $(2).log; exit $$status
 
-signoff-eco: $(ECO_GDS)
-	signoff run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/eco
+signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
+	$(MAKE) --no-print-directory -j 2 signoff-base-run signoff-eco-run
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECKS_ECO)
+
+signoff-eco: $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
+	$(MAKE) --no-print-directory signoff-eco-run
 	$(MAKE) --no-print-directory $(OWN_CHECKS_ECO)
+
+signoff-base-run:
+	$(call signoff_run,$(TOP),$(BUILD)/signoff/full)
+
+signoff-eco-run:
+	$(call signoff_run,$(TOP)_eco,$(BUILD)/signoff/eco)
+
+.PHONY: signoff-base-run signoff-eco-run
+
+# Working runs leave out the drc check, whose extra rules take about two hours.
+WORK_CHECKS := project,function,logic,layout,lvs,timing
+
+signoff-work: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef
+	signoff run signoff/$(TOP).toml -j $(LAYOUT_THREADS) --only $(WORK_CHECKS) --out $(BUILD)/signoff/work
+
+signoff-work-eco: $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
+	signoff run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) --only $(WORK_CHECKS) --out $(BUILD)/signoff/work_eco
+
+.PHONY: signoff-work signoff-work-eco
 
 # NETLIST FREEZE
 # The frozen base's netlist and DEF, as make rebuilds them from the frozen
@@ -531,12 +639,12 @@ bench:
 	signoff run -j $(BENCH_THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 # The routed layout and the checks that read it: the scan shift and the reset
-# check on its netlist, the clock and hold-buffer figures, the port distances
-# and the frozen netlist's checksums, each with the target that must fail on a
-# broken input.
+# check on its netlist, the clock and hold-buffer figures, the port distances,
+# the frozen netlist's checksums and the timing model, each with the target
+# that must fail on a broken input.
 ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test check-route port-distance \
-  freeze-check freeze-check-test
-	@echo "ci-layout: 9 passed, 0 failed"
+  freeze-check freeze-check-test views model-check model-check-test
+	@echo "ci-layout: 12 passed, 0 failed"
 
 test: model-test bench ci-mutants ci-flow ci-layout
 

@@ -118,11 +118,26 @@ names = ["mf_data[31]"]
 reason = "The concealed flag of a motion-field entry is ignored on input. The engine sets it only on the entries that it writes back."
 
 # DESIGN RULES
-# The kit's main rules run on every sign-off; the extra rule set, which runs on
-# one core and took about two hours on this die, is left out as the release
-# run leaves it out for a block of over 10,000 cells.
+# Every whole sign-off runs the kit's main and extra rule sets, as the release
+# run of make signoff does. The extra rules run on one core for about two
+# hours on this die, so working runs leave the drc check out by naming the
+# other groups and checks with --only (make signoff-work).
 [decks]
-extra_rules = false
+extra_rules = true
+
+# HAND-OFF VIEWS
+# The committed text views against those that make views-eco writes.
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/views_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views_eco/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/slice_conceal_*.sdc"
+built = "build/views_eco/slice_conceal_*.sdc"
 
 # OUTLINE
 # Fixed at RTL freeze from the placed area at 52%, as a 4:1 strip.

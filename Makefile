@@ -305,6 +305,65 @@ model-check-test: $(VIEWS_DIR)/$(TOP).lef
 
 .PHONY: model-check model-check-eco model-check-test
 
+# LEF ABSTRACT
+# The abstract that the chip team places the block by, held to the final DEF
+# of its revision. The -test target moves one pin of a copy by 1 um and adds a
+# TopMetal2 shape to another copy, and each must fail with its own message.
+ABSTRACT_DIR  := $(BUILD)/abstract
+ABSTRACT_PIN  := tok_data[0]
+abstract_check = python3 scripts/abstract_check.py --lef $(1) --def $(2) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+abstract-check: $(VIEWS_DIR)/$(TOP).lef
+	$(call abstract_check,$(VIEWS_DIR)/$(TOP).lef,$(FINAL_DIR)/$(TOP).def)
+
+abstract-check-eco: $(ECO_VIEWS_DIR)/$(TOP).lef
+	$(call abstract_check,$(ECO_VIEWS_DIR)/$(TOP).lef,$(ECO_FINAL)/$(TOP).def)
+
+# CONVFMT keeps the moved coordinates at full precision.
+abstract-check-test: $(VIEWS_DIR)/$(TOP).lef
+	mkdir -p $(ABSTRACT_DIR)
+	awk -v CONVFMT=%.4f '$$0 == "  PIN $(ABSTRACT_PIN)" {pin = 1} pin && $$1 == "RECT" {$$3 += 1; $$5 += 1} \
+	  $$0 == "  END $(ABSTRACT_PIN)" {pin = 0} 1' $(VIEWS_DIR)/$(TOP).lef > $(ABSTRACT_DIR)/moved_pin.lef
+	$(call abstract_check,$(ABSTRACT_DIR)/moved_pin.lef,$(FINAL_DIR)/$(TOP).def) --expect-failure \
+	  > $(ABSTRACT_DIR)/moved_pin.log || { cat $(ABSTRACT_DIR)/moved_pin.log; exit 1; }
+	grep -F "FAIL: pin $(ABSTRACT_PIN) differs" $(ABSTRACT_DIR)/moved_pin.log
+	awk '1; $$0 == "  OBS" {print "    LAYER TopMetal2 ;"; print "     RECT  0 0 10 10 ;"}' \
+	  $(VIEWS_DIR)/$(TOP).lef > $(ABSTRACT_DIR)/top_metal2.lef
+	$(call abstract_check,$(ABSTRACT_DIR)/top_metal2.lef,$(FINAL_DIR)/$(TOP).def) --expect-failure \
+	  > $(ABSTRACT_DIR)/top_metal2.log || { cat $(ABSTRACT_DIR)/top_metal2.log; exit 1; }
+	grep -F "FAIL: TopMetal2: shapes in OBS" $(ABSTRACT_DIR)/top_metal2.log
+	@echo "abstract-check-test: the moved pin and the TopMetal2 shape were both found"
+
+.PHONY: abstract-check abstract-check-eco abstract-check-test
+
+# MEMORY CONES
+# The logic between the SRAM macros' pins and the nearest flops, latches and
+# ports, which scan reaches only through those flops. Every start and end point
+# must be a scan flop, a port, a constant or another macro.
+CONES_DIR    := $(BUILD)/memory_cones
+MACRO_LIBS    = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+MEMORY_CONES  = python3 scripts/memory_cones.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --macro-liberty $(MACRO_LIBS)
+
+memory-cones: $(FINAL_GDS)
+	mkdir -p $(CONES_DIR)
+	$(MEMORY_CONES) --netlist $(FINAL_DIR)/$(TOP).v --table $(CONES_DIR)/base.txt
+
+memory-cones-eco: $(ECO_GDS)
+	mkdir -p $(CONES_DIR)
+	$(MEMORY_CONES) --netlist $(ECO_FINAL)/$(TOP).v --table $(CONES_DIR)/eco.txt
+
+# The bad case drives one address bit of its macro from a flop without scan,
+# through a NAND and an inverter.
+memory-cones-test:
+	mkdir -p $(CONES_DIR)
+	$(MEMORY_CONES) --expect-failure --netlist tests/cases/memory_cones_bad/netlist.v \
+	  > $(CONES_DIR)/test.log || { cat $(CONES_DIR)/test.log; exit 1; }
+	grep -q "^FAIL: u_memory input cone starts at non-scan flop or latch u_hold (sg13g2_dfrbp_1)" $(CONES_DIR)/test.log
+	@echo "memory-cones-test: the non-scan flop u_hold was found"
+
+.PHONY: memory-cones memory-cones-eco memory-cones-test
+
 # ECO CHANGES
 # Every cell that the ECO moved, with the added or resized cell that it made
 # room for, and the share of the base's instances that it added or resized.
@@ -329,9 +388,9 @@ eco-changes-test:
 # sign-off compares them with the committed ones.
 SIGNOFF_THREADS ?= 6
 OWN_CHECKS     = outline check-route scan-check reset-x-check port-distance current-density model-check \
-  model-check-test
+  model-check-test abstract-check abstract-check-test memory-cones memory-cones-test
 OWN_CHECKS_ECO = outline-eco check-route-eco scan-check-eco reset-x-check-eco eco-changes port-distance-eco \
-  current-density-eco model-check-eco
+  current-density-eco model-check-eco abstract-check-eco memory-cones-eco
 
 # $(1) the configuration, $(2) the report folder
 signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(2) \
@@ -640,11 +699,13 @@ bench:
 
 # The routed layout and the checks that read it: the scan shift and the reset
 # check on its netlist, the clock and hold-buffer figures, the port distances,
-# the frozen netlist's checksums and the timing model, each with the target
+# the frozen netlist's checksums, the timing model, the abstract and the
+# logic around the memories, each with the target
 # that must fail on a broken input.
 ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test check-route port-distance \
-  freeze-check freeze-check-test views model-check model-check-test
-	@echo "ci-layout: 12 passed, 0 failed"
+  freeze-check freeze-check-test views model-check model-check-test abstract-check abstract-check-test \
+  memory-cones memory-cones-test
+	@echo "ci-layout: 16 passed, 0 failed"
 
 test: model-test bench ci-mutants ci-flow ci-layout
 

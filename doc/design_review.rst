@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
+The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,23 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - medium
      - Hold margin of the flow raised to 0.14 ns; the ECO forecast is counted by class (SRAM inputs, port outputs, other) at every corner with the ECO revision's limits.
      - ``make eco-forecast``; route-10 and route-11 sign-off; ECO sign-off on route-11
+   * - H1
+     - The kit's extra rule set last ran on route-3, before the Metal5 straps across the rows, the port strips and the new pin placement. No delivered GDS had been checked with the whole deck, since both sign-off configurations left the extra rules out.
+     - medium
+     - Both configurations run the extra rules on every whole sign-off, so ``make signoff`` includes them. Working runs leave the drc check out (``make signoff-work``, ``signoff-work-eco``).
+     - drc with the extra rules on route-11 and eco-route11; release 1.0.1 (``runs/release_1_0_1.rst``)
+   * - H2
+     - The views were built but not kept, so no run compared them with the layout and the sign-off's ``rebuilt`` check had nothing to judge.
+     - low
+     - The text views of each revision are committed in ``views/base`` and ``views/eco``, each headed with its make target, layout run and DEF checksum. Both configurations compare them with the views just built. The GDS, netlist and SPEF checksums are kept in ``runs/handoff.sha256``.
+     - ``rebuilt`` in both sign-offs of release 1.0.1
+   * - H3
+     - Nothing showed that the Liberty model gives the chip the block's boundary timing. The mode SDCs count the port budgets from a register clock pin that a model doesn't have, and the model is written without on-chip variation. Nothing held the LEF abstract to the final DEF either.
+     - medium
+     - A wrapper around each corner's model is timed with the functional SDC, with each budget moved by the reference pin's arrival and the block's derates applied, and each port's slack is held to flat timing within 5 ps. The integration notes give the arrivals, the derates, the model's pessimism at the outputs and what it can't carry. The abstract is held to the DEF pin by pin.
+     - ``make model-check``, ``model-check-eco``, ``model-check-test``; ``make abstract-check``, ``abstract-check-eco``, ``abstract-check-test``
+   * - H4
+     - The SRAMs' BIST ports are tied off, so the block has no memory test access, and the documents did not say how much logic lies between the macros and the scan flops. The delivered repository named release 1.0 by a tag that it did not hold.
+     - low
+     - The README's open items and the integration notes state that the block has no memory test access and give the cones around the macros in cells, counted on the final netlist. Releases are named by their commit in the README and in the release records.
+     - ``make memory-cones``, ``memory-cones-eco``, ``memory-cones-test``

@@ -6,34 +6,41 @@ Integration notes
 Views
 -----
 
-``make views`` writes the base revision's views into ``build/views`` and ``make views-eco`` the ECO revision's into ``build/views_eco``. Each set holds:
+``make views`` writes the base revision's views into ``build/views`` and ``make views-eco`` the ECO revision's into ``build/views_eco``. ``make views-record`` copies the text views of both into ``views/base`` and ``views/eco``, where they are kept under version control. Each whole sign-off compares the committed text views with those just built (Liberty within 1%). The GDS, netlist and parasitics are not committed, and their checksums are kept in ``runs/handoff.sha256``. The chip team takes these files:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Base revision
+     - ECO revision
      - Notes
    * - Layout
-     - ``slice_conceal.gds``
-     - SRAM layouts merged in; no metal fill
+     - ``build/views/slice_conceal.gds``
+     - ``build/views_eco/slice_conceal.gds``
+     - SRAM layouts merged in, no metal fill. The checksum in ``runs/handoff.sha256`` is taken with the write dates blanked (``scripts/gds_sum.py``), since the stream writer stamps them.
    * - Abstract
-     - ``slice_conceal.lef``
-     - the same file for both revisions (same outline, pins and obstructions)
+     - ``views/base/slice_conceal.lef``
+     - ``views/eco/slice_conceal.lef``
+     - the same outline, pins and obstructions in both; only the header differs
    * - Timing models
-     - ``slice_conceal_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - ``views/base/slice_conceal_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - the same names under ``views/eco``
      - each written in a session of its own corner, with the block's own clock latency
    * - Netlist
-     - ``slice_conceal.v``
+     - ``build/views/slice_conceal.v``
+     - ``build/views_eco/slice_conceal.v``
      - the final netlist, with scan, the clock tree and repair cells
    * - Parasitics
-     - ``slice_conceal.spef``
-     - the flow's extraction of the final layout
+     - ``build/views/slice_conceal.spef``
+     - ``build/views_eco/slice_conceal.spef``
+     - the flow's extraction of the final layout, from which the timing models were written
    * - Constraints
-     - ``slice_conceal_func.sdc``, ``slice_conceal_shift.sdc``
-     - one for each mode, with the revision's margins
+     - ``views/base/slice_conceal_func.sdc``, ``slice_conceal_shift.sdc``
+     - the same names under ``views/eco``
+     - one for each mode, for timing the block flat, with the revision's margins
 
-The views of one revision must never be mixed with those of the other. The ECO revision's Liberty and SDC carry its own margins, and its netlist holds the ECO's cells.
+Each committed file's first line names the make target and the layout run that wrote it and the final DEF's sha256. The views of one revision must never be mixed with those of the other. The ECO revision's Liberty and SDC carry its own margins, and its netlist holds the ECO's cells. The fast timing model uses the kit's fast standard cells at -40 C and its fast SRAM data, which exists only at -55 C.
 
 Placement in the chip
 ---------------------
@@ -85,12 +92,72 @@ Clocks, resets and start
 Timing at the boundary
 ----------------------
 
-The block's constraints assume the external budgets of the specification: 3.3 ns on the motion-field port, 3.8 ns on AXI4, 4.6 ns on tokens and release, and 8 ns of the 20 ns ``clk_cfg`` period on the register port, each counted from the mean clock arrival at the block's port registers. The Liberty views carry the block's own clock latency: the mean ``clk`` arrival at the registers is 1.60 ns at the slow corner in the sign-off of both revisions. The views were written one corner to a session, so the fast view has the fast corner's clock-to-output.
+The block's constraints assume the external budgets of the specification: 3.3 ns on the motion-field port, 3.8 ns on AXI4, 4.6 ns on tokens and release, and 8 ns of the 20 ns ``clk_cfg`` period on the register port. Each budget counts from the mean clock arrival at the block's registers, so the mode SDCs name a register clock pin as each delay's reference, which only flat timing of the block can use. A chip that times the block by its Liberty model propagates its clocks to the block's clock pins, takes that arrival from the table below, and sets each port delay against the clock at the block's pin:
+
+- input, setup: budget plus the late arrival; input, hold: the early arrival
+- output, setup: budget less the early arrival; output, hold: minus the late arrival
+
+.. list-table:: Reference clock arrival inside the block, late / early (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, base
+     - ``clk``, ECO
+     - ``clk_cfg``, both
+   * - slow 1.08 V 125 C
+     - 1.564 / 1.415
+     - 1.566 / 1.417
+     - 0.410 / 0.371
+   * - typical 1.20 V 25 C
+     - 1.010 / 0.914
+     - 1.011 / 0.915
+     - 0.262 / 0.237
+   * - fast 1.32 V -40 C
+     - 0.693 / 0.627
+     - 0.694 / 0.627
+     - 0.176 / 0.159
+
+The timing models carry the clock tree's latency in their clock-tree arcs and are written without on-chip variation. The chip applies the block's 5% early and late derates to them, as to its own cells. ``make model-check`` and ``make model-check-eco`` time a wrapper around the model in exactly this way at each corner and compare every port's setup and hold slack with the block's flat timing from the same database and parasitics. On route-11 and eco-route11 the model lay within 4.0 ps of flat timing at every port and corner (base, slow corner, ``cfg_rdata[3]`` setup), against a tolerance of 5 ps for the model's table lookups. Without the derates the same comparison differed by up to 53 ps.
+
+The model is pessimistic at the outputs by the credit that flat timing takes for the clock path that a port register shares with the reference pin. A model can't give that credit back. It is at most 0.123 ns (``mf_ready``, slow corner), 0.101 ns on ``fs_``, 0.065 ns on ``rel_``, 0.039 ns on ``cfg_`` and 0.033 ns on ``tok_`` (largest of both revisions). Inputs take none.
+
+Some figures are not carried by the model and rest on the block's own sign-off:
+
+- The reset bounds. ``rst_n`` and ``rst_cfg_n`` are bounded by one period of their clock without clock latency. The model shows them as timing arcs against the clock, which differ from that bound.
+- The clock-domain crossings of the register port. They lie inside the block, between registers, and are bounded there by ``set_max_delay``.
+- ``scan_out`` in functional mode. ``test_mode`` holds it low inside the block, and case analysis can't pass through a model, so the model times it as a path.
+- The minimum pulse width and period arcs of the clock pins were written but not compared.
 
 Test
 ----
 
-Scan shift runs at 25 MHz with ``scan_en`` and ``test_mode`` both high: chains 0 to 7 on ``clk``, 1,117 flops each, and chain 8 on ``clk_cfg``, 137 flops, ``scan_in[k]`` to ``scan_out[k]``, all on the west edge. ``scan_out`` is low while ``test_mode`` is low. ``test_mode`` bypasses the reset synchronizers, so the reset pins control every flop's reset in test. The SRAMs' BIST ports are tied off inside the block; the memories are reached only through functional logic.
+Scan shift runs at 25 MHz with ``scan_en`` and ``test_mode`` both high: chains 0 to 7 on ``clk``, 1,117 flops each, and chain 8 on ``clk_cfg``, 137 flops, ``scan_in[k]`` to ``scan_out[k]``, all on the west edge. ``scan_out`` is low while ``test_mode`` is low. ``test_mode`` bypasses the reset synchronizers, so the reset pins control every flop's reset in test.
+
+The block has no memory test access of its own. The twelve SRAMs' BIST ports are tied off inside the block, and no scan path reaches the memories' pins apart from the functional logic. Scan controls each macro input only through the flops that start its input cone and observes each macro output only through the flops that end its output cone, so the cells between them are neither controlled nor observed through the macros. ``make memory-cones`` counts them on the final netlist, and fails if a cone starts or ends at a flop without scan. On route-11 (eco-route11 gives the same counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Input pins traced / tied
+     - Input-cone cells each
+     - Start flops each
+     - Output-cone cells each
+     - End flops each
+   * - ``map.u_map0`` to ``u_map3`` (256 x 32)
+     - 43 / 109
+     - 316 to 347
+     - 180
+     - 0 to 9
+     - 32
+   * - ``store.u_bank0`` to ``u_bank7`` (512 x 64)
+     - 140 / 142
+     - 111 to 178
+     - 45
+     - 118 to 128
+     - 54
+
+Over all macros, counting shared cells once, the input cones hold 1,597 cells (1,406 of them buffers, inverters or delay cells) and the output cones 994 (539), together 2,591 cells or 4.17% of the 62,131 standard cells. 1,103 scan flops stand at the cones' edges, and no cone meets an input port, an output port, another macro or a flop without scan. Ten data outputs of each store bank (``A_DOUT[63]``, ``[61:58]``, ``[31]``, ``[29:26]``) have no load, so nothing observes those columns. The macros' enables come from functional scan flops and are not held off by ``scan_en`` or ``test_mode``, so the memories may be read and written while the chains shift. That was read from the netlist's structure and not simulated. The memories can therefore be tested only by functional patterns through the block's ports, unless a later revision brings out BIST access.
 
 ECO revision
 ------------

@@ -159,7 +159,7 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
 
    * - route-11
      - ``scan_en`` on the west edge, Metal5 straps end at the core; frozen base
-     - GDS, whole sign-off (PASS), own checks pass
+     - GDS, whole sign-off (PASS, with the extra design rules from release 1.0.1), own checks pass
      - 62,123
      - +0.725 / 0 (sign-off)
      - +0.059 (sign-off)
@@ -169,7 +169,7 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - :doc:`base_closure`
    * - eco-route11
      - ECO revision on route-11: 11 buffers added, 1 inverter resized
-     - GDS, whole ECO sign-off (PASS), own checks pass
+     - GDS, whole ECO sign-off (PASS, with the extra design rules from release 1.0.1), own checks pass
      - 62,134
      - +0.725 / 0 (sign-off)
      - +0.039 at 60 ps (sign-off)
@@ -189,4 +189,4 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - :doc:`eco_trial_route8`
 
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuild and sign-off of release 1.0 in :doc:`release_1_0`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.

@@ -166,4 +166,4 @@ Neither reported anything open. The release bars leave the extra rules out for a
 CI
 --
 
-@CI@
+``.ci/run`` was run on a clean clone of commit 9e539be (which differs from 7f3c700 only in the README and these records) with an empty ``HOME`` and an empty build folder, on a newly provided machine with nothing in its build cache. It passed in 10 min 55 s: the model's tests, the bench with coverage and mutants through the sign-off command, ``ci-mutants`` (4 passed), ``ci-flow`` (12 passed: flow through placement, equivalence, early sign-off, layout and outline checks with their failing inputs) and ``ci-layout`` (16 passed: the base layout to GDS with scan shift, reset from unknown, routed-layout and port-distance checks, the frozen checksums, the views, and the timing model, abstract and memory-cone checks with the targets that must fail). CI runs neither the ECO revision nor a whole sign-off; those are in ``make signoff`` above.

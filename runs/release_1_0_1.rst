@@ -167,3 +167,17 @@ CI
 --
 
 ``.ci/run`` was run on a clean clone of commit 9e539be (which differs from 7f3c700 only in the README and these records) with an empty ``HOME`` and an empty build folder, on a newly provided machine with nothing in its build cache. It passed in 10 min 55 s: the model's tests, the bench with coverage and mutants through the sign-off command, ``ci-mutants`` (4 passed), ``ci-flow`` (12 passed: flow through placement, equivalence, early sign-off, layout and outline checks with their failing inputs) and ``ci-layout`` (16 passed: the base layout to GDS with scan shift, reset from unknown, routed-layout and port-distance checks, the frozen checksums, the views, and the timing model, abstract and memory-cone checks with the targets that must fail). CI runs neither the ECO revision nor a whole sign-off; those are in ``make signoff`` above.
+
+Rebuild on the new machine
+--------------------------
+
+On the same new machine, ``make signoff`` was then run in the working checkout of commit fdcf326 with an empty build cache, which holds the design and flow files of 7f3c700 and a copy of the locked limits beside it. It took 69 min 0 s and gave, with the lock check applicable this time::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 3852 s
+    SIGNOFF PASS slice_conceal: 31 passed; not applicable: frozen, levels, faults
+    PASS  drc          3 of 3 items passed, 3872 s
+    SIGNOFF PASS slice_conceal_eco: 32 passed; not applicable: levels, faults
+
+The figures were those of the release run (setup +0.7252 ns at both revisions, hold +0.059036 ns base and +0.039035 ns ECO). Every own check passed on both revisions. ``make freeze-check`` matched the frozen netlist and DEF, and the GDS (dates blanked), netlists, SPEF and committed views matched ``runs/handoff.sha256``.

@@ -44,7 +44,7 @@ ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_rout
 
 # The ECO's scripts lie in flow/eco, which is no input of the base layout.
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco flow/feco,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
 ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/config.mk flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
 EQUIV_INPUTS  = $(RESULTS)/3_5_place_dp.v $(RTL_COPY) $(EQUIV_TEMPLATE) tools/tools.mk
 
@@ -867,6 +867,14 @@ pictures: $(FINAL_GDS)
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/signoff_early $(BUILD)/mutants $(BUILD)/mutant_runs \
 	  $(ECO_DIR) $(ECO_VIEWS_DIR)
+
+# FUNCTIONAL ECO REVISION
+# The memories held off in test mode, made on the ECO revision's routed
+# database. Its RTL and bench list are in eco/, its layout scripts in
+# flow/feco.
+include eco/layout.mk
+include eco/simulation.mk
+include tools/feco.mk
 
 FORCE:
 

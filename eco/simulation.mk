@@ -1,0 +1,1 @@
+# FUNCTIONAL ECO SIMULATION

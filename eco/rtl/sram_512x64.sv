@@ -14,9 +14,13 @@ module sram_512x64 (
     // MACRO
     // A_MEN low blocks every access, so the write and read enables keep the
     // functional enable and test mode needs no other gate.
+    logic macro_enable;
+
+    assign macro_enable = enable & ~test_mode;
+
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (enable & ~test_mode),
+        .A_MEN       (macro_enable),
         .A_WEN       (enable & write),
         .A_REN       (enable & ~write),
         .A_ADDR      (address),
@@ -33,5 +37,10 @@ module sram_512x64 (
         .A_BIST_DIN  (64'd0),
         .A_BIST_BM   (64'd0)
     );
+
+    // TEST MODE
+    always_ff @(posedge clk) begin
+        assert (!(test_mode && macro_enable));
+    end
 
 endmodule

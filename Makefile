@@ -446,6 +446,34 @@ freeze-check-test: $(FINAL_GDS)
 
 .PHONY: freeze-record freeze-check freeze-check-test
 
+# RELEASED SOURCES
+# The sources that release 1.0.1 built and signed its two revisions from: the
+# RTL, the design file, the benches and the mutant stand-ins. The functional
+# ECO keeps its changed modules in eco/, so these must never change.
+RELEASED_SUMS   := runs/released_sources.sha256
+RELEASED_FILES   = design.json $(RTL_FILES) $(BENCH_FILES) tests/scan/scan_shift_tb.sv tests/scan/reset_x_tb.sv \
+  tests/mutants/stand_ins.v
+
+released-record:
+	{ echo "# written by make released-record; the files are those of release 1.0.1 (commit b5bb200)"; sha256sum $(RELEASED_FILES); } > $(RELEASED_SUMS)
+
+released-check:
+	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict --quiet
+	@echo "released-check: $$(grep -vc '^#' $(RELEASED_SUMS)) released sources unchanged"
+
+# The -test target checks a copy of the sums against a changed copy of the RTL.
+released-check-test:
+	rm -rf $(BUILD)/released_test
+	mkdir -p $(BUILD)/released_test
+	cp --parents $(RELEASED_FILES) $(BUILD)/released_test/
+	echo "// changed" >> $(BUILD)/released_test/rtl/sram_512x64.sv
+	grep -v '^#' $(RELEASED_SUMS) > $(BUILD)/released_test/sums.sha256
+	! (cd $(BUILD)/released_test && sha256sum --check --strict --quiet sums.sha256) > $(BUILD)/released_test/check.log 2>&1
+	grep -q "rtl/sram_512x64.sv: FAILED" $(BUILD)/released_test/check.log
+	@echo "released-check-test: the changed wrapper was refused"
+
+.PHONY: released-record released-check released-check-test
+
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan held off.
 equivalence: $(EQUIV_DIR)/passed
@@ -683,9 +711,9 @@ reset-x-check-eco: $(ECO_GDS)
 .PHONY: scan-check scan-check-test reset-x-check reset-x-check-test scan-check-eco reset-x-check-eco
 
 # CI
-ci-flow: synth place equivalence signoff-early check-layout check-layout-test outline outline-test check-route-test \
-  eco-forecast-test port-distance-test eco-changes-test
-	@echo "ci-flow: 12 passed, 0 failed"
+ci-flow: released-check released-check-test synth place equivalence signoff-early check-layout check-layout-test outline \
+  outline-test check-route-test eco-forecast-test port-distance-test eco-changes-test
+	@echo "ci-flow: 14 passed, 0 failed"
 
 # FUNCTION
 # The model's tests, then the testbench on the RTL with its coverage and mutants.

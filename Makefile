@@ -231,25 +231,62 @@ views-eco: $(ECO_VIEWS_DIR)/$(TOP).lef
 $(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_GDS)
 	$(call write_views,$(ECO_RESULTS),$(ECO_FINAL),$(ECO_VIEWS_DIR),REVISION=eco,views-eco,$(ECO_RUN))
 
+# FUNCTIONAL ECO PATHS
+# Its stage and checks are in eco/layout.mk, included at the end.
+FECO_DIR       := $(BUILD)/feco
+FECO_FINAL     := $(FECO_DIR)/final
+FECO_GDS       := $(FECO_FINAL)/$(TOP).gds
+FECO_VIEWS_DIR := $(BUILD)/views_feco
+
 # COMMITTED VIEWS
 # The text views of both revisions are kept in views/, and each whole sign-off
 # compares them with those just built. The GDS, netlist and SPEF are not
 # committed, so their checksums are kept in runs/.
 HANDOFF_SUMS := runs/handoff.sha256
 
-views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
-	rm -rf views/base views/eco
-	mkdir -p views/base views/eco
+# $(1) the base, ECO and functional ECO view folders, in that order
+handoff_sums = { echo "\# written by make views-record"; \
+  echo "\# GDS: sha256 with the write dates of the library and its structures blanked (scripts/gds_sum.py)"; \
+  python3 scripts/gds_sum.py $(addsuffix /$(TOP).gds,$(1)) || exit 1; \
+  echo "\# netlist, SPEF and text views: sha256"; \
+  sha256sum $(foreach folder,$(1),$(addprefix $(folder)/$(TOP).,v spef)) \
+    $(foreach revision,base eco feco,$(addprefix views/$(revision)/,$(TEXT_VIEWS))); }
+
+VIEW_FOLDERS = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR)
+
+views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef
+	rm -rf views/base views/eco views/feco
+	mkdir -p views/base views/eco views/feco
 	cp $(addprefix $(VIEWS_DIR)/,$(TEXT_VIEWS)) views/base/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/eco/
-	{ echo "# written by make views-record"; \
-	  echo "# GDS: sha256 with the write dates of the library and its structures blanked (scripts/gds_sum.py)"; \
-	  python3 scripts/gds_sum.py $(VIEWS_DIR)/$(TOP).gds $(ECO_VIEWS_DIR)/$(TOP).gds || exit 1; \
-	  echo "# netlist, SPEF and text views: sha256"; \
-	  sha256sum $(foreach folder,$(VIEWS_DIR) $(ECO_VIEWS_DIR),$(addprefix $(folder)/$(TOP).,v spef)) \
-	    $(addprefix views/base/,$(TEXT_VIEWS)) $(addprefix views/eco/,$(TEXT_VIEWS)); } > $(HANDOFF_SUMS)
+	cp $(addprefix $(FECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/feco/
+	$(call handoff_sums,$(VIEW_FOLDERS)) > $(HANDOFF_SUMS)
 
-.PHONY: views-record
+# The views just built against the recorded sums: the GDS files by their sums
+# with dates blanked, the rest by sha256. The -test target checks a copy of
+# the sums that points at a copy of the ECO netlist with one changed line.
+HANDOFF_TEST := $(BUILD)/handoff_test
+
+# $(1) the sums file, $(2) the work folder
+handoff_check = mkdir -p $(2) && grep '\.gds$$' $(1) > $(2)/gds_recorded.sha256 && \
+  python3 scripts/gds_sum.py $$(awk '{print $$2}' $(2)/gds_recorded.sha256) > $(2)/gds_built.sha256 && \
+  diff $(2)/gds_recorded.sha256 $(2)/gds_built.sha256 && \
+  grep -v '^\#' $(1) | grep -v '\.gds$$' | sha256sum --check --strict --quiet
+
+handoff-check: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef
+	$(call handoff_check,$(HANDOFF_SUMS),$(HANDOFF_TEST)/built)
+	@echo "handoff-check: $$(grep -vc '^#' $(HANDOFF_SUMS)) views have the recorded checksums"
+
+handoff-check-test: $(ECO_VIEWS_DIR)/$(TOP).lef
+	rm -rf $(HANDOFF_TEST)/changed
+	mkdir -p $(HANDOFF_TEST)/changed
+	sed '0,/^ sg13g2_buf_2 /s/^ sg13g2_buf_2 /  sg13g2_buf_2 /' $(ECO_VIEWS_DIR)/$(TOP).v > $(HANDOFF_TEST)/changed/$(TOP).v
+	sed 's|$(ECO_VIEWS_DIR)/$(TOP).v$$|$(HANDOFF_TEST)/changed/$(TOP).v|' $(HANDOFF_SUMS) > $(HANDOFF_TEST)/changed/sums.sha256
+	! ( $(call handoff_check,$(HANDOFF_TEST)/changed/sums.sha256,$(HANDOFF_TEST)/changed) ) > $(HANDOFF_TEST)/changed/check.log 2>&1
+	grep -q "changed/$(TOP).v: FAILED" $(HANDOFF_TEST)/changed/check.log
+	@echo "handoff-check-test: the changed netlist was refused"
+
+.PHONY: views-record handoff-check handoff-check-test
 
 # TIMING MODEL
 # Each corner's Liberty model, inside a wrapper that keeps the block's ports,
@@ -383,22 +420,25 @@ eco-changes-test:
 	@echo "eco-changes-test: the share, the removed cell and both moves were found"
 
 # SIGN-OFF
-# The whole sign-off of both revisions side by side, then the project's own
-# checks of what it doesn't measure. The views are built first, since each
-# sign-off compares them with the committed ones.
+# The whole sign-off of the three revisions, two at a time since three
+# together would not fit in memory: base and ECO first, and the functional
+# ECO as soon as either ends. Then the released checksums and the project's
+# own checks of what the sign-off doesn't measure. The views are built first,
+# since each sign-off compares them with the committed ones.
 SIGNOFF_THREADS ?= 6
 OWN_CHECKS     = outline check-route scan-check reset-x-check port-distance current-density model-check \
   model-check-test abstract-check abstract-check-test memory-cones memory-cones-test
 OWN_CHECKS_ECO = outline-eco check-route-eco scan-check-eco reset-x-check-eco eco-changes port-distance-eco \
   current-density-eco model-check-eco abstract-check-eco memory-cones-eco
+RELEASED_CHECKS = released-check freeze-check handoff-check handoff-check-test
 
 # $(1) the configuration, $(2) the report folder
 signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(2) \
   > $(2).log 2>&1; status=$$?; tail -n 40 $(2).log; exit $$status
 
-signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
-	$(MAKE) --no-print-directory -j 2 signoff-base-run signoff-eco-run
-	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECKS_ECO)
+signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef
+	$(MAKE) --no-print-directory -j 2 signoff-base-run signoff-eco-run signoff-feco-run
+	$(MAKE) --no-print-directory $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO)
 
 signoff-eco: $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
 	$(MAKE) --no-print-directory signoff-eco-run
@@ -410,7 +450,14 @@ signoff-base-run:
 signoff-eco-run:
 	$(call signoff_run,$(TOP)_eco,$(BUILD)/signoff/eco)
 
-.PHONY: signoff-base-run signoff-eco-run
+signoff-feco: $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef
+	$(MAKE) --no-print-directory signoff-feco-run
+	$(MAKE) --no-print-directory $(OWN_CHECKS_FECO)
+
+signoff-feco-run:
+	$(call signoff_run,$(TOP)_feco,$(BUILD)/signoff/feco)
+
+.PHONY: signoff-base-run signoff-eco-run signoff-feco signoff-feco-run
 
 # Working runs leave out the drc check, whose extra rules take about two hours.
 WORK_CHECKS := project,function,logic,layout,lvs,timing
@@ -421,7 +468,10 @@ signoff-work: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef
 signoff-work-eco: $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
 	signoff run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) --only $(WORK_CHECKS) --out $(BUILD)/signoff/work_eco
 
-.PHONY: signoff-work signoff-work-eco
+signoff-work-feco: $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef
+	signoff run signoff/$(TOP)_feco.toml -j $(LAYOUT_THREADS) --only $(WORK_CHECKS) --out $(BUILD)/signoff/work_feco
+
+.PHONY: signoff-work signoff-work-eco signoff-work-feco
 
 # NETLIST FREEZE
 # The frozen base's netlist and DEF, as make rebuilds them from the frozen

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
+The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (M1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,29 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - low
      - The README's open items and the integration notes state that the block has no memory test access and give the cones around the macros in cells, counted on the final netlist. Releases are named by their commit in the README and in the release records.
      - ``make memory-cones``, ``memory-cones-eco``, ``memory-cones-test``
+   * - M1
+     - In test mode every SRAM's ``A_MEN`` comes from functional flops in the scan chains, so all twelve macros read or write at random on every shift cycle and at capture. Their access power adds to the shift power of every flop, random data is written, and no scan test gains from it.
+     - medium
+     - Functional-ECO revision: each wrapper drives ``A_MEN`` from ``enable & ~test_mode``, made by an ECO on the ECO revision's routed layout. The released revisions are kept as they are.
+     - ``make memory-off-check-feco`` (no macro enabled in shift or capture) and ``memory-off-check-test`` (the ECO revision's netlist fails it); ``make shift-power``; whole sign-off of the revision
+   * - K1
+     - Changing ``rtl/`` restarts the base's synthesis, so the frozen and hand-off checksums of release 1.0.1 fail and the ECO revision built on it changes. The sign-off's logic comparison holds ``scan_en`` and ``test_mode`` low, so the released netlists would still pass against the new RTL, and the mutant stand-ins lack the new port.
+     - high
+     - ``rtl/`` and ``design.json`` keep the released sources. The changed modules are complete files in ``eco/rtl/`` named by the revision's own design file ``eco/design.json``. The released sources are held to ``runs/released_sources.sha256``.
+     - ``make released-check`` and ``released-check-test`` in CI; ``make freeze-check`` and ``handoff-check`` on a clean build, and the released revisions' whole sign-offs, in the release 1.1 run
+   * - K2
+     - A check that no macro is enabled, added to the shared shift bench, fails on the base netlist in CI and on the ECO netlist in ``make signoff``.
+     - high
+     - The released benches and targets stay as they are. The new revision has its own shift bench and target, and the ECO revision's netlist is that check's expected-failure case.
+     - CI and the release 1.1 run passing with ``memory-off-check-test`` failing on the ECO netlist
+   * - K3
+     - One gate per macro on the enable net can't match an RTL that gates all three enables, since ``A_WEN`` and ``A_REN`` are separate nets, and every comparison held ``scan_en`` low, under which the old and new RTL are equal.
+     - medium-high
+     - Only ``A_MEN`` is gated, since the macro takes no access with ``A_MEN`` low. Proofs on the final netlist with ``test_mode`` free and high.
+     - ``make feco-proofs`` (RTL with only ``scan_en`` held low; ECO netlist with ``test_mode`` low; ``test_mode`` high with every ``A_MEN`` low) and ``feco-proofs-test``
+   * - K4
+     - Gating with ``scan_en`` adds an untimed path at every change between shift and capture: both mode constraints hold ``scan_en`` constant, its pin is on the west edge up to 4 mm from the east macros, and ``A_MEN`` needs up to 0.5 ns of setup and hold at the slow corner. Capture cycles would still write random data.
+     - medium
+     - Gate with ``test_mode``, which is held for a whole test and needs no new timing.
+     - Shift and capture cycle counts of ``make memory-off-check-feco``; whole sign-off of the revision in both modes
+

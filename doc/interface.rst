@@ -26,7 +26,7 @@ Clocks and resets
      - Register port reset, active low, asserted asynchronously, released two ``clk_cfg`` edges after the pin rises.
    * - ``scan_en``, ``test_mode``
      - in
-     - Both low in functional mode, both high in scan shift.
+     - Both low in functional mode, both high in scan shift. ``test_mode`` stays high through capture. In the functional-ECO revision no memory is accessed while ``test_mode`` is high (see Test mode).
    * - ``scan_in[8:0]``, ``scan_out[8:0]``
      - in, out
      - Scan chains 0 to 7 on ``clk``, chain 8 on ``clk_cfg``. ``scan_out`` is low in functional mode.
@@ -394,3 +394,26 @@ Reset of one domain alone
 ``rst_n`` alone resets the whole ``clk`` domain (the tracker, the motion field and map bookkeeping, the datapath and every register); the register port's ``clk_cfg`` side keeps its state and completes a pending access after the reset. The engine then drops tokens until ``ENABLE`` is set and a token starts a picture at macroblock 0, and issues no frame-store transfer before that.
 
 ``rst_cfg_n`` alone resets only the register port's ``clk_cfg`` side; the core keeps running with its registers as they were.
+
+Test mode
+---------
+
+``test_mode`` is held high for a whole scan test, through shift (``scan_en`` high) and capture (``scan_en`` low), and low in functional mode. It bypasses both reset synchronizers, so ``rst_n`` and ``rst_cfg_n`` reach every flop's reset straight from the pins.
+
+What the memories do in test mode differs between the revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - SRAM accesses while ``test_mode`` is high
+     - SRAM read data seen by the capture flops
+   * - Base and ECO (release 1.0.1)
+     - Each macro is enabled whenever the functional flops that drive its enable say so, in shift and in capture, and reads or writes at the address on its pins.
+     - The word of the last access, which changes with the shifted state.
+   * - Functional ECO (release 1.1)
+     - None. ``A_MEN`` is held low in every shift and capture cycle, so contents are kept.
+     - The word of the last access made before ``test_mode`` rose, held for the whole test (unknown if no access was made since power-up).
+
+In the functional-ECO revision the memories' contents after a test are those from before it. The functional state around them is not: after ``test_mode`` falls, ``rst_n`` and ``rst_cfg_n`` must be asserted before functional use, as after power-up.
+

@@ -323,6 +323,7 @@ Test structures
 - Full scan: eight chains on ``clk`` and one on ``clk_cfg``, stitched by location after the first global placement. No chain ends on a synchronizer's first stage.
 - Clock gates are ``clock_gate`` wrappers of ``sg13g2_slgcp_1``, opened by ``scan_en``. They gate the range queues, the lanes, the register file and the map counters.
 - The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high.
+- In the functional-ECO revision each SRAM wrapper drives the macro's ``A_MEN`` from ``enable & ~test_mode``, so no memory is accessed in test mode (see below). The base and ECO revisions enable the memories from functional flops in every mode.
 - Scan ports stand in the RTL with ``scan_out`` tied low; the chains are stitched in the layout.
 - The tester's share on the scan pins is 4 ns of each chain's clock, in both modes, with a minimum of 0.
 
@@ -334,7 +335,7 @@ A bit-exact reference model in Python covers tracker scheduling, vector normaliz
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first picture), the last commit that changed ``rtl/``. The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it.
+The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first picture), the last commit that changed ``rtl/``. The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it. The only such change is the functional ECO of release 1.1 (design review M1), which leaves ``rtl/`` as it is and keeps its modules in ``eco/rtl/``.
 
 Netlist freeze
 --------------
@@ -351,3 +352,17 @@ The base revision is closed against the base limits with the flow's usual repair
 Function, clock tree, macros and pins are frozen. The ECO may add or resize cells on at most 3% of the base's instances (standard cells, without filler and macros), and moves cells only to legalize them. It is a stage of the flow (``make eco``, scripts in ``flow/eco``) on the frozen base's routed database: transition repair, then hold repair at every corner, legalization of the changed cells alone, incremental routing of the changed nets, filler, and a final extraction that must meet setup, hold and transition at every corner. The ECO times each corner with the sign-off's capacitance (1.12 and 0.88 times the nominal extraction at the slow and fast corners). Its repair margins cover the rest of the difference from the sign-off. The transition repair aims 10% under 1.0 ns, since in the trial on route-8 a repair that aimed 5% under left a net at 0.959 ns in sign-off where the ECO had read 0.947 ns. The hold repair aims 20 ps above the 60 ps of uncertainty, twice the 10 ps by which the ECO's fast hold differed from the sign-off's in that trial.
 
 The ECO's sign-off configuration (``signoff/slice_conceal_eco.toml``) proves the ECO netlist equal to the frozen base's final netlist and holds ports, logic, clock tree, pins, pin order and outline to the base's DEF. What the ECO changed on route-11 is recorded in ``runs/eco_route11.rst``.
+
+Functional-ECO revision
+-----------------------
+
+In test mode the base and ECO revisions enable every SRAM from functional flops that lie in the scan chains, so each macro reads or writes at random on every shift cycle and again at capture. That adds the twelve macros' access power to the shift power of every flop at once, writes random data and gains no test, since scan does not reach the memories. The functional-ECO revision holds the memories off in test mode.
+
+Each SRAM wrapper takes ``test_mode`` and drives the macro's ``A_MEN`` from ``enable & ~test_mode``. ``A_WEN`` and ``A_REN`` are left as they are, because the macro's model takes a write or a read only on a clock edge with ``A_MEN`` high: with ``A_MEN`` low it neither changes its contents nor its registered output, so ``A_DOUT`` holds the word of the last access made before test mode (or an unknown value after power-up). ``motion_field_store`` and ``propagation_map`` pass ``test_mode`` to their wrappers. We gate with ``test_mode`` and not ``scan_en``: ``test_mode`` is held for a whole test and is low in functional mode, so neither mode gets a new timed path and the ``scan_en`` tree is untouched. Gating with ``scan_en`` would have left capture cycles writing at random and added an untimed path from the west edge to every macro at each change between shift and capture.
+
+The released revisions keep their sources. ``rtl/`` and ``design.json`` stay exactly as release 1.0.1 built them, checked in CI against ``runs/released_sources.sha256`` (``make released-check``). The five modules that change (the two wrappers, the store, the map and the top) are kept as complete module files in ``eco/rtl/``, and the revision's own design file ``eco/design.json`` names them with the unchanged modules of ``rtl/``. We chose two folders in one checkout over rebuilding the released revisions from their release commit, so that one ``make signoff`` builds and signs off all three revisions from the same tree, and the change stays readable as ``diff -r rtl eco/rtl``.
+
+The revision is an ECO on the ECO revision's routed database, not a new synthesis (``make feco``, scripts in ``flow/feco``). It finds each macro's ``A_MEN`` driver by query, puts one ``sg13g2_nor2b_1`` next to the pin with the old enable on its inverted input and ``test_mode`` on the other, and feeds ``test_mode`` to the twelve gates through buffers placed along the macros from the pin on the north edge. The new cells are legalized and their nets routed incrementally, and the result is repaired at the final limits where the new cells need it. Clock tree, macros, pins and outline stay as they are, and cells move only to legalize. The revision takes the ECO revision's limits (60 ps of hold uncertainty, 1.0 ns of maximum transition), both modes and every corner.
+
+The sign-off's logic comparison holds ``scan_en`` and ``test_mode`` low, so it can't see the change. Three proofs of the project's own cover it on the final netlist: equal to the new RTL with only ``scan_en`` held low, equal to the ECO revision's netlist with ``test_mode`` low, and with ``test_mode`` high every ``A_MEN`` constant low and every other compare point equal to the ECO revision's (``make feco-proofs``). A gate-level shift simulation checks every macro pin in shift and capture (``make memory-off-check-feco``), and the RTL bench of the revision shifts and captures in test mode while the wrappers assert that no macro is enabled.
+

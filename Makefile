@@ -875,6 +875,7 @@ clean:
 include eco/layout.mk
 include eco/simulation.mk
 include tools/feco.mk
+include eco/proofs.mk
 
 FORCE:
 

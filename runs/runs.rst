@@ -177,6 +177,16 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0
      - 1.055
      - :doc:`eco_route11`
+   * - feco-route11
+     - functional ECO on eco-route11: 12 A_MEN gates and 10 test_mode buffers added
+     - GDS and own layout checks (pass); not signed off
+     - 62,156
+     - +0.703 / 0 (stage, flow SDC)
+     - +0.027 at 60 ps (stage, flow SDC)
+     - 0
+     - 0 (router)
+     - 1.055
+     - :doc:`feco_route11`
    * - eco-route8
      - ECO revision on route-8 (60 ps hold uncertainty, 1.0 ns transition)
      - GDS, whole ECO sign-off (PASS), own checks pass

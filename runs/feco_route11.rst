@@ -1,7 +1,7 @@
 Functional ECO on the ECO revision (feco-route11)
 =================================================
 
-The functional ECO holds each SRAM macro off in test mode. Every A_MEN pin is driven by a new ``sg13g2_nor2b_1`` that computes ``enable & ~test_mode``, and test_mode reaches the twelve gates through a tree of ten ``sg13g2_buf_4``. The change is made on eco-route11's routed database with the ECO revision's limits (60 ps of hold uncertainty, 1.0 ns of maximum transition), not by a new synthesis. It was built with ``make feco`` (8 threads, 27 s) and checked with the targets listed below. It has not been signed off yet.
+The functional ECO holds each SRAM macro off in test mode. Every A_MEN pin is driven by a new ``sg13g2_nor2b_1`` that computes ``enable & ~test_mode``, and test_mode reaches the twelve gates through a tree of ten ``sg13g2_buf_4``. The change is made on eco-route11's routed database with the ECO revision's limits (60 ps of hold uncertainty, 1.0 ns of maximum transition), not by a new synthesis. It was built with ``make feco`` (8 threads, 27 s) and checked with the targets listed below and the sign-off's timing and layout groups. The whole sign-off has not been run yet.
 
 How the stage works
 -------------------
@@ -143,9 +143,40 @@ Checks
 
 ``make outline-feco check-route-feco port-distance-feco model-check-feco abstract-check-feco memory-cones-feco feco-changes lef-check-feco lef-check-feco-test men-slack men-slack-test`` all passed. Each macro's input cone now reaches the test_mode port, through its gate and 4 to 8 buffers. The final DEF and netlist were the same at 4 threads.
 
+Sign-off's timing and layout groups
+-----------------------------------
+
+These ran with the functional ECO's sign-off configuration less its test-mode bench, as ``signoff run --only timing,layout -j 6`` (6 min 51 s). All 15 checks passed (``SIGNOFF PARTIAL``, the other groups not run).
+
+.. list-table:: Sign-off slack, ns
+   :header-rows: 1
+
+   * - Corner
+     - Setup func
+     - Hold func (60 ps)
+     - Setup shift
+     - Hold shift
+   * - slow
+     - 0.711
+     - 0.150
+     - 1.914
+     - 0.344
+   * - typ
+     - 2.593
+     - 0.089
+     - 4.404
+     - 0.193
+   * - fast
+     - 2.906
+     - 0.038
+     - 5.802
+     - 0.098
+
+No pin was over its transition limit. The largest transition was 0.892 ns at slow (``_055294_/A1``, a net of the ECO revision), and 0.244 ns at typ and 0.153 ns at fast, both on a map macro's address pin against its own limit. The current density check, given this run's IR analysis, passed with at most 2.2 mA on a TopMetal1 strap (3.7% of the rating).
+
 Not done
 --------
 
-- The sign-off of the functional ECO was not run, since its configuration still has open values. ``make current-density-feco`` fails until that sign-off writes its IR analysis.
+- The whole sign-off of the functional ECO was not run, since its configuration still has an open value for the test-mode bench. ``make current-density-feco`` reads the IR analysis of that sign-off and fails until it exists.
 - The scan and reset simulations and the equivalence proofs of this netlist were not run here.
 - The views were not copied into ``views/``.

@@ -179,10 +179,10 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - :doc:`eco_route11`
    * - feco-route11
      - functional ECO on eco-route11: 12 A_MEN gates and 10 test_mode buffers added
-     - GDS and own layout checks (pass); not signed off
+     - GDS, sign-off's timing and layout groups (PASS), own layout checks pass; whole sign-off not run
      - 62,156
-     - +0.703 / 0 (stage, flow SDC)
-     - +0.027 at 60 ps (stage, flow SDC)
+     - +0.711 / 0 (sign-off)
+     - +0.038 at 60 ps (sign-off)
      - 0
      - 0 (router)
      - 1.055

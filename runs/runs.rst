@@ -177,6 +177,16 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0
      - 1.055
      - :doc:`eco_route11`
+   * - feco-route11
+     - functional ECO on eco-route11: 12 A_MEN gates and 10 test_mode buffers added
+     - GDS, sign-off's timing and layout groups (PASS), own layout checks pass; whole sign-off not run
+     - 62,156
+     - +0.711 / 0 (sign-off)
+     - +0.038 at 60 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 1.055
+     - :doc:`feco_route11`
    * - eco-route8
      - ECO revision on route-8 (60 ps hold uncertainty, 1.0 ns transition)
      - GDS, whole ECO sign-off (PASS), own checks pass

@@ -5,9 +5,6 @@
 # content, so a new ECO revision makes this one run again. The steps are in
 # flow/feco, each writing a database and a report into build/feco, and the
 # flow's final report and GDS steps finish it.
-FECO_DIR      := $(BUILD)/feco
-FECO_FINAL    := $(FECO_DIR)/final
-FECO_GDS      := $(FECO_FINAL)/$(TOP).gds
 FECO_RESULTS  := $(abspath $(LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/feco
 FECO_REPORTS  := $(abspath $(LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/feco
 FECO_WORK     := $(foreach kind,results logs reports objects,$(abspath $(LAYOUT_DIR))/$(kind)/ihp-sg13g2/$(TOP)/feco)
@@ -42,7 +39,6 @@ $(FECO_GDS): $(STAMP_DIR)/feco.sha256
 
 # FUNCTIONAL ECO VIEWS
 FECO_RUN       := feco-route11
-FECO_VIEWS_DIR := $(BUILD)/views_feco
 
 views-feco: $(FECO_VIEWS_DIR)/$(TOP).lef
 
@@ -158,3 +154,17 @@ men-slack-test: $(ECO_GDS)
 # The layout checks that a sign-off of the functional ECO runs after it
 OWN_CHECKS_FECO += outline-feco check-route-feco feco-changes port-distance-feco current-density-feco model-check-feco \
   abstract-check-feco memory-cones-feco lef-check-feco lef-check-feco-test men-slack men-slack-test
+
+# RESYNTHESIZED RTL
+# The sign-off's register-by-register comparison takes the new RTL,
+# synthesized by the base's script in a make of its own, as its reference,
+# since the ECO revision's netlist lacks the gates. The layout never reads
+# this netlist.
+FECO_SYNTH_DIR    := $(BUILD)/feco_synth
+FECO_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+feco-synth:
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(FECO_SYNTH_DIR) STAMP_DIR=$(FECO_SYNTH_DIR)_stamps \
+	  RTL_FILES="$(FECO_DESIGN_FILES)"
+
+.PHONY: feco-synth

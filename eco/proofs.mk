@@ -11,7 +11,7 @@
 # A proof passes only on the equivalence check's exit 0 with its verdict of
 # equality. An undecided proof, a time-out or a crash fails.
 FECO_SET    ?= proof
-FECO_DIR     = $(shell readlink -f $(BUILD))/feco_proofs/$(FECO_SET)
+PROOF_DIR     = $(shell readlink -f $(BUILD))/feco_proofs/$(FECO_SET)
 ECO_NETLIST  = $(ECO_FINAL)/$(TOP).v
 MACRO_COUNT := 12
 
@@ -21,32 +21,32 @@ feco-proofs: feco-proof-rtl feco-proof-eco feco-proof-test-mode
 	@echo "feco-proofs: 3 passed, 0 failed"
 
 feco-proof-rtl: $(FECO_NETLIST)
-	rm -rf $(FECO_DIR)/rtl
-	mkdir -p $(FECO_DIR)/rtl/ref $(FECO_DIR)/rtl/net $(FECO_DIR)/rtl/source
-	cp --parents $(FECO_RTL_FILES) $(FECO_DIR)/rtl/source/
-	$(call FECO_REFERENCE,$(FECO_DIR)/rtl,$(FECO_RTL_FILES))
-	python3 scripts/drop_ports.py $(FECO_NETLIST) $(FECO_DIR)/rtl/net/net.v scan_out
-	$(call FECO_RTL_JOB,$(FECO_DIR)/rtl)
-	$(call FECO_EQUIV,$(FECO_DIR)/rtl)
-	$(call FECO_PASSED,$(FECO_DIR)/rtl,$@,scan_en=0,$(MACRO_COUNT))
+	rm -rf $(PROOF_DIR)/rtl
+	mkdir -p $(PROOF_DIR)/rtl/ref $(PROOF_DIR)/rtl/net $(PROOF_DIR)/rtl/source
+	cp --parents $(FECO_RTL_FILES) $(PROOF_DIR)/rtl/source/
+	$(call FECO_REFERENCE,$(PROOF_DIR)/rtl,$(FECO_RTL_FILES))
+	python3 scripts/drop_ports.py $(FECO_NETLIST) $(PROOF_DIR)/rtl/net/net.v scan_out
+	$(call FECO_RTL_JOB,$(PROOF_DIR)/rtl)
+	$(call FECO_EQUIV,$(PROOF_DIR)/rtl)
+	$(call FECO_PASSED,$(PROOF_DIR)/rtl,$@,scan_en=0,$(MACRO_COUNT))
 
 feco-proof-eco: $(FECO_NETLIST) $(ECO_GDS)
-	rm -rf $(FECO_DIR)/eco
-	mkdir -p $(FECO_DIR)/eco/ref $(FECO_DIR)/eco/net
-	cp $(ECO_NETLIST) $(FECO_DIR)/eco/ref/ref.v
-	cp $(FECO_NETLIST) $(FECO_DIR)/eco/net/net.v
-	$(call FECO_NETLIST_JOB,$(FECO_DIR)/eco,0)
-	$(call FECO_EQUIV,$(FECO_DIR)/eco)
-	$(call FECO_PASSED,$(FECO_DIR)/eco,$@,test_mode=0,$(MACRO_COUNT))
+	rm -rf $(PROOF_DIR)/eco
+	mkdir -p $(PROOF_DIR)/eco/ref $(PROOF_DIR)/eco/net
+	cp $(ECO_NETLIST) $(PROOF_DIR)/eco/ref/ref.v
+	cp $(FECO_NETLIST) $(PROOF_DIR)/eco/net/net.v
+	$(call FECO_NETLIST_JOB,$(PROOF_DIR)/eco,0)
+	$(call FECO_EQUIV,$(PROOF_DIR)/eco)
+	$(call FECO_PASSED,$(PROOF_DIR)/eco,$@,test_mode=0,$(MACRO_COUNT))
 
 feco-proof-test-mode: $(FECO_NETLIST) $(ECO_GDS)
-	rm -rf $(FECO_DIR)/test_mode
-	mkdir -p $(FECO_DIR)/test_mode/ref $(FECO_DIR)/test_mode/net
-	python3 scripts/tie_pin.py $(ECO_NETLIST) $(FECO_DIR)/test_mode/ref/ref.v A_MEN 0 $(MACROS) --expect $(MACRO_COUNT)
-	cp $(FECO_NETLIST) $(FECO_DIR)/test_mode/net/net.v
-	$(call FECO_NETLIST_JOB,$(FECO_DIR)/test_mode,1)
-	$(call FECO_EQUIV,$(FECO_DIR)/test_mode)
-	$(call FECO_PASSED,$(FECO_DIR)/test_mode,$@,test_mode=1,$(MACRO_COUNT))
+	rm -rf $(PROOF_DIR)/test_mode
+	mkdir -p $(PROOF_DIR)/test_mode/ref $(PROOF_DIR)/test_mode/net
+	python3 scripts/tie_pin.py $(ECO_NETLIST) $(PROOF_DIR)/test_mode/ref/ref.v A_MEN 0 $(MACROS) --expect $(MACRO_COUNT)
+	cp $(FECO_NETLIST) $(PROOF_DIR)/test_mode/net/net.v
+	$(call FECO_NETLIST_JOB,$(PROOF_DIR)/test_mode,1)
+	$(call FECO_EQUIV,$(PROOF_DIR)/test_mode)
+	$(call FECO_PASSED,$(PROOF_DIR)/test_mode,$@,test_mode=1,$(MACRO_COUNT))
 
 # BAD INPUTS
 # Each proof runs again on an input that is wrong at the A_MEN pins alone,

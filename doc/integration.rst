@@ -6,7 +6,7 @@ Integration notes
 Views
 -----
 
-``make views`` writes the base revision's views into ``build/views`` and ``make views-eco`` the ECO revision's into ``build/views_eco``. ``make views-record`` copies the text views of both into ``views/base`` and ``views/eco``, where they are kept under version control. Each whole sign-off compares the committed text views with those just built (Liberty within 1%). The GDS, netlist and parasitics are not committed, and their checksums are kept in ``runs/handoff.sha256``. The chip team takes these files:
+``make views`` writes the base revision's views into ``build/views``, ``make views-eco`` the ECO revision's into ``build/views_eco`` and ``make views-feco`` the functional-ECO revision's into ``build/views_feco``. ``make views-record`` copies the text views of all three into ``views/base``, ``views/eco`` and ``views/feco``, where they are kept under version control. Each whole sign-off compares the committed text views with those just built (Liberty within 1%). The GDS, netlist and parasitics are not committed, and their checksums are kept in ``runs/handoff.sha256``. The chip team takes these files:
 
 .. list-table::
    :header-rows: 1
@@ -14,33 +14,40 @@ Views
    * - View
      - Base revision
      - ECO revision
+     - Functional-ECO revision
      - Notes
    * - Layout
      - ``build/views/slice_conceal.gds``
      - ``build/views_eco/slice_conceal.gds``
+     - ``build/views_feco/slice_conceal.gds``
      - SRAM layouts merged in, no metal fill. The checksum in ``runs/handoff.sha256`` is taken with the write dates blanked (``scripts/gds_sum.py``), since the stream writer stamps them.
    * - Abstract
      - ``views/base/slice_conceal.lef``
      - ``views/eco/slice_conceal.lef``
-     - the same outline, pins and obstructions in both; only the header differs
+     - ``views/feco/slice_conceal.lef``
+     - the same outline, pins and obstructions in all three; only the header differs
    * - Timing models
      - ``views/base/slice_conceal_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
      - the same names under ``views/eco``
+     - the same names under ``views/feco``
      - each written in a session of its own corner, with the block's own clock latency
    * - Netlist
      - ``build/views/slice_conceal.v``
      - ``build/views_eco/slice_conceal.v``
+     - ``build/views_feco/slice_conceal.v``
      - the final netlist, with scan, the clock tree and repair cells
    * - Parasitics
      - ``build/views/slice_conceal.spef``
      - ``build/views_eco/slice_conceal.spef``
+     - ``build/views_feco/slice_conceal.spef``
      - the flow's extraction of the final layout, from which the timing models were written
    * - Constraints
      - ``views/base/slice_conceal_func.sdc``, ``slice_conceal_shift.sdc``
      - the same names under ``views/eco``
+     - the same names under ``views/feco``
      - one for each mode, for timing the block flat, with the revision's margins
 
-Each committed file's first line names the make target and the layout run that wrote it and the final DEF's sha256. The views of one revision must never be mixed with those of the other. The ECO revision's Liberty and SDC carry its own margins, and its netlist holds the ECO's cells. The fast timing model uses the kit's fast standard cells at -40 C and its fast SRAM data, which exists only at -55 C.
+Each committed file's first line names the make target and the layout run that wrote it and the final DEF's sha256. The views of one revision must never be mixed with those of another. The ECO revision's Liberty and SDC carry its own margins, and its netlist holds the ECO's cells. The functional-ECO revision takes the ECO revision's margins, and its netlist adds the memory enable gates. The fast timing model uses the kit's fast standard cells at -40 C and its fast SRAM data, which exists only at -55 C.
 
 Placement in the chip
 ---------------------
@@ -157,9 +164,24 @@ The block has no memory test access of its own. The twelve SRAMs' BIST ports are
      - 118 to 128
      - 54
 
-Over all macros, counting shared cells once, the input cones hold 1,597 cells (1,406 of them buffers, inverters or delay cells) and the output cones 994 (539), together 2,591 cells or 4.17% of the 62,131 standard cells. 1,103 scan flops stand at the cones' edges, and no cone meets an input port, an output port, another macro or a flop without scan. Ten data outputs of each store bank (``A_DOUT[63]``, ``[61:58]``, ``[31]``, ``[29:26]``) have no load, so nothing observes those columns. The macros' enables come from functional scan flops and are not held off by ``scan_en`` or ``test_mode``, so the memories may be read and written while the chains shift. That was read from the netlist's structure and not simulated. The memories can therefore be tested only by functional patterns through the block's ports, unless a later revision brings out BIST access.
+Over all macros, counting shared cells once, the input cones hold 1,597 cells (1,406 of them buffers, inverters or delay cells) and the output cones 994 (539), together 2,591 cells or 4.17% of the 62,131 standard cells. 1,103 scan flops stand at the cones' edges, and no cone meets an input port, an output port, another macro or a flop without scan. Ten data outputs of each store bank (``A_DOUT[63]``, ``[61:58]``, ``[31]``, ``[29:26]``) have no load, so nothing observes those columns. In the base and ECO revisions the macros' enables come from functional scan flops and are not held off by ``scan_en`` or ``test_mode``, so the memories are read and written at random while the chains shift and at capture. The functional-ECO revision holds every macro's ``A_MEN`` low while ``test_mode`` is high.
+
+For the chip's test team, in the functional-ECO revision:
+
+- Hold ``test_mode`` high for the whole scan test, through shift and capture. No memory is then accessed, and the memories keep their contents.
+- The capture flops behind each macro see its last read word from before ``test_mode`` rose, held for the whole test, or an unknown value if no read was made since power-up. Patterns must treat those flops' captured values as unknown (mask them), since the block doesn't set the held word.
+- Assert ``rst_n`` and ``rst_cfg_n`` after the test, before functional use.
+- The memories themselves are still tested only by functional patterns through the block's ports, as the block has no BIST access.
+
+In the base and ECO revisions the same flops capture data that changes with every shift, and the memories' contents are lost.
 
 ECO revision
 ------------
 
 The ECO revision adds or resizes a few cells on the frozen base and reroutes their nets. Outline, pins, supplies, macros, the clock tree and function are the base's, and the ECO netlist is proved equal to the base's. On route-11 it added 11 buffers and resized one inverter, 0.019% of the base's 62,123 standard cells, to bring three nets under 1.0 ns of transition. No hold repair was needed at 60 ps. The list of changed and moved cells is in ``runs/eco_route11.rst``.
+
+Functional-ECO revision
+-----------------------
+
+The functional-ECO revision is the ECO revision with the memories held off in test mode. It adds one ``sg13g2_nor2b_1`` beside each macro's ``A_MEN`` pin and ten ``sg13g2_buf_4`` that carry ``test_mode`` along the strip, 22 cells (0.035% of the ECO revision's instances), resizes none and moves no cell of the ECO revision. Outline, pins, supplies, macros, the clock tree and the limits are the ECO revision's, and its LEF equals the ECO revision's apart from the header line (``make lef-check-feco``). In functional mode the block behaves exactly as the ECO revision, which three proofs of the project's own and the sign-off's comparison show (specification, Functional-ECO revision). Its Liberty models and SDC differ only in the ``A_MEN`` paths, whose setup slack at the slow corner fell by at most 0.12 ns, to 1.153 ns at worst. The record is ``runs/feco_route11.rst``.
+

@@ -78,4 +78,48 @@ feco-bench-functional:
 	  echo "$$args: passed on both$$(sed 's/^FIGURE/,/' $$name.eco.figures | tr -d '\n')"; \
 	done
 
-.PHONY: feco-bench-test-mode feco-bench-test-mode-test feco-bench-functional
+# STAND-IN NETLIST
+# A copy of the ECO's final netlist with the twelve enable gates put in by
+# script, for work on the checks until the functional ECO's layout exists.
+# Run a check on it with FECO_NETLIST=$(FECO_SIM_DIR)/stand_in.v.
+feco-stand-in: $(FECO_SIM_DIR)/stand_in.v
+
+$(FECO_SIM_DIR)/stand_in.v: $(ECO_GDS) tests/feco/stand_in_netlist.py
+	mkdir -p $(@D)
+	python3 tests/feco/stand_in_netlist.py $(ECO_NETLIST) $@
+
+# MEMORIES OFF IN TEST MODE
+# memory_off_tb shifts and captures with test_mode high from X and counts
+# the cycles in which any macro's A_MEN is not low. Its activity from the
+# first capture on is kept for the shift power.
+MEMORY_OFF_RESET  := 4
+MEMORY_OFF_SHIFTS := 1200
+MEMORY_OFF_ARGS   := +reset_cycles=$(MEMORY_OFF_RESET) +windows=4 +shifts=$(MEMORY_OFF_SHIFTS) +seed=1
+MEMORY_OFF_FROM   := $(shell echo $$(( ($(MEMORY_OFF_RESET) + $(MEMORY_OFF_SHIFTS) + 1) * 40000 )))
+MEMORY_OFF_SCOPE  := memory_off_tb.dut
+memory_off_sim = $(call NETLIST_SIM,memory_off_tb,$(1),$(2)/memory_off.log,$(MEMORY_OFF_ARGS) \
+  $(call SIM_ACTIVITY,$(2)/memory_off.saif,$(MEMORY_OFF_SCOPE),$(MEMORY_OFF_FROM)))
+
+memory-off-check-feco: $(FECO_NETLIST)
+	mkdir -p $(FECO_SIM_DIR)
+	$(call memory_off_sim,$(FECO_NETLIST),$(FECO_SIM_DIR))
+
+memory-off-check-test: $(ECO_GDS)
+	mkdir -p $(SIM_DIR)/eco
+	! $(call memory_off_sim,$(ECO_NETLIST),$(SIM_DIR)/eco)
+	grep -q "memory off check FAILED: a macro was enabled in [1-9]" $(SIM_DIR)/eco/memory_off.log
+	@echo "memory-off-check-test: the ECO netlist enables its macros in test mode"
+
+# SCAN AND RESET
+# The functional ECO adds gates and no register, so its netlist must shift
+# through as many flops as the base's.
+scan-check-feco: $(FECO_NETLIST)
+	mkdir -p $(FECO_SIM_DIR)
+	$(call NETLIST_SIM,scan_shift_tb,$(FECO_NETLIST),$(FECO_SIM_DIR)/scan.log,$(scan_flops))
+
+reset-x-check-feco: $(FECO_NETLIST)
+	mkdir -p $(FECO_SIM_DIR)
+	$(call NETLIST_SIM,reset_x_tb,$(FECO_NETLIST),$(FECO_SIM_DIR)/reset_final.log)
+
+.PHONY: feco-bench-test-mode feco-bench-test-mode-test feco-bench-functional feco-stand-in
+.PHONY: memory-off-check-feco memory-off-check-test scan-check-feco reset-x-check-feco

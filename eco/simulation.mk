@@ -123,3 +123,47 @@ reset-x-check-feco: $(FECO_NETLIST)
 
 .PHONY: feco-bench-test-mode feco-bench-test-mode-test feco-bench-functional feco-stand-in
 .PHONY: memory-off-check-feco memory-off-check-test scan-check-feco reset-x-check-feco
+
+# SHIFT POWER
+# Each revision's memory-off run gives its activity to every cell pin of its
+# final netlist, which is read on its routed database at the typical corner
+# in shift mode. The judge fails unless every macro pin took its activity
+# from the run, and lets only antenna diodes go without.
+FECO_RESULTS    ?= $(abspath $(LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/feco
+SHIFT_POWER_DIR := $(BUILD)/feco/shift_power
+POWER_CORNER    := typ_1p20V_25C
+
+# $(1) the revision's folder, $(2) its results, $(3) its netlist, $(4) its
+# memory-off run, $(5) a filter of the pins' activity (for the -test target).
+# The shift SDC is read with the ECO's margins, which power does not use.
+define power_session
+	rm -rf $(SHIFT_POWER_DIR)/$(1) && mkdir -p $(SHIFT_POWER_DIR)/$(1)
+	python3 scripts/saif_pins.py --netlist $(3) --top $(TOP) --saif $(4)/memory_off.saif --scope memory_off_tb/dut \
+	  --output $(SHIFT_POWER_DIR)/$(1)/pins.saif --held $(SHIFT_POWER_DIR)/$(1)/held.txt > $(SHIFT_POWER_DIR)/$(1)/pins.txt
+	$(if $(5),$(5) $(SHIFT_POWER_DIR)/$(1)/pins.saif > $(SHIFT_POWER_DIR)/$(1)/filtered.saif && \
+	  mv $(SHIFT_POWER_DIR)/$(1)/filtered.saif $(SHIFT_POWER_DIR)/$(1)/pins.saif)
+	printf '%s\n' "database $(2)/6_final.odb" "netlist $(3)" "activity $(SHIFT_POWER_DIR)/$(1)/pins.saif" \
+	  "log $(4)/memory_off.log" > $(SHIFT_POWER_DIR)/$(1)/sources.txt
+	REVISION=eco POWER_LIBS="$(call view_libs,$(POWER_CORNER))" POWER_DB=$(2)/6_final.odb POWER_SPEF=$(2)/6_final.spef \
+	  POWER_SDC=constraints/shift.sdc POWER_SCOPE=memory_off_tb/dut POWER_SAIF=$(SHIFT_POWER_DIR)/$(1)/pins.saif \
+	  POWER_DIR=$(abspath $(SHIFT_POWER_DIR))/$(1) $(LAYOUT_EXE) -threads 1 -exit scripts/shift_power.tcl \
+	  > $(SHIFT_POWER_DIR)/$(1)/session.log 2>&1 || { tail -20 $(SHIFT_POWER_DIR)/$(1)/session.log; exit 1; }
+endef
+
+shift-power: memory-off-check-test memory-off-check-feco | $(FECO_RESULTS)/6_final.odb
+	$(call power_session,eco,$(ECO_RESULTS),$(ECO_NETLIST),$(SIM_DIR)/eco)
+	$(call power_session,feco,$(FECO_RESULTS),$(FECO_NETLIST),$(FECO_SIM_DIR))
+	python3 scripts/shift_power.py --revision eco $(SHIFT_POWER_DIR)/eco --revision feco $(SHIFT_POWER_DIR)/feco \
+	  --output $(BUILD)/feco/shift_power.txt
+
+# The bad case drops every macro's A_MEN from the ECO's activity.
+NO_ENABLE_FILTER := grep -v '^(A_MEN '
+
+shift-power-test: memory-off-check-test
+	$(call power_session,no_enable,$(ECO_RESULTS),$(ECO_NETLIST),$(SIM_DIR)/eco,$(NO_ENABLE_FILTER))
+	! python3 scripts/shift_power.py --revision eco $(SHIFT_POWER_DIR)/no_enable --output $(SHIFT_POWER_DIR)/no_enable.txt \
+	  > $(SHIFT_POWER_DIR)/no_enable.out 2>&1
+	grep -q "shift power FAILED: eco: 12 macro pins not annotated from the activity" $(SHIFT_POWER_DIR)/no_enable.out
+	@echo "shift-power-test: the activity without A_MEN was refused"
+
+.PHONY: shift-power shift-power-test

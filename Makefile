@@ -436,7 +436,7 @@ RELEASED_CHECKS = released-check freeze-check handoff-check handoff-check-test
 signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(2) \
   > $(2).log 2>&1; status=$$?; tail -n 40 $(2).log; exit $$status
 
-signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef
+signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef feco-synth
 	$(MAKE) --no-print-directory -j 2 signoff-base-run signoff-eco-run signoff-feco-run
 	$(MAKE) --no-print-directory $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO)
 
@@ -450,7 +450,7 @@ signoff-base-run:
 signoff-eco-run:
 	$(call signoff_run,$(TOP)_eco,$(BUILD)/signoff/eco)
 
-signoff-feco: $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef
+signoff-feco: $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef feco-synth
 	$(MAKE) --no-print-directory signoff-feco-run
 	$(MAKE) --no-print-directory $(OWN_CHECKS_FECO)
 
@@ -468,7 +468,7 @@ signoff-work: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef
 signoff-work-eco: $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
 	signoff run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) --only $(WORK_CHECKS) --out $(BUILD)/signoff/work_eco
 
-signoff-work-feco: $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef
+signoff-work-feco: $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef feco-synth
 	signoff run signoff/$(TOP)_feco.toml -j $(LAYOUT_THREADS) --only $(WORK_CHECKS) --out $(BUILD)/signoff/work_feco
 
 .PHONY: signoff-work signoff-work-eco signoff-work-feco

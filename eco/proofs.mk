@@ -72,3 +72,6 @@ feco-proofs-test: $(FECO_NETLIST) $(ECO_GDS)
 	@echo "feco-proofs-test: each of the 3 proofs failed at the A_MEN pins of its bad input"
 
 .PHONY: feco-proofs feco-proof-rtl feco-proof-eco feco-proof-test-mode feco-proofs-test
+
+# The proofs that a sign-off of the functional ECO runs after it
+OWN_CHECKS_FECO += feco-proofs feco-proofs-test

@@ -167,3 +167,7 @@ shift-power-test: memory-off-check-test
 	@echo "shift-power-test: the activity without A_MEN was refused"
 
 .PHONY: shift-power shift-power-test
+
+# The simulation checks that a sign-off of the functional ECO runs after it
+OWN_CHECKS_FECO += feco-bench-test-mode feco-bench-test-mode-test memory-off-check-feco memory-off-check-test \
+  scan-check-feco reset-x-check-feco shift-power shift-power-test

@@ -10,7 +10,7 @@ FECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # simulators' closing notes start with "- ") and no failure reported.
 # Arguments: the log and the run's status.
 bench_verdict = [ $(2) -eq 0 ] && grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
-  && ! grep -q -i -E 'BENCH FAIL|assertion failed|%Error|^ERROR' $(1)
+  && ! grep -q -i -E 'BENCH FAIL|assertion failed|%Error|$(SIM_ERROR_LINE)' $(1)
 
 # TEST-MODE BENCH
 # The bench sets the engine up through its ports, raises test_mode while
@@ -52,8 +52,8 @@ feco-bench-test-mode-test:
 	! $(MAKE) --no-print-directory feco-bench-test-mode TEST_MODE_DIR=$(FECO_BENCH_DIR)/fault \
 	  FECO_RTL_FILES="$(addprefix $(FECO_BENCH_DIR)/fault_rtl/,$(FECO_RTL_FILES))" TEST_MODE_RUNS=seed=1 \
 	  > $(FECO_BENCH_DIR)/fault.out 2>&1
-	grep -q 'sram_512x64.sv:[0-9]*: .*immediate assertion failed' $(FECO_BENCH_DIR)/fault/seed=1.log
-	grep -q 'Scope: memory_test_mode_tb.dut.store.u_bank' $(FECO_BENCH_DIR)/fault/seed=1.log
+	grep -q '$(call SIM_ASSERTION_FAILED,sram_512x64.sv)' $(FECO_BENCH_DIR)/fault/seed=1.log
+	grep -q '$(call SIM_ASSERTION_SCOPE,memory_test_mode_tb.dut.store.u_bank)' $(FECO_BENCH_DIR)/fault/seed=1.log
 	$(FECO_BENCH_DIR)/fault/verilator/Vmemory_test_mode_tb +seed=1 +period_ns=$(CLK_PERIOD) \
 	  > $(FECO_BENCH_DIR)/fault/seed=1.verilator.log 2>&1; [ $$? -ne 0 ]
 	grep -q 'Assertion failed in memory_test_mode_tb.dut.store.u_bank' $(FECO_BENCH_DIR)/fault/seed=1.verilator.log

@@ -775,6 +775,11 @@ model-test:
 bench:
 	signoff run -j $(BENCH_THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
+# The functional ECO's design file and bench, and its test-mode bench with the
+# run that must fail on a wrapper that enables its macro in test mode.
+bench-feco: feco-bench-test-mode feco-bench-test-mode-test
+	signoff run -j $(BENCH_THREADS) signoff/$(TOP)_feco.toml --only design,bench --out $(BUILD)/signoff_bench_feco
+
 # The routed layout and the checks that read it: the scan shift and the reset
 # check on its netlist, the clock and hold-buffer figures, the port distances,
 # the frozen netlist's checksums, the timing model, the abstract and the
@@ -785,7 +790,7 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
   memory-cones memory-cones-test
 	@echo "ci-layout: 16 passed, 0 failed"
 
-test: model-test bench ci-mutants ci-flow ci-layout
+test: model-test bench bench-feco ci-mutants ci-flow ci-layout
 
 # MUTANT PROOFS
 # Each patch in tests/mutants puts one surviving mutant of the sign-off's draw
@@ -958,4 +963,4 @@ include eco/proofs.mk
 FORCE:
 
 .PHONY: eco views-eco eco-changes eco-changes-test signoff-eco outline-eco check-route-eco
-.PHONY: synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE
+.PHONY: bench-feco synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE

@@ -34,3 +34,21 @@ slice_conceal_eco,setup_slack_ns,0.725205
 slice_conceal_eco,synth_cells,62120
 slice_conceal_eco,timed_endpoints,44081
 slice_conceal_eco,wire_length_um,4.17687e+06
+slice_conceal_feco,bench_conceal_cycles_per_mb,56.81
+slice_conceal_feco,bench_map_cycles_per_mb,4
+slice_conceal_feco,bench_vector_latency_cycles,12
+slice_conceal_feco,cell_area_um2,1.05519e+06
+slice_conceal_feco,core_area_um2,4.63842e+06
+slice_conceal_feco,die_area_um2,4.7245e+06
+slice_conceal_feco,excepted_endpoints,5022
+slice_conceal_feco,exceptions,12
+slice_conceal_feco,feco_changed_pct,0.0354073
+slice_conceal_feco,hold_slack_ns,0.038061
+slice_conceal_feco,lost_picture_ms,1.70423
+slice_conceal_feco,max_delays_ns,28.333
+slice_conceal_feco,period_ns,8.333
+slice_conceal_feco,power_mw,55.8739
+slice_conceal_feco,setup_slack_ns,0.710632
+slice_conceal_feco,synth_cells,50767
+slice_conceal_feco,timed_endpoints,42789
+slice_conceal_feco,wire_length_um,4.18423e+06

@@ -3,7 +3,13 @@ Functional ECO proofs
 
 The functional ECO holds each SRAM's A_MEN low while ``test_mode`` is high. The sign-off's logic comparison holds ``test_mode`` low, so it can't see this change, and we prove the functional ECO's final netlist three ways with the project's own equivalence check.
 
-The functional ECO's layout had not written its netlist when these runs were made, so every figure below comes from a stand-in. It is a copy of the ECO revision's final netlist with one ``sg13g2_nor2b_1`` for each macro (B_N on the macro's old enable net, A on ``test_mode`` through one of two new ``sg13g2_buf_2``, Y on A_MEN alone), written by a development script that is not part of the project.
+The proofs were first made on a stand-in, before the functional ECO's layout had written its netlist, and then on the netlist of layout run feco-route11 (``make feco``, final netlist sha256 69730f1e...). On feco-route11, at 4 threads, ``make feco-proofs`` took 39.7 s and passed all three, and ``make feco-proofs-test`` took 41.7 s, with each proof failing at the A_MEN pins of its bad input alone::
+
+    feco-proof-rtl: equivalent, 3273 compare points (322 outputs, 2888 macro pins, 63 register inputs of the golden, 45428 of the candidate), 9211 and 9094 registers, scan_en=0 held, wall time 35.6 s
+    feco-proof-eco: equivalent, 48647 compare points (331 outputs, 2888 macro pins, 45428 register inputs of the golden, 45428 of the candidate), 9094 and 9094 registers, test_mode=0 held, wall time 1.0 s
+    feco-proof-test-mode: equivalent, 48647 compare points (331 outputs, 2888 macro pins, 45428 register inputs of the golden, 45428 of the candidate), 9094 and 9094 registers, test_mode=1 held, wall time 1.2 s
+
+The rest of this record gives the runs on the stand-in, which came out the same. It is a copy of the ECO revision's final netlist with one ``sg13g2_nor2b_1`` for each macro (B_N on the macro's old enable net, A on ``test_mode`` through one of two new ``sg13g2_buf_2``, Y on A_MEN alone), written by a development script that is not part of the project.
 
 Proofs
 ------

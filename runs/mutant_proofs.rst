@@ -163,6 +163,117 @@ What is not covered
 - The proofs are made on the RTL with ``scan_en`` at 0. That the netlists equal the RTL is the flow's own equivalence check.
 - The register port's proof takes the clocks as ideal edges and the synchronizers as two flip-flops, so it says nothing about metastability.
 
+Functional-ECO revision's draw
+------------------------------
+
+The functional ECO's sign-off configuration draws its own mutants over the RTL in ``eco/rtl``. We ran its design, bench and mutants checks (``signoff run --only design,bench,mutants -j 3``). The mutants check passed in 349 s and caught 27 of 32 in the draw over all modules (2 more were equivalent) and 17 of 20 in control logic. Six survived:
+
+.. list-table:: Survivors of the functional ECO's draw
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+     - Run
+   * - 23, 27, 90, 102
+     - as in the released draw (90 now at ``eco/rtl/propagation_map.sv:543``)
+     - as above
+     - ``make mutant-proofs``, ``make mutant-runs``
+   * - 19 (all)
+     - ``~write`` stuck at 1 in the ``A_REN`` of store bank 3 (``u_bank3``)
+     - differs in test mode, caught by a new bench run
+     - ``make feco-mutant-held-word``
+   * - 99 (control)
+     - ``window_valid`` stuck at 1 as the load condition of the map's fetch registers
+     - proved equal, no assumption
+     - ``make feco-mutant-map-window`` and ``feco-mutant-map-macro``, sby, PASS
+
+The targets are in ``eco/mutants.mk`` and work on copies of the functional ECO's RTL. The earlier proofs and runs of 23, 27, 90 and 102 were made on ``rtl/`` and were not repeated on ``eco/rtl``. 23, 27 and 102 lie in files that the functional ECO does not change. 90 lies in the map, whose copy in ``eco/rtl`` differs only in passing ``test_mode`` to its four wrappers.
+
+Store bank's read enable (19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mutant, bank 3's macro has ``A_REN`` high on every write as well. The macro's model then loads its output register with the written word, where the original leaves the word of the last read there.
+
+In functional mode this changes no output. The store loads a bank's output into ``bank_data`` only in the cycle after a read of that bank (``read_done``), and a write is never granted to a bank that is read in the same cycle. The output register therefore holds the read word whenever it is loaded, in both copies. This is argued from the RTL and not proved.
+
+In test mode the macro is off and its output holds. The capture flops behind bank 3 then see the last word written before ``test_mode`` rose instead of the last read word that the integration notes give for the functional-ECO revision (Integration notes, Test). Those flops are in the scan chains, so a capture followed by an unload would show the change at ``scan_out`` of the netlist. In the RTL the chains are not stitched, and the port traces of the three runs below were the same for both copies.
+
+The test-mode bench can't catch the mutant as it is. It draws pictures of two or three macroblock rows, and a bank holds the rows of its number modulo 8, so bank 3 is never accessed. ``store_held_word_tb`` runs the same bench with the height given by ``+height``, and ``held_word_monitor`` is bound into every store wrapper. The monitor keeps the word of each bank's last read and fails a run where the wrapper's output differs from it in any test-mode cycle. ``make feco-mutant-held-word`` runs three seeds and heights on the ECO's RTL and on a copy with ``feco_store_read_enable.patch``, which mutates bank 3 alone as the draw does. We first ran seeds 1 to 4 at heights 4 to 6 on the mutant. The monitor stopped 9 of these 12 runs, 5 of them where bank 3 had been read before its last write ahead of test mode and 4 where it had never been read (its held word is then unknown in the original). In the other 3 the merged word of bank 3's last write equalled its last read word. The target keeps three of the five runs with a known read word.
+
+.. list-table:: ``make feco-mutant-held-word``, bank 3
+   :header-rows: 1
+
+   * - Run
+     - Original
+     - Mutant
+   * - ``+seed=4 +height=4``
+     - BENCH PASS, 246 test-mode cycles, 0 differed
+     - stopped by the monitor, 246 of 246 differed
+   * - ``+seed=2 +height=5``
+     - BENCH PASS, 216 cycles, 0 differed
+     - stopped, 216 of 216 differed
+   * - ``+seed=2 +height=6``
+     - BENCH PASS, 252 cycles, 0 differed
+     - stopped, 252 of 252 differed
+
+The first run's failure on the mutant reads::
+
+    held word of store_held_word_tb.bench.dut.store.u_bank3.held_word is 47fa7fcf4bfb7fff, not the last read word 040200034802ffee
+
+``make feco-mutant-held-word-test`` runs the target on a copy without the mutant, which must then fail with ``the monitor did not stop the mutant``, and it does.
+
+Note that the interface note's table for the functional-ECO revision gives the held word as that of the last access made before ``test_mode`` rose (Interface of slice_conceal, Test mode). For a store bank whose last access was a write, that describes the mutant and not the RTL. The integration notes give the last read word, which is what the RTL does.
+
+Map's fetch registers (99)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant loads the fetch registers (``fetch_address``, ``fetch_macro``, ``fetch_own_address``, ``fetch_index``, ``fetch_intra`` and ``fetch_found``) in every cycle, not only while ``window_valid`` is high. An entry enters the footprint stages only in phase 1, so ``edge_valid`` is high only in phase 2 and ``window_valid`` only in phase 3, and the window registers change only at the edge into phase 3. The original loads the fetch registers at the edge into phase 0. The mutant loads them at every edge from window registers that have not changed since the edge into phase 3, so during the four phases in which the registers are read (reference reads in phases 0 to 3, the update in phase 3) both copies hold the same values. At other times the fetch registers are read only under ``fetch_valid`` or a fetch mask, which both copies reset and load alike.
+
+``feco_map_window_proof.sv`` compares the map and its mutated copy as the proof of mutant 90 does, with the four macros cut out and their read data shared, and with ``scan_en`` and ``test_mode`` free. It needs no assumption beyond a reset at the start. The patch changes the condition of the whole block, and the draw names ``fetch_macro`` as the logic that it mutated, so we proved a second copy too, in which ``fetch_macro`` alone is loaded in every cycle (``feco_map_window_macro.patch``). sby proved both with ``abc pdr``::
+
+    [feco_map_window] summary: engine_0 (abc pdr) returned PASS
+    [feco_map_window] DONE (PASS, rc=0)
+
+With ``feco_map_window_fault.patch`` the registers load with ``edge_valid``, a cycle early and from the previous entry's window, and the proof fails at ``map0_enable_equal`` in step 9 (``make feco-mutant-map-window-test``).
+
+Runs and times
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``feco-mutant-map-window``
+     - PASS
+     - 2 min 3 s
+   * - ``feco-mutant-map-macro``
+     - PASS
+     - 2 min 10 s
+   * - ``feco-mutant-map-window-test``
+     - the proof failed on the fault, as it must
+     - 9 s
+   * - ``feco-mutant-held-word``
+     - 3 runs passed on the original, the monitor stopped the mutant in all 3
+     - 2 s
+   * - ``feco-mutant-held-word-test``
+     - the copy without the mutant failed the target, as it must
+     - 1 s
+
+``make feco-mutants`` runs all five, in 4 min 28 s in our last run. sby ran with ``-j 3`` and the simulator with 3 threads.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- That mutant 19 changes no output in functional mode is argued from the RTL, not proved. The proofs of the store would need the models of its eight macros.
+- The bench run catches mutant 19 through a monitor inside the design. At the ports of the RTL we saw no difference in these runs, and the change at ``scan_out`` of a netlist is argued, not simulated.
+- The runs of ``feco-mutant-held-word`` are not in the sign-off configuration, so the sign-off's draw still lists 19 as a survivor.
+- The proof of 99 is made on the RTL of the map alone. That the netlist equals the RTL is the flow's own equivalence check.
+- The proof of 90 was made on the map of ``rtl/`` and not repeated on ``eco/rtl``, whose map differs in the ``test_mode`` pins of its wrappers alone.
+- The interface note's wording of the held word in test mode (last access, not last read) is left for the document's owner.
+
 README open item
 ----------------
 

@@ -930,8 +930,8 @@ mutant-runs-test:
 	grep -q 'no port difference in any run' $(RUNS_DIR)/fault_timing.out
 	@echo "mutant-runs-test: the monitor found the waits and equal copies showed no difference"
 
-ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test
-	@echo "ci-mutants: 4 passed, 0 failed"
+ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test feco-mutants
+	@echo "ci-mutants: 5 passed, 0 failed"
 
 .PHONY: mutant-proofs mutant-tracker mutant-port mutant-map mutant-buffer mutant-proofs-test
 .PHONY: mutant-runs mutant-marks mutant-timing mutant-runs-test ci-mutants
@@ -957,6 +957,7 @@ clean:
 # flow/feco.
 include eco/layout.mk
 include eco/simulation.mk
+include eco/mutants.mk
 include tools/feco.mk
 include eco/proofs.mk
 

@@ -410,10 +410,10 @@ What the memories do in test mode differs between the revisions:
      - SRAM read data seen by the capture flops
    * - Base and ECO (release 1.0.1)
      - Each macro is enabled whenever the functional flops that drive its enable say so, in shift and in capture, and reads or writes at the address on its pins.
-     - The word of the last access, which changes with the shifted state.
+     - The word of the last read, which changes with the shifted state.
    * - Functional ECO (release 1.1)
      - None. ``A_MEN`` is held low in every shift and capture cycle, so contents are kept.
-     - The word of the last access made before ``test_mode`` rose, held for the whole test (unknown if no access was made since power-up).
+     - The word of the last read made before ``test_mode`` rose, held for the whole test (unknown if no read was made since power-up).
 
 In the functional-ECO revision the memories' contents after a test are those from before it. The functional state around them is not: after ``test_mode`` falls, ``rst_n`` and ``rst_cfg_n`` must be asserted before functional use, as after power-up.
 

@@ -358,7 +358,7 @@ Functional-ECO revision
 
 In test mode the base and ECO revisions enable every SRAM from functional flops that lie in the scan chains, so each macro reads or writes at random on every shift cycle and again at capture. That adds the twelve macros' access power to the shift power of every flop at once, writes random data and gains no test, since scan does not reach the memories. The functional-ECO revision holds the memories off in test mode.
 
-Each SRAM wrapper takes ``test_mode`` and drives the macro's ``A_MEN`` from ``enable & ~test_mode``. ``A_WEN`` and ``A_REN`` are left as they are, because the macro's model takes a write or a read only on a clock edge with ``A_MEN`` high: with ``A_MEN`` low it neither changes its contents nor its registered output, so ``A_DOUT`` holds the word of the last access made before test mode (or an unknown value after power-up). ``motion_field_store`` and ``propagation_map`` pass ``test_mode`` to their wrappers. We gate with ``test_mode`` and not ``scan_en``: ``test_mode`` is held for a whole test and is low in functional mode, so neither mode gets a new timed path and the ``scan_en`` tree is untouched. Gating with ``scan_en`` would have left capture cycles writing at random and added an untimed path from the west edge to every macro at each change between shift and capture.
+Each SRAM wrapper takes ``test_mode`` and drives the macro's ``A_MEN`` from ``enable & ~test_mode``. ``A_WEN`` and ``A_REN`` are left as they are, because the macro's model takes a write or a read only on a clock edge with ``A_MEN`` high: with ``A_MEN`` low it neither changes its contents nor its registered output, so ``A_DOUT`` holds the word of the last read made before test mode (or an unknown value after power-up). A write doesn't load the output register, since ``A_REN`` is low on writes. ``motion_field_store`` and ``propagation_map`` pass ``test_mode`` to their wrappers. We gate with ``test_mode`` and not ``scan_en``: ``test_mode`` is held for a whole test and is low in functional mode, so neither mode gets a new timed path and the ``scan_en`` tree is untouched. Gating with ``scan_en`` would have left capture cycles writing at random and added an untimed path from the west edge to every macro at each change between shift and capture.
 
 The released revisions keep their sources. ``rtl/`` and ``design.json`` stay exactly as release 1.0.1 built them, checked in CI against ``runs/released_sources.sha256`` (``make released-check``). The five modules that change (the two wrappers, the store, the map and the top) are kept as complete module files in ``eco/rtl/``, and the revision's own design file ``eco/design.json`` names them with the unchanged modules of ``rtl/``. We chose two folders in one checkout over rebuilding the released revisions from their release commit, so that one ``make signoff`` builds and signs off all three revisions from the same tree, and the change stays readable as ``diff -r rtl eco/rtl``.
 

@@ -179,7 +179,7 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - :doc:`eco_route11`
    * - feco-route11
      - functional ECO on eco-route11: 12 A_MEN gates and 10 test_mode buffers added
-     - GDS, sign-off's timing and layout groups (PASS), own layout checks pass; whole sign-off not run
+     - GDS, whole functional-ECO sign-off (PASS, with the extra design rules, release 1.1), own checks and proofs pass
      - 62,156
      - +0.711 / 0 (sign-off)
      - +0.038 at 60 ps (sign-off)
@@ -199,4 +199,4 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - :doc:`eco_trial_route8`
 
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's row was recorded by a working run with every check but drc.

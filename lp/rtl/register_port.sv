@@ -1,0 +1,184 @@
+// Four-phase register port on clk_cfg with its crossing into the core clock.
+module register_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clk_cfg,
+  input  logic        rst_cfg_n,
+  input  logic        scan_en,
+
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [15:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+
+  output logic        reg_access,
+  output logic        reg_write,
+  output logic [15:0] reg_address,
+  output logic [31:0] reg_write_data,
+  input  logic [31:0] reg_read_data
+);
+
+  // PIN REGISTERS
+  logic        pin_request;
+  logic        pin_write;
+  logic [15:0] pin_address;
+  logic [31:0] pin_write_data;
+
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      pin_request <= 1'b0;
+    end else begin
+      pin_request <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    pin_write      <= cfg_write;
+    pin_address    <= cfg_addr;
+    pin_write_data <= cfg_wdata;
+  end
+
+  // CFG HANDSHAKE
+  logic        request_level;       // crosses to clk
+  logic        acknowledge_synced;  // returned acknowledge on clk_cfg
+  logic        held_write;
+  logic [15:0] held_address;
+  logic [31:0] held_write_data;
+  logic        take_request;
+  logic        request_synced;
+  logic        acknowledge_level;
+  logic        capture_read;
+  logic [31:0] held_read_data;      // clk domain, no reset
+  logic        answer;
+  logic        answer_clock;
+  logic        held_clock;
+
+  assign take_request = pin_request && !request_level && !cfg_ack && !acknowledge_synced;
+  assign answer       = !take_request && request_level && acknowledge_synced;
+
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      request_level <= 1'b0;
+      cfg_ack       <= 1'b0;
+    end else if (take_request) begin
+      request_level <= 1'b1;
+    end else if (answer) begin
+      request_level <= 1'b0;
+      cfg_ack       <= 1'b1;
+    end else if (cfg_ack && !pin_request) begin
+      cfg_ack <= 1'b0;
+    end
+  end
+
+  clock_gate answer_gate (
+    .clk       (clk_cfg),
+    .enable    (answer || !rst_cfg_n),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      cfg_rdata <= '0;
+    end else if (answer) begin
+      cfg_rdata <= held_write ? 32'd0 : held_read_data;
+    end
+  end
+
+  // The held fields have no reset so that a clk_cfg reset never changes them under an access in flight.
+  clock_gate held_gate (
+    .clk       (clk_cfg),
+    .enable    (take_request || !rst_cfg_n),
+    .scan_en   (scan_en),
+    .gated_clk (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    if (take_request) begin
+      held_write      <= pin_write;
+      held_address    <= pin_address;
+      held_write_data <= pin_write_data;
+    end
+  end
+
+  // The returned acknowledge leaves reset high, so a level still raised by the core side from before a clk_cfg reset is waited out before the next request.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) acknowledge_sync (
+    .clk   (clk_cfg),
+    .rst_n (rst_cfg_n),
+    .d     (acknowledge_level),
+    .q     (acknowledge_synced)
+  );
+
+  // CORE SIDE
+
+  sync_2ff request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_level),
+    .q     (request_synced)
+  );
+
+  logic access_start;
+  logic access_clock;
+  logic read_clock;
+
+  assign access_start = request_synced && !acknowledge_level && !reg_access && !capture_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_access        <= 1'b0;
+      capture_read      <= 1'b0;
+      acknowledge_level <= 1'b0;
+      reg_write         <= 1'b0;
+    end else begin
+      reg_access   <= 1'b0;
+      capture_read <= reg_access;
+
+      if (access_start) begin
+        reg_access <= 1'b1;
+        reg_write  <= held_write;
+      end
+
+      if (capture_read) begin
+        acknowledge_level <= 1'b1;
+      end else if (!request_synced) begin
+        acknowledge_level <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate access_gate (
+    .clk       (clk),
+    .enable    (access_start || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_address    <= '0;
+      reg_write_data <= '0;
+    end else if (access_start) begin
+      reg_address    <= held_address;
+      reg_write_data <= held_write_data;
+    end
+  end
+
+  clock_gate read_gate (
+    .clk       (clk),
+    .enable    (capture_read || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (capture_read) begin
+      held_read_data <= reg_read_data;
+    end
+  end
+
+endmodule

@@ -380,7 +380,6 @@ module propagation_map (
   // The masks are empty whenever fetch_valid is low, so a phase 3 with
   // neither a window nor a fetch leaves them as they are.
   logic fetch_mask_clock;
-  logic fetch_clock;
 
   clock_gate fetch_mask_gate (
     .clk       (clk),
@@ -400,6 +399,8 @@ module propagation_map (
       end
     end
   end
+
+  logic fetch_clock;
 
   clock_gate fetch_gate (
     .clk       (clk),

@@ -1,6 +1,7 @@
 # POWER MEASUREMENT
-# Power by class, unit and register bank from a sign-off report folder. Each
-# revision has its design file, netlist and sign-off report folder.
+# Power by class, unit and register bank from a sign-off report folder, and
+# the idle power of a final netlist from a bench of our own. Each revision
+# has its design file, netlist, layout results and sign-off report folder.
 include tools/lp_measure.mk
 
 MEASURE_DIR       := $(BUILD)/measure
@@ -11,10 +12,12 @@ MEASURE_SIM_FILES  = tools/tools.mk tools/feco_simulation.mk tools/lp_measure.mk
 
 MEASURE_DESIGN_feco  := eco/design.json
 MEASURE_NETLIST_feco ?= $(FECO_FINAL)/$(TOP).v
+MEASURE_RESULTS_feco ?= $(FECO_RESULTS)
 MEASURE_REPORT_feco  ?= $(BUILD)/signoff/work_feco
 
 MEASURE_DESIGN_lp  := lp/design.json
 MEASURE_NETLIST_lp ?= $(BUILD)/lp/final/$(TOP).v
+MEASURE_RESULTS_lp ?= $(abspath $(BUILD))/lp_layout/results/ihp-sg13g2/$(TOP)/lp
 MEASURE_REPORT_lp  ?= $(BUILD)/signoff/lp_work
 
 # $(1) the field, $(2) the design file. A missing design file gives nothing
@@ -79,7 +82,66 @@ power-table-test:
 	done
 	@echo "power-table-test: the truncated table, the disagreeing figures and the missing activity were all refused"
 
-# The stamps are made by pattern, and make would take them for intermediates.
-.PRECIOUS: $(STAMP_DIR)/loads_%.sha256
+# IDLE POWER
+# lp/idle/idle_tb.sv receives pictures with no loss at a steady rate. Its
+# run on the final netlist starts every flop at a drawn value and gives the
+# activity of the window to every cell pin, which is read on the routed
+# database with its parasitics at the typical corner. The judge fails on a
+# cell pin without activity, bar antenna diodes.
+IDLE_BENCH   := lp/idle/idle_tb.sv
+IDLE_FROM_NS := 20000
+IDLE_CYCLES  := 24000
+IDLE_SEED    := 1
+IDLE_ARGS     = +period_ns=$(CLK_PERIOD) +window_from_ns=$(IDLE_FROM_NS) +window_cycles=$(IDLE_CYCLES)
+IDLE_FROM_PS := $(shell echo $$(( $(IDLE_FROM_NS) * 1000 )))
 
-.PHONY: power-table-feco power-table-lp power-table-test
+$(STAMP_DIR)/idle_%.sha256: FORCE
+	@$(call update_stamp,$(MEASURE_NETLIST_$*) $(IDLE_BENCH) tb/conceal_reference.sv $(MEASURE_SIM_FILES),$(IDLE_ARGS) $(IDLE_SEED))
+
+$(MEASURE_DIR)/%/idle/idle.saif: $(STAMP_DIR)/idle_%.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call BENCH_SIM,idle_tb,$(MEASURE_NETLIST_$*) tb/conceal_reference.sv $(IDLE_BENCH),$(@D)/idle.log,$(IDLE_ARGS) \
+	  $(call SIM_RANDOM_REGISTERS,$(IDLE_SEED)) $(call SIM_ACTIVITY,$@.part,idle_tb.dut,$(IDLE_FROM_PS))); status=$$?; \
+	[ $$status -eq 0 ] && grep -v '^- ' $(@D)/idle.log | tail -n 1 | grep -qx 'IDLE PASS' \
+	  || { tail -5 $(@D)/idle.log; echo "the idle bench failed on $(MEASURE_NETLIST_$*)"; exit 1; }
+	@grep '^in the window' $(@D)/idle.log
+	mv $@.part $@
+
+# $(1) the revision, $(2) the session's folder, $(3) a filter of the pins'
+# activity (for the -test target). The judge takes the same first two.
+define idle_power
+	rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/saif_pins.py --netlist $(MEASURE_NETLIST_$(1)) --top $(TOP) --saif $(MEASURE_DIR)/$(1)/idle/idle.saif \
+	  --scope idle_tb/dut --output $(2)/pins.saif --held $(2)/held.txt > $(2)/pins.txt
+	$(if $(3),$(3) $(2)/pins.saif > $(2)/filtered.saif && mv $(2)/filtered.saif $(2)/pins.saif)
+	REVISION=eco POWER_LIBS="$(call view_libs,$(MEASURE_CORNER))" POWER_DB=$(MEASURE_RESULTS_$(1))/6_final.odb \
+	  POWER_SPEF=$(MEASURE_RESULTS_$(1))/6_final.spef POWER_SDC=constraints/func.sdc POWER_SCOPE=idle_tb/dut \
+	  POWER_SAIF=$(2)/pins.saif POWER_DIR=$(abspath $(2)) $(LAYOUT_EXE) -threads 1 -exit scripts/power_idle.tcl \
+	  > $(2)/session.log 2>&1 || { tail -20 $(2)/session.log; exit 1; }
+endef
+
+idle_judge = python3 scripts/power_idle.py --folder $(2) --log $(MEASURE_DIR)/$(1)/idle/idle.log --saif $(2)/pins.saif \
+  --netlist $(MEASURE_NETLIST_$(1)) --top $(TOP) $(MEASURE_LIBERTY) --clocks $(call design_clocks,$(MEASURE_DESIGN_$(1))) \
+  --output $(2)/idle_power.txt
+
+idle-power-feco: $(MEASURE_DIR)/feco/idle/idle.saif
+	$(call idle_power,feco,$(MEASURE_DIR)/feco/idle/session)
+	$(call idle_judge,feco,$(MEASURE_DIR)/feco/idle/session)
+
+idle-power-lp: $(MEASURE_DIR)/lp/idle/idle.saif
+	$(call idle_power,lp,$(MEASURE_DIR)/lp/idle/session)
+	$(call idle_judge,lp,$(MEASURE_DIR)/lp/idle/session)
+
+# The bad case drops the enable pins of every clock gate from the activity.
+IDLE_NO_GATE_FILTER := grep -v '^(GATE '
+
+idle-power-test: $(MEASURE_DIR)/feco/idle/idle.saif
+	$(call idle_power,feco,$(MEASURE_DIR)/feco/idle/no_gate,$(IDLE_NO_GATE_FILTER))
+	! $(call idle_judge,feco,$(MEASURE_DIR)/feco/idle/no_gate) > $(MEASURE_DIR)/feco/idle/no_gate.out 2>&1
+	grep "idle power FAILED: [0-9]* pins not annotated, such as .*/GATE" $(MEASURE_DIR)/feco/idle/no_gate.out
+	@echo "idle-power-test: the activity without the clock gates' enables was refused"
+
+# The stamps are made by pattern, and make would take them for intermediates.
+.PRECIOUS: $(STAMP_DIR)/loads_%.sha256 $(STAMP_DIR)/idle_%.sha256
+
+.PHONY: power-table-feco power-table-lp power-table-test idle-power-feco idle-power-lp idle-power-test

@@ -134,6 +134,14 @@ def measure(args):
         difference = 100 * (mine - theirs) / theirs if theirs else (0.0 if mine == 0 else math.inf)
         checks.append((name, counts.get(name, len(power)), mine, theirs, difference))
 
+    # The sign-off's own list of clock and register instances, where kept
+    listing = os.path.join(args.report, "power", "clocks.log")
+    differing = None
+    if os.path.exists(listing):
+        theirs = dict((name, group) for group, name in re.findall(r"^GROUP (\w+) (\S+)$", open(listing).read(), re.M))
+        differing = sum(1 for name, cell in netlist.instances.items()
+                        if not cell.macro and kind[name] != theirs.get(name, "combinational"))
+
     unit, attributed = units(netlist, kind)
     unit_power = {}
     for name, watts in power.items():
@@ -188,7 +196,7 @@ def measure(args):
         elif loads is not None:
             unmapped.append(name)
     return {"checks": checks, "units": unit_power, "banks": banks, "unmapped": sorted(unmapped), "total": total,
-            "physical": len(rows) - len(netlist.instances), "clock_rate": clock_rate, "loads": loads is not None}
+            "physical": len(rows) - len(netlist.instances), "differing": differing, "clock_rate": clock_rate, "loads": loads is not None}
 
 
 def milli(watts):
@@ -210,6 +218,10 @@ def write(result, args):
     out.append(f"{'class':15} {'instances':>9} {'mW':>9} {'sign-off_mW':>11} {'difference':>10}")
     for name, count, mine, theirs, difference in result["checks"]:
         out.append(f"{name:15} {count:>9} {mine:>9.3f} {theirs:>11.3f} {difference:>9.3f}%")
+    if result["differing"] is None:
+        out.append("no instance list of the sign-off (power/clocks.log) to compare the classes with")
+    else:
+        out.append(f"instances classed otherwise than in the sign-off's list (power/clocks.log): {result['differing']}")
     out.append("")
     out.append(f"{'unit':20} {'instances':>9} {'own_mW':>9} {'flat_logic_mW':>13} {'total_mW':>9}")
     for name, (own, other, count) in sorted(result["units"].items(), key=lambda item: -(item[1][0] + item[1][1])):

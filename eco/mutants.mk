@@ -90,3 +90,75 @@ feco-mutant-held-word-test:
 
 .PHONY: feco-mutants feco-mutant-map-window feco-mutant-map-macro feco-mutant-map-window-test
 .PHONY: feco-mutant-held-word feco-mutant-held-word-test
+
+# STORE BANK'S READ ENABLE IN FUNCTIONAL MODE (19)
+# The store and its copy with mutant 19 are proved equal at the unit's ports
+# and macro pins, with test_mode held low and bank 3's read enable free to
+# differ on writes. Each macro's output register is modelled: a read in both
+# copies gives one shared free word, and the mutant's read on a write gives a
+# free word of its own. Registers without a reset start equal in both copies.
+STORE_READ_PATCH ?= $(MUTANT_TESTS)/feco_store_read_enable.patch
+STORE_READ_FILES  = eco/rtl/motion_field_store.sv eco/rtl/sram_512x64.sv rtl/pipeline_register.sv
+STORE_READ_DIR    = $(FECO_MUTANT_DIR)/store_read
+
+feco-mutant-store-read:
+	$(call mutant_copy,$(STORE_READ_DIR),$(STORE_READ_PATCH),$(STORE_READ_FILES))
+	sed -i -e 's/\bmotion_field_store\b/motion_field_store_mutant/' -e 's/\bsram_512x64\b/sram_512x64_mutant/g' \
+	  -e 's/\bpipeline_register\b/pipeline_register_mutant/g' $(addprefix $(STORE_READ_DIR)/mutant/,$(STORE_READ_FILES))
+	cp $(MUTANT_TESTS)/feco_store_read.sby $(MUTANT_TESTS)/feco_store_read_proof.sv $(MUTANT_TESTS)/feco_store_stand_ins.v \
+	  $(STORE_READ_DIR)/
+	$(call mutant_sby,$(STORE_READ_DIR),feco_store_read)
+
+# The fault also loads the bank output registers after a write, so that
+# bank 3's written word reaches bank_data.
+feco-mutant-store-read-test:
+	! $(FAULT) feco-mutant-store-read STORE_READ_PATCH=$(MUTANT_TESTS)/feco_store_read_fault.patch
+	grep -q 'failed assertion feco_store_read_proof' $(FECO_MUTANT_FAULT_DIR)/store_read/feco_store_read.out
+	@echo "feco-mutant-store-read-test: the proof failed on the written word in bank_data"
+
+# RELEASED SURVIVORS ON THIS REVISION'S SOURCES (23, 27, 90, 102)
+# The functional ECO's draw leaves the four survivors of the released draw,
+# so each proof and run is made again on the files that eco/design.json
+# names. The tracker, register port, buffer and extrapolator files are those
+# of rtl/, and a patch that doesn't apply to the named file fails. The map's
+# file is the ECO's own, with test_mode free in its proof.
+feco_source = $(filter %/$(1).sv,$(FECO_RTL_FILES))
+FECO_RELEASED = $(MAKE) --no-print-directory MUTANT_SET=feco_released
+
+feco-mutants-released: feco-mutant-released-tracker feco-mutant-released-port feco-mutant-released-map \
+  feco-mutant-released-map-test feco-mutant-released-buffer feco-mutant-released-marks feco-mutant-released-timing
+	@echo "feco-mutants-released: 7 passed, 0 failed"
+
+feco-mutant-released-tracker:
+	$(FECO_RELEASED) mutant-tracker TRACKER_FILES="$(call feco_source,slice_tracker) $(call feco_source,clock_gate)"
+
+feco-mutant-released-port:
+	$(FECO_RELEASED) mutant-port PORT_FILES="$(call feco_source,register_port) $(call feco_source,sync_2ff)"
+
+feco-mutant-released-buffer:
+	$(FECO_RELEASED) mutant-buffer BUFFER_FILES="$(call feco_source,pipeline_register)"
+
+FECO_MARK_PATCH ?= $(MUTANT_TESTS)/feco_map_mark_index.patch
+FECO_MARK_DIR    = $(FECO_MUTANT_DIR)/map_mark
+
+feco-mutant-released-map:
+	$(call mutant_copy,$(FECO_MARK_DIR),$(FECO_MARK_PATCH),$(call feco_source,propagation_map))
+	sed -i 's/^module propagation_map (/module propagation_map_mutant (/' $(FECO_MARK_DIR)/mutant/$(call feco_source,propagation_map)
+	cp $(MUTANT_TESTS)/feco_propagation_map.sby $(MUTANT_TESTS)/feco_propagation_map_proof.sv $(MUTANT_TESTS)/feco_stand_ins.v \
+	  $(FECO_MARK_DIR)/
+	$(call mutant_sby,$(FECO_MARK_DIR),feco_propagation_map)
+
+feco-mutant-released-map-test:
+	! $(FAULT) feco-mutant-released-map FECO_MARK_PATCH=$(MUTANT_TESTS)/feco_map_mark_index_fault.patch
+	grep -q 'failed assertion feco_propagation_map_proof' $(FECO_MUTANT_FAULT_DIR)/map_mark/feco_propagation_map.out
+	@echo "feco-mutant-released-map-test: the proof failed on the map that never loads its mark index"
+
+feco-mutant-released-marks:
+	$(MAKE) --no-print-directory mutant-marks RTL_FILES="$(FECO_RTL_FILES)" RUNS_DIR=$(shell readlink -f $(BUILD))/feco_mutant_runs
+
+feco-mutant-released-timing:
+	$(MAKE) --no-print-directory mutant-timing RTL_FILES="$(FECO_RTL_FILES)" RUNS_DIR=$(shell readlink -f $(BUILD))/feco_mutant_runs
+
+.PHONY: feco-mutant-store-read feco-mutant-store-read-test feco-mutants-released feco-mutant-released-tracker
+.PHONY: feco-mutant-released-port feco-mutant-released-buffer feco-mutant-released-map feco-mutant-released-map-test
+.PHONY: feco-mutant-released-marks feco-mutant-released-timing

@@ -264,14 +264,55 @@ Runs and times
 
 ``make feco-mutants`` runs all five, in 4 min 28 s in our last run. sby ran with ``-j 3`` and the simulator with 3 threads.
 
+Functional mode of 19 and the released survivors on this revision's sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw's other four survivors (23, 27, 90 and 102) are those of the released draw, whose proofs had been made on ``rtl/``. ``make feco-mutants-released`` makes each proof and run again on the files that ``eco/design.json`` names. The tracker, register port, buffer and extrapolator files are the same in both design files, and the targets take them from the design file, so a patch that no longer applied would fail. The map is the ECO's own copy, so mutant 90 has a patch for ``eco/rtl/propagation_map.sv`` and a proof wrapper (``feco_propagation_map_proof.sv``) with ``scan_en`` and ``test_mode`` free and the mark rule of the released proof.
+
+``make feco-mutant-store-read`` proves 19 in functional mode. The store and its copy with the mutant are compared at the unit's ports and at every macro pin, with ``test_mode`` held low. Each macro is cut out and its output register is modelled in the wrapper ``feco_store_read_proof.sv``: a read in both copies loads one shared free word, and the mutant's read during a write loads a free word of its own. Bank 3's read enable may differ only on a write, which is the mutant, and every other pin must agree. Registers without a reset (the bank output words) start equal in both copies. sby proved it with ``abc pdr`` (unbounded). The fault ``feco_store_read_fault.patch`` also loads the bank output registers after a write, so that bank 3's written word reaches ``bank_data``, and the proof fails on it at step 6.
+
+.. list-table:: Runs of December 23 (sby ``-j 2`` for the released proofs and ``-j 1`` for the store, simulator with 2 threads)
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``feco-mutant-released-tracker`` (27)
+     - equal to the original and to its own RTL, exit 0 twice
+     - about 2 min
+   * - ``feco-mutant-released-port`` (102)
+     - PASS
+     - 28 s
+   * - ``feco-mutant-released-map`` (90)
+     - PASS under the mark rule
+     - 2 min 28 s
+   * - ``feco-mutant-released-map-test``
+     - the proof failed on the fault, as it must
+     - 9 s
+   * - ``feco-mutant-released-buffer``
+     - PASS
+     - under 1 s
+   * - ``feco-mutant-released-marks``
+     - 12 runs, 0 cycles in which a mark waited for the map
+     - a few minutes
+   * - ``feco-mutant-released-timing`` (23)
+     - the ports differ in 2 runs (``+test=queue_timing``: first at clk cycle 3116, ``tok_ready``), every run passed on both copies
+     - a few minutes
+   * - ``feco-mutant-store-read`` (19)
+     - PASS
+     - 13 min 8 s
+   * - ``feco-mutant-store-read-test``
+     - the proof failed on the fault (``bank_data_equal``), as it must
+     - 1 min 37 s
+
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-- That mutant 19 changes no output in functional mode is argued from the RTL, not proved. The proofs of the store would need the models of its eight macros.
+- The functional-mode proof of 19 replaces each macro by its output register and a shared free word, which holds while both copies write the same words to the same addresses, as the proof asserts at the pins. It starts both copies' registers without a reset from equal values.
 - The bench run catches mutant 19 through a monitor inside the design. At the ports of the RTL we saw no difference in these runs, and the change at ``scan_out`` of a netlist is argued, not simulated.
 - The runs of ``feco-mutant-held-word`` are not in the sign-off configuration, so the sign-off's draw still lists 19 as a survivor.
 - The proof of 99 is made on the RTL of the map alone. That the netlist equals the RTL is the flow's own equivalence check.
-- The proof of 90 was made on the map of ``rtl/`` and not repeated on ``eco/rtl``, whose map differs in the ``test_mode`` pins of its wrappers alone.
+- The store proof takes 13 minutes, so it runs in ``make signoff`` and not in CI.
 - The interface note's wording of the held word in test mode (last access, not last read) is left for the document's owner.
 
 README open item

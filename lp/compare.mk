@@ -1,0 +1,80 @@
+# LOW-POWER DERIVATIVE AGAINST THE FUNCTIONAL ECO
+# Both RTLs stand in one harness named slice_conceal, each copy with its
+# modules renamed by a prefix. The derivative drives the testbench, and the
+# harness stops at the first output that differs from the functional ECO's
+# on an edge of clk or clk_cfg. Every run of the main testbench and of the
+# test-mode bench is made in Verilator, as the sign-off runs them. A run
+# fails on a failed bench, a difference, or no end within LP_COMPARE_TIMEOUT.
+LP_DESIGN          ?= lp/design.json
+LP_SIGNOFF_EXTRA   ?= signoff/slice_conceal_feco.toml
+LP_COMPARE_DIR     := $(BUILD)/lp_compare
+LP_COMPARE_WORK    ?= $(LP_COMPARE_DIR)/$(basename $(notdir $(LP_DESIGN)))
+LP_COMPARE_THREADS ?= 3
+LP_COMPARE_TIMEOUT ?= 300
+LP_HARNESS         := lp/compare/slice_conceal.sv
+
+json_list = python3 -c 'import json, sys; value = json.load(open("$(1)")); [print(item) for item in $(2)]'
+LP_BENCH_FILES     = $(shell $(call json_list,$(LP_DESIGN),value["bench"]["files"]))
+LP_BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("$(LP_DESIGN)"))["bench"]["top"])')
+LP_BENCH_PLUSARGS  = $(call json_list,$(LP_DESIGN),value["bench"]["plusargs"])
+LP_EXTRA_TOP      := memory_test_mode_tb
+LP_EXTRA_FILES    := tb/memory_test_mode_tb.sv
+LP_EXTRA_PLUSARGS  = python3 -c 'import tomllib; [print(args) for bench in tomllib.load(open("$(LP_SIGNOFF_EXTRA)", "rb"))["extra_bench"] \
+  if bench["top"] == "$(LP_EXTRA_TOP)" for args in bench["plusargs"]]'
+
+# BUILD
+# $(1) the work folder, $(2) the bench's top, $(3) the bench's files
+define lp_compare_build
+	rm -rf $(1)/$(2)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --top-module $(2) -j $(LP_COMPARE_THREADS) \
+	  --Mdir $(1)/$(2) $(SIM_MODELS) -f $(1)/derivative/files.f -f $(1)/reference/files.f $(LP_HARNESS) $(3) \
+	  > $(1)/$(2).build.log 2>&1 || { tail -20 $(1)/$(2).build.log; exit 1; }
+endef
+
+# RUNS
+# $(1) the work folder, $(2) the bench's top, $(3) the command that lists the
+# plusargs. Runs start from the project's root, where the testbench finds its
+# cases, and the first clock's period is added last, as the sign-off does.
+define lp_compare_runs
+	@$(3) > $(1)/$(2).runs && [ -s $(1)/$(2).runs ] || { echo "lp-compare: no runs of $(2) listed"; exit 1; }
+	@while read -r args; do \
+	  log=$(1)/$(2).$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
+	  start=$$(date +%s%N); \
+	  timeout $(LP_COMPARE_TIMEOUT) $(1)/$(2)/V$(2) $$args +period_ns=$(CLK_PERIOD) > $$log 2>&1; status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 124 ]; then echo "$(2) $$args: no end within $(LP_COMPARE_TIMEOUT) s"; exit 1; fi; \
+	  if grep -q 'port .* differs at' $$log; then grep -m 1 -o 'port .* differs at .*' $$log; \
+	    echo "$(2) $$args: the derivative's outputs differ (status $$status)"; exit 1; fi; \
+	  $(call bench_verdict,$$log,$$status) || { tail -5 $$log; echo "$(2) $$args: failed (status $$status)"; exit 1; }; \
+	  echo "$(2) $$args: passed, outputs equal, $$milliseconds ms"; \
+	done < $(1)/$(2).runs
+endef
+
+LP_COMPARE_INPUTS = $(LP_DESIGN) $(shell $(call json_list,$(LP_DESIGN),value["files"])) eco/design.json $(FECO_RTL_FILES) \
+  $(LP_HARNESS) $(LP_BENCH_FILES) $(LP_EXTRA_FILES) scripts/lp_compare.py lp/compare.mk
+
+lp-compare:
+	rm -rf $(LP_COMPARE_WORK) && mkdir -p $(LP_COMPARE_WORK)
+	cat $(LP_COMPARE_INPUTS) | sha256sum > $(LP_COMPARE_WORK)/inputs.sha256
+	python3 scripts/lp_compare.py rename $(LP_DESIGN) lp_ $(LP_COMPARE_WORK)/derivative
+	python3 scripts/lp_compare.py rename eco/design.json feco_ $(LP_COMPARE_WORK)/reference
+	python3 scripts/lp_compare.py ports $(LP_HARNESS) $(LP_DESIGN) eco/design.json
+	$(call lp_compare_build,$(LP_COMPARE_WORK),$(LP_BENCH_TOP),$(LP_BENCH_FILES))
+	$(call lp_compare_build,$(LP_COMPARE_WORK),$(LP_EXTRA_TOP),$(LP_EXTRA_FILES))
+	$(call lp_compare_runs,$(LP_COMPARE_WORK),$(LP_BENCH_TOP),$(LP_BENCH_PLUSARGS))
+	$(call lp_compare_runs,$(LP_COMPARE_WORK),$(LP_EXTRA_TOP),$(LP_EXTRA_PLUSARGS))
+	@echo "lp-compare: $$(cat $(LP_COMPARE_WORK)/*.runs | wc -l) runs passed with every output equal to the functional ECO's ($(LP_DESIGN))"
+
+# The bad derivative acknowledges a register access one clk_cfg cycle late,
+# which the testbench itself allows.
+LP_COMPARE_BAD := tests/lp/late_ack.json
+
+lp-compare-test:
+	mkdir -p $(LP_COMPARE_DIR)
+	! $(MAKE) --no-print-directory lp-compare LP_DESIGN=$(LP_COMPARE_BAD) > $(LP_COMPARE_DIR)/late_ack.out 2>&1
+	grep -q 'port cfg_ack differs at' $(LP_COMPARE_DIR)/late_ack.out
+	grep -q "the derivative's outputs differ" $(LP_COMPARE_DIR)/late_ack.out
+	@grep -m 1 -o 'port cfg_ack differs at .*' $(LP_COMPARE_DIR)/late_ack.out
+	@echo "lp-compare-test: the late acknowledge was found"
+
+.PHONY: lp-compare lp-compare-test

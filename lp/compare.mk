@@ -78,3 +78,68 @@ lp-compare-test:
 	@echo "lp-compare-test: the late acknowledge was found"
 
 .PHONY: lp-compare lp-compare-test
+
+# GATE-LEVEL RESETS
+# A final netlist runs the testbench in Verilator, with cells written from
+# the kit's Liberty and every flop starting at random. The testbench holds
+# both resets low from time zero, so a register takes its reset at a clock
+# edge unless its reset net falls first, and a clock gate that stays closed
+# in reset leaves its registers at their random start. Each reset run puts
+# one reset alone in mid-traffic, and the case run checks the first picture.
+NETLIST          ?= $(FECO_FINAL)/$(TOP).v
+LP_RESET_DIR     ?= $(BUILD)/lp_reset
+LP_RESET_RUNS    ?= test=core_reset test=cfg_reset,seed=3 test=case,case=basic_conceal
+LP_RESET_SEEDS   ?= 1 2 3 4 5 6 7 8 9 10 11 12
+LP_RESET_TIMEOUT ?= 120
+LP_CELL_LIB      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LP_MACRO_MODELS   = $(filter $(SRAM_DIR)/%,$(SIM_MODELS))
+LP_BENCH_SIM_FILES = $(shell $(call json_list,eco/design.json,value["bench"]["files"]))
+
+# The clock gating cell is described by a statetable, which the Liberty
+# reader leaves out, so it has a model of its own.
+$(LP_RESET_DIR)/cells.v: $(LP_CELL_LIB)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(@D)/cells.log 2>&1 \
+	  || { tail -20 $(@D)/cells.log; exit 1; }
+	grep -q '^module sg13g2_sdfrbpq_1(' $@
+
+lp-reset-check: $(LP_RESET_DIR)/cells.v
+	@[ -f $(NETLIST) ] || { echo "lp-reset-check: no netlist $(NETLIST)"; exit 1; }
+	rm -rf $(LP_RESET_DIR)/obj && mkdir -p $(LP_RESET_DIR)
+	sha256sum $(NETLIST) > $(LP_RESET_DIR)/netlist.sha256
+	start=$$(date +%s); \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique --top-module slice_conceal_tb -j $(LP_COMPARE_THREADS) \
+	  --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 --Mdir $(LP_RESET_DIR)/obj \
+	  $(LP_RESET_DIR)/cells.v lp/compare/sg13g2_slgcp_1.sv $(LP_MACRO_MODELS) $(NETLIST) $(LP_BENCH_SIM_FILES) \
+	  > $(LP_RESET_DIR)/build.log 2>&1 || { tail -20 $(LP_RESET_DIR)/build.log; exit 1; }; \
+	echo "lp-reset-check: built in $$(( $$(date +%s) - start )) s"
+	@failed=0; for run in $(LP_RESET_RUNS); do for seed in $(LP_RESET_SEEDS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(CLK_PERIOD)"; \
+	  log=$(LP_RESET_DIR)/$$run.random$$seed.log; start=$$(date +%s%N); \
+	  timeout $(LP_RESET_TIMEOUT) $(LP_RESET_DIR)/obj/Vslice_conceal_tb $$args +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $$log 2>&1; status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 124 ]; then echo "$$run, random start $$seed: no end within $(LP_RESET_TIMEOUT) s"; failed=$$((failed + 1)); \
+	  elif $(call bench_verdict,$$log,$$status); then echo "$$run, random start $$seed: passed, $$milliseconds ms"; \
+	  else echo "$$run, random start $$seed: FAILED (status $$status), $$(grep -m 1 -E 'BENCH FAIL|%Error' $$log)"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	total=$$(( $(words $(LP_RESET_RUNS)) * $(words $(LP_RESET_SEEDS)) )); \
+	if [ $$failed -ne 0 ]; then echo "lp-reset-check: $$failed of $$total runs failed on $(NETLIST)"; exit 1; fi; \
+	echo "lp-reset-check: $$total runs passed on $(NETLIST)"
+
+# The bad netlist has the read address port's skid flag behind a clock gate
+# enabled by that flop's own reset net, so the flag keeps its random start
+# through the power-up reset.
+LP_RESET_BAD_FLOP := datapath.fetch.address_port.skid_valid
+
+lp-reset-check-test: $(LP_RESET_DIR)/cells.v
+	mkdir -p $(LP_RESET_DIR)/closed_gate
+	python3 tests/lp/gate_flop.py $(NETLIST) $(LP_RESET_DIR)/closed_gate/$(TOP).v --flop $(LP_RESET_BAD_FLOP)
+	! $(MAKE) --no-print-directory lp-reset-check NETLIST=$(LP_RESET_DIR)/closed_gate/$(TOP).v \
+	  LP_RESET_DIR=$(LP_RESET_DIR)/closed_gate > $(LP_RESET_DIR)/closed_gate.out 2>&1
+	@grep 'random start' $(LP_RESET_DIR)/closed_gate.out
+	grep -q 'random start [0-9]*: FAILED (status [0-9]*), BENCH FAIL' $(LP_RESET_DIR)/closed_gate.out
+	! grep -q 'no end within' $(LP_RESET_DIR)/closed_gate.out
+	@echo "lp-reset-check-test: the skid flag behind a gate closed in reset failed $$(grep -c FAILED $(LP_RESET_DIR)/closed_gate.out) runs"
+
+.PHONY: lp-reset-check lp-reset-check-test

@@ -1,3 +1,5 @@
+include tools/lp_proofs.mk
+
 # LOW-POWER DERIVATIVE AGAINST THE FUNCTIONAL ECO
 # Both RTLs stand in one harness named slice_conceal, each copy with its
 # modules renamed by a prefix. The derivative drives the testbench, and the

@@ -1,0 +1,138 @@
+# LOW-POWER DERIVATIVE
+# The derivative is synthesized from its own design file and laid out anew in
+# a flow variant of its own (flow/lp), inside the functional-ECO revision's
+# outline and with its pins and macros, at the final limits. Each stage keeps
+# its database and is stamped on content, so a change restarts the layout at
+# the stage that it touches. Until lp/design.json exists, give
+# LP_DESIGN=eco/design.json to lay out the functional-ECO RTL.
+LP_DESIGN     ?= lp/design.json
+LP_THREADS    ?= 5
+LP_SYNTH_DIR  := $(BUILD)/lp_synth
+LP_LAYOUT_DIR := $(BUILD)/lp_layout
+LP_DIR        := $(BUILD)/lp
+LP_FINAL      := $(LP_DIR)/final
+LP_GDS        := $(LP_FINAL)/$(TOP).gds
+LP_RESULTS    := $(abspath $(LP_LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/lp
+LP_REPORTS    := $(abspath $(LP_LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/lp
+LP_LOGS       := $(abspath $(LP_LAYOUT_DIR))/logs/ihp-sg13g2/$(TOP)/lp
+LP_WORK       := $(foreach kind,results logs reports objects,$(abspath $(LP_LAYOUT_DIR))/$(kind)/ihp-sg13g2/$(TOP)/lp)
+LP_BOUNDARY   := $(FECO_FINAL)/$(TOP).def
+
+LP_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
+
+# SYNTHESIS
+# The base's synthesis in a make of its own, at the final limits.
+lp-synth:
+	@test -f $(LP_DESIGN) || { echo "$(LP_DESIGN) does not exist, give LP_DESIGN=eco/design.json for the functional-ECO RTL"; exit 1; }
+	REVISION=eco $(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH_DIR) STAMP_DIR=$(LP_SYNTH_DIR)_stamps \
+	  RTL_FILES="$(LP_DESIGN_FILES)"
+
+# The pins and macros come from the released functional-ECO revision, which
+# no target here builds again.
+$(LP_BOUNDARY):
+	@echo "the derivative takes its pins and macros from $@, which make feco builds"; exit 1
+
+# STAGE INPUTS
+LP_ROUTE_FILES = flow/lp/route.mk flow/lp/clock_tree.tcl flow/lp/final_report.tcl flow/route.mk flow/cts.tcl \
+  flow/fastroute.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl \
+  flow/timing_summary.tcl scripts/stage_report.tcl scripts/eco_forecast.tcl
+LP_SIZE_FILES  = $(wildcard flow/lp/size*.tcl)
+LP_PLACE_INPUTS = $(LP_SYNTH_DIR)/$(TOP).v $(LP_BOUNDARY) $(SDC_FILES) flow/config.mk flow/lp/config.mk tools/tools.mk \
+  $(filter-out $(LP_ROUTE_FILES) $(LP_SIZE_FILES),$(wildcard flow/*.tcl flow/lp/*.tcl)) scripts/eco_forecast.tcl
+LP_PLACED_DEF  := $(LP_LAYOUT_DIR)/placed.def
+LP_GRT_DEF     := $(LP_LAYOUT_DIR)/global_routed.def
+LP_ROUTED_DEF  := $(LP_LAYOUT_DIR)/routed.def
+LP_SIZED       := $(LP_LAYOUT_DIR)/sized.sha256
+LP_ROUTE_INPUTS = $(LP_PLACED_DEF) $(LP_ROUTE_FILES) flow/config.mk flow/lp/config.mk $(SDC_FILES) tools/tools.mk
+LP_SIZE_INPUTS  = $(LP_ROUTED_DEF) $(LP_SIZE_FILES) $(SDC_FILES) flow/lp/config.mk tools/tools.mk
+
+$(STAMP_DIR)/lp_place.sha256: lp-synth FORCE
+	@$(call update_stamp,$(LP_PLACE_INPUTS),$(FLOW_SDC) $(LP_THREADS))
+
+$(STAMP_DIR)/lp_route.sha256: $(LP_PLACED_DEF) FORCE
+	@$(call update_stamp,$(LP_ROUTE_INPUTS),$(LP_THREADS))
+
+$(STAMP_DIR)/lp_size.sha256: $(LP_ROUTED_DEF) FORCE
+	@$(call update_stamp,$(LP_SIZE_INPUTS),$(LP_THREADS))
+
+LP_FLOW_MAKE = REVISION=eco $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/lp/config.mk) WORK_HOME=$(abspath $(LP_LAYOUT_DIR)) FLOW_VARIANT=lp \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LP_THREADS) LP_BOUNDARY_DEF=$(abspath $(LP_BOUNDARY)) \
+  SYNTH_NETLIST_FILES=$(abspath $(LP_SYNTH_DIR)/$(TOP).v) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  -o $(LP_RESULTS)/1_2_yosys.v -o $(LP_RESULTS)/1_2_yosys.sdc
+
+# PLACEMENT
+# The pins are fixed at the floorplan, so the flow's pin placement step is
+# replaced by a copy of the first placement.
+lp-place: $(LP_PLACED_DEF)
+
+$(LP_PLACED_DEF): $(STAMP_DIR)/lp_place.sha256
+	rm -rf $(LP_WORK) $@
+	mkdir -p $(LP_RESULTS)
+	cp $(SDC_FILES) $(LP_RESULTS)/
+	cp $(LP_SYNTH_DIR)/$(TOP).v $(LP_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(LP_RESULTS)/1_2_yosys.sdc
+	$(LP_FLOW_MAKE) floorplan 3_1_place_gp_skip_io
+	cp $(LP_RESULTS)/3_1_place_gp_skip_io.odb $(LP_RESULTS)/3_2_place_iop.odb
+	$(LP_FLOW_MAKE) place 2_floorplan.odb.def
+	cp $(LP_RESULTS)/3_5_place_dp.def $@
+	@cat $(LP_REPORTS)/3_place_summary.txt $(LP_REPORTS)/3_place_scan_ends.txt
+
+# CLOCK TREE AND GLOBAL ROUTE
+# Judge the layout here before detailed routing: overflow, setup at the slow
+# corner and hold at the fast one.
+lp-grt: $(LP_GRT_DEF)
+
+$(LP_GRT_DEF): $(STAMP_DIR)/lp_route.sha256
+	rm -f $@
+	$(LP_FLOW_MAKE) do-4_1_cts do-4_cts do-5_1_grt
+	$(LP_FLOW_MAKE) 5_1_grt.odb.def
+	cp $(LP_RESULTS)/5_1_grt.odb.def $@
+	@cat $(LP_REPORTS)/4_clock_plan.txt $(LP_REPORTS)/4_cts_summary.txt $(LP_REPORTS)/5_global_route_summary.txt
+	@grep -h "overflow" $(LP_LOGS)/5_1_grt.log | tail -3
+
+# DETAILED ROUTE
+# The router's database is kept as 5_2_route_unsized.odb for the sizing stage.
+lp-route: $(LP_ROUTED_DEF)
+
+$(LP_ROUTED_DEF): $(LP_GRT_DEF)
+	rm -f $@
+	$(LP_FLOW_MAKE) do-5_2_route
+	cp $(LP_RESULTS)/5_2_route.odb $(LP_RESULTS)/5_2_route_unsized.odb
+	$(LP_FLOW_MAKE) 5_2_route.odb.def
+	cp $(LP_RESULTS)/5_2_route.odb.def $@
+
+# POST-ROUTE SIZING
+# A scripted stage may change the routed database before fill and the final
+# extraction. Where flow/lp/size.tcl exists, it runs in a session of the flow,
+# reads the router's database (LP_ROUTED_DB) and must write the database that
+# fill reads (LP_SIZED_DB). Its own files are flow/lp/size*.tcl, all in this
+# stage's stamp, so a change of them restarts the layout here.
+LP_SIZE_SCRIPT := flow/lp/size.tcl
+
+lp-size: $(LP_SIZED)
+
+$(LP_SIZED): $(STAMP_DIR)/lp_size.sha256
+	rm -f $@
+	cp $(LP_RESULTS)/5_2_route_unsized.odb $(LP_RESULTS)/5_2_route.odb
+	if [ -f $(LP_SIZE_SCRIPT) ]; then \
+	  mkdir -p $(LP_DIR) && LP_ROUTED_DB=$(LP_RESULTS)/5_2_route_unsized.odb LP_SIZED_DB=$(LP_RESULTS)/5_2_route.odb \
+	  $(LP_FLOW_MAKE) run RUN_SCRIPT=$(abspath $(LP_SIZE_SCRIPT)) RUN_LOG_NAME_STEM=5_4_size > $(LP_DIR)/size.log 2>&1 \
+	  || { tail -20 $(LP_DIR)/size.log; exit 1; }; fi
+	sha256sum $(LP_RESULTS)/5_2_route.odb > $@
+
+# FILL, GDS AND FINAL VIEWS
+lp-final: $(LP_GDS)
+
+$(LP_GDS): $(LP_SIZED)
+	rm -rf $(LP_FINAL)
+	$(LP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	mkdir -p $(LP_FINAL)
+	cp $(LP_RESULTS)/6_final.def $(LP_FINAL)/$(TOP).def
+	cp $(LP_RESULTS)/6_final.v $(LP_FINAL)/$(TOP).v
+	cp $(LP_RESULTS)/6_final.gds $@
+	@cat $(LP_REPORTS)/6_final_summary.txt $(LP_REPORTS)/6_final_eco_forecast.txt
+
+lp: $(LP_GDS)
+
+.PHONY: lp lp-synth lp-place lp-grt lp-route lp-size lp-final

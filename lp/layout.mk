@@ -136,3 +136,68 @@ $(LP_GDS): $(LP_SIZED)
 lp: $(LP_GDS)
 
 .PHONY: lp lp-synth lp-place lp-grt lp-route lp-size lp-final
+
+# CLOCK TREE FIGURES
+# Buffers and levels of each tree, insertion delay, skew and slew at the
+# registers, and the power report with the tool's default activity, for the
+# derivative and for the functional-ECO revision's database, at the slow and
+# typical corners.
+LP_CLOCK_DIR     := $(LP_DIR)/clock_tree
+LP_CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C
+
+# $(1) the flow's results, $(2) the report folder
+define clock_sessions
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(foreach corner,$(LP_CLOCK_CORNERS),REVISION=eco CHECK_CORNER=$(corner) CHECK_LIBS="$(call view_libs,$(corner))" \
+	  CHECK_DB=$(1)/6_final.odb CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(1)/6_final.spef \
+	  CHECK_REPORT=$(abspath $(2))/$(corner).txt \
+	  $(LAYOUT_EXE) -threads 1 -exit scripts/clock_tree.tcl > $(2)/$(corner).log 2>&1 \
+	  || { tail -20 $(2)/$(corner).log; exit 1; };)
+	@for corner in $(LP_CLOCK_CORNERS); do cat $(2)/$$corner.txt; grep -E "^(Clock|Total) " $(2)/$$corner.log; done
+endef
+
+lp-clock-tree: $(LP_GDS)
+	$(call clock_sessions,$(LP_RESULTS),$(LP_CLOCK_DIR)/lp)
+
+lp-clock-tree-feco: | $(FECO_RESULTS)/6_final.odb
+	$(call clock_sessions,$(FECO_RESULTS),$(LP_CLOCK_DIR)/feco)
+
+.PHONY: lp-clock-tree lp-clock-tree-feco
+
+# VIEWS
+LP_VIEWS_DIR := $(BUILD)/views_lp
+LP_RUN       ?= lp-route2
+
+views-lp: $(LP_VIEWS_DIR)/$(TOP).lef
+
+$(LP_VIEWS_DIR)/$(TOP).lef: $(LP_GDS)
+	$(call write_views,$(LP_RESULTS),$(LP_FINAL),$(LP_VIEWS_DIR),REVISION=eco,views-lp,$(LP_RUN))
+
+# SAME BOUNDARY
+# The derivative's abstract against the functional-ECO revision's committed
+# one: every line but the header, the obstructions and the pins' antenna
+# figures must be equal, so the size, the pins, their order, shapes and
+# places. The -test target moves one pin of a copy by 1 um, which must fail,
+# and changes the obstructions and antenna figures of another, which must pass.
+LP_LEF_REFERENCE := views/feco/$(TOP).lef
+LP_LEF_TEST      := $(LP_DIR)/lef_check
+lef_boundary      = python3 scripts/lef_boundary.py --lef $(1) --reference $(LP_LEF_REFERENCE)
+
+lef-check-lp: $(LP_VIEWS_DIR)/$(TOP).lef
+	$(call lef_boundary,$(LP_VIEWS_DIR)/$(TOP).lef)
+
+lef-check-lp-test: $(LP_VIEWS_DIR)/$(TOP).lef
+	mkdir -p $(LP_LEF_TEST)
+	awk -v CONVFMT=%.4f '$$0 == "  PIN $(ABSTRACT_PIN)" {pin = 1} pin && $$1 == "RECT" {$$3 += 1; $$5 += 1} \
+	  $$0 == "  END $(ABSTRACT_PIN)" {pin = 0} 1' $(LP_VIEWS_DIR)/$(TOP).lef > $(LP_LEF_TEST)/moved_pin.lef
+	$(call lef_boundary,$(LP_LEF_TEST)/moved_pin.lef) --expect-failure \
+	  > $(LP_LEF_TEST)/moved_pin.log || { cat $(LP_LEF_TEST)/moved_pin.log; exit 1; }
+	grep -F "FAIL: pin $(ABSTRACT_PIN) differs" $(LP_LEF_TEST)/moved_pin.log
+	awk '$$1 ~ /^ANTENNA/ {$$2 = $$2 * 2} 1; $$0 == "  OBS" {print "    LAYER Metal1 ;"; print "     RECT  0 0 10 10 ;"}' \
+	  $(LP_LEF_REFERENCE) > $(LP_LEF_TEST)/obstructions.lef
+	$(call lef_boundary,$(LP_LEF_TEST)/obstructions.lef) > $(LP_LEF_TEST)/obstructions.log \
+	  || { cat $(LP_LEF_TEST)/obstructions.log; exit 1; }
+	@echo "lef-check-lp-test: the moved pin was found, and changed obstructions and antenna figures passed"
+
+.PHONY: views-lp lef-check-lp lef-check-lp-test

@@ -4,12 +4,14 @@
 # where the trunk hung each gate on a feed buffer by hand, and at 100 to 200
 # gates those feeds would break Liberty's fanout limit of 8 on the trunk nets.
 # The hook moves every gate to the middle of its registers first, plans the
-# levels from the sinks and sets the fanout limit on the design.
+# levels from the sinks and sets the fanout limit on the design. The leaves
+# are bound by that limit and by the slew aim alone: the aim is the 150 ps
+# that the typical corner allows, taken at the builder's slow corner, and the
+# cluster span is wide enough not to bind first (at 60 um and the libraries'
+# 84 ps aim, lp-route1 averaged 4.2 sinks a leaf buffer).
 export PRE_CTS_TCL          = $(LP_FLOW_DIR)/clock_tree.tcl
 export LP_CLOCK_FANOUT      = 8
-export LP_CLOCK_SINK_SLEW   = 0.15
-export CTS_ARGS             = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 \
-                              -max_sink_slew $(LP_CLOCK_SINK_SLEW)
+export CTS_ARGS             = -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew 0.3 -max_slew 0.15
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(LP_FLOW_DIR)/final_report.tcl

@@ -201,3 +201,13 @@ lef-check-lp-test: $(LP_VIEWS_DIR)/$(TOP).lef
 	@echo "lef-check-lp-test: the moved pin was found, and changed obstructions and antenna figures passed"
 
 .PHONY: views-lp lef-check-lp lef-check-lp-test
+
+# PICTURES
+LP_PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+  openroad -no_init -exit scripts/layout_pictures.tcl > $(LP_DIR)/pictures.log 2>&1
+
+lp-pictures: $(LP_GDS)
+	PICTURE_GRID=0 PICTURE_DEF=$(LP_RESULTS)/3_5_place_dp.def PICTURE_PNG=$(abspath $(LP_DIR))/placement.png $(LP_PICTURE_RUN)
+	PICTURE_GRID=1 PICTURE_DEF=$(abspath $(LP_FINAL))/$(TOP).def PICTURE_PNG=$(abspath $(LP_DIR))/layout.png $(LP_PICTURE_RUN)
+
+.PHONY: lp-pictures

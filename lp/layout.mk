@@ -167,7 +167,7 @@ lp-clock-tree-feco: | $(FECO_RESULTS)/6_final.odb
 
 # VIEWS
 LP_VIEWS_DIR := $(BUILD)/views_lp
-LP_RUN       ?= lp-route2
+LP_RUN       ?= lp-route4
 
 views-lp: $(LP_VIEWS_DIR)/$(TOP).lef
 

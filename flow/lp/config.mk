@@ -42,5 +42,11 @@ export LP_SCAN_END_DISTANCE = 100
 # of hold slack above it.
 export HOLD_SLACK_MARGIN = 0.18
 
+# The post-route sizing must hold every slew 10% under 1.0 ns on the
+# sign-off's extraction, which read up to 1.3% over the flow's estimate in the
+# ECO trial. Repair aims 15% under, so that the routed layout starts inside
+# that bound (lp-route3, repaired at the limit itself, had 0.916 ns).
+export SLEW_MARGIN = 15
+
 # CLOCK TREE, ROUTING AND FINISH
 include $(LP_FLOW_DIR)/route.mk

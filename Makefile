@@ -968,3 +968,4 @@ FORCE:
 include lp/bench.mk
 include lp/measure.mk
 include lp/compare.mk
+include lp/layout.mk

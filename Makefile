@@ -42,9 +42,10 @@ update_stamp = mkdir -p $(@D) && cat $(1) > /dev/null && \
 # that their changes restart the layout at the clock tree.
 ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
 
-# The ECO's scripts lie in flow/eco, which is no input of the base layout.
+# The scripts of the ECO, the functional ECO and the low-power derivative lie
+# in folders of their own under flow, which are no inputs of the base layout.
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco flow/feco,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco flow/feco flow/lp,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
 ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/config.mk flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
 EQUIV_INPUTS  = $(RESULTS)/3_5_place_dp.v $(RTL_COPY) $(EQUIV_TEMPLATE) tools/tools.mk
 

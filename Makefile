@@ -498,30 +498,50 @@ freeze-check-test: $(FINAL_GDS)
 .PHONY: freeze-record freeze-check freeze-check-test
 
 # RELEASED SOURCES
-# The sources that release 1.0.1 built and signed its two revisions from: the
-# RTL, the design file, the benches and the mutant stand-ins. The functional
-# ECO keeps its changed modules in eco/, so these must never change.
+# The sources that the three released revisions are built and signed off
+# from: the RTL, the design file, the benches and the mutant stand-ins of
+# release 1.0.1, and every flow, constraint and tool file that the stamps of
+# synthesis, layout, routing, the ECO and the functional ECO read, of release
+# 1.1. The derivative's flow lies in flow/lp and is none of them. A file added
+# beside the released flow files or constraints would enter the base's
+# stamps through their wildcards, so released-check refuses one that has no
+# recorded sum.
 RELEASED_SUMS   := runs/released_sources.sha256
+RELEASED_FLOW    = flow/config.mk flow/route.mk $(wildcard flow/*.tcl) $(wildcard flow/eco/*) $(wildcard flow/feco/*) \
+  $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk scripts/eco_forecast.tcl scripts/stage_report.tcl
 RELEASED_FILES   = design.json $(RTL_FILES) $(BENCH_FILES) tests/scan/scan_shift_tb.sv tests/scan/reset_x_tb.sv \
-  tests/mutants/stand_ins.v
+  tests/mutants/stand_ins.v $(RELEASED_FLOW)
 
 released-record:
-	{ echo "# written by make released-record; the files are those of release 1.0.1 (commit b5bb200)"; sha256sum $(RELEASED_FILES); } > $(RELEASED_SUMS)
+	{ echo "# written by make released-record; RTL, design file and benches of release 1.0.1 (commit b5bb200), flow, constraints and tool files of release 1.1 (commit 501b9b9)"; \
+	  sha256sum $(RELEASED_FILES); } > $(RELEASED_SUMS)
+
+# $(1) the folder to check, $(2) the sums, as a path from that folder
+released_check = cd $(1) && grep -v '^\#' $(2) | sha256sum --check --strict --quiet && \
+  for file in $$(find flow constraints -maxdepth 1 -type f) $$(find flow/eco flow/feco -type f); do \
+    grep -q "  $$file$$" $(2) || { echo "$$file: not among the released sources"; exit 1; }; done
 
 released-check:
-	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict --quiet
-	@echo "released-check: $$(grep -vc '^#' $(RELEASED_SUMS)) released sources unchanged"
+	$(call released_check,.,$(RELEASED_SUMS))
+	@echo "released-check: $$(grep -vc '^#' $(RELEASED_SUMS)) released sources unchanged, none added"
 
-# The -test target checks a copy of the sums against a changed copy of the RTL.
+# The -test target checks copies of the sources: one with a changed SRAM
+# wrapper, one with a changed ECO script and one with a constraint file added.
+RELEASED_TEST := $(BUILD)/released_test
+
+# $(1) the case, $(2) the change made in its copy
+released_case = rm -rf $(RELEASED_TEST)/$(1) && mkdir -p $(RELEASED_TEST)/$(1) && \
+  cp --parents $(RELEASED_FILES) $(RELEASED_TEST)/$(1)/ && grep -v '^\#' $(RELEASED_SUMS) > $(RELEASED_TEST)/$(1)/sums.sha256 && \
+  $(2) && ! ( $(call released_check,$(RELEASED_TEST)/$(1),sums.sha256) ) > $(RELEASED_TEST)/$(1).log 2>&1
+
 released-check-test:
-	rm -rf $(BUILD)/released_test
-	mkdir -p $(BUILD)/released_test
-	cp --parents $(RELEASED_FILES) $(BUILD)/released_test/
-	echo "// changed" >> $(BUILD)/released_test/rtl/sram_512x64.sv
-	grep -v '^#' $(RELEASED_SUMS) > $(BUILD)/released_test/sums.sha256
-	! (cd $(BUILD)/released_test && sha256sum --check --strict --quiet sums.sha256) > $(BUILD)/released_test/check.log 2>&1
-	grep -q "rtl/sram_512x64.sv: FAILED" $(BUILD)/released_test/check.log
-	@echo "released-check-test: the changed wrapper was refused"
+	$(call released_case,wrapper,echo "// changed" >> $(RELEASED_TEST)/wrapper/rtl/sram_512x64.sv)
+	grep -q "rtl/sram_512x64.sv: FAILED" $(RELEASED_TEST)/wrapper.log
+	$(call released_case,flow,echo "# changed" >> $(RELEASED_TEST)/flow/flow/eco/hold.tcl)
+	grep -q "flow/eco/hold.tcl: FAILED" $(RELEASED_TEST)/flow.log
+	$(call released_case,added,cp constraints/func.sdc $(RELEASED_TEST)/added/constraints/extra.sdc)
+	grep -q "constraints/extra.sdc: not among the released sources" $(RELEASED_TEST)/added.log
+	@echo "released-check-test: the changed wrapper, the changed ECO script and the added constraint file were refused"
 
 .PHONY: released-record released-check released-check-test
 

@@ -990,3 +990,4 @@ include lp/bench.mk
 include lp/measure.mk
 include lp/compare.mk
 include lp/layout.mk
+include lp/checks.mk

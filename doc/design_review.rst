@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (M1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
+The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (T1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Release 1.1 as delivered was then read from the repository (README, records, the functional ECO's RTL, stage scripts and configuration, with nothing run), which gave L1 to L4, and the plan of the low-power derivative of release 1.2 was read against the delivered RTL, benches, flow scripts and sign-off files, which gave M1 to M5. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - low
      - The README's open items and the integration notes state that the block has no memory test access and give the cones around the macros in cells, counted on the final netlist. Releases are named by their commit in the README and in the release records.
      - ``make memory-cones``, ``memory-cones-eco``, ``memory-cones-test``
-   * - M1
+   * - T1
      - In test mode every SRAM's ``A_MEN`` comes from functional flops in the scan chains, so all twelve macros read or write at random on every shift cycle and at capture. Their access power adds to the shift power of every flop, random data is written, and no scan test gains from it.
      - medium
      - Functional-ECO revision: each wrapper drives ``A_MEN`` from ``enable & ~test_mode``, made by an ECO on the ECO revision's routed layout. The released revisions are kept as they are.
@@ -152,4 +152,48 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - medium
      - Gate with ``test_mode``, which is held for a whole test and needs no new timing.
      - Shift and capture cycle counts of ``make memory-off-check-feco``; whole sign-off of the revision in both modes
-
+   * - L1
+     - ``signoff run --release`` was not run for release 1.1, so the release bars of the functional-ECO revision were never judged.
+     - medium
+     - Every release run makes ``signoff run --release`` on every revision.
+     - The release 1.2 record, with each revision's ``--release`` verdict
+   * - L2
+     - The functional-ECO revision's row in ``runs/signoff.csv`` came from a working run without drc, so later runs were compared with figures from a run that left a check out.
+     - medium
+     - The row is written by a whole run with ``--record``.
+     - Whole run of ``signoff/slice_conceal_feco.toml`` with ``--record``, and the record check passing on the next whole run
+   * - L3
+     - Survivors 23, 27, 90 and 102 of the functional-ECO draw were proved on the base's sources only.
+     - medium
+     - Each proof and run is made again on the sources of every revision whose draw leaves it.
+     - ``make feco-mutants-released`` (functional ECO); ``make lp-mutants`` (derivative)
+   * - L4
+     - Survivor 19 is caught only by a run that reaches inside the design, and its functional-mode equality was argued.
+     - medium
+     - Prove it with ``test_mode`` held low, with each macro's output register modelled.
+     - ``make feco-mutant-store-read`` and ``feco-mutant-store-read-test``
+   * - M1
+     - A new clock gate keeps its registers from being reset. The testbench holds ``rst_n`` low from time zero with no falling edge and ``reset_sync`` can start low, so an asynchronous-reset register takes its reset at a clock edge. A skid flag behind a gate that is shut in reset leaves ``in_ready`` low and the run hangs.
+     - high
+     - Every new gate opens while its domain's reset is asserted (``enable || !rst_n``) and gates data registers only, never valid, ready or skid flags.
+     - ``make lp-reset-check-final`` (each reset alone in mid-traffic and a case run, from random flop values with both resets low from time zero, on the derivative's final netlist) and ``lp-reset-check-test``
+   * - M2
+     - Reusing the extrapolator's held words in place of a read frees the bank for a waiting motion-field write, which moves ``mf_ready``, and a neighbour judged by position alone can take another picture's words.
+     - high
+     - No memory access is removed, added or moved. The derivative only gates clocks and holds buses between accesses.
+     - ``make lp-compare`` (every output and every macro access compared with the functional ECO in all 15 bench runs) and ``lp-compare-test``; ``make lp-port-compare``
+   * - M3
+     - A new netlist with the flow's pin placement and free macros can't meet frozen pins, and moved macros could cover the ``mf_`` and ``fs_`` openings.
+     - high
+     - The functional ECO's pins are read from its DEF as fixed before placement, pin placement is skipped, the macros keep that revision's places, and each chain ends at the flop nearest its fixed pin.
+     - ``[frozen]`` ports, pins, pin order and outline in the derivative's whole sign-off; ``make lef-check-lp`` and ``lef-check-lp-test``
+   * - M4
+     - Buffer removal and tree depth judged by slew and hold alone break the fanout limit of 8, the buffer at each port and the fanout trees of ``fs_rvalid`` and ``fs_wready``, and sizing to bare limits on the flow's timing misses sign-off.
+     - medium-high
+     - The downsizing stage keeps slew 10% under 1.0 ns, hold 20 ps over the 60 ps uncertainty, capacitance, fanout 8 on clock nets too and the port buffers, on the sign-off's extraction, and leaves the two fanout trees alone.
+     - The derivative's whole sign-off (``slack``, ``electrical``, ``clocks``)
+   * - M5
+     - Clock, sizing and pin changes in the base's flow files would change route-11, eco-route11 and feco-route11, and ``released-check`` covered only RTL, design files and benches.
+     - high
+     - The derivative's flow is a variant of its own (``flow/lp``, ``lp/layout.mk``, build folders of its own). The released checksums cover every flow, constraint and tool file that builds the released revisions.
+     - ``make released-check`` and ``released-check-test`` in CI; ``make freeze-check`` and ``handoff-check`` in the release run

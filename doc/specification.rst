@@ -335,7 +335,7 @@ A bit-exact reference model in Python covers tracker scheduling, vector normaliz
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first picture), the last commit that changed ``rtl/``. The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it. The only such change is the functional ECO of release 1.1 (design review M1), which leaves ``rtl/`` as it is and keeps its modules in ``eco/rtl/``.
+The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first picture), the last commit that changed ``rtl/``. The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it. The only such change is the functional ECO of release 1.1 (design review T1), which leaves ``rtl/`` as it is and keeps its modules in ``eco/rtl/``.
 
 Netlist freeze
 --------------

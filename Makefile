@@ -967,3 +967,4 @@ FORCE:
 .PHONY: bench-feco synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE
 include lp/bench.mk
 include lp/measure.mk
+include lp/mutants.mk

@@ -171,24 +171,31 @@ lp-mutant-response-test:
 LP_RULES_PATCH ?=
 LP_RULES_DIR    = $(LP_MUTANT_RUNS)/rules
 
+lp-mutant-rules: RTL_FILES = $(LP_RTL_FILES)
 lp-mutant-rules:
 	$(call mutant_copy,$(LP_RULES_DIR),$(LP_RULES_PATCH),$(LP_RTL_FILES))
 	@$(BENCH_PLUSARGS) | while read -r args; do \
 	  log=$(LP_RULES_DIR)/$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
 	  $(call RTL_SIM,$(LP_RULES_DIR)/mutant,$(MUTANT_TESTS)/mark_monitor.sv $(MUTANT_TESTS)/lp_write_monitor.sv,$$log,$$args +period_ns=$(CLK_PERIOD)); \
 	  status=$$?; \
-	  if ! $(call bench_verdict,$$log,$$status) || ! grep -q 'mark monitor:' $$log || ! grep -q 'write monitor: .*, 0 broken rules' $$log; then \
+	  if ! $(call bench_verdict,$$log,$$status) || ! grep -q 'mark monitor: .* 0 cycles of waiting' $$log \
+	    || ! grep -q 'write monitor: .*, 0 broken rules' $$log; then \
 	    grep -m 3 -E 'mark waited|write unit waited|no write outstanding|was due|BENCH FAIL' $$log; echo "lp-mutant-rules: $$args failed (status $$status)"; exit 1; fi; \
 	  echo "$$args: $$(grep -o 'mark monitor: .*' $$log); $$(grep -o 'write monitor: .*' $$log)"; \
 	done
 	@echo "lp-mutant-rules: no mark waited and no rule of the write unit broke in any run"
 
+# The map that is ready one cycle in four makes marks wait at the map, and
+# the write unit that completes a macroblock at its 23rd response makes the
+# response port wait with no pending entry while responses keep coming.
 lp-mutant-rules-test:
 	mkdir -p $(LP_MUTANT_RUNS)
-	! $(MAKE) --no-print-directory lp-mutant-rules LP_MUTANT_RUNS=$(LP_MUTANT_RUNS)/fault \
-	  LP_RULES_PATCH=$(MUTANT_TESTS)/lp_map_mark_ready_fault.patch > $(LP_MUTANT_RUNS)/fault_rules.out 2>&1
-	grep -q -r 'a mark waited for the map' $(LP_MUTANT_RUNS)/fault/rules --include='*.log'
-	grep -q -r 'a mark of the write unit waited' $(LP_MUTANT_RUNS)/fault/rules --include='*.log'
-	@echo "lp-mutant-rules-test: both monitors found the waits of a map that is ready one cycle in four"
+	! $(MAKE) --no-print-directory lp-mutant-rules LP_MUTANT_RUNS=$(LP_MUTANT_RUNS)/fault_map \
+	  LP_RULES_PATCH=$(MUTANT_TESTS)/lp_map_mark_ready_fault.patch > $(LP_MUTANT_RUNS)/fault_map.out 2>&1
+	grep -q -r 'a mark waited for the map' $(LP_MUTANT_RUNS)/fault_map/rules --include='*.log'
+	! $(MAKE) --no-print-directory lp-mutant-rules LP_MUTANT_RUNS=$(LP_MUTANT_RUNS)/fault_count \
+	  LP_RULES_PATCH=$(MUTANT_TESTS)/lp_write_count_fault.patch > $(LP_MUTANT_RUNS)/fault_count.out 2>&1
+	grep -q -r 'a write response arrived while the response port held one that waited' $(LP_MUTANT_RUNS)/fault_count/rules --include='*.log'
+	@echo "lp-mutant-rules-test: the mark monitor found the waits of a slow map, and the write monitor the skid of a miscounting unit"
 
 .PHONY: lp-mutants lp-mutants-test $(LP_MUTANT_TARGETS) $(LP_MUTANT_TESTS)

@@ -991,3 +991,4 @@ include lp/measure.mk
 include lp/compare.mk
 include lp/layout.mk
 include lp/checks.mk
+include lp/mutants.mk

@@ -986,3 +986,4 @@ FORCE:
 
 .PHONY: eco views-eco eco-changes eco-changes-test signoff-eco outline-eco check-route-eco
 .PHONY: bench-feco synth place route final views signoff equivalence signoff-early check-layout check-layout-test outline outline-test check-route check-route-test ci-flow ci-layout model-test bench test pictures clean FORCE
+include lp/size.mk

@@ -65,16 +65,17 @@ $(SIZE_OUT): $(SIZE_STAMP)
 	@cat $(SIZE_DIR)/size.txt
 	@grep -h -A12 "^layout" $(SIZE_DIR)/power_before.txt $(SIZE_DIR)/power_after.txt
 
-# The -test target runs the stage with the fs_rvalid pin's buffer and the
-# west clock trunk buffer of the functional-ECO revision swapped to drive 1
-# against every check, and passes only where the stage fails on both.
+# The -test target runs the stage on the functional-ECO revision with the
+# first gate of the fs_rvalid fanout and the west clock trunk buffer swapped
+# to drive 1 against every check, and passes only where the stage fails on
+# both.
 SIZE_TEST_DIR := $(BUILD)/lp_size_test
-SIZE_TEST_FAULT = input8599 sg13g2_buf_1 clk_trunk_west_quarter sg13g2_buf_1
+SIZE_TEST_FAULT = _074609_ sg13g2_nand2_1 clk_trunk_west_quarter sg13g2_buf_1
 
 lp-size-test:
 	! $(MAKE) --no-print-directory lp-size SIZE_DIR=$(SIZE_TEST_DIR) SIZE_FAULT="$(SIZE_TEST_FAULT)" > $(SIZE_TEST_DIR).log 2>&1
-	grep "^FAIL: .*kept cell input8599 changed" $(SIZE_TEST_DIR)/size.txt
+	grep "^FAIL: .*kept cell _074609_ changed" $(SIZE_TEST_DIR)/size.txt
 	grep "^FAIL: .* slew clk_trunk_west_quarter/X " $(SIZE_TEST_DIR)/size.txt
-	@echo "lp-size-test: the changed port buffer and the weak trunk buffer were both refused"
+	@echo "lp-size-test: the changed fs_rvalid gate and the weak trunk buffer were both refused"
 
 .PHONY: lp-size lp-size-test

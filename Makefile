@@ -240,27 +240,29 @@ FECO_GDS       := $(FECO_FINAL)/$(TOP).gds
 FECO_VIEWS_DIR := $(BUILD)/views_feco
 
 # COMMITTED VIEWS
-# The text views of both revisions are kept in views/, and each whole sign-off
+# The text views of every revision are kept in views/, and each whole sign-off
 # compares them with those just built. The GDS, netlist and SPEF are not
 # committed, so their checksums are kept in runs/.
 HANDOFF_SUMS := runs/handoff.sha256
 
-# $(1) the base, ECO and functional ECO view folders, in that order
+# $(1) the base, ECO, functional ECO and derivative view folders, in that order
 handoff_sums = { echo "\# written by make views-record"; \
   echo "\# GDS: sha256 with the write dates of the library and its structures blanked (scripts/gds_sum.py)"; \
   python3 scripts/gds_sum.py $(addsuffix /$(TOP).gds,$(1)) || exit 1; \
   echo "\# netlist, SPEF and text views: sha256"; \
   sha256sum $(foreach folder,$(1),$(addprefix $(folder)/$(TOP).,v spef)) \
-    $(foreach revision,base eco feco,$(addprefix views/$(revision)/,$(TEXT_VIEWS))); }
+    $(foreach revision,base eco feco lp,$(addprefix views/$(revision)/,$(TEXT_VIEWS))); }
 
-VIEW_FOLDERS = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR)
+LP_VIEWS_DIR := $(BUILD)/views_lp
+VIEW_FOLDERS  = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR) $(LP_VIEWS_DIR)
 
-views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef
-	rm -rf views/base views/eco views/feco
-	mkdir -p views/base views/eco views/feco
+views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef
+	rm -rf views/base views/eco views/feco views/lp
+	mkdir -p views/base views/eco views/feco views/lp
 	cp $(addprefix $(VIEWS_DIR)/,$(TEXT_VIEWS)) views/base/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/eco/
 	cp $(addprefix $(FECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/feco/
+	cp $(addprefix $(LP_VIEWS_DIR)/,$(TEXT_VIEWS)) views/lp/
 	$(call handoff_sums,$(VIEW_FOLDERS)) > $(HANDOFF_SUMS)
 
 # The views just built against the recorded sums: the GDS files by their sums
@@ -274,7 +276,7 @@ handoff_check = mkdir -p $(2) && grep '\.gds$$' $(1) > $(2)/gds_recorded.sha256 
   diff $(2)/gds_recorded.sha256 $(2)/gds_built.sha256 && \
   grep -v '^\#' $(1) | grep -v '\.gds$$' | sha256sum --check --strict --quiet
 
-handoff-check: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef
+handoff-check: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef
 	$(call handoff_check,$(HANDOFF_SUMS),$(HANDOFF_TEST)/built)
 	@echo "handoff-check: $$(grep -vc '^#' $(HANDOFF_SUMS)) views have the recorded checksums"
 
@@ -992,3 +994,4 @@ include lp/compare.mk
 include lp/layout.mk
 include lp/checks.mk
 include lp/mutants.mk
+include lp/size.mk

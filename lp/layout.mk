@@ -42,18 +42,13 @@ LP_PLACE_INPUTS = $(LP_SYNTH_DIR)/$(TOP).v $(LP_BOUNDARY) $(SDC_FILES) flow/conf
 LP_PLACED_DEF  := $(LP_LAYOUT_DIR)/placed.def
 LP_GRT_DEF     := $(LP_LAYOUT_DIR)/global_routed.def
 LP_ROUTED_DEF  := $(LP_LAYOUT_DIR)/routed.def
-LP_SIZED       := $(LP_LAYOUT_DIR)/sized.sha256
 LP_ROUTE_INPUTS = $(LP_PLACED_DEF) $(LP_ROUTE_FILES) flow/config.mk flow/lp/config.mk $(SDC_FILES) tools/tools.mk
-LP_SIZE_INPUTS  = $(LP_ROUTED_DEF) $(LP_SIZE_FILES) $(SDC_FILES) flow/lp/config.mk tools/tools.mk
 
 $(STAMP_DIR)/lp_place.sha256: lp-synth FORCE
 	@$(call update_stamp,$(LP_PLACE_INPUTS),$(FLOW_SDC) $(LP_THREADS))
 
 $(STAMP_DIR)/lp_route.sha256: $(LP_PLACED_DEF) FORCE
 	@$(call update_stamp,$(LP_ROUTE_INPUTS),$(LP_THREADS))
-
-$(STAMP_DIR)/lp_size.sha256: $(LP_ROUTED_DEF) FORCE
-	@$(call update_stamp,$(LP_SIZE_INPUTS),$(LP_THREADS))
 
 LP_FLOW_MAKE = REVISION=eco $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/lp/config.mk) WORK_HOME=$(abspath $(LP_LAYOUT_DIR)) FLOW_VARIANT=lp \
@@ -92,41 +87,67 @@ $(LP_GRT_DEF): $(STAMP_DIR)/lp_route.sha256
 	@grep -h "overflow" $(LP_LOGS)/5_1_grt.log | tail -3
 
 # DETAILED ROUTE
-# The router's database is kept as 5_2_route_unsized.odb for the sizing stage.
 lp-route: $(LP_ROUTED_DEF)
 
 $(LP_ROUTED_DEF): $(LP_GRT_DEF)
 	rm -f $@
 	$(LP_FLOW_MAKE) do-5_2_route
-	cp $(LP_RESULTS)/5_2_route.odb $(LP_RESULTS)/5_2_route_unsized.odb
 	$(LP_FLOW_MAKE) 5_2_route.odb.def
 	cp $(LP_RESULTS)/5_2_route.odb.def $@
 
+# FILL AND FINAL REPORT BEFORE SIZING
+# The routed layout is filled and extracted as the flow finishes any layout,
+# and kept in LP_UNSIZED as the downsizing stage's input.
+LP_UNSIZED     := $(LP_DIR)/unsized
+LP_UNSIZED_DB  := $(LP_UNSIZED)/6_final.odb
+
+$(LP_UNSIZED_DB): $(LP_ROUTED_DEF)
+	rm -rf $(LP_UNSIZED)
+	$(LP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	mkdir -p $(LP_UNSIZED)/parasitics
+	cp $(LP_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.def $(LP_RESULTS)/6_1_fill.sdc $(LP_UNSIZED)/
+	cp $(LP_REPORTS)/6_final_summary.txt $(LP_UNSIZED)/
+
+# The stage judges timing on the sign-off's extraction of its input, made
+# here from the DEF as the sign-off makes it.
+$(LP_UNSIZED)/parasitics/typ_1p20V_25C.spef: $(LP_UNSIZED_DB) flow/lp/size_extract.tcl
+	EXTRACT_LEFS="$(PLACED_LEFS)" EXTRACT_DEF=$(abspath $(LP_UNSIZED))/6_final.def \
+	  EXTRACT_STEM=$(abspath $(LP_UNSIZED))/parasitics/unsized RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -no_init -threads $(LP_THREADS) -exit flow/lp/size_extract.tcl > $(LP_UNSIZED)/extract.log 2>&1 \
+	  || { tail -20 $(LP_UNSIZED)/extract.log; exit 1; }
+	$(foreach corner,$(VIEW_CORNERS),mv $(LP_UNSIZED)/parasitics/unsized_$(firstword $(subst _, ,$(corner))).spef \
+	  $(LP_UNSIZED)/parasitics/$(corner).spef;)
+
 # POST-ROUTE SIZING
-# A scripted stage may change the routed database before fill and the final
-# extraction. Where flow/lp/size.tcl exists, it runs in a session of the flow,
-# reads the router's database (LP_ROUTED_DB) and must write the database that
-# fill reads (LP_SIZED_DB). Its own files are flow/lp/size*.tcl, all in this
-# stage's stamp, so a change of them restarts the layout here.
-LP_SIZE_SCRIPT := flow/lp/size.tcl
+# The downsizing stage (lp/size.mk) on the filled layout. Its activity file is
+# optional, since a clean build has no sign-off run of the derivative yet.
+# The clock tree is left as built: it has the buffers that fanout 8 and the
+# 150 ps target need and no more, and downsizing it in lp-route5's first trial
+# moved the gated branches' latency and took setup at slow from 0.630 to
+# 0.010 ns.
+LP_SIZE_DIR    := $(LP_DIR)/size
+LP_SIZED_DB    := $(LP_SIZE_DIR)/result/sized.odb
+LP_SIZE_ACTIVITY ?=
+LP_SIZE_STAGE   = $(MAKE) --no-print-directory size-stage SIZE_IN=$(LP_UNSIZED_DB) SIZE_SPEF_DIR=$(LP_UNSIZED)/parasitics \
+  SIZE_ACTIVITY=$(LP_SIZE_ACTIVITY) SIZE_DIR=$(LP_SIZE_DIR) SIZE_OUT=$(LP_SIZED_DB) SIZE_THREADS=$(LP_THREADS) \
+  SIZE_CLOCK_TREE=0
 
-lp-size: $(LP_SIZED)
+lp-size: $(LP_UNSIZED)/parasitics/typ_1p20V_25C.spef
+	$(LP_SIZE_STAGE)
 
-$(LP_SIZED): $(STAMP_DIR)/lp_size.sha256
-	rm -f $@
-	cp $(LP_RESULTS)/5_2_route_unsized.odb $(LP_RESULTS)/5_2_route.odb
-	if [ -f $(LP_SIZE_SCRIPT) ]; then \
-	  mkdir -p $(LP_DIR) && LP_ROUTED_DB=$(LP_RESULTS)/5_2_route_unsized.odb LP_SIZED_DB=$(LP_RESULTS)/5_2_route.odb \
-	  $(LP_FLOW_MAKE) run RUN_SCRIPT=$(abspath $(LP_SIZE_SCRIPT)) RUN_LOG_NAME_STEM=5_4_size > $(LP_DIR)/size.log 2>&1 \
-	  || { tail -20 $(LP_DIR)/size.log; exit 1; }; fi
-	sha256sum $(LP_RESULTS)/5_2_route.odb > $@
-
-# FILL, GDS AND FINAL VIEWS
+# FINAL REPORT AND GDS
+# The sized database takes the place of the flow's filled one, and the flow's
+# final report and GDS steps write the final views from it, as for an ECO.
 lp-final: $(LP_GDS)
 
-$(LP_GDS): $(LP_SIZED)
+$(STAMP_DIR)/lp_final.sha256: lp-size FORCE
+	@$(call update_stamp,$(LP_SIZED_DB) $(LP_UNSIZED)/6_1_fill.sdc flow/lp/final_report.tcl flow/final_report.tcl,$(LP_THREADS))
+
+$(LP_GDS): $(STAMP_DIR)/lp_final.sha256
 	rm -rf $(LP_FINAL)
-	$(LP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(LP_SIZED_DB) $(LP_RESULTS)/6_1_fill.odb
+	cp $(LP_UNSIZED)/6_1_fill.sdc $(LP_RESULTS)/6_1_fill.sdc
+	$(LP_FLOW_MAKE) do-6_report do-gds
 	mkdir -p $(LP_FINAL)
 	cp $(LP_RESULTS)/6_final.def $(LP_FINAL)/$(TOP).def
 	cp $(LP_RESULTS)/6_final.v $(LP_FINAL)/$(TOP).v
@@ -166,8 +187,7 @@ lp-clock-tree-feco: | $(FECO_RESULTS)/6_final.odb
 .PHONY: lp-clock-tree lp-clock-tree-feco
 
 # VIEWS
-LP_VIEWS_DIR := $(BUILD)/views_lp
-LP_RUN       ?= lp-route4
+LP_RUN       ?= lp-route5
 
 views-lp: $(LP_VIEWS_DIR)/$(TOP).lef
 

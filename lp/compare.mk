@@ -4,7 +4,9 @@ include tools/lp_proofs.mk
 # Both RTLs stand in one harness named slice_conceal, each copy with its
 # modules renamed by a prefix. The derivative drives the testbench, and the
 # harness stops at the first output that differs from the functional ECO's
-# on an edge of clk or clk_cfg. Every run of the main testbench and of the
+# on an edge of clk or clk_cfg, or at the first access of one of the twelve
+# macros that differs on a rising edge of clk (A_MEN, and the pins that the
+# access takes). Every run of the main testbench and of the
 # test-mode bench is made in Verilator, as the sign-off runs them. A run
 # fails on a failed bench, a difference, or no end within LP_COMPARE_TIMEOUT.
 LP_DESIGN          ?= lp/design.json
@@ -47,8 +49,10 @@ define lp_compare_runs
 	  if [ $$status -eq 124 ]; then echo "$(2) $$args: no end within $(LP_COMPARE_TIMEOUT) s"; exit 1; fi; \
 	  if grep -q 'port .* differs at' $$log; then grep -m 1 -o 'port .* differs at .*' $$log; \
 	    echo "$(2) $$args: the derivative's outputs differ (status $$status)"; exit 1; fi; \
+	  if grep -q 'macro .* differs at' $$log; then grep -m 1 -o 'macro .* differs at .*' $$log; \
+	    echo "$(2) $$args: the derivative's macro accesses differ (status $$status)"; exit 1; fi; \
 	  $(call bench_verdict,$$log,$$status) || { tail -5 $$log; echo "$(2) $$args: failed (status $$status)"; exit 1; }; \
-	  echo "$(2) $$args: passed, outputs equal, $$milliseconds ms"; \
+	  echo "$(2) $$args: passed, outputs and macro accesses equal, $$milliseconds ms"; \
 	done < $(1)/$(2).runs
 endef
 
@@ -65,11 +69,13 @@ lp-compare:
 	$(call lp_compare_build,$(LP_COMPARE_WORK),$(LP_EXTRA_TOP),$(LP_EXTRA_FILES))
 	$(call lp_compare_runs,$(LP_COMPARE_WORK),$(LP_BENCH_TOP),$(LP_BENCH_PLUSARGS))
 	$(call lp_compare_runs,$(LP_COMPARE_WORK),$(LP_EXTRA_TOP),$(LP_EXTRA_PLUSARGS))
-	@echo "lp-compare: $$(cat $(LP_COMPARE_WORK)/*.runs | wc -l) runs passed with every output equal to the functional ECO's ($(LP_DESIGN))"
+	@echo "lp-compare: $$(cat $(LP_COMPARE_WORK)/*.runs | wc -l) runs passed with every output and macro access equal to the functional ECO's ($(LP_DESIGN))"
 
-# The bad derivative acknowledges a register access one clk_cfg cycle late,
-# which the testbench itself allows.
-LP_COMPARE_BAD := tests/lp/late_ack.json
+# One bad derivative acknowledges a register access one clk_cfg cycle late,
+# which the testbench itself allows. The other reads map macro u_map2 in
+# every cycle in which the map makes no access, which no output shows.
+LP_COMPARE_BAD      := tests/lp/late_ack.json
+LP_COMPARE_BAD_READ := tests/lp/idle_read.json
 
 lp-compare-test:
 	mkdir -p $(LP_COMPARE_DIR)
@@ -77,7 +83,11 @@ lp-compare-test:
 	grep -q 'port cfg_ack differs at' $(LP_COMPARE_DIR)/late_ack.out
 	grep -q "the derivative's outputs differ" $(LP_COMPARE_DIR)/late_ack.out
 	@grep -m 1 -o 'port cfg_ack differs at .*' $(LP_COMPARE_DIR)/late_ack.out
-	@echo "lp-compare-test: the late acknowledge was found"
+	! $(MAKE) --no-print-directory lp-compare LP_DESIGN=$(LP_COMPARE_BAD_READ) > $(LP_COMPARE_DIR)/idle_read.out 2>&1
+	grep -q 'macro map.u_map2.u_macro pin A_MEN differs at' $(LP_COMPARE_DIR)/idle_read.out
+	grep -q "the derivative's macro accesses differ" $(LP_COMPARE_DIR)/idle_read.out
+	@grep -m 1 -o 'macro .* differs at .*' $(LP_COMPARE_DIR)/idle_read.out
+	@echo "lp-compare-test: the late acknowledge and the idle map read were found"
 
 .PHONY: lp-compare lp-compare-test
 

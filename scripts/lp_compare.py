@@ -97,6 +97,38 @@ def top_file(design, top):
     fail("%s declares no module %s" % (design, top))
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", re.M)
+
+
+def macro_paths(design, top):
+    """Hierarchical paths of every macro instance below the top."""
+    try:
+        macros = set(json.load(open(design))["macros"])
+    except (OSError, ValueError, KeyError) as error:
+        fail("can't read the macros of %s (%s)" % (design, error))
+    bodies = {}
+    for path in design_files(design):
+        text = COMMENT.sub("", read(path))
+        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            bodies[match.group(1)] = match.group(2)
+
+    paths = []
+
+    def walk(module, prefix):
+        for kind, name in INSTANCE.findall(bodies[module]):
+            if kind in macros:
+                paths.append(prefix + name)
+            elif kind in bodies:
+                walk(kind, prefix + name + ".")
+
+    if top not in bodies:
+        fail("%s declares no module %s" % (design, top))
+    walk(top, "")
+    if not paths:
+        fail("no instance of %s found in %s" % (" or ".join(sorted(macros)), design))
+    return sorted(paths)
+
+
 def ports(args):
     harness = module_ports(args.harness, args.top)
     for design in args.designs:
@@ -109,7 +141,35 @@ def ports(args):
     missing = [port for port in outputs if not re.search(r"`compare_port\(\s*%s\s*\)" % port, text)]
     if missing:
         fail("the harness does not compare %s" % ", ".join(missing))
-    print("%s: %d ports as in %s, all %d outputs compared" % (args.harness, len(harness), " and ".join(args.designs), len(outputs)))
+
+    compared = sorted(re.findall(r"`compare_macro\(\s*([\w.]+)\s*\)", text))
+    for design in args.designs:
+        paths = macro_paths(design, args.top)
+        if paths != compared:
+            fail("the harness compares the macros %s, but %s has %s" % (compared, design, paths))
+    print("%s: %d ports as in %s, all %d outputs and all %d macros compared"
+          % (args.harness, len(harness), " and ".join(args.designs), len(outputs), len(compared)))
+
+
+# SHELL
+# A unit of the functional ECO that lacks an input of the derivative's unit
+# is wrapped in a shell with that input left unused, so that both tops have
+# the same ports for the unit's proof.
+def shell(args):
+    ports = module_ports(args.source, args.module)
+    names = [name for _, _, name in ports]
+    lines = ["// Functional ECO's %s with the derivative's extra inputs, which it leaves unused." % args.module,
+             "module %s (" % args.name]
+    declarations = ["  %s logic %s%s" % (direction, width + " " if width else "", name) for direction, width, name in ports]
+    declarations += ["  input logic %s" % name for name in args.inputs if name not in names]
+    lines.append(",\n".join(declarations))
+    lines.append(");\n")
+    lines.append("  %s unit (" % args.module)
+    lines.append(",\n".join("    .%s (%s)" % (name, name) for name in names))
+    lines.append("  );\n\nendmodule")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("%s: %s around %s with %d ports" % (args.output, args.name, args.module, len(ports)))
 
 
 def main():
@@ -128,6 +188,14 @@ def main():
     command.add_argument("designs", nargs="+")
     command.add_argument("--top", default="slice_conceal")
     command.set_defaults(run=ports)
+
+    command = commands.add_parser("shell", help="wrap a unit with extra unused inputs")
+    command.add_argument("source")
+    command.add_argument("module")
+    command.add_argument("name")
+    command.add_argument("output")
+    command.add_argument("--inputs", nargs="+", required=True)
+    command.set_defaults(run=shell)
 
     args = parser.parse_args()
     args.run(args)

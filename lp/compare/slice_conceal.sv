@@ -173,4 +173,47 @@ module slice_conceal (
 
 `undef compare_port
 
+  // MACRO PINS
+  // Each macro's pins are compared on the rising edge of clk, where the macro
+  // takes them. A_WEN, A_REN and A_ADDR count only while A_MEN is high, A_BM
+  // only in a write, and each A_DIN bit only under its A_BM bit, because the
+  // macro ignores them otherwise.
+`define compare_pin(path, pin, value, reference_value) \
+    if (!differed && (value) !== (reference_value)) begin \
+      differed = 1'b1; \
+      $error("macro %s pin %s differs at %0.3f ns: derivative %0h, functional ECO %0h", `"path`", pin, $realtime, \
+             value, reference_value); \
+    end
+
+`define compare_macro(path) \
+    `compare_pin(path, "A_MEN", derivative.path.A_MEN, reference.path.A_MEN) \
+    if (reference.path.A_MEN) begin \
+      `compare_pin(path, "A_WEN", derivative.path.A_WEN, reference.path.A_WEN) \
+      `compare_pin(path, "A_REN", derivative.path.A_REN, reference.path.A_REN) \
+      `compare_pin(path, "A_ADDR", derivative.path.A_ADDR, reference.path.A_ADDR) \
+      if (reference.path.A_WEN) begin \
+        `compare_pin(path, "A_BM", derivative.path.A_BM, reference.path.A_BM) \
+        `compare_pin(path, "A_DIN", derivative.path.A_DIN & derivative.path.A_BM, \
+                     reference.path.A_DIN & reference.path.A_BM) \
+      end \
+    end
+
+  always @(posedge clk) begin
+    `compare_macro(store.u_bank0.u_macro)
+    `compare_macro(store.u_bank1.u_macro)
+    `compare_macro(store.u_bank2.u_macro)
+    `compare_macro(store.u_bank3.u_macro)
+    `compare_macro(store.u_bank4.u_macro)
+    `compare_macro(store.u_bank5.u_macro)
+    `compare_macro(store.u_bank6.u_macro)
+    `compare_macro(store.u_bank7.u_macro)
+    `compare_macro(map.u_map0.u_macro)
+    `compare_macro(map.u_map1.u_macro)
+    `compare_macro(map.u_map2.u_macro)
+    `compare_macro(map.u_map3.u_macro)
+  end
+
+`undef compare_macro
+`undef compare_pin
+
 endmodule

@@ -151,25 +151,21 @@ def ports(args):
           % (args.harness, len(harness), " and ".join(args.designs), len(outputs), len(compared)))
 
 
-# SHELL
+# EXTRA INPUTS
 # A unit of the functional ECO that lacks an input of the derivative's unit
-# is wrapped in a shell with that input left unused, so that both tops have
-# the same ports for the unit's proof.
-def shell(args):
-    ports = module_ports(args.source, args.module)
-    names = [name for _, _, name in ports]
-    lines = ["// Functional ECO's %s with the derivative's extra inputs, which it leaves unused." % args.module,
-             "module %s (" % args.name]
-    declarations = ["  %s logic %s%s" % (direction, width + " " if width else "", name) for direction, width, name in ports]
-    declarations += ["  input logic %s" % name for name in args.inputs if name not in names]
-    lines.append(",\n".join(declarations))
-    lines.append(");\n")
-    lines.append("  %s unit (" % args.module)
-    lines.append(",\n".join("    .%s (%s)" % (name, name) for name in names))
-    lines.append("  );\n\nendmodule")
+# gets it as an unused input in a copy of its file, so that both units have
+# the same ports and the same names for a unit proof.
+def extra_inputs(args):
+    text = read(args.source)
+    names = [name for _, _, name in module_ports(args.source, args.module)]
+    header = re.search(r"^(\s*module\s+%s\s*\()" % args.module, text, re.M)
+    if not header:
+        fail("no module %s in %s" % (args.module, args.source))
+    added = [name for name in args.inputs if name not in names]
+    lines = "".join("\n  input  logic %s," % name for name in added)
     with open(args.output, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print("%s: %s around %s with %d ports" % (args.output, args.name, args.module, len(ports)))
+        handle.write(text[:header.end()] + lines + text[header.end():])
+    print("%s: %s with %d added inputs %s" % (args.output, args.module, len(added), " ".join(added)))
 
 
 def main():
@@ -189,13 +185,12 @@ def main():
     command.add_argument("--top", default="slice_conceal")
     command.set_defaults(run=ports)
 
-    command = commands.add_parser("shell", help="wrap a unit with extra unused inputs")
+    command = commands.add_parser("inputs", help="copy a unit's file with extra unused inputs")
     command.add_argument("source")
     command.add_argument("module")
-    command.add_argument("name")
     command.add_argument("output")
     command.add_argument("--inputs", nargs="+", required=True)
-    command.set_defaults(run=shell)
+    command.set_defaults(run=extra_inputs)
 
     args = parser.parse_args()
     args.run(args)

@@ -158,7 +158,7 @@ def ports(args):
 def extra_inputs(args):
     text = read(args.source)
     names = [name for _, _, name in module_ports(args.source, args.module)]
-    header = re.search(r"^(\s*module\s+%s\s*\()" % args.module, text, re.M)
+    header = re.search(r"^\s*module\s+%s\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\(" % args.module, text, re.M)
     if not header:
         fail("no module %s in %s" % (args.module, args.source))
     added = [name for name in args.inputs if name not in names]

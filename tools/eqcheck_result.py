@@ -59,9 +59,9 @@ def judge_equal(args):
         expected = ["inputs held at constants: " + args.constants] if args.constants else []
         if held != expected:
             fail(args.name, "the proof holds %s, not %s" % (held or "nothing", args.constants or "nothing"))
-        boxes = "boxes, compared at their pins alone: %d" % args.boxes
-        if boxes not in report["assumes"]:
-            fail(args.name, "not %d macros compared at their pins" % args.boxes)
+        boxes = [claim for claim in report["assumes"] if claim.startswith("boxes, compared at their pins alone: ")]
+        if boxes != (["boxes, compared at their pins alone: %d" % args.boxes] if args.boxes else []):
+            fail(args.name, "not %d macros compared at their pins (%s)" % (args.boxes, boxes or "none"))
 
         golden = report["designs"][0]["compare_points"]
         counted = report["counted"]

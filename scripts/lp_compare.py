@@ -97,6 +97,38 @@ def top_file(design, top):
     fail("%s declares no module %s" % (design, top))
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", re.M)
+
+
+def macro_paths(design, top):
+    """Hierarchical paths of every macro instance below the top."""
+    try:
+        macros = set(json.load(open(design))["macros"])
+    except (OSError, ValueError, KeyError) as error:
+        fail("can't read the macros of %s (%s)" % (design, error))
+    bodies = {}
+    for path in design_files(design):
+        text = COMMENT.sub("", read(path))
+        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            bodies[match.group(1)] = match.group(2)
+
+    paths = []
+
+    def walk(module, prefix):
+        for kind, name in INSTANCE.findall(bodies[module]):
+            if kind in macros:
+                paths.append(prefix + name)
+            elif kind in bodies:
+                walk(kind, prefix + name + ".")
+
+    if top not in bodies:
+        fail("%s declares no module %s" % (design, top))
+    walk(top, "")
+    if not paths:
+        fail("no instance of %s found in %s" % (" or ".join(sorted(macros)), design))
+    return sorted(paths)
+
+
 def ports(args):
     harness = module_ports(args.harness, args.top)
     for design in args.designs:
@@ -109,7 +141,31 @@ def ports(args):
     missing = [port for port in outputs if not re.search(r"`compare_port\(\s*%s\s*\)" % port, text)]
     if missing:
         fail("the harness does not compare %s" % ", ".join(missing))
-    print("%s: %d ports as in %s, all %d outputs compared" % (args.harness, len(harness), " and ".join(args.designs), len(outputs)))
+
+    compared = sorted(re.findall(r"`compare_macro\(\s*([\w.]+)\s*\)", text))
+    for design in args.designs:
+        paths = macro_paths(design, args.top)
+        if paths != compared:
+            fail("the harness compares the macros %s, but %s has %s" % (compared, design, paths))
+    print("%s: %d ports as in %s, all %d outputs and all %d macros compared"
+          % (args.harness, len(harness), " and ".join(args.designs), len(outputs), len(compared)))
+
+
+# EXTRA INPUTS
+# A unit of the functional ECO that lacks an input of the derivative's unit
+# gets it as an unused input in a copy of its file, so that both units have
+# the same ports and the same names for a unit proof.
+def extra_inputs(args):
+    text = read(args.source)
+    names = [name for _, _, name in module_ports(args.source, args.module)]
+    header = re.search(r"^\s*module\s+%s\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\(" % args.module, text, re.M)
+    if not header:
+        fail("no module %s in %s" % (args.module, args.source))
+    added = [name for name in args.inputs if name not in names]
+    lines = "".join("\n  input  logic %s," % name for name in added)
+    with open(args.output, "w") as handle:
+        handle.write(text[:header.end()] + lines + text[header.end():])
+    print("%s: %s with %d added inputs %s" % (args.output, args.module, len(added), " ".join(added)))
 
 
 def main():
@@ -128,6 +184,13 @@ def main():
     command.add_argument("designs", nargs="+")
     command.add_argument("--top", default="slice_conceal")
     command.set_defaults(run=ports)
+
+    command = commands.add_parser("inputs", help="copy a unit's file with extra unused inputs")
+    command.add_argument("source")
+    command.add_argument("module")
+    command.add_argument("output")
+    command.add_argument("--inputs", nargs="+", required=True)
+    command.set_defaults(run=extra_inputs)
 
     args = parser.parse_args()
     args.run(args)

@@ -53,6 +53,19 @@ lp-reset-check-final: $(LP_GDS)
 .PHONY: outline-lp check-route-lp port-distance-lp model-check-lp abstract-check-lp memory-cones-lp current-density-lp
 .PHONY: scan-check-lp reset-x-check-lp memory-off-check-lp lp-reset-check-final
 
+# UNIT PROOFS
+# The units that the equivalence check proves equal to the functional ECO's,
+# each from a reset with scan_en held low. The map, the extrapolator, the
+# fetch unit and the datapath as a whole are not proved (the map and the
+# datapath undecided, the extrapolator and the fetch unit unequal at outputs
+# that the derivative holds between uses), so lp-compare covers them.
+LP_PROVED_UNITS := motion_field_store slice_tracker register_file register_port release_unit write_unit reference_aligner
+
+lp-proofs-proved:
+	$(MAKE) --no-print-directory lp-proofs-units LP_UNITS="$(LP_PROVED_UNITS)"
+
+.PHONY: lp-proofs-proved
+
 # SIGN-OFF
 # The derivative's whole sign-off, and a working run without drc. The power
 # tables read the whole runs of both revisions.
@@ -68,6 +81,6 @@ signoff-work-lp: $(LP_GDS) $(LP_VIEWS_DIR)/$(TOP).lef
 
 OWN_CHECKS_LP = outline-lp check-route-lp scan-check-lp reset-x-check-lp lp-reset-check-final memory-off-check-lp \
   port-distance-lp current-density-lp model-check-lp abstract-check-lp memory-cones-lp lef-check-lp lef-check-lp-test \
-  lp-compare lp-compare-test lp-port-compare power-table-feco power-table-lp idle-power-feco idle-power-lp
+  lp-compare lp-compare-test lp-port-compare lp-proofs-proved lp-proofs-test power-table-feco power-table-lp idle-power-feco idle-power-lp
 
 .PHONY: signoff-lp signoff-lp-run signoff-work-lp

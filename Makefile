@@ -813,7 +813,7 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
   memory-cones memory-cones-test
 	@echo "ci-layout: 16 passed, 0 failed"
 
-test: model-test bench bench-feco ci-mutants ci-flow ci-layout
+test: model-test bench bench-feco ci-lp ci-mutants ci-flow ci-layout
 
 # MUTANT PROOFS
 # Each patch in tests/mutants puts one surviving mutant of the sign-off's draw

@@ -84,3 +84,18 @@ OWN_CHECKS_LP = outline-lp check-route-lp scan-check-lp reset-x-check-lp lp-rese
   lp-compare lp-compare-test lp-port-compare lp-proofs-proved lp-proofs-test power-table-feco power-table-lp idle-power-feco idle-power-lp
 
 .PHONY: signoff-lp signoff-lp-run signoff-work-lp
+
+# CONTINUOUS INTEGRATION
+# The derivative's design file and benches through the sign-off, its
+# synthesized netlist's constraints (--early), and the port and macro
+# comparison with the functional ECO, each with its failing case.
+bench-lp:
+	signoff run -j $(BENCH_THREADS) signoff/$(TOP)_lp.toml --only lock,design,bench --out $(BUILD)/signoff_bench_lp
+
+signoff-early-lp: lp-synth
+	signoff run -j $(LAYOUT_THREADS) signoff/$(TOP)_lp.toml --early $(LP_SYNTH_DIR)/$(TOP).v --out $(BUILD)/signoff_early_lp
+
+ci-lp: bench-lp signoff-early-lp lp-compare lp-compare-test
+	@echo "ci-lp: 4 passed, 0 failed"
+
+.PHONY: bench-lp signoff-early-lp ci-lp

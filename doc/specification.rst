@@ -366,3 +366,19 @@ The revision is an ECO on the ECO revision's routed database, not a new synthesi
 
 The sign-off's logic comparison holds ``scan_en`` and ``test_mode`` low, so it can't see the change. Three proofs of the project's own cover it on the final netlist: equal to the new RTL with only ``scan_en`` held low, equal to the ECO revision's netlist with ``test_mode`` low, and with ``test_mode`` high every ``A_MEN`` constant low and every other compare point equal to the ECO revision's (``make feco-proofs``). A gate-level shift simulation checks every macro pin in shift and capture (``make memory-off-check-feco``), and the RTL bench of the revision shifts and captures in test mode while the wrappers assert that no macro is enabled.
 
+
+Low-power derivative
+--------------------
+
+The receiver runs from a battery, and on the sustained workload the functional-ECO revision draws 55.87 mW at the typical corner, of which 16.33 mW is in the clock network and 35.00 mW in the flops. Most of the flop power is the clock pin's own: 8,720 ``sg13g2_sdfrbpq_1`` draw 4 to 5 uW each while their value never changes, and about 5,800 of the 6,700 flops that no gate covered change in under 5% of the workload's cycles. The derivative ``slice_conceal_lp`` takes the functional-ECO revision's place in the chip with the same function at every port, cycle for cycle, the same pins, pin order and outline, and the final limits (60 ps of hold uncertainty, 1.0 ns of maximum transition, both modes, every corner). Its own limit is ``power_mw`` at most 50.0 mW on the same workload run.
+
+We measured before changing anything. ``make power-table-feco`` reads the sign-off's per-instance power, its activity and the final netlist, and gives the power by class and by unit, and for each register bank its clock gate and the share of the workload's cycles in which it loads a new value (from an RTL run of the workload). The measures, each chosen from that table:
+
+- Clock gates. 77 new gates cover 5,805 flops of the banks that hold in most cycles: the store's bank words and bank inputs, the map's written-word vector and stage words, the extrapolator's stages, neighbourhood and medians, the data words of every ``pipeline_register`` and ``register_fifo``, the aligner's rows, the tracker's settings and times, the fetch and write address words and the register port's words. Each gate stands behind the ``clock_gate`` wrapper with the module's ``scan_en``. Its enable is the bank's load condition or its domain's reset (``enable || !rst_n``), so that a flop with an asynchronous reset takes its reset at a clock edge from a start in which reset is already low, as the testbench holds it. Gates cover data registers only, never valid, ready, skid, state or count flags, which were moved into blocks of their own where they shared one with data.
+- Data. The map macros' address now rests on the first fetch word while no fetch is made, instead of sweeping the four fetch addresses every cycle. The store's bank inputs and the extrapolator's operands already held between accesses, and the gates keep them so. No memory access is removed, added or moved: removing a read would free a bank for a waiting motion-field write earlier and move ``mf_ready``.
+- Clock tree. The tree is built from its sinks with the levels that Liberty's fanout limit of 8 and the 150 ps clock slew at the registers need. Each gate is placed at the centre of its registers before the tree is built, so that the gate and its subtree replace the leaf subtree that its registers would have had. The base's hand-built trunk is not used, because its feed buffers would break the fanout limit with about 100 gates.
+- Cells. After routing, a scripted stage sizes buffers, inverters and gates down off the critical paths, judged on the sign-off's extraction, with slew 10% under 1.0 ns, hold 20 ps over the 60 ps uncertainty, setup 0.2 ns at the slow corner, capacitance and fanout 8 kept. The port buffers, the cells that drive memory inputs and the fanout trees of ``fs_rvalid`` and ``fs_wready`` are left alone, and so is the clock tree, which already has the buffers that it needs and no more.
+
+The derivative's changed modules are complete files in ``lp/rtl/``, named with the unchanged ones by its own design file ``lp/design.json``. Its flow is a variant of its own (``flow/lp``, ``lp/layout.mk``) with its own build folders, so no file that builds route-11, eco-route11 or feco-route11 changes, and ``runs/released_sources.sha256`` covers every flow, constraint and tool file of those three as well as their RTL, design files and benches. The derivative reads the functional-ECO revision's 638 signal pins from its DEF as fixed at the floorplan, with no pin placement, places the twelve macros exactly where that revision has them, which keeps the north and south openings clear, and stitches each scan chain from the west-strip flop nearest its fixed pin.
+
+Its checks of its own: the port comparison with the functional-ECO RTL on every run of both benches, each output at each clock edge and each macro's accesses (``make lp-compare``), proofs of the units that the equivalence check can make (``make lp-proofs-proved``), each reset alone in mid-traffic and from a start with reset low on its final netlist at gate level (``make lp-reset-check-final``), the scan flush, reset from unknown and memory-off checks, and the LEF held to the functional-ECO revision's pins (``make lef-check-lp``). An idle bench of the project's own (tokens and motion-field entries, no loss) gives the no-loss power of both revisions at gate level (``make idle-power-feco``, ``idle-power-lp``).

@@ -5,13 +5,14 @@
 # gates those feeds would break Liberty's fanout limit of 8 on the trunk nets.
 # The hook moves every gate to the middle of its registers first, plans the
 # levels from the sinks and sets the fanout limit on the design. The leaves
-# are bound by that limit and by the slew aim alone: the aim is the 150 ps
-# that the typical corner allows, taken at the builder's slow corner, and the
-# cluster span is wide enough not to bind first (at 60 um and the libraries'
-# 84 ps aim, lp-route1 averaged 4.2 sinks a leaf buffer).
+# are bound by that limit and by the slew aim: the aim is the 150 ps that the
+# typical corner allows, taken at the builder's slow corner. The registers on
+# clk itself lie thinly over the strip, and within a span of 120 um their
+# leaves took 2 to 5 of them. A span of 200 um fills those leaves within the
+# same aim (1,739 tree buffers against 1,831, 110 ps at typical).
 export PRE_CTS_TCL          = $(LP_FLOW_DIR)/clock_tree.tcl
 export LP_CLOCK_FANOUT      = 8
-export CTS_ARGS             = -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew 0.3 -max_slew 0.15
+export CTS_ARGS             = -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.3 -max_slew 0.15
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(LP_FLOW_DIR)/final_report.tcl

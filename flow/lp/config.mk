@@ -36,11 +36,12 @@ export POST_DETAIL_PLACE_TCL         = $(LP_FLOW_DIR)/place_report.tcl
 export LP_SCAN_END_DISTANCE = 100
 
 # REPAIR
-# The base took 0.14 ns: the 0.10 ns that route-9 lost on a bank input between
-# the global-route estimate and sign-off, plus its 40 ps of uncertainty. The
-# derivative has 60 ps of uncertainty, and the post-route sizing keeps 20 ps
-# of hold slack above it.
-export HOLD_SLACK_MARGIN = 0.18
+# Hold slack is timed with the 60 ps of uncertainty, and sign-off needs 20 ps
+# of it. The margin adds the 0.10 ns that route-9 lost on a bank input between
+# the global-route estimate and sign-off. At 0.18 ns, lp-route4 lost 0.064 ns
+# and signed off at +0.116 ns, and 0.12 ns repairs with 1,240 hold buffers
+# against 3,274 on the same tree.
+export HOLD_SLACK_MARGIN = 0.12
 
 # The post-route sizing must hold every slew 10% under 1.0 ns on the
 # sign-off's extraction, which read up to 1.3% over the flow's estimate in the

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``slice_conceal`` is delivered as a hard block for the receiver chip in two revisions. The base revision is held to the base limits (40 ps of hold uncertainty, 1.5 ns of maximum transition) and goes to the first tapeout. The ECO revision is the same layout held to the final limits (60 ps, 1.0 ns) after a small metal and cell ECO. Both have the same outline, pins, supplies, clock tree and function. This note lists what the chip team must provide or respect around the block.
+``slice_conceal`` is delivered as a hard block for the receiver chip in four revisions. The base revision is held to the base limits (40 ps of hold uncertainty, 1.5 ns of maximum transition) and goes to the first tapeout. The ECO revision is the same layout held to the final limits (60 ps, 1.0 ns) after a small metal and cell ECO. Both have the same outline, pins, supplies, clock tree and function. The functional-ECO revision holds the memories off in test mode, and the low-power derivative is a new layout of the same function, with the same pins and outline, at about a third of the power. This note lists what the chip team must provide or respect around the block.
 
 Views
 -----
 
-``make views`` writes the base revision's views into ``build/views``, ``make views-eco`` the ECO revision's into ``build/views_eco`` and ``make views-feco`` the functional-ECO revision's into ``build/views_feco``. ``make views-record`` copies the text views of all three into ``views/base``, ``views/eco`` and ``views/feco``, where they are kept under version control. Each whole sign-off compares the committed text views with those just built (Liberty within 1%). The GDS, netlist and parasitics are not committed, and their checksums are kept in ``runs/handoff.sha256``. The chip team takes these files:
+``make views`` writes the base revision's views into ``build/views``, ``make views-eco`` the ECO revision's into ``build/views_eco``, ``make views-feco`` the functional-ECO revision's into ``build/views_feco`` and ``make views-lp`` the derivative's into ``build/views_lp``. ``make views-record`` copies the text views of all four into ``views/base``, ``views/eco``, ``views/feco`` and ``views/lp``, where they are kept under version control. Each whole sign-off compares the committed text views with those just built (Liberty within 1%). The GDS, netlist and parasitics are not committed, and their checksums are kept in ``runs/handoff.sha256``. The chip team takes these files:
 
 .. list-table::
    :header-rows: 1
@@ -15,39 +15,46 @@ Views
      - Base revision
      - ECO revision
      - Functional-ECO revision
+     - Low-power derivative
      - Notes
    * - Layout
      - ``build/views/slice_conceal.gds``
      - ``build/views_eco/slice_conceal.gds``
      - ``build/views_feco/slice_conceal.gds``
+     - ``build/views_lp/slice_conceal.gds``
      - SRAM layouts merged in, no metal fill. The checksum in ``runs/handoff.sha256`` is taken with the write dates blanked (``scripts/gds_sum.py``), since the stream writer stamps them.
    * - Abstract
      - ``views/base/slice_conceal.lef``
      - ``views/eco/slice_conceal.lef``
      - ``views/feco/slice_conceal.lef``
-     - the same outline, pins and obstructions in all three; only the header differs
+     - ``views/lp/slice_conceal.lef``
+     - the same outline, pins and obstructions in the first three, where only the header differs. The derivative's has the same outline, pins and pin order, with its own obstructions and pin antenna figures
    * - Timing models
      - ``views/base/slice_conceal_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
      - the same names under ``views/eco``
      - the same names under ``views/feco``
+     - the same names under ``views/lp``
      - each written in a session of its own corner, with the block's own clock latency
    * - Netlist
      - ``build/views/slice_conceal.v``
      - ``build/views_eco/slice_conceal.v``
      - ``build/views_feco/slice_conceal.v``
+     - ``build/views_lp/slice_conceal.v``
      - the final netlist, with scan, the clock tree and repair cells
    * - Parasitics
      - ``build/views/slice_conceal.spef``
      - ``build/views_eco/slice_conceal.spef``
      - ``build/views_feco/slice_conceal.spef``
+     - ``build/views_lp/slice_conceal.spef``
      - the flow's extraction of the final layout, from which the timing models were written
    * - Constraints
      - ``views/base/slice_conceal_func.sdc``, ``slice_conceal_shift.sdc``
      - the same names under ``views/eco``
      - the same names under ``views/feco``
+     - the same names under ``views/lp``
      - one for each mode, for timing the block flat, with the revision's margins
 
-Each committed file's first line names the make target and the layout run that wrote it and the final DEF's sha256. The views of one revision must never be mixed with those of another. The ECO revision's Liberty and SDC carry its own margins, and its netlist holds the ECO's cells. The functional-ECO revision takes the ECO revision's margins, and its netlist adds the memory enable gates. The fast timing model uses the kit's fast standard cells at -40 C and its fast SRAM data, which exists only at -55 C.
+Each committed file's first line names the make target and the layout run that wrote it and the final DEF's sha256. The views of one revision must never be mixed with those of another. The ECO revision's Liberty and SDC carry its own margins, and its netlist holds the ECO's cells. The functional-ECO revision takes the ECO revision's margins, and its netlist adds the memory enable gates. The derivative takes the same final margins, and its netlist is its own. The fast timing model uses the kit's fast standard cells at -40 C and its fast SRAM data, which exists only at -55 C.
 
 Placement in the chip
 ---------------------

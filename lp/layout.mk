@@ -187,7 +187,7 @@ lp-clock-tree-feco: | $(FECO_RESULTS)/6_final.odb
 .PHONY: lp-clock-tree lp-clock-tree-feco
 
 # VIEWS
-LP_RUN       ?= lp-route5
+LP_RUN       ?= lp-route6
 
 views-lp: $(LP_VIEWS_DIR)/$(TOP).lef
 

@@ -55,17 +55,17 @@ slice_conceal_feco,wire_length_um,4.18423e+06
 slice_conceal_lp,bench_conceal_cycles_per_mb,56.81
 slice_conceal_lp,bench_map_cycles_per_mb,4
 slice_conceal_lp,bench_vector_latency_cycles,12
-slice_conceal_lp,cell_area_um2,1.05566e+06
+slice_conceal_lp,cell_area_um2,1.05534e+06
 slice_conceal_lp,core_area_um2,4.63842e+06
 slice_conceal_lp,die_area_um2,4.7245e+06
 slice_conceal_lp,excepted_endpoints,5184
 slice_conceal_lp,exceptions,12
-slice_conceal_lp,hold_slack_ns,0.076903
+slice_conceal_lp,hold_slack_ns,0.059519
 slice_conceal_lp,lost_picture_ms,1.70423
 slice_conceal_lp,max_delays_ns,28.333
 slice_conceal_lp,period_ns,8.333
-slice_conceal_lp,power_mw,20.2037
-slice_conceal_lp,setup_slack_ns,0.411045
+slice_conceal_lp,power_mw,20.19
+slice_conceal_lp,setup_slack_ns,0.377438
 slice_conceal_lp,synth_cells,51122
 slice_conceal_lp,timed_endpoints,42967
-slice_conceal_lp,wire_length_um,4.29709e+06
+slice_conceal_lp,wire_length_um,4.29533e+06

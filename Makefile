@@ -254,6 +254,9 @@ handoff_sums = { echo "\# written by make views-record"; \
     $(foreach revision,base eco feco lp,$(addprefix views/$(revision)/,$(TEXT_VIEWS))); }
 
 LP_VIEWS_DIR := $(BUILD)/views_lp
+LP_DIR       := $(BUILD)/lp
+LP_FINAL     := $(LP_DIR)/final
+LP_GDS       := $(LP_FINAL)/$(TOP).gds
 VIEW_FOLDERS  = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR) $(LP_VIEWS_DIR)
 
 views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef
@@ -423,11 +426,15 @@ eco-changes-test:
 	@echo "eco-changes-test: the share, the removed cell and both moves were found"
 
 # SIGN-OFF
-# The whole sign-off of the three revisions, two at a time since three
-# together would not fit in memory: base and ECO first, and the functional
-# ECO as soon as either ends. Then the released checksums and the project's
-# own checks of what the sign-off doesn't measure. The views are built first,
-# since each sign-off compares them with the committed ones.
+# The whole sign-offs of the four revisions, with the release bars
+# (RELEASE_FLAGS, under which nothing may be open). Two run at a time, since three
+# together would not fit in the machine's 47 GB: one lane runs the
+# low-power derivative and then the ECO, the other the base and then the
+# functional ECO, and a third lane of 3 threads repeats the mutant proofs of
+# the functional ECO and the derivative beside them. Then the released
+# checksums and the project's own checks of what the sign-off doesn't
+# measure, the derivative's power tables on the whole runs. The views are
+# built first, since each sign-off compares them with the committed ones.
 SIGNOFF_THREADS ?= 6
 OWN_CHECKS     = outline check-route scan-check reset-x-check port-distance current-density model-check \
   model-check-test abstract-check abstract-check-test memory-cones memory-cones-test
@@ -436,12 +443,32 @@ OWN_CHECKS_ECO = outline-eco check-route-eco scan-check-eco reset-x-check-eco ec
 RELEASED_CHECKS = released-check freeze-check handoff-check handoff-check-test
 
 # $(1) the configuration, $(2) the report folder
-signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(2) \
+SIGNOFF_FLAGS ?=
+RELEASE_FLAGS ?= --release
+signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(2) \
   > $(2).log 2>&1; status=$$?; tail -n 40 $(2).log; exit $$status
 
-signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef feco-synth
-	$(MAKE) --no-print-directory -j 2 signoff-base-run signoff-eco-run signoff-feco-run
-	$(MAKE) --no-print-directory $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO)
+MUTANT_CHECKS_RELEASE = feco-mutants-released feco-mutant-store-read feco-mutant-store-read-test lp-mutants lp-mutants-test
+
+signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef \
+  feco-synth $(LP_GDS) $(LP_VIEWS_DIR)/$(TOP).lef
+	$(MAKE) --no-print-directory -k -j 3 signoff-lane-lp signoff-lane-base signoff-lane-mutants SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
+	$(MAKE) --no-print-directory $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) \
+	  MEASURE_REPORT_lp=$(LP_SIGNOFF) MEASURE_REPORT_feco=$(BUILD)/signoff/feco
+
+# Each lane runs its second sign-off even when the first fails, and fails
+# if either did.
+signoff-lane-lp:
+	status=0; $(MAKE) --no-print-directory signoff-lp-run || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco-run || status=1; exit $$status
+
+signoff-lane-base:
+	status=0; $(MAKE) --no-print-directory signoff-base-run || status=1; \
+	  $(MAKE) --no-print-directory signoff-feco-run || status=1; exit $$status
+
+signoff-lane-mutants:
+	mkdir -p $(BUILD)/signoff; $(MAKE) --no-print-directory -j 1 $(MUTANT_CHECKS_RELEASE) MUTANT_THREADS=3 > $(BUILD)/signoff/mutants.log 2>&1; \
+	  status=$$?; grep -E '^(feco|lp)-mutant.*(passed|failed|: [0-9]+ s)' $(BUILD)/signoff/mutants.log; exit $$status
 
 signoff-eco: $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
 	$(MAKE) --no-print-directory signoff-eco-run
@@ -460,7 +487,7 @@ signoff-feco: $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef feco-synth
 signoff-feco-run:
 	$(call signoff_run,$(TOP)_feco,$(BUILD)/signoff/feco)
 
-.PHONY: signoff-base-run signoff-eco-run signoff-feco signoff-feco-run
+.PHONY: signoff-base-run signoff-eco-run signoff-feco signoff-feco-run signoff-lane-lp signoff-lane-base signoff-lane-mutants
 
 # Working runs leave out the drc check, whose extra rules take about two hours.
 WORK_CHECKS := project,function,logic,layout,lvs,timing

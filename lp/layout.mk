@@ -9,9 +9,8 @@ LP_DESIGN     ?= lp/design.json
 LP_THREADS    ?= 5
 LP_SYNTH_DIR  := $(BUILD)/lp_synth
 LP_LAYOUT_DIR := $(BUILD)/lp_layout
-LP_DIR        := $(BUILD)/lp
-LP_FINAL      := $(LP_DIR)/final
-LP_GDS        := $(LP_FINAL)/$(TOP).gds
+# LP_DIR, LP_FINAL and LP_GDS are set in the Makefile, whose sign-off
+# target names the GDS before this file is included.
 LP_RESULTS    := $(abspath $(LP_LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/lp
 LP_REPORTS    := $(abspath $(LP_LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/lp
 LP_LOGS       := $(abspath $(LP_LAYOUT_DIR))/logs/ihp-sg13g2/$(TOP)/lp

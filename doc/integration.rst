@@ -192,3 +192,44 @@ Functional-ECO revision
 
 The functional-ECO revision is the ECO revision with the memories held off in test mode. It adds one ``sg13g2_nor2b_1`` beside each macro's ``A_MEN`` pin and ten ``sg13g2_buf_4`` that carry ``test_mode`` along the strip, 22 cells (0.035% of the ECO revision's instances), resizes none and moves no cell of the ECO revision. Outline, pins, supplies, macros, the clock tree and the limits are the ECO revision's, and its LEF equals the ECO revision's apart from the header line (``make lef-check-feco``). In functional mode the block behaves exactly as the ECO revision, which three proofs of the project's own and the sign-off's comparison show (specification, Functional-ECO revision). Its Liberty models and SDC differ only in the ``A_MEN`` paths, whose setup slack at the slow corner fell by at most 0.12 ns, to 1.153 ns at worst. The record is ``runs/feco_route11.rst``.
 
+
+Low-power derivative
+--------------------
+
+``slice_conceal_lp`` is a new layout of the functional-ECO revision's function, made to be taken in its place (specification, Low-power derivative). Its RTL adds 77 clock gates over 5,805 data flops, 96 gates on ``clk`` and 2 on ``clk_cfg`` in all, and holds the map memories' address while no fetch is made; its clock tree was built from the registers; a downsizing stage after routing swapped about 1,300 cells off the critical paths. The figures below are from layout run lp-route7 (``runs/lp_route.rst``), with the functional-ECO revision's from feco-route11.
+
+What stays the same, and how it was checked:
+
+- Outline, pins, pin order, pin layers and shapes: read from the functional-ECO revision's DEF as fixed before placement, held by the sign-off's frozen check, and the LEF's boundary (size, pins in order, their shapes and places) compared with the functional-ECO revision's by ``make lef-check-lp``, which fails on a pin moved by 1 um (``make lef-check-lp-test``).
+- Supplies and grid: the same TopMetal1 straps and pin shapes. The static IR drop on the workload is 0.052% (lp-route7, sign-off's ir check).
+- Function at the ports: every output port and every access of the 12 memories compared cycle by cycle with the functional-ECO RTL in all 12 runs of the main bench and the 3 runs of the test-mode bench (``make lp-compare``, ``lp-port-compare``). Seven of the eleven changed units are proved equal to the functional ECO's by the equivalence tool (``make lp-proofs-proved``); the map, the extrapolator, the fetch unit and the datapath are not proved, since their proofs did not end or their outputs differ where the derivative holds a value between uses. The derivative's final netlist is proved equal to its own synthesized netlist by the sign-off. Its resets, each alone in mid-traffic and from a start with reset already low, were simulated on the final netlist (``make lp-reset-check-final``, 36 runs).
+- Test mode: the memories are held off in shift and capture as in the functional-ECO revision (``make memory-off-check-lp``: no memory enabled in 4,800 shift and 9 capture cycles).
+
+What differs, and what the chip must check with the derivative's own views:
+
+- All views. The GDS, netlist and SPEF are new, and the LEF keeps the boundary but has its own obstructions and pin antenna figures (5,304 ``ANTENNA`` lines against the functional ECO's 5,176). The chip's DRC, LVS and antenna checks must be run again on the merged GDS, and its checksums are those of ``views/lp`` in ``runs/handoff.sha256``.
+- Clock insertion. The Liberty models carry the new tree's latency, and the chip's tree must be balanced to them:
+
+  .. list-table:: Clock insertion at the registers, min / mean / max (ns), ``make lp-clock-tree`` and ``lp-clock-tree-feco``
+     :header-rows: 1
+
+     * - Clock, corner
+       - Functional ECO
+       - Derivative
+     * - ``clk``, slow
+       - 1.310 / 1.497 / 1.677
+       - 1.418 / 1.565 / 1.667
+     * - ``clk``, typical
+       - 0.849 / 0.966 / 1.075
+       - 0.925 / 1.009 / 1.065
+     * - ``clk_cfg``, slow
+       - 0.384 / 0.391 / 0.397
+       - 0.748 / 0.759 / 0.764
+     * - ``clk_cfg``, typical
+       - 0.245 / 0.249 / 0.253
+       - 0.474 / 0.483 / 0.487
+
+  ``clk_cfg`` reaches its registers about 0.37 ns later at slow, through two clock gates and five levels against three. Each clock pin now drives one buffer that stands beside the pin, so that the pin's load is a capacitance that the Liberty pin carries; the timing model then agrees with the block's flat timing within 2.7 ps at every port (``make model-check-lp``).
+- Timing at the boundary. The port budgets are the same, but the mode SDCs reference other register clock pins (for example ``port.held_address[8]$_DFFE_PP_/CLK`` for the register port's inputs), so the derivative's SDCs must not be mixed with the functional ECO's. Every data port is registered within 147.5 um of its pin, with at most 0.007 ns of wire delay (``make port-distance-lp``).
+- Scan. The same nine scan ports and modes, but new chains: chains 0 to 7 on ``clk`` hold 1,117 or 1,118 flops each (8,940 in all, four more than in the functional ECO), chain 8 on ``clk_cfg`` 137, in a new order. The chip's test team needs new patterns. Every clock gate is ``sg13g2_slgcp_1`` with its scan enable on ``scan_en``, so all gates are open while the chains shift, and in capture each gate follows its functional enable, which the patterns must model.
+- Power. On the specification's workload at the typical corner the derivative draws 20.19 mW against 55.87 mW (lp-route7, sign-off's power check; feco-route11's whole sign-off), and 7.34 mW against 34.20 mW on the project's idle workload (``make idle-power-lp``, ``idle-power-feco``, on lp-route6's layout). The chip's supply and thermal budgets may keep the functional-ECO revision's figures, which are higher.

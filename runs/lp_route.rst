@@ -1,7 +1,7 @@
-Low-power derivative (lp-route1 to lp-route6)
+Low-power derivative (lp-route1 to lp-route7)
 =============================================
 
-The derivative ``slice_conceal_lp`` is a new layout of the functional-ECO revision's function with clock gates on the holding register banks, held to the final limits from its first run and to the functional-ECO revision's pins and outline. Each run below was built by ``make lp-final`` (``flow/lp``, ``lp/layout.mk``) from a clean derivative build folder; the released revisions were not rebuilt. The final layout is lp-route6, built at the default 5 threads (the same DEF as at 8 threads).
+The derivative ``slice_conceal_lp`` is a new layout of the functional-ECO revision's function with clock gates on the holding register banks, held to the final limits from its first run and to the functional-ECO revision's pins and outline. Each run below was built by ``make lp-final`` (``flow/lp``, ``lp/layout.mk``) from a clean derivative build folder; the released revisions were not rebuilt. The final layout is lp-route7, built at the default 5 threads (lp-route6 gave the same DEF at 5 and 8 threads).
 
 Power before changing anything
 ------------------------------
@@ -115,7 +115,14 @@ Runs
      - leaf clusters up to 200 um, hold margin 0.12 ns, downsizing
      - 63,805, 53.1%
      - +0.594 / +0.120
-     - see below
+     - +0.411 / +0.077 (whole sign-off, below)
+     - 1,713, 8
+     - 1.23%
+   * - lp-route7
+     - lp-route6 with each clock pin's first buffer beside the pin
+     - as lp-route6
+     - as lp-route6
+     - +0.377 / +0.060 (sign-off, every check but drc)
      - 1,713, 8
      - 1.23%
 
@@ -148,6 +155,13 @@ Clock tree
      - 1.526 / 1.667 / 1.776
      - 0.251
      - 97 ps
+   * - lp-route7
+     - 1,713
+     - 8 (1/3/4/11/29/89/341/1,235)
+     - 96
+     - 1.418 / 1.565 / 1.667
+     - 0.250
+     - 95 ps
 
 The plan of levels from the sinks (``4_clock_plan.txt``) asks for at least 1,293 buffers. Of the 446 more, 86 are in the root tree, for registers spread thinly over the strip, SRAM clock pins and padding of the shallow branches, and 47 each under the two gates of 768 registers, where the builder's 150 ps aim binds at the slow corner (about 98 ps at typical). A tighter tree (slew aim 0.18 ns, skew bound 0.25 ns) had 1,633 buffers at global route but failed the transition limit on three data pins after routing (1.058 ns) and lost 0.1 ns of setup, so it was not taken.
 
@@ -157,3 +171,30 @@ Whole sign-off of lp-route6 and the clock pins
 ``signoff run signoff/slice_conceal_lp.toml -j 8 --record`` on lp-route6 (December 23, with the extra design rules, drc 3,809 s) ended in **SIGNOFF PASS**, 31 checks passed: setup +0.411 ns at slow, hold +0.077 ns at fast, workload power 20.204 mW (55.874 mW in the functional-ECO revision), conceal cycles 56.81, vector latency 12, map rate 4. Its figures are the derivative's rows in ``runs/signoff.csv``. The project's own checks on lp-route6 passed (outline, routed layout, scan flush, reset from unknown, 36 gate-level reset runs from a start with both resets low, memory-off, port distances at most 147.5 um and 0.007 ns, abstract, memory cones, LEF boundary, port and macro comparison in 15 runs, 7 unit proofs, ``lp-mutants`` 11 passed and ``lp-mutants-test``), except ``make model-check-lp``: at every ``clk`` port the model's slack was about 7 ps off flat timing (tolerance 5 ps). The tree builder had put the root buffer 590 um from the ``clk`` pin, so the pin drove 69 fF through 302 ohm, which a Liberty pin can carry only as a capacitance, and the chip would have timed the block's clock 7 ps late. The idle power (``make idle-power-feco``, ``idle-power-lp``) fell from 34.20 to 7.34 mW.
 
 lp-route7 puts each clock pin's first buffer beside the pin (``flow/lp/cts.tcl``). On it ``make model-check-lp`` passes within 2.7 ps, and the downsizing stage ended at setup +0.377 ns at slow and hold +0.060 ns at fast on the sign-off's extraction. Its views are the committed ones. The whole sign-off and the own checks have not yet been run on lp-route7, and ``runs/signoff.csv`` still holds lp-route6's figures.
+
+lp-route7
+---------
+
+lp-route7 puts each clock pin's first buffer beside the pin (``flow/lp/cts.tcl``). The root buffer of ``clk`` now stands at the pin, and the tree's insertion at slow fell by about 0.1 ns (1.418 to 1.667 ns, ``make lp-clock-tree``), with the same 1,713 buffers and 8 levels. ``make model-check-lp`` passes within 2.7 ps. ``signoff run signoff/slice_conceal_lp.toml -j 12 --only project,function,logic,layout,timing,lvs --record`` on lp-route7 (``build/signoff/lp7_record``, December 23) passed all 30 checks that it ran (drc not run, so SIGNOFF PARTIAL, no sign-off) and wrote the derivative's rows of ``runs/signoff.csv``:
+
+.. list-table:: lp-route7, every sign-off check but drc
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Workload power at typical: total / clock / sequential / combinational / macro (mW)
+     - 20.190 / 4.618 / 11.014 / 4.468 / 0.090
+   * - Setup slack func, slow / typical / fast (ns)
+     - +0.377 / +2.580 / +2.974
+   * - Hold slack func, slow / typical / fast (ns)
+     - +0.160 / +0.122 / +0.060
+   * - Setup / hold slack shift, slow / fast (ns)
+     - +0.785 / +0.096
+   * - Clock skew / latency / port skew (ns), clock slew (ps)
+     - 0.248 / 1.671 / 0.114, 94.7
+   * - Placed cells, cell area, utilization
+     - 63,772, 1.0553 mm2, 52.9%
+   * - IR drop
+     - 0.052%
+
+Setup at slow is 34 ps less and hold at fast 17 ps less than on lp-route6; the worst paths of the two runs were not compared. The whole sign-off of lp-route7 with the extra design rules is part of the release 1.2 run.

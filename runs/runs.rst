@@ -197,6 +197,76 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0
      - 1.056
      - :doc:`eco_trial_route8`
+   * - lp-route1
+     - functional-ECO RTL, own flow, the libraries' 84 ps clock slew aim
+     - routed (flow)
+     - 66,171 (global route)
+     - +0.709 / 0 (flow)
+     - +0.143 (flow)
+     - 1 to 3 gcell edges
+     - 0 (router)
+     - not kept
+     - :doc:`lp_route`
+   * - lp-route2
+     - functional-ECO RTL, 150 ps clock slew aim, 120 um clusters
+     - routed (flow)
+     - 64,442 (global route)
+     - +0.710 / 0 (flow)
+     - +0.150 (flow)
+     - 1 to 3 gcell edges
+     - 0 (router)
+     - not kept
+     - :doc:`lp_route`
+   * - lp-route3
+     - derivative RTL, 98 clock gates
+     - routed, sign-off timing
+     - 66,039 (global route)
+     - +0.530 / 0 (sign-off)
+     - +0.128 (sign-off)
+     - 1 to 3 gcell edges
+     - 0 (router)
+     - not kept
+     - :doc:`lp_route`
+   * - lp-route4
+     - slew margin 15% in repair
+     - routed, sign-off timing, layout and power
+     - 66,040 (global route)
+     - +0.644 / 0 (sign-off)
+     - +0.116 (sign-off)
+     - 1 to 3 gcell edges
+     - 0 (router)
+     - not kept
+     - :doc:`lp_route`
+   * - lp-route5
+     - lp-route4 with the downsizing stage
+     - sign-off, every check but drc
+     - as lp-route4
+     - +0.410 / 0 (sign-off)
+     - +0.107 (sign-off)
+     - 1 to 3 gcell edges
+     - 0 (router)
+     - not kept
+     - :doc:`lp_route`
+   * - lp-route6
+     - leaf clusters up to 200 um, hold margin 0.12 ns, downsizing
+     - GDS, whole sign-off (PASS, extra design rules)
+     - 63,806
+     - +0.411 / 0 (sign-off)
+     - +0.077 (sign-off)
+     - 1 to 3 gcell edges
+     - 0
+     - 1.056
+     - :doc:`lp_route`
+   * - lp-route7
+     - lp-route6 with each clock pin's first buffer beside the pin
+     - GDS, sign-off every check but drc (release 1.2 run: see its record)
+     - 63,772
+     - +0.377 / 0 (sign-off)
+     - +0.060 (sign-off)
+     - 1 to 3 gcell edges
+     - 0 (router)
+     - 1.055
+     - :doc:`lp_route`
 
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's row was recorded by a working run with every check but drc.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's row was recorded by a working run with every check but drc.

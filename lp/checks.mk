@@ -8,16 +8,16 @@ outline-lp: $(LP_GDS)
 	python3 scripts/derive_outline.py --def $(LP_FINAL)/$(TOP).def --config flow/config.mk
 
 check-route-lp: $(LP_GDS)
-	$(call check_route,$(LP_RESULTS),$(LP_FINAL),$(LP_DIR)/checks,REVISION=eco,$(LP_REPORTS)/6_final_eco_forecast.txt)
+	$(call check_route,$(LP_FINAL_RESULTS),$(LP_FINAL),$(LP_DIR)/checks,REVISION=eco,$(LP_FINAL)/6_final_eco_forecast.txt)
 
 port-distance-lp: $(LP_GDS)
 	mkdir -p $(LP_DIR)/port_distance
-	$(call port_session,REVISION=eco CHECK_DB=$(LP_RESULTS)/6_final.odb CHECK_SPEF=$(LP_RESULTS)/6_final.spef,$(LP_DIR)/port_distance/routed.txt,$(LP_DIR)/port_distance/routed.log)
+	$(call port_session,REVISION=eco CHECK_DB=$(LP_FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(LP_FINAL_RESULTS)/6_final.spef,$(LP_DIR)/port_distance/routed.txt,$(LP_DIR)/port_distance/routed.log)
 	$(call port_judge,$(LP_DIR)/port_distance/routed.txt)
 
 model-check-lp: $(LP_VIEWS_DIR)/$(TOP).lef
 	rm -rf $(LP_DIR)/model_check
-	$(call model_sessions,$(LP_RESULTS),$(LP_VIEWS_DIR),$(LP_DIR)/model_check,REVISION=eco,$(VIEW_CORNERS))
+	$(call model_sessions,$(LP_FINAL_RESULTS),$(LP_VIEWS_DIR),$(LP_DIR)/model_check,REVISION=eco,$(VIEW_CORNERS))
 	$(call model_judge,$(addprefix $(LP_DIR)/model_check/,$(VIEW_CORNERS))) --table $(LP_DIR)/model_check/table.txt
 
 abstract-check-lp: $(LP_VIEWS_DIR)/$(TOP).lef

@@ -137,6 +137,12 @@ lp-size: $(LP_UNSIZED)/parasitics/typ_1p20V_25C.spef
 # FINAL REPORT AND GDS
 # The sized database takes the place of the flow's filled one, and the flow's
 # final report and GDS steps write the final views from it, as for an ECO.
+# The unsized stage writes the flow's 6_final files too, so the final
+# database, parasitics, SDC and ECO forecast are kept in LP_FINAL, and the views and checks
+# read them there (LP_FINAL_RESULTS): when the sized database came out
+# unchanged after a new unsized run, the flow's folder held the unsized
+# layout while LP_FINAL held the sized one.
+LP_FINAL_RESULTS := $(abspath $(LP_FINAL))
 lp-final: $(LP_GDS)
 
 $(STAMP_DIR)/lp_final.sha256: lp-size FORCE
@@ -148,6 +154,8 @@ $(LP_GDS): $(STAMP_DIR)/lp_final.sha256
 	cp $(LP_UNSIZED)/6_1_fill.sdc $(LP_RESULTS)/6_1_fill.sdc
 	$(LP_FLOW_MAKE) do-6_report do-gds
 	mkdir -p $(LP_FINAL)
+	cp $(LP_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.spef $(LP_RESULTS)/6_final.sdc \
+	  $(LP_REPORTS)/6_final_eco_forecast.txt $(LP_FINAL)/
 	cp $(LP_RESULTS)/6_final.def $(LP_FINAL)/$(TOP).def
 	cp $(LP_RESULTS)/6_final.v $(LP_FINAL)/$(TOP).v
 	cp $(LP_RESULTS)/6_final.gds $@
@@ -178,7 +186,7 @@ define clock_sessions
 endef
 
 lp-clock-tree: $(LP_GDS)
-	$(call clock_sessions,$(LP_RESULTS),$(LP_CLOCK_DIR)/lp)
+	$(call clock_sessions,$(LP_FINAL_RESULTS),$(LP_CLOCK_DIR)/lp)
 
 lp-clock-tree-feco: | $(FECO_RESULTS)/6_final.odb
 	$(call clock_sessions,$(FECO_RESULTS),$(LP_CLOCK_DIR)/feco)
@@ -191,7 +199,7 @@ LP_RUN       ?= lp-route7
 views-lp: $(LP_VIEWS_DIR)/$(TOP).lef
 
 $(LP_VIEWS_DIR)/$(TOP).lef: $(LP_GDS)
-	$(call write_views,$(LP_RESULTS),$(LP_FINAL),$(LP_VIEWS_DIR),REVISION=eco,views-lp,$(LP_RUN))
+	$(call write_views,$(LP_FINAL_RESULTS),$(LP_FINAL),$(LP_VIEWS_DIR),REVISION=eco,views-lp,$(LP_RUN))
 
 # SAME BOUNDARY
 # The derivative's abstract against the functional-ECO revision's committed

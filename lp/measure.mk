@@ -17,7 +17,7 @@ MEASURE_REPORT_feco  ?= $(BUILD)/signoff/work_feco
 
 MEASURE_DESIGN_lp  := lp/design.json
 MEASURE_NETLIST_lp ?= $(BUILD)/lp/final/$(TOP).v
-MEASURE_RESULTS_lp ?= $(abspath $(BUILD))/lp_layout/results/ihp-sg13g2/$(TOP)/lp
+MEASURE_RESULTS_lp ?= $(abspath $(BUILD))/lp/final
 MEASURE_REPORT_lp  ?= $(BUILD)/signoff/lp_work
 
 # $(1) the field, $(2) the design file. A missing design file gives nothing

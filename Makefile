@@ -951,7 +951,8 @@ mutant-marks:
 	  log=$(RUNS_DIR)/marks/$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
 	  $(call RTL_SIM,$(RUNS_DIR)/marks/mutant,$(MUTANT_TESTS)/mark_monitor.sv,$$log,$$args +period_ns=$(CLK_PERIOD)); \
 	  status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log || ! grep -q 'mark monitor:' $$log; then \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log || \
+	    ! grep -q 'mark monitor: [0-9]* marks taken, 0 cycles of waiting' $$log; then \
 	    grep -m 3 -i -E 'mark waited|bench fail|error' $$log; echo "mutant-marks: $$args failed (status $$status)"; exit 1; fi; \
 	  echo "$$args: $$(grep -o 'mark monitor: .*' $$log)"; \
 	done

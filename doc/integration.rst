@@ -218,18 +218,18 @@ What differs, and what the chip must check with the derivative's own views:
        - Derivative
      * - ``clk``, slow
        - 1.310 / 1.497 / 1.677
-       - 1.418 / 1.565 / 1.667
+       - 1.418 / 1.568 / 1.671
      * - ``clk``, typical
        - 0.849 / 0.966 / 1.075
-       - 0.925 / 1.009 / 1.065
+       - 0.925 / 1.011 / 1.065
      * - ``clk_cfg``, slow
        - 0.384 / 0.391 / 0.397
-       - 0.748 / 0.759 / 0.764
+       - 0.749 / 0.760 / 0.767
      * - ``clk_cfg``, typical
        - 0.245 / 0.249 / 0.253
-       - 0.474 / 0.483 / 0.487
+       - 0.474 / 0.483 / 0.486
 
-  ``clk_cfg`` reaches its registers about 0.37 ns later at slow, through two clock gates and five levels against three. Each clock pin now drives one buffer that stands beside the pin, so that the pin's load is a capacitance that the Liberty pin carries; the timing model then agrees with the block's flat timing within 2.7 ps at every port (``make model-check-lp``).
+  ``clk_cfg`` reaches its registers about 0.37 ns later at slow, through two clock gates and five levels against three. Each clock pin now drives one buffer that stands beside the pin, so that the pin's load is a capacitance that the Liberty pin carries; the timing model then agrees with the block's flat timing within 2.8 ps at every port (``make model-check-lp``).
 - Timing at the boundary. The port budgets are the same, but the mode SDCs reference other register clock pins (for example ``port.held_address[8]$_DFFE_PP_/CLK`` for the register port's inputs), so the derivative's SDCs must not be mixed with the functional ECO's. Every data port is registered within 147.5 um of its pin, with at most 0.007 ns of wire delay (``make port-distance-lp``).
 - Scan. The same nine scan ports and modes, but new chains: chains 0 to 7 on ``clk`` hold 1,117 or 1,118 flops each (8,940 in all, four more than in the functional ECO), chain 8 on ``clk_cfg`` 137, in a new order. The chip's test team needs new patterns. Every clock gate is ``sg13g2_slgcp_1`` with its scan enable on ``scan_en``, so all gates are open while the chains shift, and in capture each gate follows its functional enable, which the patterns must model.
 - Power. On the specification's workload at the typical corner the derivative draws 20.19 mW against 55.87 mW (lp-route7, sign-off's power check; feco-route11's whole sign-off), and 7.34 mW against 34.20 mW on the project's idle workload (``make idle-power-lp``, ``idle-power-feco``, on lp-route6's layout). The chip's supply and thermal budgets may keep the functional-ECO revision's figures, which are higher.

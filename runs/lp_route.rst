@@ -124,7 +124,7 @@ Runs
      - as lp-route6
      - +0.377 / +0.060 (sign-off, every check but drc)
      - 1,713, 8
-     - 1.23%
+     - 1.21% (1,209, ``make check-route-lp``)
 
 Every run had no detailed-route violation and a global-route overflow of at most 1 to 3 gcell edges in its last pass, each with free tracks, as in the base. The first downsizing trial on lp-route5 took setup at slow from 0.630 to 0.010 ns when it also sized the clock tree (969 clock ``buf_2`` to ``buf_1``), and its second trial, with the tree left alone, ended at -0.011 ns and 1.097 ns of slew on a net between two swapped inverters. Both were refused by the stage's own final check. The stage then left the tree alone and kept more margin in its trials (0.45 ns of setup, 0.7 ns of slew, 0.5 ns at a swapped cell's output), and passed. It also failed once on fill: the router's antenna repair had put diodes where the input's fillers stood, so the gaps are now filled anew.
 
@@ -159,9 +159,9 @@ Clock tree
      - 1,713
      - 8 (1/3/4/11/29/89/341/1,235)
      - 96
-     - 1.418 / 1.565 / 1.667
-     - 0.250
-     - 95 ps
+     - 1.418 / 1.568 / 1.671
+     - 0.253
+     - 97 ps
 
 The plan of levels from the sinks (``4_clock_plan.txt``) asks for at least 1,293 buffers. Of the 446 more, 86 are in the root tree, for registers spread thinly over the strip, SRAM clock pins and padding of the shallow branches, and 47 each under the two gates of 768 registers, where the builder's 150 ps aim binds at the slow corner (about 98 ps at typical). A tighter tree (slew aim 0.18 ns, skew bound 0.25 ns) had 1,633 buffers at global route but failed the transition limit on three data pins after routing (1.058 ns) and lost 0.1 ns of setup, so it was not taken.
 
@@ -175,7 +175,7 @@ lp-route7 puts each clock pin's first buffer beside the pin (``flow/lp/cts.tcl``
 lp-route7
 ---------
 
-lp-route7 puts each clock pin's first buffer beside the pin (``flow/lp/cts.tcl``). The root buffer of ``clk`` now stands at the pin, and the tree's insertion at slow fell by about 0.1 ns (1.418 to 1.667 ns, ``make lp-clock-tree``), with the same 1,713 buffers and 8 levels. ``make model-check-lp`` passes within 2.7 ps. ``signoff run signoff/slice_conceal_lp.toml -j 12 --only project,function,logic,layout,timing,lvs --record`` on lp-route7 (``build/signoff/lp7_record``, December 23) passed all 30 checks that it ran (drc not run, so SIGNOFF PARTIAL, no sign-off) and wrote the derivative's rows of ``runs/signoff.csv``:
+lp-route7 puts each clock pin's first buffer beside the pin (``flow/lp/cts.tcl``). The root buffer of ``clk`` now stands at the pin, and the tree's insertion at slow fell by about 0.1 ns (1.418 to 1.671 ns, ``make lp-clock-tree``), with the same 1,713 buffers and 8 levels. ``make model-check-lp`` passes within 2.8 ps. ``signoff run signoff/slice_conceal_lp.toml -j 12 --only project,function,logic,layout,timing,lvs --record`` on lp-route7 (``build/signoff/lp7_record``, December 23) passed all 30 checks that it ran (drc not run, so SIGNOFF PARTIAL, no sign-off) and wrote the derivative's rows of ``runs/signoff.csv``:
 
 .. list-table:: lp-route7, every sign-off check but drc
    :header-rows: 1
@@ -198,3 +198,5 @@ lp-route7 puts each clock pin's first buffer beside the pin (``flow/lp/cts.tcl``
      - 0.052%
 
 Setup at slow is 34 ps less and hold at fast 17 ps less than on lp-route6; the worst paths of the two runs were not compared. The whole sign-off of lp-route7 with the extra design rules is part of the release 1.2 run.
+
+The views of lp-route7 first committed were written from the unsized layout: the unsized stage writes the flow's final database and parasitics too, and when lp-route7 was routed again with the same result, the sized database came out unchanged, so the final stage was not run again and the flow's folder kept the unsized layout while ``build/lp/final`` held the sized one. The release run's clean build wrote other views from the same DEF, and its ``rebuilt`` check failed on all six. The final stage now keeps its own database, parasitics, SDC and ECO forecast in ``build/lp/final``, and the views, ``check-route-lp``, ``port-distance-lp``, ``model-check-lp``, ``lp-clock-tree`` and the idle power read them there. The views written from there equal the clean build's, and ``model-check-lp`` passes on them within 2.8 ps; the clock-tree figures above are from the sized layout.

@@ -448,16 +448,20 @@ RELEASE_FLAGS ?= --release
 signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(2) \
   > $(2).log 2>&1; status=$$?; tail -n 40 $(2).log; exit $$status
 
-MUTANT_CHECKS_RELEASE = feco-mutants-released feco-mutant-store-read feco-mutant-store-read-test lp-mutants lp-mutants-test
+MUTANT_CHECKS_RELEASE = lp-mutants lp-mutants-test feco-mutants-released feco-mutant-store-read feco-mutant-store-read-test
 
 signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef \
   feco-synth $(LP_GDS) $(LP_VIEWS_DIR)/$(TOP).lef
-	$(MAKE) --no-print-directory -k -j 3 signoff-lane-lp signoff-lane-base signoff-lane-mutants SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
-	$(MAKE) --no-print-directory $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) \
-	  MEASURE_REPORT_lp=$(LP_SIGNOFF) MEASURE_REPORT_feco=$(BUILD)/signoff/feco
+	status=0; \
+	  $(MAKE) --no-print-directory -k -j 3 signoff-lane-lp signoff-lane-base signoff-lane-mutants \
+	    SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
+	  $(MAKE) --no-print-directory -k $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) \
+	    MEASURE_REPORT_lp=$(LP_SIGNOFF) MEASURE_REPORT_feco=$(BUILD)/signoff/feco || status=1; \
+	  echo "make signoff: status $$status"; exit $$status
 
 # Each lane runs its second sign-off even when the first fails, and fails
-# if either did.
+# if either did; the checks after the lanes run even when a lane failed, so
+# that one run shows every failure, and make signoff then fails.
 signoff-lane-lp:
 	status=0; $(MAKE) --no-print-directory signoff-lp-run || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco-run || status=1; exit $$status

@@ -202,7 +202,7 @@ What stays the same, and how it was checked:
 
 - Outline, pins, pin order, pin layers and shapes: read from the functional-ECO revision's DEF as fixed before placement, held by the sign-off's frozen check, and the LEF's boundary (size, pins in order, their shapes and places) compared with the functional-ECO revision's by ``make lef-check-lp``, which fails on a pin moved by 1 um (``make lef-check-lp-test``).
 - Supplies and grid: the same TopMetal1 straps and pin shapes. The static IR drop on the workload is 0.052% (lp-route7, sign-off's ir check).
-- Function at the ports: every output port and every access of the 12 memories compared cycle by cycle with the functional-ECO RTL in all 12 runs of the main bench and the 3 runs of the test-mode bench (``make lp-compare``, ``lp-port-compare``). Seven of the eleven changed units are proved equal to the functional ECO's by the equivalence tool (``make lp-proofs-proved``); the map, the extrapolator, the fetch unit and the datapath are not proved, since their proofs did not end or their outputs differ where the derivative holds a value between uses. The derivative's final netlist is proved equal to its own synthesized netlist by the sign-off. Its resets, each alone in mid-traffic and from a start with reset already low, were simulated on the final netlist (``make lp-reset-check-final``, 36 runs).
+- Function at the ports: every output port and every access of the 12 memories compared cycle by cycle with the functional-ECO RTL in all 12 runs of the main bench and the 3 runs of the test-mode bench (``make lp-compare``, ``lp-port-compare``). Seven of the eleven changed units are proved equal to the functional ECO's by the equivalence tool (``make lp-proofs-proved``); the map, the extrapolator, the fetch unit and the datapath are not proved, since the proofs of the map and the datapath did not end, and the extrapolator and the fetch unit differ at outputs that the derivative holds between uses. The derivative's final netlist is proved equal to its own synthesized netlist by the sign-off. Its resets, each alone in mid-traffic and from a start with reset already low, were simulated on the final netlist (``make lp-reset-check-final``, 36 runs).
 - Test mode: the memories are held off in shift and capture as in the functional-ECO revision (``make memory-off-check-lp``: no memory enabled in 4,800 shift and 9 capture cycles).
 
 What differs, and what the chip must check with the derivative's own views:

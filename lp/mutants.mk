@@ -80,7 +80,9 @@ lp-mutant-map-window-test:
 
 # STORE BANK'S READ ENABLE (19)
 # The functional-mode proof of the functional ECO, on the derivative's store
-# with its clock gates turned into enables and scan_en held low.
+# with its clock gates turned into enables and scan_en held low. The proof
+# took 607 s alone, and did not end within 1,200 s beside two whole
+# sign-offs in the first release 1.2 run, so its time-out is 3,600 s.
 LP_STORE_PATCH ?= $(MUTANT_TESTS)/lp_store_read_enable.patch
 LP_STORE_FILES  = $(call lp_source,motion_field_store) $(call lp_source,sram_512x64) $(call lp_source,pipeline_register)
 

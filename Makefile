@@ -455,9 +455,37 @@ signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP)
 	status=0; \
 	  $(MAKE) --no-print-directory -k -j 3 signoff-lane-lp signoff-lane-base signoff-lane-mutants \
 	    SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
-	  $(MAKE) --no-print-directory -k $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) \
-	    MEASURE_REPORT_lp=$(LP_SIGNOFF) MEASURE_REPORT_feco=$(BUILD)/signoff/feco || status=1; \
+	  $(MAKE) --no-print-directory -k -j 2 signoff-extra-rules signoff-own-checks || status=1; \
 	  echo "make signoff: status $$status"; exit $$status
+
+# A release run leaves the kit's extra design rules out of its drc check on a
+# block of over 10,000 cells (the sign-off's decks notes), so the drc check
+# with the extra rules runs again for each revision on the same GDS, all four
+# side by side at 3 threads (about 8 GB each), beside the own checks.
+EXTRA_RULES_THREADS ?= 3
+EXTRA_RULES_RUNS = signoff-extra-base signoff-extra-eco signoff-extra-feco signoff-extra-lp
+extra_rules_run = signoff run signoff/$(1).toml -j $(EXTRA_RULES_THREADS) --only drc --out $(BUILD)/signoff/$(2)_extra \
+  > $(BUILD)/signoff/$(2)_extra.log 2>&1; status=$$?; tail -n 8 $(BUILD)/signoff/$(2)_extra.log; exit $$status
+
+signoff-extra-rules:
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory -k -j 4 $(EXTRA_RULES_RUNS)
+
+signoff-extra-base:
+	$(call extra_rules_run,$(TOP),full)
+
+signoff-extra-eco:
+	$(call extra_rules_run,$(TOP)_eco,eco)
+
+signoff-extra-feco:
+	$(call extra_rules_run,$(TOP)_feco,feco)
+
+signoff-extra-lp:
+	$(call extra_rules_run,$(TOP)_lp,lp)
+
+signoff-own-checks:
+	$(MAKE) --no-print-directory -j 1 -k $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) \
+	  MEASURE_REPORT_lp=$(LP_SIGNOFF) MEASURE_REPORT_feco=$(BUILD)/signoff/feco
 
 # Each lane runs its second sign-off even when the first fails, and fails
 # if either did; the checks after the lanes run even when a lane failed, so
@@ -491,7 +519,7 @@ signoff-feco: $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef feco-synth
 signoff-feco-run:
 	$(call signoff_run,$(TOP)_feco,$(BUILD)/signoff/feco)
 
-.PHONY: signoff-base-run signoff-eco-run signoff-feco signoff-feco-run signoff-lane-lp signoff-lane-base signoff-lane-mutants
+.PHONY: signoff-base-run signoff-eco-run signoff-feco signoff-feco-run signoff-lane-lp signoff-lane-base signoff-lane-mutants signoff-extra-rules signoff-own-checks $(EXTRA_RULES_RUNS)
 
 # Working runs leave out the drc check, whose extra rules take about two hours.
 WORK_CHECKS := project,function,logic,layout,lvs,timing

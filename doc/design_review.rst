@@ -156,7 +156,7 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - ``signoff run --release`` was not run for release 1.1, so the release bars of the functional-ECO revision were never judged.
      - medium
      - Every release run makes ``signoff run --release`` on every revision.
-     - The release 1.2 record, with each revision's ``--release`` verdict
+     - ``make signoff`` of release 1.2 (``runs/release_1_2.rst``): ``signoff run --release`` on all four revisions, each SIGNOFF PASS, and the drc check with the kit's extra rules, which a release run of this size leaves out, on the same GDS (``make signoff-extra-rules``)
    * - L2
      - The functional-ECO revision's row in ``runs/signoff.csv`` came from a working run without drc, so later runs were compared with figures from a run that left a check out.
      - medium

@@ -3,6 +3,11 @@ Low-power derivative (lp-route1 to lp-route7)
 
 The derivative ``slice_conceal_lp`` is a new layout of the functional-ECO revision's function with clock gates on the holding register banks, held to the final limits from its first run and to the functional-ECO revision's pins and outline. Each run below was built by ``make lp-final`` (``flow/lp``, ``lp/layout.mk``) from a clean derivative build folder; the released revisions were not rebuilt. The final layout is lp-route7, built at the default 5 threads (lp-route6 gave the same DEF at 5 and 8 threads).
 
+.. image:: lp_layout.png
+   :alt: routed layout of lp-route7
+
+The picture is lp-route7's final layout, written by ``make lp-pictures``.
+
 Power before changing anything
 ------------------------------
 

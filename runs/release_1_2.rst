@@ -1,7 +1,7 @@
 Release 1.2: the low-power derivative beside the three released revisions
 =========================================================================
 
-Release 1.2 was checked by ``make signoff`` on a fresh clone of commit 62d02a8, beside the locked limits, with its build folder linked to an empty cache folder and an empty ``HOME``. It ran synthesis of the base and the derivative, the base layout to GDS, the ECO stage on it, the functional ECO on that, the derivative's layout from its synthesis to its sized final database, the four sets of views and the functional ECO's reference synthesis. Then came the four whole sign-offs with the release bars (``signoff run --release``) two at a time, the mutant proofs of the functional ECO and the derivative in a lane of 3 threads beside them, and the released, frozen and hand-off checksums and the project's own checks of all four revisions. Nothing was taken from an earlier build.
+Release 1.2 was checked by ``make signoff`` on a fresh clone of commit 62d02a8, beside the locked limits, with its build folder linked to an empty cache folder and an empty ``HOME``. It ran synthesis of the base and the derivative, the base layout to GDS, the ECO stage on it, the functional ECO on that, the derivative's layout from its synthesis to its sized final database, the four sets of views and the functional ECO's reference synthesis. Then came the four whole sign-offs with the release bars (``signoff run --release``) two at a time, the mutant proofs of the functional ECO and the derivative in a lane of 3 threads beside them, and the released, frozen and hand-off checksums and the project's own checks of all four revisions. Nothing was taken from an earlier build. Commit 62d02a8 also holds drafts of the README, the integration notes and the run table, which no build step reads.
 
 A release run of a block of over 10,000 cells leaves the kit's extra design rules out of its drc check (the sign-off's ``decks`` notes: "a ``--release`` of over 10,000 cells leaves out the extra ones"). So the drc check with the extra rules was run again on each revision's GDS in the same build folder, by ``make signoff-extra-rules`` from a clone of commit 89faa87, which adds only that target to the Makefile and makes it part of ``make signoff``. Together the two runs cover every check of a whole sign-off with the extra rules, under the release bars.
 

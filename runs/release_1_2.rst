@@ -189,4 +189,4 @@ The released mark runs found 0 cycles of waiting in each of the 12 runs, which t
 CI
 --
 
-``.ci/run`` on a clean clone of commit e22035d, with an empty ``HOME`` and an empty build folder, passed in 1,501 s while the release run's build and first sign-offs ran beside it. The commits after it change the release targets, one proof's time-out, documents and records.
+``.ci/run`` on a clean clone of commit e22035d, with an empty ``HOME`` and an empty build folder, passed in 1,501 s while the release run's build and first sign-offs ran beside it. The commits after it change the release targets, one proof's time-out, documents and records. On a clean clone of commit 8a5489e, alone on the machine, it passed in 1,550 s (ci-lp 4, ci-mutants 5, ci-flow 14 and ci-layout 16 passed), against 903 s at commit 11ac9f1; the cause of the longer time was not read.

@@ -417,3 +417,103 @@ What the memories do in test mode differs between the revisions:
 
 In the functional-ECO revision the memories' contents after a test are those from before it. The functional state around them is not: after ``test_mode`` falls, ``rst_n`` and ``rst_cfg_n`` must be asserted before functional use, as after power-up.
 
+
+Memory self-test (memory BIST derivative)
+-----------------------------------------
+
+Only the memory BIST derivative, ``slice_conceal_bist``, has this section's registers and test. It is the low-power derivative with a memory built-in self-test: ports, pins, clocks, modes and every register above are unchanged, and with no test started it behaves at every port as the low-power derivative does. ``ID`` and ``STATUS`` read as above; the derivative is told apart by the marker in ``BIST_STATUS``.
+
+Macros are numbered 0 to 11: 0 to 7 are the motion-field store's 512 x 64 banks ``u_bank0`` to ``u_bank7``, 8 to 11 the map's 256 x 32 macros ``u_map0`` to ``u_map3``. Bit m of every 12-bit field below is macro m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00C0
+     - ``BIST_CONTROL``
+     - RW
+     - 0x0000_FFF0
+     - [0] ``START``: writing 1 asks for a test; reads 0. [15:4] ``SELECT``: the macros that the test accesses. [27:16] ``INVERT``: the macros whose expected read data is inverted, so that each of their reads fails on a good memory. A write while ``BUSY`` is 1 changes neither field.
+   * - 0x00C4
+     - ``BIST_STATUS``
+     - RO
+     - 0xB100_0000
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``REFUSED``, [3] ``HELD``, [15:4] ``FAIL``: a sticky fail bit for each macro, [31:24] the derivative's marker, 0xB1.
+   * - 0x00C8
+     - ``BIST_FIRST_FAIL``
+     - RO
+     - 0
+     - [8:0] address, [19:16] element, [27:24] macro, [31] valid: the first read that failed.
+
+All three return to their reset values on ``rst_n`` only; ``rst_cfg_n`` leaves them as they are.
+
+Starting a test. A write to ``BIST_CONTROL`` with ``START`` set is taken as a start only when ``CONTROL.ENABLE`` is 0, no picture is open or closed and unreleased (``STATUS`` bits 1 and 8 are 0), no frame-store read or write is outstanding (every address sent has had its last read beat or its write response), no test is running (``BUSY`` 0) and no test has run since the last ``rst_n`` (``HELD`` 0). Otherwise it is refused: ``REFUSED`` is set, nothing else changes, and the write's ``SELECT`` and ``INVERT`` are still stored unless ``BUSY`` is 1. A start that is taken clears ``REFUSED``, ``DONE``, ``FAIL`` and ``BIST_FIRST_FAIL``, takes ``SELECT`` and ``INVERT`` from the same write, and sets ``BUSY`` and ``HELD``.
+
+The hold. From a start until the next ``rst_n`` the engine is held: the tracker takes and drops every token, counting each in ``TOKENS_DROPPED``, as it does with ``ENABLE`` 0; ``mf_ready`` stays low; no frame-store request and no release token is sent; and a write to ``CONTROL`` is ignored, so ``ENABLE`` stays 0. The test overwrites both pictures' motion fields and the map, so only ``rst_n`` ends the hold; it clears the engine, the test's result and ``HELD`` as it clears the rest of the ``clk`` domain. Software reads ``BIST_STATUS`` and ``BIST_FIRST_FAIL`` before it asserts that reset. Every other register keeps working during and after a test, and ``BIST_STATUS`` may be read at any time.
+
+The algorithm. Every selected macro runs the same sequence in the same cycle, one access per ``clk`` cycle. The address runs over 0 to 511; a 256-word macro takes part only in the accesses at addresses below 256, in the same order, and is idle in the others. With ``B(a)`` the background word at address ``a`` and ``~`` the inverted word, the elements are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - 0, 6
+     - ascending
+     - write ``B``
+   * - 1, 7
+     - ascending
+     - read ``B``, write ``~B``
+   * - 2, 8
+     - ascending
+     - read ``~B``, write ``B``
+   * - 3, 9
+     - descending
+     - read ``B``, write ``~B``
+   * - 4, 10
+     - descending
+     - read ``~B``, write ``B``
+   * - 5, 11
+     - ascending
+     - read ``B``
+   * - 12
+     - ascending
+     - write ``~B`` with the bit mask of the even bit positions, read ``M(a)``
+   * - 13
+     - ascending
+     - write ``~M(a)`` with the bit mask of the odd bit positions, read ``~B``
+
+Elements 0 to 5 are March C- on the solid background (``B`` all zeros), 6 to 11 March C- on the checkerboard background (bit i of ``B(a)`` is 1 where i and a differ in parity: 0xAAAA... at even addresses, 0x5555... at odd ones). Elements 12 and 13 test the bit mask on the checkerboard: ``M(a)`` holds ``~B(a)`` in the even bit positions and ``B(a)`` in the odd ones, so that a mask bit stuck at 0 or at 1 changes the word read back. A 512-word macro takes 12,288 accesses. A read compares every bit of the word with its expected value, inverted for the macros whose ``INVERT`` bit is set.
+
+Run time. ``BUSY`` rises in the cycle after the start is taken. The test leaves a cycle with no access on either side of each change of the macros' ``A_BIST_EN``, as the macro requires, and waits for the last comparison; ``BUSY`` then falls and ``DONE`` rises in the same cycle. From the start's acknowledge to ``DONE`` the test takes 12,288 access cycles and at most 64 more (the exact count is given in the release record), about 0.1 ms at 120 MHz.
+
+The fail record. A read that differs from its expected word in any bit sets its macro's ``FAIL`` bit, which stays set until the next start or ``rst_n``. The first read that fails, counted in the order of the accesses, is kept in ``BIST_FIRST_FAIL`` with its macro, element and address; where several macros fail in the same access, the lowest macro number is kept. Later failures change only the ``FAIL`` bits. A good memory passes with ``FAIL`` 0 and ``BIST_FIRST_FAIL`` 0; with ``INVERT`` set for macro m alone, the test ends with ``FAIL`` bit m set and ``BIST_FIRST_FAIL`` naming macro m, element 1, address 0.
+
+Where a test meets other events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Start while ``ENABLE`` is 1, a picture is unreleased or a frame-store transfer is outstanding
+     - Refused: ``REFUSED`` set, no access, no hold.
+   * - Start while a test runs, or after one before the next ``rst_n``
+     - Refused. The running test goes on unchanged; the result of the finished one stays.
+   * - Write to ``CONTROL`` during or after a test, before ``rst_n``
+     - Ignored; ``ENABLE`` reads 0.
+   * - ``rst_n`` asserted during a test
+     - The test ends at once; every ``A_BIST_*`` pin is low from the reset's assertion, and every self-test register reads its reset value after it. The memories' contents are then undefined, as they are after any test.
+   * - ``rst_cfg_n`` alone during a test
+     - The test goes on and its result stays readable after the reset; only a register access in flight may be lost, as the register port describes.
+   * - ``test_mode`` high
+     - ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` are low at every macro, whatever the self-test's registers hold, so a scan test never reaches a memory through the self-test. The self-test's registers are scan flops; after ``test_mode`` falls, ``rst_n`` must be asserted before the next test, as before functional use.
+   * - Traffic after the ``rst_n`` that ends the hold
+     - As after any ``rst_n``: tokens are dropped until ``ENABLE`` is set and a token starts a first picture, and no word that the test wrote is read as motion-field or map data.
+
+Power. All twelve macros under test draw several times the workload's power for the 0.1 ms of a test (the figure measured at gate level is in the integration notes); ``SELECT`` lets the chip test the macros in groups.

@@ -582,9 +582,24 @@ released_check = cd $(1) && grep -v '^\#' $(2) | sha256sum --check --strict --qu
   for file in $$(find flow constraints -maxdepth 1 -type f) $$(find flow/eco flow/feco -type f); do \
     grep -q "  $$file$$" $(2) || { echo "$$file: not among the released sources"; exit 1; }; done
 
+# The low-power derivative's design file, RTL, layout make files and flow
+# variant as released in 1.2, which the memory BIST derivative must leave as
+# they are.
+RELEASED_LP_SUMS  := runs/released_lp_sources.sha256
+RELEASED_LP_FILES  = lp/design.json $(filter-out $(RELEASED_FILES),$(LP_RTL_FILES)) lp/layout.mk lp/size.mk $(wildcard flow/lp/*)
+
+released-lp-record:
+	{ echo "# written by make released-lp-record; the low-power derivative's sources, layout make files and flow variant of release 1.2 (commit 8a5489e)"; \
+	  sha256sum $(RELEASED_LP_FILES); } > $(RELEASED_LP_SUMS)
+
+released_lp_check = cd $(1) && grep -v '^\#' $(2) | sha256sum --check --strict --quiet && \
+  for file in $$(find flow/lp lp/rtl -type f); do \
+    grep -q "  $$file$$" $(2) || { echo "$$file: not among the released sources"; exit 1; }; done
+
 released-check:
 	$(call released_check,.,$(RELEASED_SUMS))
-	@echo "released-check: $$(grep -vc '^#' $(RELEASED_SUMS)) released sources unchanged, none added"
+	$(call released_lp_check,.,$(RELEASED_LP_SUMS))
+	@echo "released-check: $$(grep -vc '^#' $(RELEASED_SUMS)) released sources and $$(grep -vc '^#' $(RELEASED_LP_SUMS)) of the low-power derivative unchanged, none added"
 
 # The -test target checks copies of the sources: one with a changed SRAM
 # wrapper, one with a changed ECO script and one with a constraint file added.
@@ -602,9 +617,17 @@ released-check-test:
 	grep -q "flow/eco/hold.tcl: FAILED" $(RELEASED_TEST)/flow.log
 	$(call released_case,added,cp constraints/func.sdc $(RELEASED_TEST)/added/constraints/extra.sdc)
 	grep -q "constraints/extra.sdc: not among the released sources" $(RELEASED_TEST)/added.log
-	@echo "released-check-test: the changed wrapper, the changed ECO script and the added constraint file were refused"
+	rm -rf $(RELEASED_TEST)/lp && mkdir -p $(RELEASED_TEST)/lp && cp --parents $(RELEASED_LP_FILES) $(RELEASED_TEST)/lp/ && \
+	  grep -v '^\#' $(RELEASED_LP_SUMS) > $(RELEASED_TEST)/lp/sums.sha256 && echo "# changed" >> $(RELEASED_TEST)/lp/flow/lp/size.tcl && \
+	  ! ( $(call released_lp_check,$(RELEASED_TEST)/lp,sums.sha256) ) > $(RELEASED_TEST)/lp.log 2>&1
+	grep -q "flow/lp/size.tcl: FAILED" $(RELEASED_TEST)/lp.log
+	rm -rf $(RELEASED_TEST)/lp_added && mkdir -p $(RELEASED_TEST)/lp_added && cp --parents $(RELEASED_LP_FILES) $(RELEASED_TEST)/lp_added/ && \
+	  grep -v '^\#' $(RELEASED_LP_SUMS) > $(RELEASED_TEST)/lp_added/sums.sha256 && cp flow/lp/size.tcl $(RELEASED_TEST)/lp_added/flow/lp/extra.tcl && \
+	  ! ( $(call released_lp_check,$(RELEASED_TEST)/lp_added,sums.sha256) ) > $(RELEASED_TEST)/lp_added.log 2>&1
+	grep -q "flow/lp/extra.tcl: not among the released sources" $(RELEASED_TEST)/lp_added.log
+	@echo "released-check-test: the changed wrapper, the changed ECO script, the added constraint file, the derivative's changed sizing script and its added flow file were refused"
 
-.PHONY: released-record released-check released-check-test
+.PHONY: released-record released-lp-record released-check released-check-test
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan held off.

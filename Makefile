@@ -895,7 +895,16 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
   memory-cones memory-cones-test
 	@echo "ci-layout: 16 passed, 0 failed"
 
-test: model-test bench bench-feco ci-lp ci-mutants ci-flow ci-layout
+# Each group runs in a make of its own and prints its time, so that the CI
+# log shows where the time goes.
+CI_GROUPS = model-test bench bench-feco ci-lp ci-mutants ci-flow ci-layout
+
+test:
+	@for group in $(CI_GROUPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$group || { echo "make test: $$group failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "make test: $$group took $$(( $$(date +%s) - start )) s"; \
+	done
 
 # MUTANT PROOFS
 # Each patch in tests/mutants puts one surviving mutant of the sign-off's draw

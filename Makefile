@@ -1087,3 +1087,4 @@ include lp/layout.mk
 include lp/checks.mk
 include lp/mutants.mk
 include lp/size.mk
+include bist/measure.mk

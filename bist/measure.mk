@@ -26,3 +26,13 @@ shift-paths-feco: | $(FECO_RESULTS)/6_final.odb
 	$(call shift_path_sessions,$(FECO_RESULTS),$(SHIFT_PATHS_DIR)/feco)
 
 .PHONY: shift-paths-feco
+
+# SHIFT POWER OF THE LOW-POWER DERIVATIVE
+# Its memory-off run's activity on its routed database, read as the
+# functional ECO's is, at the typical corner in shift mode.
+shift-power-lp: memory-off-check-lp
+	$(call power_session,lp,$(LP_FINAL_RESULTS),$(LP_NETLIST),$(LP_SIM_DIR))
+	python3 scripts/shift_power.py --revision lp $(SHIFT_POWER_DIR)/lp --output $(LP_DIR)/shift_power.txt
+	@cat $(LP_DIR)/shift_power.txt
+
+.PHONY: shift-power-lp

@@ -142,18 +142,19 @@ class Fault:
 
 
 # MEMORY
-# The words start at zero, not unknown, so that a bit that no write reaches
-# (a mask bit stuck at 0) reads back a defined value. The fault bench's macro
-# model starts the same way.
+# The words start at all ones, not unknown, so that a bit that no write
+# reaches (a mask bit stuck at 0) reads back a defined value, and so that a
+# word that the first element misses reads back wrong. The fault bench's
+# macro model starts the same way.
 class Memory:
 
     def __init__(self, words, bits, fault=None):
         self.words = words
         self.bits = bits
         self.fault = fault
-        self.cells = [0] * words
+        self.cells = [ones(bits)] * words
         if fault and fault.kind == "stuck_bit":
-            self.cells[fault.address] = self.forced(fault.address, 0)
+            self.cells[fault.address] = self.forced(fault.address, ones(bits))
 
     def forced(self, address, word):
         fault = self.fault
@@ -279,7 +280,7 @@ RUNS = (
     Run("map1_stuck_bit", Fault("stuck_bit", MAP, address=201, bit=31, value=1)),
     Run("map1_no_fall", Fault("no_fall", MAP, address=200, bit=3)),
     Run("map1_address_double", Fault("address_double", MAP, address=130, target=20)),
-    Run("map1_coupling_set", Fault("coupling_set", MAP, address=0, bit=30, value=1)),
+    Run("map1_coupling_set", Fault("coupling_set", MAP, address=97, bit=30, value=0)),
     Run("map1_mask_stuck", Fault("mask_stuck", MAP, bit=14, value=0)),
     Run("invert_tie", invert=1 << macro_number("u_bank4") | 1 << MAP),
     Run("bank3_unselected", Fault("stuck_bit", BANK, address=300, bit=17, value=0), select=ALL_MACROS & ~(1 << BANK)),

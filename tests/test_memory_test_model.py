@@ -152,31 +152,40 @@ def test_every_read_expects_the_last_word_written(words, bits):
 
 # MEMORY MODEL
 
+def test_memory_starts_at_all_ones():
+    assert Memory(512, 64).read(0) == (1 << 64) - 1
+    assert Memory(256, 32).read(255) == (1 << 32) - 1
+
+
 def test_memory_faults_at_the_cell():
     full = (1 << 64) - 1
+    memory = Memory(512, 64, only(BANK, kind="stuck_bit", address=3, bit=5, value=0))
+    assert memory.read(3) == full ^ (1 << 5)
     memory = Memory(512, 64, only(BANK, kind="stuck_bit", address=3, bit=5, value=1))
-    assert memory.read(3) == 1 << 5
     memory.write(3, 0, full)
     assert memory.read(3) == 1 << 5
     memory.write(4, 0, full)
     assert memory.read(4) == 0
 
     memory = Memory(512, 64, only(BANK, kind="no_rise", address=3, bit=5))
+    memory.write(3, 0, full)
     memory.write(3, full, full)
     assert memory.read(3) == full ^ (1 << 5)
 
     memory = Memory(512, 64, only(BANK, kind="no_fall", address=3, bit=5))
-    memory.write(3, full, full)
     memory.write(3, 0, full)
     assert memory.read(3) == 1 << 5
 
     memory = Memory(512, 64, only(BANK, kind="coupling_flip", address=3, bit=5))
+    memory.write(3, 0, full)
+    assert memory.read(3) == 1 << 6
     memory.write(3, 1 << 5, full)
     assert memory.read(3) == 0b11 << 5
-    memory.write(3, 1 << 6, 1 << 6)
-    assert memory.read(3) == 0b11 << 5
+    memory.write(3, 0, 1 << 6)
+    assert memory.read(3) == 1 << 5
 
     memory = Memory(512, 64, only(BANK, kind="coupling_set", address=3, bit=5, value=0))
+    memory.write(3, 0, full)
     memory.write(3, 0b11 << 5, full)
     assert memory.read(3) == 1 << 5
 
@@ -185,7 +194,7 @@ def test_memory_address_and_mask_faults():
     full = (1 << 32) - 1
     memory = Memory(256, 32, only(MAP, kind="address_alias", address=5, target=9))
     memory.write(5, 0x1234, full)
-    assert memory.cells[9] == 0x1234 and memory.cells[5] == 0
+    assert memory.cells[9] == 0x1234 and memory.cells[5] == full
     assert memory.read(5) == 0x1234
 
     memory = Memory(256, 32, only(MAP, kind="address_double", address=5, target=9))
@@ -195,12 +204,13 @@ def test_memory_address_and_mask_faults():
     assert memory.read(5) == 0xF000
 
     memory = Memory(256, 32, only(MAP, kind="mask_stuck", bit=2, value=1))
+    memory.write(7, 0, full)
     memory.write(7, full, 0)
     assert memory.read(7) == 1 << 2
 
     memory = Memory(256, 32, only(MAP, kind="mask_stuck", bit=2, value=0))
-    memory.write(7, full, full)
-    assert memory.read(7) == full ^ (1 << 2)
+    memory.write(7, 0, full)
+    assert memory.read(7) == 1 << 2
 
 
 def test_faults_outside_the_macro_are_refused():
@@ -227,22 +237,22 @@ def test_good_memory_passes():
 
 
 # (fault fields, first element, first address) worked out by hand from the
-# elements' table, for both macro sizes.
+# elements' table and the all-ones start, for both macro sizes.
 DETECTIONS = [
     (dict(kind="stuck_bit", address=300, bit=17, value=1), 1, 300),
     (dict(kind="stuck_bit", address=300, bit=17, value=0), 2, 300),
     (dict(kind="no_rise", address=77, bit=40), 2, 77),
-    (dict(kind="no_fall", address=200, bit=3), 3, 200),
+    (dict(kind="no_fall", address=200, bit=3), 1, 200),
     (dict(kind="address_alias", address=5, target=450), 1, 450),
     (dict(kind="address_alias", address=450, target=5), 1, 450),
     (dict(kind="address_double", address=5, target=450), 1, 450),
     (dict(kind="address_double", address=450, target=5), 2, 450),
-    (dict(kind="coupling_flip", address=511, bit=62), 2, 511),
-    (dict(kind="coupling_set", address=0, bit=30, value=1), 3, 0),
+    (dict(kind="coupling_flip", address=511, bit=62), 1, 511),
+    (dict(kind="coupling_set", address=0, bit=30, value=1), 1, 0),
     (dict(kind="coupling_set", address=9, bit=30, value=0), 2, 9),
     (dict(kind="mask_stuck", bit=9, value=1), 12, 0),
     (dict(kind="mask_stuck", bit=8, value=1), 13, 0),
-    (dict(kind="mask_stuck", bit=14, value=0), 2, 0),
+    (dict(kind="mask_stuck", bit=14, value=0), 1, 0),
 ]
 
 
@@ -293,7 +303,7 @@ def test_mask_faults_detected_at_edge_and_parity_bits(macro):
     for bit in sample_bits(bits):
         for value in (0, 1):
             record = run_test([Fault("mask_stuck", macro, bit=bit, value=value)], select=1 << macro)
-            expected = 2 if value == 0 else 12 + (bit % 2 == 0)
+            expected = 1 if value == 0 else 12 + (bit % 2 == 0)
             assert (record.fail, record.first_element, record.first_address) == (1 << macro, expected, 0)
 
 
@@ -326,12 +336,11 @@ def test_first_fail_follows_the_access_order_not_the_macro_number():
 
 
 def test_descending_elements_reach_the_small_macro_last():
-    # Both fail first in element 3, which the bank reaches at address 300
-    # before the map reaches address 255.
-    record = run_test([Fault("no_fall", 9, address=255, bit=0), Fault("no_fall", 5, address=300, bit=0)])
-    assert (record.first_macro, record.first_element, record.first_address) == (5, 3, 300)
-    record = run_test([Fault("no_fall", 9, address=255, bit=0), Fault("no_fall", 5, address=200, bit=0)])
-    assert (record.first_macro, record.first_element, record.first_address) == (9, 3, 255)
+    large = {(a.element, a.address, a.operation): a.index for a in sequence(512, 64)}
+    small = {(a.element, a.address, a.operation): a.index for a in sequence(256, 32)}
+    assert small[(3, 255, "read")] == large[(3, 255, "read")] == large[(3, 511, "read")] + 2 * 256
+    assert large[(3, 300, "read")] < small[(3, 255, "read")]
+    assert small[(3, 0, "write")] == large[(3, 0, "write")] == large[(4, 511, "read")] - 1
 
 
 def test_unselected_macro_is_not_tested():
@@ -371,6 +380,7 @@ def test_fault_list_records(tmp_path):
     assert rows["clean"][1:8] == ["fff", "000", "000", "00000000", "-", "-", "-"]
     assert rows["bank3_stuck_bit"][3:8] == ["008", "8302012c", "3", "2", "300"]
     assert rows["map1_address_double"][3:8] == ["200", "89020082", "9", "2", "130"]
+    assert rows["map1_no_fall"][3:8] == ["200", "890100c8", "9", "1", "200"]
     assert rows["invert_tie"][3:8] == ["210", "84010000", "4", "1", "0"]
     assert "+fault_instance=u_map1" in rows["map1_mask_stuck"]
     assert "+fault_kind=mask_stuck" in rows["map1_mask_stuck"]

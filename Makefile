@@ -875,7 +875,7 @@ ci-flow: released-check released-check-test synth place equivalence signoff-earl
 BENCH_THREADS ?= 8
 
 model-test:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_memory_test_model.py
 
 bench:
 	signoff run -j $(BENCH_THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
@@ -1088,3 +1088,4 @@ include lp/checks.mk
 include lp/mutants.mk
 include lp/size.mk
 include bist/measure.mk
+include bist/fault.mk

@@ -85,6 +85,5 @@ bist-fault-runs-test:
 bist-model-test:
 	python3 -m pytest -q tests/test_memory_test_model.py
 
-model-test: bist-model-test
 
 .PHONY: bist-fault-runs bist-fault-runs-test bist-model-test

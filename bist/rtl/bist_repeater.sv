@@ -1,0 +1,69 @@
+// Register stage on the self-test bus between the controller and one macro.
+module bist_repeater #(
+  parameter int ADDRESS_WIDTH = 9
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // FROM THE CONTROLLER
+  input  logic                     active_in,
+  input  logic                     enable_in,
+  input  logic                     access_in,
+  input  logic                     write_in,
+  input  logic [ADDRESS_WIDTH-1:0] address_in,
+  input  logic [3:0]               pattern_in,
+  input  logic                     invert_in,
+  output logic                     fail_out,
+
+  // TO THE COLLAR
+  output logic                     active,
+  output logic                     enable,
+  output logic                     access,
+  output logic                     write,
+  output logic [ADDRESS_WIDTH-1:0] address,
+  output logic [3:0]               pattern,
+  output logic                     invert,
+  input  logic                     fail_in
+);
+
+  // FLAGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      enable <= 1'b0;
+      access <= 1'b0;
+    end else begin
+      active <= active_in;
+      enable <= enable_in;
+      access <= access_in;
+    end
+  end
+
+  // COMMAND AND RESULT
+  logic repeater_clock;
+
+  clock_gate repeater_gate (
+    .clk       (clk),
+    .enable    (active_in || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (repeater_clock)
+  );
+
+  always_ff @(posedge repeater_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write    <= 1'b0;
+      address  <= '0;
+      pattern  <= 4'd0;
+      invert   <= 1'b0;
+      fail_out <= 1'b0;
+    end else begin
+      write    <= write_in;
+      address  <= address_in;
+      pattern  <= pattern_in;
+      invert   <= invert_in;
+      fail_out <= fail_in;
+    end
+  end
+
+endmodule

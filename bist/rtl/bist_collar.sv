@@ -8,9 +8,8 @@ module bist_collar #(
   input  logic                     scan_en,
 
   // FROM THE REPEATER
-  input  logic                     active,
   input  logic                     enable,
-  input  logic                     access,
+  input  logic                     access,     // qualified by enable
   input  logic                     write,
   input  logic [ADDRESS_WIDTH-1:0] address,
   input  logic [3:0]               pattern,    // data even, data odd, mask even, mask odd
@@ -41,13 +40,15 @@ module bist_collar #(
       macro_read_enable   <= 1'b0;
     end else begin
       macro_enable        <= enable;
-      macro_memory_enable <= access;
-      macro_write_enable  <= access & write;
-      macro_read_enable   <= access & ~write;
+      macro_memory_enable <= enable & access;
+      macro_write_enable  <= enable & access & write;
+      macro_read_enable   <= enable & access & ~write;
     end
   end
 
   // ADDRESS AND PATTERN
+  // The controller holds A_BIST_EN for three cycles after the last access,
+  // so the gate stays open until the last read has been compared.
   logic       collar_clock;
   logic [1:0] data_bits;                       // odd, even
   logic [1:0] mask_bits;                       // odd, even
@@ -55,7 +56,7 @@ module bist_collar #(
 
   clock_gate collar_gate (
     .clk       (clk),
-    .enable    (active || !rst_n),
+    .enable    (macro_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (collar_clock)
   );

@@ -43,6 +43,7 @@ module bist_controller (
   } state_type;
 
   // START RULE
+  state_type state;
   logic busy;
   logic done;
   logic refused;
@@ -51,6 +52,7 @@ module bist_controller (
   logic start_taken;
   logic start_refused;
 
+  assign busy          = state != STATE_IDLE;
   assign start_request = control_write & write_data[0];
   assign start_allowed = ~engine_enable
                        & ~engine_status[1]
@@ -86,14 +88,12 @@ module bist_controller (
   end
 
   // SEQUENCE STATE
-  state_type state;
   logic      finish;
   logic      last_access;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= STATE_IDLE;
-      busy    <= 1'b0;
       held    <= 1'b0;
       done    <= 1'b0;
       refused <= 1'b0;
@@ -125,12 +125,10 @@ module bist_controller (
       endcase
 
       if (start_taken) begin
-        busy    <= 1'b1;
         held    <= 1'b1;
         done    <= 1'b0;
         refused <= 1'b0;
       end else if (finish) begin
-        busy <= 1'b0;
         done <= 1'b1;
       end
 
@@ -231,13 +229,17 @@ module bist_controller (
   end
 
   // COMMAND REGISTER
-  // The macros' self-test enable rises one command ahead of the first access
-  // and falls one command after the last, so each change of A_BIST_EN has a
-  // cycle without access on either side. The command fields hold between tests.
+  // The macros' self-test enable rises one command ahead of the first access,
+  // so that A_BIST_EN rises with a cycle without access on either side. It
+  // stays high for three commands after the last access, while the history
+  // carries the last access to its second stage: the collars keep comparing
+  // in that time, and A_BIST_EN falls with idle cycles around it. The command
+  // fields hold between tests.
   logic       command_enable;
   logic       command_access;
   logic [3:0] command_element;
   logic       command_last;
+  logic       history_last [LATENCY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,7 +248,8 @@ module bist_controller (
     end else begin
       command_enable <= ((state == STATE_WAIT) & store_idle & map_idle)
                       | (state == STATE_RUN)
-                      | (state == STATE_LEAVE);
+                      | (state == STATE_LEAVE)
+                      | ((state == STATE_DRAIN) & (history_last[0] | history_last[1]));
       command_access <= state == STATE_RUN;
     end
   end
@@ -283,7 +286,6 @@ module bist_controller (
   // Every macro returns the fail bit of a command LATENCY cycles after it
   // left the command register, so the history names the access it belongs to.
   logic       history_read    [LATENCY];
-  logic       history_last    [LATENCY];
   logic [3:0] history_element [LATENCY];
   logic [8:0] history_address [LATENCY];
 

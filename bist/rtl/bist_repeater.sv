@@ -7,7 +7,7 @@ module bist_repeater #(
   input  logic                     scan_en,
 
   // FROM THE CONTROLLER
-  input  logic                     active_in,
+  input  logic                     active,     // a test has been started
   input  logic                     enable_in,
   input  logic                     access_in,
   input  logic                     write_in,
@@ -17,9 +17,8 @@ module bist_repeater #(
   output logic                     fail_out,
 
   // TO THE COLLAR
-  output logic                     active,
   output logic                     enable,
-  output logic                     access,
+  output logic                     access,     // qualified by enable
   output logic                     write,
   output logic [ADDRESS_WIDTH-1:0] address,
   output logic [3:0]               pattern,
@@ -27,16 +26,12 @@ module bist_repeater #(
   input  logic                     fail_in
 );
 
-  // FLAGS
+  // ENABLE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
       enable <= 1'b0;
-      access <= 1'b0;
     end else begin
-      active <= active_in;
       enable <= enable_in;
-      access <= access_in;
     end
   end
 
@@ -45,19 +40,21 @@ module bist_repeater #(
 
   clock_gate repeater_gate (
     .clk       (clk),
-    .enable    (active_in || !rst_n),
+    .enable    (active || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (repeater_clock)
   );
 
   always_ff @(posedge repeater_clock or negedge rst_n) begin
     if (!rst_n) begin
+      access   <= 1'b0;
       write    <= 1'b0;
       address  <= '0;
       pattern  <= 4'd0;
       invert   <= 1'b0;
       fail_out <= 1'b0;
     end else begin
+      access   <= access_in;
       write    <= write_in;
       address  <= address_in;
       pattern  <= pattern_in;

@@ -41,7 +41,6 @@ module motion_field_store (
 
     output logic         event_entry_discarded,
 
-    input  logic [7:0]   bist_active,
     input  logic [7:0]   bist_enable,
     input  logic [7:0]   bist_access,
     input  logic [7:0]   bist_write,
@@ -554,7 +553,6 @@ module motion_field_store (
             .clk                 (clk),
             .rst_n               (rst_n),
             .scan_en             (scan_en),
-            .active              (bist_active[b]),
             .enable              (bist_enable[b]),
             .access              (bist_access[b]),
             .write               (bist_write[b]),
@@ -725,8 +723,8 @@ module motion_field_store (
     );
 
     // BANK OUTPUT REGISTERS
-    // During a self-test every word loads in every cycle, so each test read
-    // reaches the collar's comparison. A word that the function never reads
+    // While A_BIST_EN is high the word loads in every cycle, so each test
+    // read reaches the collar's comparison. A word that the function never reads
     // has its register only for that comparison.
     logic [7:0] read_done;
 
@@ -742,14 +740,14 @@ module motion_field_store (
 
     clock_gate bank_gate (
         .clk       (clk),
-        .enable    ((|read_done) || (|bist_active) || !rst_n),
+        .enable    ((|read_done) || (|collar_enable) || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (bank_clock)
     );
 
     always_ff @(posedge bank_clock) begin
         for (int b = 0; b < 8; b++) begin
-            if (read_done[b] || bist_active[b]) begin
+            if (read_done[b] || collar_enable[b]) begin
                 bank_data[64 * b +: 64] <= macro_read[b];
             end
         end

@@ -44,7 +44,6 @@ module propagation_map (
   output logic        event_entry_ignored,
 
   // MEMORY SELF-TEST
-  input  logic [3:0]  bist_active,
   input  logic [3:0]  bist_enable,
   input  logic [3:0]  bist_access,
   input  logic [3:0]  bist_write,
@@ -482,7 +481,6 @@ module propagation_map (
       .clk                 (clk),
       .rst_n               (rst_n),
       .scan_en             (scan_en),
-      .active              (bist_active[k]),
       .enable              (bist_enable[k]),
       .access              (bist_access[k]),
       .write               (bist_write[k]),
@@ -575,8 +573,8 @@ module propagation_map (
 
   // The read access takes about 5.1 ns, so the data is registered at the pins.
   // A macro's output changes only after a read, so the word is taken in the
-  // cycle after one. During a self-test the words load in every cycle, so
-  // each test read reaches the collar's comparison.
+  // cycle after one. While A_BIST_EN is high the words load in every cycle,
+  // so each test read reaches the collar's comparison.
   logic [3:0] map_read_done;
   logic       read_word_clock;
 
@@ -590,7 +588,7 @@ module propagation_map (
 
   clock_gate read_word_gate (
     .clk       (clk),
-    .enable    ((|map_read_done) || (|bist_active) || !rst_n),
+    .enable    ((|map_read_done) || (|collar_enable) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (read_word_clock)
   );

@@ -362,7 +362,6 @@ module slice_conceal (
     .fail             (bist_fail)
   );
 
-  logic [11:0]  collar_active;
   logic [11:0]  collar_enable;
   logic [11:0]  collar_access;
   logic [11:0]  collar_write;
@@ -379,7 +378,7 @@ module slice_conceal (
       .clk        (clk),
       .rst_n      (core_reset_n),
       .scan_en    (scan_en),
-      .active_in  (bist_active),
+      .active     (bist_active),
       .enable_in  (bist_enable[b]),
       .access_in  (bist_access[b]),
       .write_in   (bist_write),
@@ -387,7 +386,6 @@ module slice_conceal (
       .pattern_in (bist_pattern),
       .invert_in  (bist_invert[b]),
       .fail_out   (bist_fail[b]),
-      .active     (collar_active[b]),
       .enable     (collar_enable[b]),
       .access     (collar_access[b]),
       .write      (collar_write[b]),
@@ -405,7 +403,7 @@ module slice_conceal (
       .clk        (clk),
       .rst_n      (core_reset_n),
       .scan_en    (scan_en),
-      .active_in  (bist_active),
+      .active     (bist_active),
       .enable_in  (bist_enable[8 + k]),
       .access_in  (bist_access[8 + k]),
       .write_in   (bist_write),
@@ -413,7 +411,6 @@ module slice_conceal (
       .pattern_in (bist_pattern),
       .invert_in  (bist_invert[8 + k]),
       .fail_out   (bist_fail[8 + k]),
-      .active     (collar_active[8 + k]),
       .enable     (collar_enable[8 + k]),
       .access     (collar_access[8 + k]),
       .write      (collar_write[8 + k]),
@@ -480,7 +477,6 @@ module slice_conceal (
     .entry_dist            (store_entry_dist),
     .entry_intra           (store_entry_intra),
     .event_entry_discarded (event_entry_discarded),
-    .bist_active           (collar_active[7:0]),
     .bist_enable           (collar_enable[7:0]),
     .bist_access           (collar_access[7:0]),
     .bist_write            (collar_write[7:0]),
@@ -674,7 +670,6 @@ module slice_conceal (
     .final_count         (map_final_count),
     .damaged_count       (map_damaged_count),
     .event_entry_ignored (event_entry_ignored),
-    .bist_active         (collar_active[11:8]),
     .bist_enable         (collar_enable[11:8]),
     .bist_access         (collar_access[11:8]),
     .bist_write          (collar_write[11:8]),

@@ -104,6 +104,8 @@ module bist_controller (
             state <= STATE_WAIT;
           end
         end
+        // Updates of a picture released just before the start can still
+        // reach a bank or a map macro for several cycles.
         STATE_WAIT: begin
           if (store_idle && map_idle) begin
             state <= STATE_RUN;

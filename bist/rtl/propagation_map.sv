@@ -1,4 +1,4 @@
-// Damage propagation map of the head picture, with its final and damaged counts and the macros' self-test collars.
+// Damage propagation map of the head picture with its counts and the macros' self-test collars.
 module propagation_map (
   input  logic        clk,
   input  logic        rst_n,

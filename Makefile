@@ -1088,4 +1088,5 @@ include lp/checks.mk
 include lp/mutants.mk
 include lp/size.mk
 include bist/measure.mk
+include bist/compare.mk
 include bist/fault.mk

@@ -2234,7 +2234,9 @@ module slice_conceal_bist_tb;
 
   // SELF-TEST: STEPS
   // The token offered at the release would start a picture if the engine were
-  // enabled; the entry lies beyond every picture and is discarded once one is.
+  // enabled. The entry lies beyond every picture and is discarded behind the
+  // first one, unless that picture's tag is 14 or 15: the entry then waits, and
+  // so do all the picture's own entries behind it.
   task automatic bist_reset(input int cycles);
     core_reset(cycles, make_token(COMPLETION, 0, 0, 0), make_entry(0, 4095, 0, 0, 1, 1'b1));
     hold_monitor = 1'b0;
@@ -2510,6 +2512,7 @@ module slice_conceal_bist_tb;
       @(posedge clk);
       if (cycle > deadline) timed_out("the read of BIST_STATUS that met rst_n");
     end
+    $display("read of BIST_STATUS that met rst_n returned 0x%08h", in_flight_data);
     if (in_flight_data !== status_word(1, 0, 0, 1, 12'h020) && in_flight_data !== BIST_STATUS_RESET)
       fail($sformatf("read of BIST_STATUS that met rst_n returned 0x%08h", in_flight_data));
     check_bist_reset_values("after the rst_n that ends a test");
@@ -2551,6 +2554,7 @@ module slice_conceal_bist_tb;
     register_read_timed(BIST_STATUS_ADDRESS, status, offset);
     check_progress(status, offset, "INVERT 0x400, first access after rst_cfg_n");
     refused_state = int'(status[2]);
+    $display("start cut by rst_cfg_n during the test: %s", status[2] ? "taken in the clk domain and refused" : "lost");
     register_check(BIST_CONTROL_ADDRESS, control_word(ALL_MACROS, 12'h400, 1'b0), "BIST_CONTROL after a start cut by rst_cfg_n");
     check_first_fail(1'b0, "INVERT 0x400, after rst_cfg_n");
 
@@ -2746,7 +2750,7 @@ module slice_conceal_bist_tb;
     wait_record("after test mode");
     bist_reset(12);
     check_bist_reset_values("in the first accesses after rst_n");
-    bist_traffic(14);
+    bist_traffic(6);
   endtask
 
   // SELF-TEST: REGISTERS

@@ -2164,8 +2164,8 @@ module slice_conceal_bist_tb;
   endtask
 
   // SELF-TEST: OBSERVATION
-  // The register port's synchronizers may place two accesses a cycle closer or
-  // further apart than their requests, so timing checks allow this many cycles.
+  // The register port's synchronizers can move one access a cycle or two
+  // against another, so the timing checks allow three cycles either way.
   localparam int SYNC_TOLERANCE = 3;
 
   string bist_name = "";
@@ -2191,13 +2191,9 @@ module slice_conceal_bist_tb;
   end
 
   // SELF-TEST: EXPECTED STATE
-  logic [11:0] bist_select = ALL_MACROS;
-  logic [11:0] bist_invert = '0;
   result_t bist_expected;
   longint start_request = 0;
   int refused_state = 0;                // REFUSED expected 0 or 1, or 2 where either may stand
-  longint last_busy = -1;
-  longint first_done = -1;
 
   task automatic register_read_timed(input logic [15:0] address, output logic [31:0] data, output longint offset);
     register_read(address, data);
@@ -2261,8 +2257,6 @@ module slice_conceal_bist_tb;
   endtask
 
   task automatic bist_start(input logic [11:0] select, input logic [11:0] invert, input string label);
-    bist_select = select;
-    bist_invert = invert;
     bist_expected = run_test(select, invert);
     refused_state = 0;
     hold_monitor = 1'b1;
@@ -2306,6 +2300,8 @@ module slice_conceal_bist_tb;
     longint late_poll;
     bit early_made;
     bit late_made;
+    longint last_busy;
+    longint first_done;
     early_poll = start_request + sequence_length() - SYNC_TOLERANCE - 4;
     late_poll = start_request + sequence_length() + RUN_TIME_SLACK + SYNC_TOLERANCE;
     early_made = 1'b0;
@@ -2406,6 +2402,11 @@ module slice_conceal_bist_tb;
     wait_for_tokens(2000);
     wait_cycles(200);
     register_check(STATUS_ADDRESS, 32'h0, "STATUS after the self-test");
+    register_write(PIC_SIZE_ADDRESS, 32'h0000_0608);
+    register_check(PIC_SIZE_ADDRESS, 32'h0000_0608, "PIC_SIZE written after the self-test");
+    register_write(ENTRIES_DISCARDED_ADDRESS, 32'h0000_1234);
+    register_check(ENTRIES_DISCARDED_ADDRESS, 32'h0000_1234, "ENTRIES_DISCARDED written after the self-test");
+    register_write(ENTRIES_DISCARDED_ADDRESS, 32'h0);
     check_counters();
 
     // A start after the test is refused; its fields are stored and the result stays

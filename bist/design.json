@@ -52,10 +52,11 @@
     }
   ],
   "bench": {
-    "top": "slice_conceal_tb",
+    "top": "slice_conceal_bist_tb",
     "files": [
       "tb/conceal_reference.sv",
-      "tb/slice_conceal_tb.sv"
+      "tb/memory_test_reference.sv",
+      "tb/slice_conceal_bist_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -64,17 +65,17 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=case +case=basic_conceal",
-      "+test=case +case=gap_before_loss +seed=2",
-      "+test=case +case=map_corners",
-      "+test=case +case=decoded_then_lost +seed=3",
-      "+test=case +case=tag_rules +seed=4",
-      "+test=core_reset",
-      "+test=cfg_reset +seed=3",
-      "+test=tracker_limits",
-      "+test=deadlines",
-      "+test=registers_and_errors +seed=5",
-      "+test=field_and_map +seed=6"
+      "+test=case +case=basic_conceal +bist=pass",
+      "+test=case +case=gap_before_loss +seed=2 +bist=invert_banks",
+      "+test=case +case=map_corners +bist=invert_maps",
+      "+test=case +case=decoded_then_lost +seed=3 +bist=select",
+      "+test=case +case=tag_rules +seed=4 +bist=test_mode",
+      "+test=core_reset +bist=core_reset",
+      "+test=cfg_reset +seed=3 +bist=cfg_reset",
+      "+test=tracker_limits +bist=refuse_transfer",
+      "+test=deadlines +bist=refuse_state",
+      "+test=registers_and_errors +seed=5 +bist=registers",
+      "+test=field_and_map +seed=6 +bist=abort_restart"
     ]
   },
   "spec": "doc/specification.rst",

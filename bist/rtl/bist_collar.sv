@@ -31,8 +31,19 @@ module bist_collar #(
 
   // ENABLES
   // The reset clears them at once, so a reset during a test takes the macro
-  // back to its functional pins from the reset's assertion.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // back to its functional pins from the reset's assertion. They change only
+  // while the repeater's enable or their own is high, so they stand behind
+  // the collar's gate with the rest.
+  logic collar_clock;
+
+  clock_gate collar_gate (
+    .clk       (clk),
+    .enable    (enable || macro_enable || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (collar_clock)
+  );
+
+  always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin
       macro_enable        <= 1'b0;
       macro_memory_enable <= 1'b0;
@@ -49,17 +60,9 @@ module bist_collar #(
   // ADDRESS AND PATTERN
   // The controller holds A_BIST_EN for three cycles after the last access,
   // so the gate stays open until the last read has been compared.
-  logic       collar_clock;
   logic [1:0] data_bits;                       // odd, even
   logic [1:0] mask_bits;                       // odd, even
   logic [1:0] expected [2];                    // data bits of the access one and two cycles back
-
-  clock_gate collar_gate (
-    .clk       (clk),
-    .enable    (macro_enable || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (collar_clock)
-  );
 
   always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin

@@ -26,8 +26,19 @@ module bist_repeater #(
   input  logic                     fail_in
 );
 
+  // GATE
+  // The enable falls while the gate is still open on its own value.
+  logic repeater_clock;
+
+  clock_gate repeater_gate (
+    .clk       (clk),
+    .enable    (active || enable || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (repeater_clock)
+  );
+
   // ENABLE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge repeater_clock or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
     end else begin
@@ -36,14 +47,6 @@ module bist_repeater #(
   end
 
   // COMMAND AND RESULT
-  logic repeater_clock;
-
-  clock_gate repeater_gate (
-    .clk       (clk),
-    .enable    (active || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (repeater_clock)
-  );
 
   always_ff @(posedge repeater_clock or negedge rst_n) begin
     if (!rst_n) begin

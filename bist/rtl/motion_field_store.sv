@@ -537,6 +537,16 @@ module motion_field_store (
 
     // SELF-TEST COLLARS
     // Each collar sits beside its bank and drives the bank's self-test port.
+    // It compares the bank's read-data register, which loads on test reads
+    // too, and in the ten bit positions of each word that no unit reads
+    // (bits 31 and 29 to 26 of each entry) registers of its own, which load
+    // only in a test, so that those bits cost no power in functional reads.
+    localparam logic [63:0] UNREAD_BITS = 64'hBC00_0000_BC00_0000;
+
+    logic [63:0] unread_data [8];
+    logic [63:0] compare_word [8];
+    logic        unread_clock;
+
     logic [7:0]  collar_enable;
     logic [7:0]  collar_memory_enable;
     logic [7:0]  collar_write_enable;
@@ -566,7 +576,7 @@ module motion_field_store (
             .macro_address       (collar_address[b]),
             .macro_write_data    (collar_write_data[b]),
             .macro_write_mask    (collar_write_mask[b]),
-            .read_word           (bank_data[64 * b +: 64]),
+            .read_word           (compare_word[b]),
             .fail                (bist_fail[b])
         );
     end
@@ -750,6 +760,33 @@ module motion_field_store (
             if (read_done[b] || collar_enable[b]) begin
                 bank_data[64 * b +: 64] <= macro_read[b];
             end
+        end
+    end
+
+    clock_gate unread_gate (
+        .clk       (clk),
+        .enable    ((|collar_enable) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (unread_clock)
+    );
+
+    always_ff @(posedge unread_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int b = 0; b < 8; b++) begin
+                unread_data[b] <= '0;
+            end
+        end else begin
+            for (int b = 0; b < 8; b++) begin
+                if (collar_enable[b]) begin
+                    unread_data[b] <= macro_read[b] & UNREAD_BITS;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < 8; b++) begin
+            compare_word[b] = (bank_data[64 * b +: 64] & ~UNREAD_BITS) | unread_data[b];
         end
     end
 

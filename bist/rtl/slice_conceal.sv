@@ -302,7 +302,17 @@ module slice_conceal (
   assign write_beat_take    = fs_wvalid & fs_wready;
   assign response_take      = fs_bvalid & fs_bready;
 
-  always_ff @(posedge clk or negedge core_reset_n) begin
+  logic transfer_clock;
+
+  clock_gate transfer_gate (
+    .clk       (clk),
+    .enable    (read_address_take || read_beat_take || write_address_take || write_beat_take || response_take
+                || !core_reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (transfer_clock)
+  );
+
+  always_ff @(posedge transfer_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_beats      <= '0;
       write_addresses <= '0;

@@ -1088,3 +1088,5 @@ include lp/checks.mk
 include lp/mutants.mk
 include lp/size.mk
 include bist/measure.mk
+
+include bist/lp_proofs.mk

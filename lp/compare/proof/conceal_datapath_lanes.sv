@@ -1,5 +1,5 @@
-// Proof shell of conceal_datapath at the block's eight lanes, with each held output shown only while its valid is high.
-module conceal_datapath_held (
+// Proof shell of conceal_datapath at the block's eight lanes, since the unit's own default is sixteen.
+module conceal_datapath_lanes (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -42,11 +42,6 @@ module conceal_datapath_held (
 );
 
   // UNIT
-  logic [31:0]  unit_araddr;
-  logic [7:0]   unit_arlen;
-  logic [31:0]  unit_awaddr;
-  logic [127:0] unit_wdata;
-
   conceal_datapath #(
     .LANES (8)
   ) unit (
@@ -73,8 +68,8 @@ module conceal_datapath_held (
     .event_write_error (event_write_error),
     .fs_arvalid        (fs_arvalid),
     .fs_arready        (fs_arready),
-    .fs_araddr         (unit_araddr),
-    .fs_arlen          (unit_arlen),
+    .fs_araddr         (fs_araddr),
+    .fs_arlen          (fs_arlen),
     .fs_rvalid         (fs_rvalid),
     .fs_rready         (fs_rready),
     .fs_rdata          (fs_rdata),
@@ -82,22 +77,13 @@ module conceal_datapath_held (
     .fs_rlast          (fs_rlast),
     .fs_awvalid        (fs_awvalid),
     .fs_awready        (fs_awready),
-    .fs_awaddr         (unit_awaddr),
+    .fs_awaddr         (fs_awaddr),
     .fs_wvalid         (fs_wvalid),
     .fs_wready         (fs_wready),
-    .fs_wdata          (unit_wdata),
+    .fs_wdata          (fs_wdata),
     .fs_bvalid         (fs_bvalid),
     .fs_bready         (fs_bready),
     .fs_bresp          (fs_bresp)
   );
-
-  // QUALIFIED OUTPUTS
-  // The frame store takes an address or a data word only on an edge where
-  // its valid and ready are both high, so each is forced to zero while its
-  // valid is low.
-  assign fs_araddr = unit_araddr & {32{fs_arvalid}};
-  assign fs_arlen  = unit_arlen & {8{fs_arvalid}};
-  assign fs_awaddr = unit_awaddr & {32{fs_awvalid}};
-  assign fs_wdata  = unit_wdata & {128{fs_wvalid}};
 
 endmodule

@@ -1,36 +1,38 @@
 include tools/lp_held_proofs.mk
 
 # HELD OUTPUTS
-# The derivative holds some outputs of the fetch unit, the extrapolator and
-# the datapath between uses, where the functional ECO's show other values,
-# so their unit proofs end unequal there. Each of these units is proved
-# inside a shell from lp/compare/proof that forces every held output to zero
-# while its qualifier is low, and the qualifier itself is compared in every
-# cycle. The consumers read these outputs only under the qualifier:
+# The derivative changes four units whose proofs had not passed: the fetch
+# unit and the extrapolator had ended unequal at outputs that the derivative
+# holds between uses, and the map and the datapath undecided. All four run
+# here through lp-proof-unit-replace, in mode replace after the reset, with
+# a budget of their own, and a run that ends without an answer fails.
 #
-# - fetch_unit: align_* with align_valid (the aligner takes them on valid and
-#   ready), beat_data with beat_valid, store_* with store_valid (the write
-#   unit takes a line only with store_valid), fs_araddr and fs_arlen with
-#   fs_arvalid (the frame store takes an address on valid and ready).
-# - vector_extrapolator: bank b's address with bank_read[b] (the store latches
-#   it only then), wb_* with wb_valid, fetch_* with fetch_valid.
-# - conceal_datapath, at the block's eight lanes: fs_araddr and fs_arlen with
-#   fs_arvalid, fs_awaddr with fs_awvalid, fs_wdata with fs_wvalid.
+# - fetch_unit is proved as it stands. Its difference in mode reset came
+#   from queue entries that no reset sets and that power up apart in the two
+#   units. In mode replace the functional ECO's unit may power up in
+#   whatever state serves, and no output differs.
+# - conceal_datapath is proved at the block's eight lanes, through a shell
+#   that sets the parameter, with every output compared in every cycle.
+# - vector_extrapolator is proved inside a shell that forces each held
+#   output to zero while its qualifier is low, and the qualifier itself is
+#   compared in every cycle. The store latches bank b's address only on an
+#   edge with bank_read[b] high, takes a write-back only with wb_valid and
+#   wb_ready, and the fetch unit takes a request only with fetch_valid and
+#   fetch_ready, so the shell shows bank_address[b] with bank_read[b], wb_*
+#   with wb_valid and fetch_* with fetch_valid.
+# - propagation_map has no held output and is proved as it stands.
 #
-# The map has no held output and is proved as it stands. Every run goes
-# through lp-proof-unit-replace with a budget of its own, and a run that
-# ends without an answer fails. At 4 threads fetch_unit was proved in 12.5 s
-# and conceal_datapath in 113 s, while vector_extrapolator (1,121 s) and
-# propagation_map (1,001 s) used up the budget undecided, so the target
-# fails until they are proved.
+# At 4 threads fetch_unit was proved in 11 s and conceal_datapath in 118 s,
+# while vector_extrapolator (1,121 s) and propagation_map (1,001 s) used up
+# the budget undecided, so the target fails until they are proved.
 LP_HELD_UNITS   ?= fetch_unit vector_extrapolator conceal_datapath propagation_map
-LP_HELD_SHELLS   = fetch_unit vector_extrapolator conceal_datapath
 LP_HELD_THREADS ?= 4
 LP_HELD_BUDGET  ?= 1200
 LP_HELD_DIR      = $(shell readlink -f $(BUILD))/lp_held
 LP_HELD_DESIGN  ?= $(LP_DESIGN)
 
-held_shell_args = $(if $(filter $(1),$(LP_HELD_SHELLS)),'unit_shell=lp/compare/proof/$$(1)_held.sv' 'unit_top=$$(1)_held')
+held_shell      = $(if $(filter vector_extrapolator,$(1)),vector_extrapolator_held,$(if $(filter conceal_datapath,$(1)),conceal_datapath_lanes))
+held_shell_args = $(if $(call held_shell,$(1)),'unit_shell=lp/compare/proof/$(call held_shell,$(1)).sv' 'unit_top=$(call held_shell,$(1))')
 
 lp-proof-held:
 	@[ -n "$(UNIT)" ] || { echo "lp-proof-held: no UNIT given"; exit 1; }
@@ -47,7 +49,7 @@ lp-proofs-held:
 
 # BAD INPUTS
 # Each mutant is the derivative with one clock gate that opens too seldom,
-# so a qualified output differs in a cycle where its consumer takes it: the
+# so an output differs in a cycle where its consumer takes it: the
 # fetch unit's row address no longer steps (fs_araddr while fs_arvalid), and
 # the extrapolator's bank address loads one cycle late (bank_address while
 # bank_read). Each proof must end unequal there, not undecided.
@@ -75,6 +77,6 @@ lp-proofs-held-test:
 	$(call held_mutant,vector_extrapolator,s/((|read_next) || !rst_n)/((|bank_read) || !rst_n)/)
 	$(call held_mutant_run,fetch_unit,fs_araddr)
 	$(call held_mutant_run,vector_extrapolator,bank_address)
-	@echo "lp-proofs-held-test: both mutants found unequal at their qualified outputs"
+	@echo "lp-proofs-held-test: both mutants found unequal, at fs_araddr and bank_address"
 
 .PHONY: lp-proof-held lp-proofs-held lp-proofs-held-test

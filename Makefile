@@ -1090,3 +1090,4 @@ include lp/size.mk
 include bist/measure.mk
 include bist/compare.mk
 include bist/fault.mk
+include bist/lp_proofs.mk

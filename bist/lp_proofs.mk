@@ -80,3 +80,12 @@ lp-proofs-held-test:
 	@echo "lp-proofs-held-test: both mutants found unequal, at fs_araddr and bank_address"
 
 .PHONY: lp-proof-held lp-proofs-held lp-proofs-held-test
+
+# The two units that the held-output proofs settle, as a target that passes
+# while the other two stay listed as undecided.
+LP_HELD_PROVED := fetch_unit conceal_datapath
+
+lp-proofs-held-proved:
+	$(MAKE) --no-print-directory lp-proofs-held LP_HELD_UNITS="$(LP_HELD_PROVED)"
+
+.PHONY: lp-proofs-held-proved

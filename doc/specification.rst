@@ -322,7 +322,7 @@ Test structures
 
 - Full scan: eight chains on ``clk`` and one on ``clk_cfg``, stitched by location after the first global placement. No chain ends on a synchronizer's first stage.
 - Clock gates are ``clock_gate`` wrappers of ``sg13g2_slgcp_1``, opened by ``scan_en``. They gate the range queues, the lanes, the register file and the map counters.
-- The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high.
+- The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high. In the memory BIST derivative the BIST inputs are driven by the self-test's collars, ``A_BIST_CLK`` is on the macro's clock net, and the wrappers hold the BIST enables low in test mode (see below).
 - In the functional-ECO revision each SRAM wrapper drives the macro's ``A_MEN`` from ``enable & ~test_mode``, so no memory is accessed in test mode (see below). The base and ECO revisions enable the memories from functional flops in every mode.
 - Scan ports stand in the RTL with ``scan_out`` tied low; the chains are stitched in the layout.
 - The tester's share on the scan pins is 4 ns of each chain's clock, in both modes, with a minimum of 0.
@@ -382,3 +382,44 @@ We measured before changing anything. ``make power-table-feco`` reads the sign-o
 The derivative's changed modules are complete files in ``lp/rtl/``, named with the unchanged ones by its own design file ``lp/design.json``. Its flow is a variant of its own (``flow/lp``, ``lp/layout.mk``) with its own build folders, so no file that builds route-11, eco-route11 or feco-route11 changes, and ``runs/released_sources.sha256`` covers every flow, constraint and tool file of those three as well as their RTL, design files and benches. The derivative reads the functional-ECO revision's 638 signal pins from its DEF as fixed at the floorplan, with no pin placement, places the twelve macros exactly where that revision has them, which keeps the north and south openings clear, and stitches each scan chain from the west-strip flop nearest its fixed pin.
 
 Its checks of its own: the port comparison with the functional-ECO RTL on every run of both benches, each output at each clock edge and each macro's accesses (``make lp-compare``), proofs of the units that the equivalence check can make (``make lp-proofs-proved``), each reset alone in mid-traffic and from a start with reset low on its final netlist at gate level (``make lp-reset-check-final``), the scan flush, reset from unknown and memory-off checks, and the LEF held to the functional-ECO revision's pins (``make lef-check-lp``). An idle bench of the project's own (tokens and motion-field entries, no loss) gives the no-loss power of both revisions at gate level (``make idle-power-feco``, ``idle-power-lp``).
+
+Memory BIST derivative
+----------------------
+
+The twelve SRAMs of the released revisions have no test access: their BIST ports are tied off, and scan reaches them only through their input and output cones, so a chip could not screen a memory defect (finding B1 of the design review). The derivative ``slice_conceal_bist`` adds a memory built-in self-test to the low-power derivative and keeps the rest of it: function, ports, pins, pin order, outline and the final limits. The chip runs the test from its control processor through the register port, with the registers and rules given in the interface note (Memory self-test). With no test started it behaves at every port and at every functional macro pin as the low-power derivative does, cycle for cycle.
+
+Structure. The changed modules are complete files in ``bist/rtl/``, named with the unchanged ones by ``bist/design.json``. Three modules are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Contents
+   * - ``bist_controller``
+     - ``memory_test``, in the top
+     - The three registers, the start rule, the access sequence (element, address, operation, pattern bits), a six-entry history of the accesses and the fail record
+   * - ``bist_repeater``
+     - ``g_bank_repeater[0..7]``, ``g_map_repeater[0..3]``, in the top
+     - One register stage on each macro's bus, half way between the controller and the macro
+   * - ``bist_collar``
+     - ``store.g_collar[0..7].u_collar``, ``map.g_collar[0..3].u_collar``
+     - The registers that drive the macro's ``A_BIST_*`` pins (enables, address, two data and two mask bits for the even and odd bit positions) and the comparison of the read word with the expected pattern, reduced to one fail bit
+
+Every macro's command passes the controller's command register, its repeater and its collar, and the macro takes it at the end of the third cycle. The read word reaches the read-data register in the next cycle, the collar compares it in the one after, and the fail bit returns through the repeater, so each macro answers six cycles after the command left the controller. The history of those six cycles names the element and address that each returning fail bit belongs to.
+
+The comparison reads the read-data registers that the function uses: the store's ``bank_data`` and the map's read words, which now also load in every cycle in which the collar's ``A_BIST_EN`` is high, with their clock gates opened for it (finding P1). Ten bit positions of each bank word (bits 31 and 29 to 26 of each entry) are read by no unit. They get registers of their own beside the bank, which load only during a test, so that they cost no power in functional reads. No other load is added on the ``A_DOUT`` nets of the 6.42 ns read path, and the functional ``A_*`` pins keep the low-power derivative's logic.
+
+``A_BIST_CLK`` is on the macro's ``A_CLK`` net. The controller raises ``A_BIST_EN`` one idle command ahead of the first access and lowers it three idle commands after the last, so that no access stands next to a change of ``A_BIST_EN``, as the macro requires, and the collar's clock gate, which follows its own ``A_BIST_EN``, stays open until the last comparison. Before it raises ``A_BIST_EN`` the controller waits until the store and the map report no access in flight: after the last release a motion-field entry taken in the release cycle is still written 5 to 7 cycles later, and map updates already in its pipeline still read and write. In test mode each SRAM wrapper holds ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` low with ``test_mode``, as it holds ``A_MEN``, and asserts that none is high. The new registers are scan flops in the existing chains.
+
+Start rule and hold. The frame-store transfers that are outstanding are counted at the top from the AXI4 handshakes (read beats, write addresses and write beats against responses), and a start is refused while any is outstanding or any valid waits for its ready. The hold after a start only blocks writes to ``CONTROL``: with ``ENABLE`` low and no picture unreleased the engine already takes and drops tokens, keeps ``mf_ready`` low and sends nothing, and the next ``rst_n`` clears everything in the ``clk`` domain (finding P4).
+
+Power. Every new register that holds while no test runs stands behind a ``clock_gate`` whose enable is its own activity or its domain's reset: the collars' and repeaters' registers, enable flags included, open on their own enable; the controller's sequence, history and record open while a test runs; the settings on a write to ``BIST_CONTROL``; the transfer counters on a handshake. Only the controller's state, done, refused and held flags and the store's and map's idle flags clock in every cycle. The workload power goal is within 1.0 mW of the low-power derivative's 20.19 mW. All twelve macros under test draw several times the workload's power for the 0.1 ms of a test; the integration notes give the measured figure, and ``SELECT`` lets the chip test the macros in groups.
+
+Floorplan. Pins, pin order, outline and the twelve macro places are the low-power derivative's, read from its final DEF as fixed before placement, and held by the sign-off's ``[frozen]`` table on that DEF. The controller's registers are kept in a 240 x 160 um region at the middle of the band, since the placer otherwise spread them over 2 mm. The collars and repeaters are placed by the placer alone, the collars beside their macros and the repeaters between, so that no self-test bus crosses more than about 1.5 mm without a register: the farthest macros lie about 1.8 mm from the middle.
+
+Timing. The self-test paths are ordinary ``clk`` paths of the ``func`` mode with no exception: controller to repeaters, repeaters to collars, collars to the ``A_BIST_*`` pins through the layout's fanout-8 buffer trees of the data and mask bits, read-data registers to the fail bits, and fail bits back to the controller. The placement, global-route and ECO stages report the worst setup at the slow corner and hold at the fast corner of each group (``3_place_bist_paths.txt``, ``5_global_route_bist_paths.txt`` and the ECO stage's report). In ``shift`` mode every ``A_BIST_*`` enable is held low by ``test_mode``.
+
+Flow. The flow is a variant of the low-power derivative's (``flow/bist``, ``bist/layout.mk``) with its own build folders. No file that builds route-11, eco-route11, feco-route11 or lp-route7 changes, and ``runs/released_lp_sources.sha256`` now covers the low-power derivative's design file, RTL, layout make files and flow variant. The low-power derivative's downsizing stage saved about 0.01 mW for about 1,300 swaps (finding N4), so the derivative has none; its routed layout goes through a scripted ECO stage on the sign-off's extraction that repairs only the violations left, and may change nothing.
+
+Checks of its own: the port and macro comparison with the low-power derivative on all 15 runs of the locked benches (``make bist-compare``), the derivative's main testbench with the self-test runs (finding P2), the fault bench with its own macro model (``make bist-fault-runs``), the self-test on the final netlist at gate level with its cycle count and power, each reset alone on the final netlist, the scan flush, reset from an unknown state and the memory-off shift check with every ``A_BIST_*`` pin, shift power, and the LEF held to the low-power derivative's pins (``make lef-check-bist``).

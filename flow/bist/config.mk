@@ -1,0 +1,23 @@
+# The memory BIST derivative keeps every setting of the low-power derivative
+# but those below. The low-power file is included rather than copied, as that
+# one includes the base's, and it is locked with the released revisions.
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export BIST_FLOW_DIR = $(PROJECT_DIR)/flow/bist
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/bist_synth/slice_conceal.v
+
+# BOUNDARY
+# Pins and macros are those of the low-power derivative's final DEF. The
+# low-power hooks that fix and check them read it under their own name.
+export LP_BOUNDARY_DEF ?= $(PROJECT_DIR)/build/lp/final/slice_conceal.def
+
+include $(PROJECT_DIR)/flow/lp/config.mk
+
+# NEW PATHS
+# The self-test's paths are reported at placement and after global route,
+# setup at the slow corner and hold at the fast one.
+export POST_DETAIL_PLACE_TCL = $(BIST_FLOW_DIR)/place_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BIST_FLOW_DIR)/global_route_report.tcl
+# Each group is {name from to}, with instance or pin patterns.
+export BIST_PATHS ?=

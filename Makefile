@@ -1055,3 +1055,4 @@ include lp/layout.mk
 include lp/checks.mk
 include lp/mutants.mk
 include lp/size.mk
+include bist/layout.mk

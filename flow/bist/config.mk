@@ -19,5 +19,17 @@ include $(PROJECT_DIR)/flow/lp/config.mk
 # setup at the slow corner and hold at the fast one.
 export POST_DETAIL_PLACE_TCL = $(BIST_FLOW_DIR)/place_report.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BIST_FLOW_DIR)/global_route_report.tcl
-# Each group is {name from to}, with instance or pin patterns.
-export BIST_PATHS ?=
+# Each group is {name from to}: the controller, the repeater of each macro
+# in the top, the collar beside each macro, the macros' self-test pins and
+# the read-data registers that the collars compare.
+export BIST_PATHS = \
+  {controller_repeaters memory_test.* g_*_repeater*} \
+  {repeaters_collars g_*_repeater* *u_collar.*} \
+  {collars_address *u_collar.* */A_BIST_ADDR*} \
+  {collars_data *u_collar.* */A_BIST_DIN*} \
+  {collars_mask *u_collar.* */A_BIST_BM*} \
+  {collars_enables *u_collar.* {*/A_BIST_MEN */A_BIST_WEN */A_BIST_REN}} \
+  {read_data_fail {store.bank_data* map.map_read_word*} *u_collar.fail*} \
+  {fail_repeaters *u_collar.fail* g_*_repeater*} \
+  {repeaters_controller g_*_repeater* memory_test.*}
+

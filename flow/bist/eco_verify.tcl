@@ -12,3 +12,7 @@ if { [llength $misses] > 0 } {
 }
 puts $::report "\nPASS: every limit kept"
 close $::report
+
+# NEW PATHS
+source $::env(BIST_FLOW_DIR)/paths.tcl
+bist_paths $::env(BIST_ECO_DIR)/bist_paths.txt "self-test paths of the final layout, extracted as the sign-off extracts"

@@ -1,12 +1,23 @@
 # NEW PATHS
-# Each group of BIST_PATHS is {name from to}, with instance patterns or, where
-# a pattern holds a slash, pin patterns. The worst setup path at the slow
-# corner and the worst hold path at the fast one are reported for each.
-proc bist_objects { pattern } {
-  if { [string first "/" $pattern] >= 0 } {
-    return [get_pins -quiet $pattern]
+# Each group of BIST_PATHS is {name from to}, where from and to are lists of
+# instance patterns, of which the registers count: their clock pins as
+# starts, their D pins as ends. A pattern that holds a slash names pins. The
+# worst setup path at the slow corner and the worst hold path at the fast
+# one are reported for each group.
+proc bist_objects { patterns pin } {
+  set found {}
+  foreach pattern $patterns {
+    if { [string first "/" $pattern] >= 0 } {
+      lappend found {*}[get_pins -quiet $pattern]
+      continue
+    }
+    foreach object [get_pins -quiet $pattern/$pin] {
+      if { [string match sg13g2_sdf* [get_property [get_property $object instance] ref_name]] } {
+        lappend found $object
+      }
+    }
   }
-  return [get_cells -quiet $pattern]
+  return $found
 }
 
 proc bist_worst { delay corner from to } {
@@ -26,8 +37,8 @@ proc bist_paths { file title } {
   puts $out [format "%-22s %6s %6s %10s %10s  %s" group starts ends "setup slow" "hold fast" "worst setup and hold paths"]
   foreach group $::env(BIST_PATHS) {
     lassign $group name from_pattern to_pattern
-    set from [bist_objects $from_pattern]
-    set to [bist_objects $to_pattern]
+    set from [bist_objects $from_pattern CLK]
+    set to [bist_objects $to_pattern D]
     if { [llength $from] == 0 || [llength $to] == 0 } {
       puts $out [format "%-22s no match: %d for %s, %d for %s" $name [llength $from] $from_pattern \
         [llength $to] $to_pattern]
@@ -39,7 +50,10 @@ proc bist_paths { file title } {
       puts $out [format "%-22s %6d %6d no timed path" $name [llength $from] [llength $to]]
       continue
     }
-    puts $out [format "%-22s %6d %6d %10.3f %10.3f  %s -> %s" $name [llength $from] $setup_ends $setup $hold \
+    if { $hold != "" } {
+      set hold [format "%.3f" $hold]
+    }
+    puts $out [format "%-22s %6d %6d %10.3f %10s  %s -> %s" $name [llength $from] $setup_ends $setup $hold \
       $setup_start $setup_end]
     puts $out [format "%-22s %6s %6s %10s %10s  %s -> %s" "" "" "" "" "" $hold_start $hold_end]
   }

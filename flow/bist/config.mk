@@ -14,6 +14,15 @@ export LP_BOUNDARY_DEF ?= $(PROJECT_DIR)/build/lp/final/slice_conceal.def
 
 include $(PROJECT_DIR)/flow/lp/config.mk
 
+# CONTROLLER
+# Its registers are kept in a box of this width and height, in um, at the
+# middle of the core. Its named cells take about 12,000 um2. A box of 200 x
+# 130 um left setup at -2.13 ns after placement, against -0.54 ns with this
+# one (bist-route3 and bist-route2).
+export POST_MACRO_PLACE_TCL = $(BIST_FLOW_DIR)/regions.tcl
+export BIST_CONTROLLER      = memory_test.*
+export BIST_CONTROLLER_BOX  = 240 160
+
 # NEW PATHS
 # The self-test's paths are reported at placement and after global route,
 # setup at the slow corner and hold at the fast one.
@@ -33,3 +42,7 @@ export BIST_PATHS = \
   {fail_repeaters *u_collar.fail* g_*_repeater*} \
   {repeaters_controller g_*_repeater* memory_test.*}
 
+# CHAIN ENDS
+# Placement repair is the low-power derivative's, and each chain end then
+# moves to its fixed pin.
+export POST_RESIZE_TCL = $(BIST_FLOW_DIR)/place_repair.tcl

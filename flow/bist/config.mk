@@ -46,3 +46,7 @@ export BIST_PATHS = \
 # Placement repair is the low-power derivative's, and each chain end then
 # moves to its fixed pin.
 export POST_RESIZE_TCL = $(BIST_FLOW_DIR)/place_repair.tcl
+
+# ECO STAGE
+# The buffer that the stage puts beside a clock pin over the clock's limit
+export BIST_ECO_CLOCK_BUFFER = sg13g2_buf_4

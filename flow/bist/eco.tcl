@@ -9,6 +9,8 @@ set setup_margin 0.02  ;# ns
 eco_load $::env(BIST_ECO_IN) $::env(BIST_ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set input_cells [cell_places]
+set input_nets [net_pins]
 
 set ::report [open $::env(BIST_ECO_DIR)/eco.txt w]
 puts $::report "input $::env(BIST_ECO_IN)"
@@ -24,8 +26,6 @@ if { [llength $misses] == 0 } {
   # The gaps are filled anew after routing, since the router's antenna repair
   # may put diodes where the old fillers stood.
   remove_fillers
-  set input_cells [cell_places]
-  set input_nets [net_pins]
 
   # REPAIR
   # Every edit up to legalization is recorded by the global router, which
@@ -33,13 +33,43 @@ if { [llength $misses] == 0 } {
   source $::env(FASTROUTE_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
-  if { [llength [dict get $before misses]] > 0 } {
+
+  # A register or clock gate pin over the clock's limit gets a buffer of its
+  # own beside it, since the tree's wire, not its driver, is what is slow: in
+  # bist-route4 a clock gate on a root net of 2 mm read 156 ps at typical
+  # behind an sg13g2_buf_16. The buffer's input is a tree pin, held to the
+  # data limit like every other.
+  set clock_buffers 0
+  foreach miss [dict get $before misses] {
+    lassign $miss corner kind pin limit value
+    if { $kind != "slew" || abs($limit - $::eco_clock_limit) > 1e-6 } {
+      continue
+    }
+    set sink [get_pins -quiet $pin]
+    if { [llength $sink] != 1 } {
+      error "clock pin $pin of the slew report is not found"
+    }
+    set inst [$block findInst [get_full_name [get_property $sink instance]]]
+    incr clock_buffers
+    insert_buffer -load_pins $sink -buffer_cell $::env(BIST_ECO_CLOCK_BUFFER) \
+      -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
+      -buffer_name bist_eco_clock_buffer_$clock_buffers -net_name bist_eco_clock_net_$clock_buffers
+    # The tool appends a number to the net's name, so the net is found at the pin.
+    set net [[$inst findITerm [get_property $sink lib_pin_name]] getNet]
+    $net setSigType CLOCK
+    puts $::report "  clock pin $pin: buffer on [$net getName]"
+  }
+  if { [llength [dict get $before misses]] > $clock_buffers } {
     repair_design -slew_margin $slew_margin
   }
-  if { [lsearch -glob $misses "* setup slack *"] >= 0 } {
+
+  # Timing is judged again after those repairs, since a clock pin's buffer
+  # delays its registers.
+  set timing_misses [eco_misses [limit_figures "after the clock pin and slew repairs, estimates on the changed nets"]]
+  if { [lsearch -glob $timing_misses "* setup slack *"] >= 0 } {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
-  if { [lsearch -glob $misses "* hold slack *"] >= 0 } {
+  if { [lsearch -glob $timing_misses "* hold slack *"] >= 0 } {
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$::env(BIST_ECO_HOLD_REPAIR)
   }
 

@@ -135,7 +135,23 @@ $(BIST_FILLED_DB): $(BIST_ROUTED_DEF)
 # extracted again and must keep every limit.
 BIST_ECO_DIR := $(BIST_DIR)/eco
 BIST_ECO_DB  := $(BIST_ECO_DIR)/result/eco.odb
-BIST_ECO_ENV  = REVISION=eco BIST_ECO_DIR=$(abspath $(BIST_ECO_DIR)) BIST_ECO_OUT=$(abspath $(BIST_ECO_DB))
+
+# $(1) the stage's folder, $(2) settings of a fault for its test
+define bist_eco_stage
+	rm -rf $(1)
+	mkdir -p $(1)/result
+	$(2) REVISION=eco BIST_ECO_DIR=$(abspath $(1)) BIST_ECO_OUT=$(abspath $(1))/result/eco.odb \
+	  BIST_ECO_IN=$(abspath $(BIST_FILLED_DB)) BIST_ECO_SPEF=$(abspath $(BIST_FILLED_SPEF)) BIST_ECO_HOLD_REPAIR="$(ECO_HOLD_REPAIR)" \
+	  $(BIST_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/bist/eco.tcl) RUN_LOG_NAME_STEM=5_4_$(notdir $(1)) > $(1)/eco.log 2>&1 \
+	  || { tail -20 $(1)/eco.log; rm -f $(1)/result/eco.odb; exit 1; }
+	EXTRACT_LEFS="$(PLACED_LEFS)" EXTRACT_DEF=$(abspath $(1))/eco.def EXTRACT_STEM=$(abspath $(1))/eco \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules openroad -no_init -threads $(BIST_THREADS) -exit flow/lp/size_extract.tcl \
+	  > $(1)/extract.log 2>&1 || { tail -20 $(1)/extract.log; rm -f $(1)/result/eco.odb; exit 1; }
+	REVISION=eco BIST_ECO_DIR=$(abspath $(1)) BIST_ECO_OUT=$(abspath $(1))/result/eco.odb BIST_ECO_SPEF=$(abspath $(1))/eco \
+	  $(BIST_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/bist/eco_verify.tcl) RUN_LOG_NAME_STEM=5_5_$(notdir $(1))_verify \
+	  > $(1)/verify.log 2>&1 || { tail -20 $(1)/eco.txt; mv $(1)/result/eco.odb $(1)/failed.odb; exit 1; }
+	@cat $(1)/eco.txt
+endef
 
 $(STAMP_DIR)/bist_eco.sha256: $(BIST_FILLED_DB) FORCE
 	@$(call update_stamp,$(BIST_FILLED_DB) $(addprefix $(BIST_FILLED_SPEF)_,$(addsuffix .spef,slow typ fast)) $(SDC_FILES) \
@@ -144,18 +160,27 @@ $(STAMP_DIR)/bist_eco.sha256: $(BIST_FILLED_DB) FORCE
 bist-eco: $(BIST_ECO_DB)
 
 $(BIST_ECO_DB): $(STAMP_DIR)/bist_eco.sha256
-	rm -rf $(BIST_ECO_DIR)
-	mkdir -p $(dir $@)
-	$(BIST_ECO_ENV) BIST_ECO_IN=$(abspath $(BIST_FILLED_DB)) BIST_ECO_SPEF=$(abspath $(BIST_FILLED_SPEF)) \
-	  BIST_ECO_HOLD_REPAIR="$(ECO_HOLD_REPAIR)" $(BIST_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/bist/eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco > $(BIST_ECO_DIR)/eco.log 2>&1 || { tail -20 $(BIST_ECO_DIR)/eco.log; rm -f $@; exit 1; }
-	EXTRACT_LEFS="$(PLACED_LEFS)" EXTRACT_DEF=$(abspath $(BIST_ECO_DIR))/eco.def EXTRACT_STEM=$(abspath $(BIST_ECO_DIR))/eco \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules openroad -no_init -threads $(BIST_THREADS) -exit flow/lp/size_extract.tcl \
-	  > $(BIST_ECO_DIR)/extract.log 2>&1 || { tail -20 $(BIST_ECO_DIR)/extract.log; rm -f $@; exit 1; }
-	$(BIST_ECO_ENV) BIST_ECO_SPEF=$(abspath $(BIST_ECO_DIR))/eco $(BIST_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/bist/eco_verify.tcl) \
-	  RUN_LOG_NAME_STEM=5_5_eco_verify > $(BIST_ECO_DIR)/verify.log 2>&1 \
-	  || { tail -20 $(BIST_ECO_DIR)/eco.txt; mv $@ $(BIST_ECO_DIR)/failed.odb; exit 1; }
-	@cat $(BIST_ECO_DIR)/eco.txt
+	$(call bist_eco_stage,$(BIST_ECO_DIR))
+
+# The -test target runs the stage into folders of its own, once with the
+# buffers of the three longest signal nets swapped to sg13g2_buf_1 in its
+# input, which it must repair, and once with them swapped in its result,
+# which its final check must refuse on the new extraction.
+BIST_ECO_TEST := $(BIST_DIR)/eco_test
+
+bist-eco-stage:
+	$(call bist_eco_stage,$(BIST_ECO_STAGE_DIR),$(BIST_ECO_FAULT))
+
+bist-eco-test: $(BIST_ECO_DB)
+	mkdir -p $(BIST_ECO_TEST)
+	$(MAKE) --no-print-directory bist-eco-stage BIST_ECO_STAGE_DIR=$(BIST_ECO_TEST)/repaired \
+	  BIST_ECO_FAULT="BIST_ECO_WEAKEN_INPUT=3" > $(BIST_ECO_TEST)/repaired.log 2>&1 || { tail -20 $(BIST_ECO_TEST)/repaired.log; exit 1; }
+	grep "^misses to repair: " $(BIST_ECO_TEST)/repaired/eco.txt
+	grep -x "PASS: every limit kept" $(BIST_ECO_TEST)/repaired/eco.txt
+	! $(MAKE) --no-print-directory bist-eco-stage BIST_ECO_STAGE_DIR=$(BIST_ECO_TEST)/refused \
+	  BIST_ECO_FAULT="BIST_ECO_WEAKEN_RESULT=3" > $(BIST_ECO_TEST)/refused.log 2>&1
+	grep "^FAIL: .*slew" $(BIST_ECO_TEST)/refused/eco.txt
+	@echo "bist-eco-test: the weakened input was repaired and the weakened result refused"
 
 # FINAL REPORT AND GDS
 # The ECO stage's database takes the place of the flow's filled one, and the
@@ -183,7 +208,7 @@ $(BIST_GDS): $(STAMP_DIR)/bist_final.sha256
 	cp $(BIST_RESULTS)/6_final.gds $@
 	@cat $(BIST_REPORTS)/6_final_summary.txt $(BIST_REPORTS)/6_final_eco_forecast.txt
 
-.PHONY: bist bist-synth bist-place bist-grt bist-route bist-eco
+.PHONY: bist bist-synth bist-place bist-grt bist-route bist-eco bist-eco-stage bist-eco-test
 
 # VIEWS
 BIST_VIEWS_DIR := $(BUILD)/views_bist

@@ -14,6 +14,9 @@ set input_nets [net_pins]
 
 set ::report [open $::env(BIST_ECO_DIR)/eco.txt w]
 puts $::report "input $::env(BIST_ECO_IN)"
+if { [info exists ::env(BIST_ECO_WEAKEN_INPUT)] } {
+  eco_weaken $::env(BIST_ECO_WEAKEN_INPUT)
+}
 set before [limit_figures "before, extracted as the sign-off extracts"]
 set misses [eco_misses $before]
 
@@ -163,6 +166,10 @@ if { [llength $misses] == 0 } {
   filler_placement -prefix BIST_ECO_FILL_ $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+}
+
+if { [info exists ::env(BIST_ECO_WEAKEN_RESULT)] } {
+  eco_weaken $::env(BIST_ECO_WEAKEN_RESULT)
 }
 
 # RESULT

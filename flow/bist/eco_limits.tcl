@@ -46,3 +46,37 @@ proc eco_misses { figures } {
   }
   return $misses
 }
+
+# FAULTS
+# For the stage's own test: the buffers that drive the longest signal nets
+# are swapped to the weakest one, and their names go into the report.
+proc eco_weaken { count } {
+  set block [ord::get_db_block]
+  set lengths {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size == 1 } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    lappend lengths [list $length $inst]
+  }
+  set weakest [[ord::get_db] findMaster sg13g2_buf_1]
+  foreach entry [lrange [lsort -integer -decreasing -index 0 $lengths] 0 [expr { $count - 1 }]] {
+    lassign $entry length inst
+    puts $::report [format "  fault: %s %s -> sg13g2_buf_1, net of %.0f um" [$inst getName] \
+      [[$inst getMaster] getName] [ord::dbu_to_microns $length]]
+    $inst swapMaster $weakest
+  }
+}

@@ -38,7 +38,7 @@ export BIST_PATHS = \
   {collars_data *u_collar.* */A_BIST_DIN*} \
   {collars_mask *u_collar.* */A_BIST_BM*} \
   {collars_enables *u_collar.* {*/A_BIST_MEN */A_BIST_WEN */A_BIST_REN}} \
-  {read_data_fail {store.bank_data* map.map_read_word*} *u_collar.fail*} \
+  {read_data_fail {store.bank_data* store.unread_data* map.map_read_word*} *u_collar.fail*} \
   {fail_repeaters *u_collar.fail* g_*_repeater*} \
   {repeaters_controller g_*_repeater* memory_test.*}
 
@@ -47,6 +47,9 @@ export BIST_PATHS = \
 # moves to its fixed pin.
 export POST_RESIZE_TCL = $(BIST_FLOW_DIR)/place_repair.tcl
 
-# ECO STAGE
-# The buffer that the stage puts beside a clock pin over the clock's limit
-export BIST_ECO_CLOCK_BUFFER = sg13g2_buf_4
+# CLOCK GATES
+# A clock gate over the tree's slew aim gets a buffer beside its clock pin
+# after the tree is built, and the ECO stage does the same for any clock pin
+# that the sign-off's extraction still reads over the limit.
+export POST_CTS_TCL          = $(BIST_FLOW_DIR)/cts.tcl
+export BIST_CLOCK_PIN_BUFFER = sg13g2_buf_4

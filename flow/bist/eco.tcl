@@ -52,9 +52,9 @@ if { [llength $misses] == 0 } {
     if { [llength $sink] != 1 } {
       error "clock pin $pin of the slew report is not found"
     }
-    set inst [$block findInst [get_full_name [get_property $sink instance]]]
+    set inst [sta::sta_to_db_inst [get_property $sink instance]]
     incr clock_buffers
-    insert_buffer -load_pins $sink -buffer_cell $::env(BIST_ECO_CLOCK_BUFFER) \
+    insert_buffer -load_pins $sink -buffer_cell $::env(BIST_CLOCK_PIN_BUFFER) \
       -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
       -buffer_name bist_eco_clock_buffer_$clock_buffers -net_name bist_eco_clock_net_$clock_buffers
     # The tool appends a number to the net's name, so the net is found at the pin.

@@ -1087,6 +1087,7 @@ include lp/layout.mk
 include lp/checks.mk
 include lp/mutants.mk
 include lp/size.mk
+include bist/layout.mk
 include bist/measure.mk
 include bist/compare.mk
 include bist/fault.mk

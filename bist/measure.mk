@@ -36,3 +36,8 @@ shift-power-lp: memory-off-check-lp
 	@cat $(LP_DIR)/shift_power.txt
 
 .PHONY: shift-power-lp
+
+shift-paths-bist: $(BIST_GDS)
+	$(call shift_path_sessions,$(BIST_FINAL_RESULTS),$(SHIFT_PATHS_DIR)/bist)
+
+.PHONY: shift-paths-bist

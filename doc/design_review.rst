@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (T1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Release 1.1 as delivered was then read from the repository (README, records, the functional ECO's RTL, stage scripts and configuration, with nothing run), which gave L1 to L4, and the plan of the low-power derivative of release 1.2 was read against the delivered RTL, benches, flow scripts and sign-off files, which gave M1 to M5. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
+The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (T1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Release 1.1 as delivered was then read from the repository (README, records, the functional ECO's RTL, stage scripts and configuration, with nothing run), which gave L1 to L4, and the plan of the low-power derivative of release 1.2 was read against the delivered RTL, benches, flow scripts and sign-off files, which gave M1 to M5. Release 1.2 as delivered was read from the repository (README, release record, the derivative's changed modules, design file, configuration, flow folder, run records and layout picture, with nothing run), which gave N1 to N5. Its open items led to the second RTL change, the memory BIST derivative of release 1.3 (B1), whose plan was read against the low-power derivative's RTL, the locked bench, the flow and the SRAM macro's datasheet, model, LEF and Liberty, which gave P1 to P4. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,53 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - high
      - The derivative's flow is a variant of its own (``flow/lp``, ``lp/layout.mk``, build folders of its own). The released checksums cover every flow, constraint and tool file that builds the released revisions.
      - ``make released-check`` and ``released-check-test`` in CI; ``make freeze-check`` and ``handoff-check`` in the release run
+   * - B1
+     - No revision has memory test access: the twelve SRAMs' BIST ports are tied off and scan reaches them only through 2,591 cells of input and output cones, so a chip built with any revision can't screen a memory defect.
+     - high
+     - The memory BIST derivative ``slice_conceal_bist``: March C- on two backgrounds and a bit-mask element on all twelve macros, run from the register port, in place of the low-power derivative.
+     - ``make bist-fault-runs`` (five fault kinds in a macro of each size, each named with its macro, element and address); the derivative's main testbench; ``make bist-gate-test`` on the final netlist
+   * - N1
+     - The low-power derivative's shift-mode setup slack fell from +1.914 to +0.785 ns at slow, its worst path was not read, and its ``clk_cfg`` insertion rose from 0.39 to 0.76 ns.
+     - medium
+     - Read the worst shift paths and both clocks' insertion. The shift slack is set by the ``rst_n`` recovery bound of 8.333 ns from the pin, which in test mode bypasses the reset synchronizer and reaches every flop through about 25 repair buffers (6.9 ns in lp-route7, 4.9 ns in feco-route11); the ``clk_cfg`` insertion by the register port's new clock gate with two buffer levels behind it. Neither misses a limit, so the tree is left as built.
+     - ``make shift-paths-lp``, ``shift-paths-feco`` and ``shift-paths-bist`` (worst paths of both modes and each clock's insertion at slow); the record of the memory BIST derivative
+   * - N2
+     - Four of the low-power derivative's changed units were not proved: the fetch unit and the extrapolator ended unequal at outputs held between uses, the map and the datapath undecided.
+     - medium
+     - Prove after reset in the equivalence check's replace mode, with held outputs shown only while their consumer takes them. The fetch unit (7.7 s) and the datapath at eight lanes (77 s) are proved; the extrapolator and the map stay undecided at 1,200 s and remain listed.
+     - ``make lp-proofs-held-proved``, ``lp-proofs-held`` (fails, listing the two undecided units) and ``lp-proofs-held-test``
+   * - N3
+     - The low-power derivative's shift power was not measured; its gates open with ``scan_en``.
+     - medium
+     - Measure it from its memory-off run's activity: 26.10 mW at typical, against the functional ECO's 26.61 mW.
+     - ``make shift-power-lp``; ``shift-power-bist`` for the memory BIST derivative
+   * - N4
+     - The downsizing stage swapped about 1,300 cells for about 0.01 mW, each swap a new slew and hold case.
+     - low
+     - The memory BIST derivative has no downsizing stage: on lp-route5 it saved 0.009 mW and cost 0.234 ns of setup. A scripted ECO stage on the sign-off's extraction repairs only what misses.
+     - ``bist/layout.mk`` (the decision and its figures); ``make bist-eco-test``
+   * - N5
+     - CI time rose from 903 to 1,550 s and the cause was not read.
+     - low
+     - ``make test`` prints each group's time. The low-power derivative's group (389 s) and the mutant group (786 s) were the largest in a run on a loaded machine; the groups now run in three lanes side by side.
+     - The CI log of each landing (``make test: GROUP took N s``); the release 1.3 record
+   * - P1
+     - Test reads never reach the register that the comparison uses: the store's ``bank_data`` and the map's read word load only on functional reads, behind gates opened by the same signal, and synthesis kept only 432 of the 512 ``bank_data`` bits, so every fail bit would set on good macros.
+     - high
+     - The read-data registers and their gates also load while the collar's ``A_BIST_EN`` is high; the ten bit positions of each bank word that no unit reads get registers of their own, which load only in a test.
+     - The clean self-test run on all twelve macros in the main testbench (``+bist=pass``), in ``make bist-fault-runs`` and at gate level (``make bist-gate-test``); the fault ``bank3_coupling_flip``, which fails on bit 63, a bit that no unit reads
+   * - P2
+     - No run that the release counts starts a test: the release bars count only the main bench, whose twelve runs are used, so every mutant in the controller, comparison or status survives.
+     - high
+     - A main bench of the derivative's own that keeps every check of the locked main bench and adds the self-test runs within twelve, with the inverted expected data on each macro so that each fail path shows on good memories.
+     - The derivative's coverage and mutants in the sign-off (lines 99.5%, branches 96.7%, 2 of 30 and 4 of 20 survivors at the first landing); its release run
+   * - P3
+     - A derivative marker in ``STATUS`` fails the register test, which requires ``STATUS`` to read 0 after ``rst_n``, after an all-ones write and before the first picture.
+     - high
+     - ``ID`` and ``STATUS`` read as in the low-power derivative; the marker is the constant field [31:24] = 0xB1 of ``BIST_STATUS``.
+     - The locked bench's register and reset runs on the derivative (``make bist-compare``, 15 runs equal to the low-power derivative); ``bist-compare-test`` finds the marker put into ``STATUS``
+   * - P4
+     - Ending a test with a partial clear leaves stale state: the tracker's stored display-start pulses would declare rows missing at once on the next picture.
+     - medium-high
+     - From its start the test holds the engine until the next ``rst_n``, which clears the whole ``clk`` domain; writes to ``CONTROL`` are ignored meanwhile.
+     - Main testbench runs ``+bist=pass`` and ``+bist=core_reset`` (traffic after the ``rst_n`` that ends the hold, ``ENABLE`` writes ignored while held)

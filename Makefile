@@ -42,10 +42,10 @@ update_stamp = mkdir -p $(@D) && cat $(1) > /dev/null && \
 # that their changes restart the layout at the clock tree.
 ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
 
-# The scripts of the ECO, the functional ECO and the low-power derivative lie
+# The scripts of the ECO, the functional ECO and the two derivatives lie
 # in folders of their own under flow, which are no inputs of the base layout.
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco flow/feco flow/lp,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco flow/feco flow/lp flow/bist,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
 ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/config.mk flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
 EQUIV_INPUTS  = $(RESULTS)/3_5_place_dp.v $(RTL_COPY) $(EQUIV_TEMPLATE) tools/tools.mk
 
@@ -245,27 +245,33 @@ FECO_VIEWS_DIR := $(BUILD)/views_feco
 # committed, so their checksums are kept in runs/.
 HANDOFF_SUMS := runs/handoff.sha256
 
-# $(1) the base, ECO, functional ECO and derivative view folders, in that order
+# $(1) the base, ECO, functional ECO and two derivatives' view folders, in that order
 handoff_sums = { echo "\# written by make views-record"; \
   echo "\# GDS: sha256 with the write dates of the library and its structures blanked (scripts/gds_sum.py)"; \
   python3 scripts/gds_sum.py $(addsuffix /$(TOP).gds,$(1)) || exit 1; \
   echo "\# netlist, SPEF and text views: sha256"; \
   sha256sum $(foreach folder,$(1),$(addprefix $(folder)/$(TOP).,v spef)) \
-    $(foreach revision,base eco feco lp,$(addprefix views/$(revision)/,$(TEXT_VIEWS))); }
+    $(foreach revision,base eco feco lp bist,$(addprefix views/$(revision)/,$(TEXT_VIEWS))); }
 
 LP_VIEWS_DIR := $(BUILD)/views_lp
 LP_DIR       := $(BUILD)/lp
 LP_FINAL     := $(LP_DIR)/final
 LP_GDS       := $(LP_FINAL)/$(TOP).gds
-VIEW_FOLDERS  = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR) $(LP_VIEWS_DIR)
+BIST_VIEWS_DIR := $(BUILD)/views_bist
+BIST_DIR       := $(BUILD)/bist
+BIST_FINAL     := $(BIST_DIR)/final
+BIST_GDS       := $(BIST_FINAL)/$(TOP).gds
+VIEW_FOLDERS  = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR) $(LP_VIEWS_DIR) $(BIST_VIEWS_DIR)
 
-views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef
-	rm -rf views/base views/eco views/feco views/lp
-	mkdir -p views/base views/eco views/feco views/lp
+views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef \
+  $(BIST_VIEWS_DIR)/$(TOP).lef
+	rm -rf views/base views/eco views/feco views/lp views/bist
+	mkdir -p views/base views/eco views/feco views/lp views/bist
 	cp $(addprefix $(VIEWS_DIR)/,$(TEXT_VIEWS)) views/base/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/eco/
 	cp $(addprefix $(FECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/feco/
 	cp $(addprefix $(LP_VIEWS_DIR)/,$(TEXT_VIEWS)) views/lp/
+	cp $(addprefix $(BIST_VIEWS_DIR)/,$(TEXT_VIEWS)) views/bist/
 	$(call handoff_sums,$(VIEW_FOLDERS)) > $(HANDOFF_SUMS)
 
 # The views just built against the recorded sums: the GDS files by their sums
@@ -279,7 +285,8 @@ handoff_check = mkdir -p $(2) && grep '\.gds$$' $(1) > $(2)/gds_recorded.sha256 
   diff $(2)/gds_recorded.sha256 $(2)/gds_built.sha256 && \
   grep -v '^\#' $(1) | grep -v '\.gds$$' | sha256sum --check --strict --quiet
 
-handoff-check: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef
+handoff-check: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef \
+  $(BIST_VIEWS_DIR)/$(TOP).lef
 	$(call handoff_check,$(HANDOFF_SUMS),$(HANDOFF_TEST)/built)
 	@echo "handoff-check: $$(grep -vc '^#' $(HANDOFF_SUMS)) views have the recorded checksums"
 
@@ -895,16 +902,38 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
   memory-cones memory-cones-test
 	@echo "ci-layout: 16 passed, 0 failed"
 
-# Each group runs in a make of its own and prints its time, so that the CI
-# log shows where the time goes.
-CI_GROUPS = model-test bench bench-feco ci-lp ci-mutants ci-flow ci-layout
+# The groups run in three lanes side by side, which share no build folder:
+# the benches through the sign-off with the memory BIST derivative's checks,
+# the layout of the base revision, and the low-power derivative's and the
+# mutants' own checks. Each group runs in a make of its own and prints its
+# time, so that the CI log shows where the time goes. The lanes take about
+# 6, 8 and 3 threads of the machine's 15.
+CI_LANE_BENCH  = model-test bench bench-feco ci-bist
+CI_LANE_LAYOUT = ci-flow ci-layout
+CI_LANE_OWN    = ci-lp ci-mutants
 
-test:
-	@for group in $(CI_GROUPS); do \
+ci_lane = for group in $(1); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$group || { echo "make test: $$group failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  $(MAKE) --no-print-directory -j 1 $$group $(2) > $(BUILD)/ci_$$group.log 2>&1; status=$$?; \
+	  cat $(BUILD)/ci_$$group.log; \
+	  if [ $$status -ne 0 ]; then echo "make test: $$group failed after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
 	  echo "make test: $$group took $$(( $$(date +%s) - start )) s"; \
 	done
+
+ci-lane-bench:
+	@mkdir -p $(BUILD) && $(call ci_lane,$(CI_LANE_BENCH),BENCH_THREADS=6)
+
+ci-lane-layout:
+	@mkdir -p $(BUILD) && $(call ci_lane,$(CI_LANE_LAYOUT),)
+
+ci-lane-own:
+	@mkdir -p $(BUILD) && $(call ci_lane,$(CI_LANE_OWN),BENCH_THREADS=3)
+
+test:
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j 3 ci-lane-bench ci-lane-layout ci-lane-own; status=$$?; \
+	  echo "make test: status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: ci-lane-bench ci-lane-layout ci-lane-own
 
 # MUTANT PROOFS
 # Each patch in tests/mutants puts one surviving mutant of the sign-off's draw
@@ -1092,3 +1121,4 @@ include bist/measure.mk
 include bist/compare.mk
 include bist/fault.mk
 include bist/lp_proofs.mk
+include bist/ci.mk

@@ -10,9 +10,6 @@ BIST_DESIGN     ?= bist/design.json
 BIST_THREADS    ?= 8
 BIST_SYNTH_DIR  := $(BUILD)/bist_synth
 BIST_LAYOUT_DIR := $(BUILD)/bist_layout
-BIST_DIR        := $(BUILD)/bist
-BIST_FINAL      := $(BIST_DIR)/final
-BIST_GDS        := $(BIST_FINAL)/$(TOP).gds
 BIST_RESULTS    := $(abspath $(BIST_LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/bist
 BIST_REPORTS    := $(abspath $(BIST_LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/bist
 BIST_LOGS       := $(abspath $(BIST_LAYOUT_DIR))/logs/ihp-sg13g2/$(TOP)/bist
@@ -211,8 +208,7 @@ $(BIST_GDS): $(STAMP_DIR)/bist_final.sha256
 .PHONY: bist bist-synth bist-place bist-grt bist-route bist-eco bist-eco-stage bist-eco-test
 
 # VIEWS
-BIST_VIEWS_DIR := $(BUILD)/views_bist
-BIST_RUN       ?= bist-route1
+BIST_RUN       ?= bist-route6
 
 views-bist: $(BIST_VIEWS_DIR)/$(TOP).lef
 

@@ -267,6 +267,36 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0 (router)
      - 1.055
      - :doc:`lp_route`
+   * - bist-route0
+     - low-power RTL in the memory BIST derivative's flow
+     - GDS
+     - 63,772
+     - +0.524 / 0
+     - +0.063
+     - 3 tracks
+     - 0 (router)
+     - not read
+     - :doc:`bist_route`
+   * - bist-route4
+     - self-test RTL f9b0269, controller region, chain ends at their pins
+     - GDS, sign-off timing, layout and power groups
+     - 66,316
+     - +0.785 / 0 (sign-off)
+     - +0.043 (sign-off)
+     - 5 gcell edges
+     - 0 (router)
+     - not read
+     - :doc:`bist_route`
+   * - bist-route6
+     - RTL a4b8c9d, buffers beside slow clock gates after the tree
+     - GDS, sign-off timing, layout and power groups
+     - 67,523
+     - +0.669 / 0 (sign-off)
+     - +0.072 (sign-off)
+     - 1 track on 1 edge
+     - 0 (router)
+     - 1.167
+     - :doc:`bist_route`
 
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's rows were recorded again by a whole run with the extra design rules (SIGNOFF PASS, the same figures as the working run without drc that first wrote them), and the derivative's by a run of every check but drc on lp-route7 (``runs/lp_route.rst``), since a release run may not record; each release run's record check holds its whole runs to them.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, the memory BIST derivative's runs bist-route0 to bist-route6 in :doc:`bist_route`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's rows were recorded again by a whole run with the extra design rules (SIGNOFF PASS, the same figures as the working run without drc that first wrote them), and the derivative's by a run of every check but drc on lp-route7 (``runs/lp_route.rst``), since a release run may not record; each release run's record check holds its whole runs to them.

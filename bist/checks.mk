@@ -49,6 +49,9 @@ BIST_GATE_FILES   = $(BIST_NETLIST) $(BIST_BENCH) tests/bist/done_probe.sv
 BIST_GATE_CYCLES := 12288 12352
 BIST_GATE_TITLE  := Memory self-test power at the typical corner (1.20 V, 25 C), clk at 120 MHz and clk_cfg at 50 MHz (constraints/func.sdc)
 
+# A filter of a session's activity for the -test targets
+NO_BIST_ENABLE_FILTER := grep -v '^(A_BIST_EN '
+
 # $(1) the log, $(2) the fault list, $(3) the run, $(4) more plusargs
 bist_gate_run = $(call BENCH_SIM,fault_tb,$(BIST_GATE_FILES),$(1),+fault=$(3) +faults=$(2) $(4))
 
@@ -76,11 +79,15 @@ bist-gate-test: $(BIST_LAYOUT)
 
 # The bad input is an expected record of a clean test while INVERT is set
 # for one macro: the run must fail, and the record must name that macro,
-# element 1 and address 0, as the interface note gives.
+# element 1 and address 0, as the interface note gives. The power judge
+# must refuse the clean run's activity without the macros' A_BIST_EN.
 BIST_GATE_INVERT := 3
 
-bist-gate-test-test: $(BIST_LAYOUT)
-	$(call bist_need,$(BIST_NETLIST))
+bist-gate-test-test: bist-gate-test
+	$(call bist_power_session,$(BIST_GATE_WORK)/power_no_enable,constraints/func.sdc,$(BIST_GATE_WORK)/activity.saif,fault_tb/dut,$(BIST_GATE_WORK)/activity.log,$(NO_BIST_ENABLE_FILTER))
+	! python3 scripts/self_test_power.py $(BIST_GATE_WORK)/power_no_enable --run $(BIST_GATE_WORK)/run.log --title "$(BIST_GATE_TITLE)" \
+	  --output $(BIST_GATE_WORK)/power_no_enable.txt > $(BIST_GATE_WORK)/power_no_enable.out 2>&1
+	grep -q "self-test power FAILED: 12 macro pins not annotated from the activity" $(BIST_GATE_WORK)/power_no_enable.out
 	rm -rf $(BIST_GATE_DIR)/invert && mkdir -p $(BIST_GATE_DIR)/invert
 	printf 'invert_one fff %03x 000 00000000\n' $$(( 1 << $(BIST_GATE_INVERT) )) > $(BIST_GATE_DIR)/invert/faults.txt
 	@$(call bist_gate_run,$(BIST_GATE_DIR)/invert/invert_one.log,$(BIST_GATE_DIR)/invert/faults.txt,invert_one); status=$$?; \
@@ -90,7 +97,7 @@ bist-gate-test-test: $(BIST_LAYOUT)
 	  grep -q "FAIL reads $$fail, expected 000" $$log \
 	    && grep -q "^RESULT invert_one FAIL $$fail valid 1 macro $(BIST_GATE_INVERT) element 1 address 0$$" $$log \
 	    || { echo "bist-gate-test-test: the run failed for another reason"; exit 1; }
-	@echo "bist-gate-test-test: INVERT of macro $(BIST_GATE_INVERT) failed that macro at element 1, address 0"
+	@echo "bist-gate-test-test: INVERT of macro $(BIST_GATE_INVERT) failed that macro at element 1, address 0, and the activity without A_BIST_EN was refused"
 
 .PHONY: bist-gate-test bist-gate-test-test
 
@@ -237,8 +244,6 @@ shift-power-bist: memory-off-check-bist
 	@cat $(BIST_SIM_DIR)/shift_power.txt
 
 # The bad case drops every macro's A_BIST_EN from the activity.
-NO_BIST_ENABLE_FILTER := grep -v '^(A_BIST_EN '
-
 shift-power-bist-test: memory-off-check-bist
 	$(call bist_power_session,$(BIST_SHIFT_POWER)_no_enable,constraints/shift.sdc,$(BIST_SIM_DIR)/memory_off.saif,memory_off_bist_tb/dut,$(BIST_SIM_DIR)/memory_off.log,$(NO_BIST_ENABLE_FILTER))
 	! python3 scripts/shift_power.py --revision bist $(BIST_SHIFT_POWER)_no_enable --output $(BIST_SHIFT_POWER)_no_enable.txt \

@@ -1091,3 +1091,4 @@ include bist/measure.mk
 include bist/compare.mk
 include bist/fault.mk
 include bist/lp_proofs.mk
+include bist/checks.mk

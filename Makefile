@@ -1121,4 +1121,5 @@ include bist/measure.mk
 include bist/compare.mk
 include bist/fault.mk
 include bist/lp_proofs.mk
+include bist/checks.mk
 include bist/ci.mk

@@ -457,18 +457,28 @@ signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SI
 
 MUTANT_CHECKS_RELEASE = lp-mutants lp-mutants-test feco-mutants-released feco-mutant-store-read feco-mutant-store-read-test
 
+# The four released revisions' whole runs go two lanes side by side, with the
+# mutant proofs in a third. Then the memory BIST derivative's whole run and
+# the own checks of every revision go in one lane, beside the drc check with
+# the kit's extra rules on its GDS. A release run leaves those rules out on a
+# block of over 10,000 cells (the sign-off's decks notes). The released
+# revisions' extra-rule runs are not repeated: handoff-check, among the own
+# checks, holds their GDS files to the sums of the release 1.2 run, in which
+# those runs passed (make signoff-extra-rules runs them again).
 signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef \
-  feco-synth $(LP_GDS) $(LP_VIEWS_DIR)/$(TOP).lef
+  feco-synth $(LP_GDS) $(LP_VIEWS_DIR)/$(TOP).lef $(BIST_GDS) $(BIST_VIEWS_DIR)/$(TOP).lef
 	status=0; \
 	  $(MAKE) --no-print-directory -k -j 3 signoff-lane-lp signoff-lane-base signoff-lane-mutants \
 	    SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
-	  $(MAKE) --no-print-directory -k -j 2 signoff-extra-rules signoff-own-checks || status=1; \
+	  $(MAKE) --no-print-directory -k -j 2 signoff-lane-bist signoff-extra-bist SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
 	  echo "make signoff: status $$status"; exit $$status
 
-# A release run leaves the kit's extra design rules out of its drc check on a
-# block of over 10,000 cells (the sign-off's decks notes), so the drc check
-# with the extra rules runs again for each revision on the same GDS, all four
-# side by side at 3 threads (about 8 GB each), beside the own checks.
+signoff-lane-bist:
+	status=0; $(MAKE) --no-print-directory signoff-bist-run || status=1; \
+	  $(MAKE) --no-print-directory signoff-own-checks || status=1; exit $$status
+
+# The drc check with the kit's extra rules on each released revision's GDS,
+# all four side by side at 3 threads (about 8 GB each).
 EXTRA_RULES_THREADS ?= 3
 EXTRA_RULES_RUNS = signoff-extra-base signoff-extra-eco signoff-extra-feco signoff-extra-lp
 extra_rules_run = signoff run signoff/$(1).toml -j $(EXTRA_RULES_THREADS) --only drc --out $(BUILD)/signoff/$(2)_extra \
@@ -491,7 +501,7 @@ signoff-extra-lp:
 	$(call extra_rules_run,$(TOP)_lp,lp)
 
 signoff-own-checks:
-	$(MAKE) --no-print-directory -j 1 -k $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) \
+	$(MAKE) --no-print-directory -j 1 -k $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) $(OWN_CHECKS_BIST) \
 	  MEASURE_REPORT_lp=$(LP_SIGNOFF) MEASURE_REPORT_feco=$(BUILD)/signoff/feco
 
 # Each lane runs its second sign-off even when the first fails, and fails
@@ -933,7 +943,7 @@ test:
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j 3 ci-lane-bench ci-lane-layout ci-lane-own; status=$$?; \
 	  echo "make test: status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
-.PHONY: ci-lane-bench ci-lane-layout ci-lane-own
+.PHONY: ci-lane-bench ci-lane-layout ci-lane-own signoff-lane-bist
 
 # MUTANT PROOFS
 # Each patch in tests/mutants puts one surviving mutant of the sign-off's draw

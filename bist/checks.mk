@@ -252,3 +252,62 @@ shift-power-bist-test: memory-off-check-bist
 	@echo "shift-power-bist-test: the activity without A_BIST_EN was refused"
 
 .PHONY: shift-power-bist shift-power-bist-test
+
+# LAYOUT AND VIEWS
+# The low-power derivative's layout checks, run on this derivative's layout
+# and views.
+BIST_SIGNOFF := $(BUILD)/signoff/bist
+
+outline-bist: $(BIST_GDS)
+	python3 scripts/derive_outline.py --def $(BIST_FINAL)/$(TOP).def --config flow/config.mk
+
+check-route-bist: $(BIST_GDS)
+	$(call check_route,$(BIST_FINAL_RESULTS),$(BIST_FINAL),$(BIST_DIR)/checks,REVISION=eco,$(BIST_FINAL)/6_final_eco_forecast.txt)
+
+port-distance-bist: $(BIST_GDS)
+	mkdir -p $(BIST_DIR)/port_distance
+	$(call port_session,REVISION=eco CHECK_DB=$(BIST_FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(BIST_FINAL_RESULTS)/6_final.spef,$(BIST_DIR)/port_distance/routed.txt,$(BIST_DIR)/port_distance/routed.log)
+	$(call port_judge,$(BIST_DIR)/port_distance/routed.txt)
+
+model-check-bist: $(BIST_VIEWS_DIR)/$(TOP).lef
+	rm -rf $(BIST_DIR)/model_check
+	$(call model_sessions,$(BIST_FINAL_RESULTS),$(BIST_VIEWS_DIR),$(BIST_DIR)/model_check,REVISION=eco,$(VIEW_CORNERS))
+	$(call model_judge,$(addprefix $(BIST_DIR)/model_check/,$(VIEW_CORNERS))) --table $(BIST_DIR)/model_check/table.txt
+
+abstract-check-bist: $(BIST_VIEWS_DIR)/$(TOP).lef
+	$(call abstract_check,$(BIST_VIEWS_DIR)/$(TOP).lef,$(BIST_FINAL)/$(TOP).def)
+
+memory-cones-bist: $(BIST_GDS)
+	mkdir -p $(CONES_DIR)
+	$(MEMORY_CONES) --netlist $(BIST_NETLIST) --table $(CONES_DIR)/bist.txt
+
+# The whole sign-off writes the IR analysis that this reads.
+current-density-bist:
+	$(MAKE) --no-print-directory current-density SIGNOFF_IR=$(BIST_SIGNOFF)/ir CURRENT_DEF=$(BIST_FINAL)/$(TOP).def
+
+.PHONY: outline-bist check-route-bist port-distance-bist model-check-bist abstract-check-bist memory-cones-bist current-density-bist
+
+# SIGN-OFF
+# The derivative's whole sign-off, a working run without drc, and its own
+# checks after a whole run.
+OWN_CHECKS_BIST = outline-bist check-route-bist port-distance-bist current-density-bist model-check-bist abstract-check-bist \
+  memory-cones-bist lef-check-bist lef-check-bist-test bist-eco-test bist-compare bist-compare-test bist-fault-runs \
+  bist-fault-runs-test bist-gate-test bist-gate-test-test bist-reset-check-final bist-reset-check-final-test \
+  scan-check-bist scan-check-bist-test reset-x-check-bist reset-x-check-bist-test memory-off-check-bist \
+  memory-off-check-bist-test shift-power-lp shift-power-bist shift-power-bist-test shift-paths-lp shift-paths-bist \
+  lp-proofs-held-proved lp-proofs-held-test
+
+signoff-bist: $(BIST_GDS) $(BIST_VIEWS_DIR)/$(TOP).lef
+	$(MAKE) --no-print-directory signoff-bist-run
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_BIST)
+
+signoff-bist-run:
+	$(call signoff_run,$(TOP)_bist,$(BIST_SIGNOFF))
+
+signoff-work-bist: $(BIST_GDS) $(BIST_VIEWS_DIR)/$(TOP).lef
+	signoff run signoff/$(TOP)_bist.toml -j $(LAYOUT_THREADS) --only $(WORK_CHECKS) --out $(BUILD)/signoff/bist_work
+
+signoff-extra-bist:
+	$(call extra_rules_run,$(TOP)_bist,bist)
+
+.PHONY: signoff-bist signoff-bist-run signoff-work-bist signoff-extra-bist

@@ -289,8 +289,11 @@ current-density-bist:
 
 # SIGN-OFF
 # The derivative's whole sign-off, a working run without drc, and its own
-# checks after a whole run.
-OWN_CHECKS_BIST = outline-bist check-route-bist port-distance-bist current-density-bist model-check-bist abstract-check-bist \
+# checks after a whole run. outline-bist is not among them: it derives an
+# outline from the placed area at the 52% of RTL freeze, while this
+# derivative keeps the low-power derivative's outline, held by the frozen
+# check and lef-check-bist, at 55.3% (bist-route6), which that check refuses.
+OWN_CHECKS_BIST = check-route-bist port-distance-bist current-density-bist model-check-bist abstract-check-bist \
   memory-cones-bist lef-check-bist lef-check-bist-test bist-eco-test bist-compare bist-compare-test bist-fault-runs \
   bist-fault-runs-test bist-gate-test bist-gate-test-test bist-reset-check-final bist-reset-check-final-test \
   scan-check-bist scan-check-bist-test reset-x-check-bist reset-x-check-bist-test memory-off-check-bist \

@@ -302,11 +302,38 @@ module slice_conceal (
   assign write_beat_take    = fs_wvalid & fs_wready;
   assign response_take      = fs_bvalid & fs_bready;
 
+  // The handshakes are registered beside the pins and counted a cycle later,
+  // so that no input port reaches the counters' clock gate across the band.
+  logic read_address_taken;
+  logic read_double_taken;
+  logic read_beat_taken;
+  logic write_address_taken;
+  logic write_beat_taken;
+  logic response_taken;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      read_address_taken  <= 1'b0;
+      read_double_taken   <= 1'b0;
+      read_beat_taken     <= 1'b0;
+      write_address_taken <= 1'b0;
+      write_beat_taken    <= 1'b0;
+      response_taken      <= 1'b0;
+    end else begin
+      read_address_taken  <= read_address_take;
+      read_double_taken   <= read_address_take & fs_arlen[0];
+      read_beat_taken     <= read_beat_take;
+      write_address_taken <= write_address_take;
+      write_beat_taken    <= write_beat_take;
+      response_taken      <= response_take;
+    end
+  end
+
   logic transfer_clock;
 
   clock_gate transfer_gate (
     .clk       (clk),
-    .enable    (read_address_take || read_beat_take || write_address_take || write_beat_take || response_take
+    .enable    (read_address_taken || read_beat_taken || write_address_taken || write_beat_taken || response_taken
                 || !core_reset_n),
     .scan_en   (scan_en),
     .gated_clk (transfer_clock)
@@ -318,16 +345,22 @@ module slice_conceal (
       write_addresses <= '0;
       write_beats     <= '0;
     end else begin
-      read_beats      <= read_beats + (read_address_take ? 6'd1 + 6'(fs_arlen[0]) : 6'd0) - 6'(read_beat_take);
-      write_addresses <= write_addresses + 7'(write_address_take) - 7'(response_take);
-      write_beats     <= write_beats + 7'(write_beat_take) - 7'(response_take);
+      read_beats      <= read_beats + (read_address_taken ? 6'd1 + 6'(read_double_taken) : 6'd0) - 6'(read_beat_taken);
+      write_addresses <= write_addresses + 7'(write_address_taken) - 7'(response_taken);
+      write_beats     <= write_beats + 7'(write_beat_taken) - 7'(response_taken);
     end
   end
 
-  // A valid still waiting for its ready counts as outstanding.
+  // A valid still waiting for its ready, or a handshake not yet counted,
+  // counts as outstanding.
   assign transfer_idle = (read_beats == 6'd0)
                        & (write_addresses == 7'd0)
                        & (write_beats == 7'd0)
+                       & ~read_address_taken
+                       & ~read_beat_taken
+                       & ~write_address_taken
+                       & ~write_beat_taken
+                       & ~response_taken
                        & ~fs_arvalid
                        & ~fs_awvalid
                        & ~fs_wvalid;

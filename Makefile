@@ -914,13 +914,14 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
 
 # The groups run in three lanes side by side, which share no build folder:
 # the benches through the sign-off with the memory BIST derivative's checks,
-# the layout of the base revision, and the low-power derivative's and the
-# mutants' own checks. Each group runs in a make of its own and prints its
-# time, so that the CI log shows where the time goes. The lanes take about
-# 6, 8 and 3 threads of the machine's 15.
+# the base revision's layout with the low-power derivative's checks, and the
+# mutant proofs and runs. Each group runs in a make of its own and prints its
+# time, so that the CI log shows where the time goes. The lanes take about 6,
+# 8 and 3 threads of the machine's 15; on a loaded machine they took 1,281,
+# 1,341 and 1,116 s.
 CI_LANE_BENCH  = model-test bench bench-feco ci-bist
-CI_LANE_LAYOUT = ci-flow ci-layout
-CI_LANE_OWN    = ci-lp ci-mutants
+CI_LANE_LAYOUT = ci-flow ci-layout ci-lp
+CI_LANE_OWN    = ci-mutants
 
 ci_lane = for group in $(1); do \
 	  start=$$(date +%s); \

@@ -56,7 +56,8 @@ def skip_flop(text):
     sys.exit("no flop drives the next scan input directly")
 
 
-# The flop behind a port, through buffers and inverters, gets its reset tied off.
+# The flop behind a port, through buffers, inverters and hold delay cells, gets
+# its reset tied off.
 def reset_off(text, port):
     driver = {}
     for cell in cells(text):
@@ -71,7 +72,7 @@ def reset_off(text, port):
         if FLOP.fullmatch(cell[2]):
             print("reset off: %s behind %s" % (cell[3], port), file=sys.stderr)
             return reconnect(text, cell, "RESET_B", "1'b1")
-        if not re.fullmatch(r"sg13g2_(buf|inv)_\d+", cell[2]):
+        if not re.fullmatch(r"sg13g2_(buf|inv|dlygate4sd[123])_\d+", cell[2]):
             sys.exit("%s: %s is driven by %s" % (port, net, cell[2]))
         net = cell[4]["A"]
     sys.exit("%s: no flop within 16 cells" % port)

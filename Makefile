@@ -917,8 +917,10 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
 # the base revision's layout with the low-power derivative's checks, and the
 # mutant proofs and runs. Each group runs in a make of its own and prints its
 # time, so that the CI log shows where the time goes. The lanes take about 6,
-# 8 and 3 threads of the machine's 15; on a loaded machine they took 1,281,
-# 1,341 and 1,116 s.
+# 8 and 3 threads of the machine's 15. In the first three-lane run, on a
+# machine loaded by two sign-offs, the groups took 16 (model-test), 565
+# (bench), 135 (bench-feco), 565 (ci-bist), 290 (ci-flow), 400 (ci-layout),
+# 651 (ci-lp) and 1,116 s (ci-mutants), with ci-lp then in the mutant lane.
 CI_LANE_BENCH  = model-test bench bench-feco ci-bist
 CI_LANE_LAYOUT = ci-flow ci-layout ci-lp
 CI_LANE_OWN    = ci-mutants

@@ -233,3 +233,33 @@ What differs, and what the chip must check with the derivative's own views:
 - Timing at the boundary. The port budgets are the same, but the mode SDCs reference other register clock pins (for example ``port.held_address[8]$_DFFE_PP_/CLK`` for the register port's inputs), so the derivative's SDCs must not be mixed with the functional ECO's. Every data port is registered within 147.5 um of its pin, with at most 0.007 ns of wire delay (``make port-distance-lp``).
 - Scan. The same nine scan ports and modes, but new chains: chains 0 to 7 on ``clk`` hold 1,117 or 1,118 flops each (8,940 in all, four more than in the functional ECO), chain 8 on ``clk_cfg`` 137, in a new order. The chip's test team needs new patterns. Every clock gate is ``sg13g2_slgcp_1`` with its scan enable on ``scan_en``, so all gates are open while the chains shift, and in capture each gate follows its functional enable, which the patterns must model.
 - Power. On the specification's workload at the typical corner the derivative draws 20.19 mW against 55.87 mW (lp-route7, sign-off's power check; feco-route11's whole sign-off), and 7.34 mW against 34.20 mW on the project's idle workload (``make idle-power-lp``, ``idle-power-feco``, on lp-route6's layout). The chip's supply and thermal budgets may keep the functional-ECO revision's figures, which are higher.
+
+Memory BIST derivative
+----------------------
+
+``slice_conceal_bist`` is the low-power derivative with a memory self-test, made to be taken in its place (specification, Memory BIST derivative). The figures below are from layout run bist-route7 (``runs/bist_route.rst``), with the low-power derivative's from lp-route7.
+
+Running the test. The chip's control processor runs it through the register port, with the registers of the interface note (Memory self-test):
+
+#. Stop the traffic: write ``CONTROL.ENABLE`` = 0 and wait until ``STATUS`` bits 1 and 8 read 0 (no picture unreleased) and the frame-store controller has answered every transfer.
+#. Write ``BIST_CONTROL`` with ``START`` = 1, the macros to test in ``SELECT`` and ``INVERT`` = 0. Read ``BIST_STATUS``: ``REFUSED`` set means the engine was not idle, and nothing was started.
+#. Poll ``BIST_STATUS`` until ``DONE``. The test takes 12,288 ``clk`` cycles from the start's acknowledge (102.4 us at 120 MHz, measured at gate level on the final netlist, ``make bist-gate-test``).
+#. ``FAIL`` = 0 passes. Otherwise ``FAIL`` names each failing macro and ``BIST_FIRST_FAIL`` the macro, element and address of the first failing read.
+#. Assert ``rst_n``, which ends the hold, and ``rst_cfg_n`` if the port's side is to be reset too; then configure and enable the engine as after power-up. No word that the test wrote is read as data.
+
+A start with ``INVERT`` set for chosen macros makes every read of those macros fail, so the chip can check that each fail bit and the record reach it on a good memory.
+
+Test power. With all twelve macros selected the block draws 102.15 mW at the typical corner during the test, 77.33 mW of it in the macros (9.02 mW a bank, 1.28 mW a map macro), against 20.81 mW on the workload (``make bist-gate-test``, bist-route7; nearly half of the functional registers hold unknown values in that run and count as idle, so the figure is an estimate). ``SELECT`` lets the chip test any group of macros; the run time is the same for any group. On bist-route6, banks 0 to 3 drew 54.17 mW, banks 4 to 7 54.43 mW, the four map macros 16.72 mW and bank 0 alone 24.17 mW, so three groups keep the peak near 54 mW for about 0.31 ms in all.
+
+What stays the same, and how it was checked:
+
+- Outline, pins, pin order, pin layers and shapes: read from the low-power derivative's DEF as fixed before placement, held by the sign-off's frozen check, and the LEF's boundary compared with ``views/lp`` by ``make lef-check-bist`` (640 pins equal), which fails on a pin moved by 1 um (``make lef-check-bist-test``).
+- Function at the ports with no test started: every output port and every access of the 12 memories compared cycle by cycle with the low-power derivative's RTL in all 12 runs of the locked main bench and the 3 runs of the test-mode bench, with ``A_BIST_EN`` and ``A_BIST_MEN`` low throughout (``make bist-compare``). ``ID`` and ``STATUS`` read as before. Its resets, each alone in mid-traffic and from a start with reset already low, were simulated on the final netlist, and ``rst_n`` in mid-test drops every self-test enable at the macros at once (``make bist-reset-check-final``).
+- Test mode: no memory is enabled through either port in shift or capture (``make memory-off-check-bist``: ``A_MEN`` and the four self-test enables of all 12 macros low in 4,800 shift and 9 capture cycles).
+
+What differs, and what the chip must check with the derivative's own views:
+
+- All views: GDS, netlist, SPEF, Liberty, SDC and the LEF's obstructions and antenna figures are new; their checksums are those of ``views/bist`` in ``runs/handoff.sha256``. The chip's DRC, LVS and antenna checks must be run again on the merged GDS.
+- Clock insertion and timing at the boundary: the Liberty models carry bist-route7's tree, and the derivative's SDCs must not be mixed with the low-power derivative's.
+- Scan: the same nine ports and modes, with 10,274 flops in the chains (9,077 in the low-power derivative) in a new order, so the chip's test team needs new patterns.
+- Power: see the README's table; the workload power is within 1.0 mW of the low-power derivative's, and shift power rises because the self-test's address, data and mask pins toggle with the shifted registers.

@@ -1,12 +1,12 @@
 Memory BIST derivative (bist-route0 to bist-route6)
 ===================================================
 
-The derivative ``slice_conceal_bist`` is the low-power derivative with a memory self-test, laid out anew in its own flow variant (``flow/bist``, ``bist/layout.mk``) at the final limits from its first run, with the low-power derivative's pins and macro places read from lp-route7's final DEF. Every run was built by ``make bist`` at 8 threads in a build folder of its own; the released revisions were not rebuilt for them. bist-route6 is the final layout, and ``make bist`` on the project's main build folder rebuilt it with the same GDS (sums with dates blanked) and netlist.
+The derivative ``slice_conceal_bist`` is the low-power derivative with a memory self-test, laid out anew in its own flow variant (``flow/bist``, ``bist/layout.mk``) at the final limits from its first run, with the low-power derivative's pins and macro places read from lp-route7's final DEF. Every run was built by ``make bist`` at 8 threads in a build folder of its own; the released revisions were not rebuilt for them. bist-route6 was rebuilt by ``make bist`` in the project's main build folder with the same GDS (sums with dates blanked) and netlist. bist-route7 is the final layout.
 
 .. image:: bist_layout.png
    :alt: routed layout of bist-route6
 
-The picture is bist-route6's final layout, written by ``make bist-pictures``. The box at the middle of the band is the self-test controller's placement region.
+The picture is bist-route6's final layout (bist-route7 differs by six registers), written by ``make bist-pictures``. The box at the middle of the band is the self-test controller's placement region.
 
 Runs
 ----
@@ -44,6 +44,10 @@ Slack pairs are setup at slow and hold at fast, in ns.
      - a buffer beside each clock gate whose clock pin is over the tree's 0.15 ns aim at slow, before the repair after the tree
      - 67,519 cells, 55.3%, +0.732 / +0.120, overflow 1 track on 1 edge
      - the ECO stage mended two slews of 1.14 ns at repeater address pins (3 cells added, 3 resized, 10 nets routed again); sign-off groups below
+   * - bist-route7
+     - RTL e15c7b5: the frame-store handshakes registered before the counters, since on bist-route6 ``fs_arready`` reached the counters' clock gate 254.1 um from its pin (``make port-distance-bist``, bound 250 um)
+     - not kept
+     - the whole sign-off with the release bars, below
 
 Power
 -----
@@ -120,3 +124,31 @@ Open
 
 - The controller's address nets to the far repeaters come out over 1.0 ns of slew in every run, and the ECO stage brings them to 0.964 ns, close to the limit.
 - The clock-gate buffers are placed from the tree's wire estimate (0.155 to 0.166 ns), while extraction reads those gates at 0.25 to 0.30 ns. A gate just under the aim can still need the ECO stage's buffer, which costs hold margin.
+
+bist-route7, whole sign-off with the release bars
+-------------------------------------------------
+
+``signoff run signoff/slice_conceal_bist.toml --release`` on bist-route7 (December 24) passed 31 groups and failed one:
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  power        4 of 4 items passed
+    PASS  drc ... lvs ... antenna ... routing ... frozen ... rebuilt ... mutants ... coverage
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for slice_conceal_bist: run once with --record, and commit it
+    SIGNOFF FAIL slice_conceal_bist (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+The record check needs a row written by a run with ``--record``, which a release run can't make. Figures of that run:
+
+- Setup: +0.279 / +2.564 / +2.923 ns at slow / typical / fast; shift +2.593 ns at slow. The worst path is ``registers.reg_pic_height[3]`` to ``release_control.picture_size[9]``, a setting that crosses the strip to the release unit at the east end (+0.672 ns on the flow's extraction, +0.669 ns on bist-route6's whole path set).
+- Hold: +0.166 / +0.100 / +0.032 ns; shift +0.080 ns at fast.
+- Worst slew 0.945 ns (``store.unread_gate``), fanout at most 8, capacitance at most 50.7 fF.
+- ``clk`` arrival at slow 1.79 ns mean, skew 0.35 ns, port-register skew 0.08 ns, clock slew 96 ps; ``clk_cfg`` 0.77 ns.
+- 55,041 cells synthesized, 68,243 placed, 10,274 registers, 55.6% utilization, 1,727 hold buffers (1.87% of cell area).
+- Workload power 20.93 mW: clock 5.05, sequential 11.24, combinational 4.54, macros 0.09 mW. IR drop 0.048%.
+- Coverage 99.5% of lines and 96.8% of branches; mutants 28 of 30 and 17 of 20 caught (the same survivors as at the first landing: two in all, four in control).
+
+Own checks on bist-route7, each passing, and each -test target failing as it must: route and hold-buffer check, port distances (at most 140.3 um, ``fs_wready`` and ``fs_rvalid`` by wire delay), current density (Metal1 rails 14.1% of their rating), timing model within 5 ps, abstract, memory cones, LEF boundary, scan flush (10,274 flops in 9 chains), reset from an unknown state, memory off with every self-test enable (none on in 4,800 shift and 9 capture cycles), the self-test at gate level (12,288 cycles, 102.15 mW at typical), resets on the final netlist (36 runs and ``rst_n`` in mid-test), shift power (31.27 mW) and the ECO stage's test. ``make reset-x-check-bist-test`` first failed: the reset-off fault could not pass the hold delay cell that bist-route7 has on every output port, and the fault script now passes delay cells.
+
+Worst shift paths and insertion (review item N1, ``make shift-paths-bist``): the shift-mode setup slack is again set by the ``rst_n`` recovery bound from the pin (+2.767 ns on the flow's extraction, against +1.161 ns in lp-route7, whose reset net ran through about 25 repair buffers); ``clk`` insertion at slow is 1.42 to 1.96 ns in shift mode and ``clk_cfg`` 0.75 to 0.82 ns, which the register port's clock gate sets as in the low-power derivative.

@@ -141,7 +141,7 @@ bist-route7, whole sign-off with the release bars
 
 The record check needs a row written by a run with ``--record``, which a release run can't make. Figures of that run:
 
-- Setup: +0.279 / +2.564 / +2.923 ns at slow / typical / fast; shift +2.593 ns at slow. The worst path is ``registers.reg_pic_height[3]`` to ``release_control.picture_size[9]``, a setting that crosses the strip to the release unit at the east end (+0.672 ns on the flow's extraction, +0.669 ns on bist-route6's whole path set).
+- Setup: +0.279 / +2.564 / +2.923 ns at slow / typical / fast; shift +2.593 ns at slow. The worst path is ``registers.reg_pic_height[3]`` to ``release_control.picture_size[9]``, a setting that crosses the strip to the release unit at the east end (+0.672 ns on the flow's extraction; bist-route6 read +0.669 ns at slow over all paths).
 - Hold: +0.166 / +0.100 / +0.032 ns; shift +0.080 ns at fast.
 - Worst slew 0.945 ns (``store.unread_gate``), fanout at most 8, capacitance at most 50.7 fF.
 - ``clk`` arrival at slow 1.79 ns mean, skew 0.35 ns, port-register skew 0.08 ns, clock slew 96 ps; ``clk_cfg`` 0.77 ns.

@@ -152,3 +152,8 @@ The record check needs a row written by a run with ``--record``, which a release
 Own checks on bist-route7, each passing, and each -test target failing as it must: route and hold-buffer check, port distances (at most 140.3 um, ``fs_wready`` and ``fs_rvalid`` by wire delay), current density (Metal1 rails 14.1% of their rating), timing model within 5 ps, abstract, memory cones, LEF boundary, scan flush (10,274 flops in 9 chains), reset from an unknown state, memory off with every self-test enable (none on in 4,800 shift and 9 capture cycles), the self-test at gate level (12,288 cycles, 102.15 mW at typical), resets on the final netlist (36 runs and ``rst_n`` in mid-test), shift power (31.27 mW) and the ECO stage's test. ``make reset-x-check-bist-test`` first failed: the reset-off fault could not pass the hold delay cell that bist-route7 has on every output port, and the fault script now passes delay cells.
 
 Worst shift paths and insertion (review item N1, ``make shift-paths-bist``): the shift-mode setup slack is again set by the ``rst_n`` recovery bound from the pin (+2.767 ns on the flow's extraction, against +1.161 ns in lp-route7, whose reset net ran through about 25 repair buffers); ``clk`` insertion at slow is 1.42 to 1.96 ns in shift mode and ``clk_cfg`` 0.75 to 0.82 ns, which the register port's clock gate sets as in the low-power derivative.
+
+CI time (review item N5)
+------------------------
+
+``make test`` now prints each group's time. On a clean clone of commit e22be30, with an empty ``HOME`` and build folder, CI passed in 1,375 s while two sign-off runs of the derivative shared the machine; the groups took 16 s (model-test), 549 (bench), 144 (bench-feco), 655 (ci-bist), 297 (ci-flow), 401 (ci-layout), 604 (ci-lp) and 1,231 s (ci-mutants), in three lanes side by side, the longest lane being the mutant proofs and runs. The rise from 903 to 1,550 s at release 1.2 came with the low-power derivative's group (ci-lp, 389 to 651 s in these runs) and the mutant group's new proofs; the same CI run alone, the figure that the 20-minute aim refers to, was not made in this session.

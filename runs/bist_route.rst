@@ -128,7 +128,7 @@ Open
 bist-route7, whole sign-off with the release bars
 -------------------------------------------------
 
-``signoff run signoff/slice_conceal_bist.toml --release`` on bist-route7 (December 24) passed 31 groups and failed one:
+The first ``signoff run signoff/slice_conceal_bist.toml --release`` on bist-route7 (December 24) passed 31 groups and failed one:
 
 ::
 
@@ -139,7 +139,7 @@ bist-route7, whole sign-off with the release bars
             error run: runs/signoff.csv has no row for slice_conceal_bist: run once with --record, and commit it
     SIGNOFF FAIL slice_conceal_bist (not signed off): 31 passed; failed: record; not applicable: levels, faults
 
-The record check needs a row written by a run with ``--record``, which a release run can't make. Figures of that run:
+The record check needs a row written by a run with ``--record``, which a release run can't make. A run with ``--record`` and every group but drc (30 passed, SIGNOFF PARTIAL) wrote it, and the release run made again on the same layout ended in **SIGNOFF PASS** (32 groups passed, ``PASS  record  20 of 20 items passed``), with the same figures. The drc check of the release run leaves the kit's extra rules out above 10,000 cells; the run with them on the same GDS (``make signoff-extra-bist``) had not ended after 98 minutes when this record was written. Figures:
 
 - Setup: +0.279 / +2.564 / +2.923 ns at slow / typical / fast; shift +2.593 ns at slow. The worst path is ``registers.reg_pic_height[3]`` to ``release_control.picture_size[9]``, a setting that crosses the strip to the release unit at the east end (+0.672 ns on the flow's extraction; bist-route6 read +0.669 ns at slow over all paths).
 - Hold: +0.166 / +0.100 / +0.032 ns; shift +0.080 ns at fast.

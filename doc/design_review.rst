@@ -226,7 +226,7 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - CI time rose from 903 to 1,550 s and the cause was not read.
      - low
      - ``make test`` prints each group's time. The low-power derivative's group (389 s) and the mutant group (786 s) were the largest in a run on a loaded machine; the groups now run in three lanes side by side.
-     - The CI log of each landing (``make test: GROUP took N s``); the release 1.3 record
+     - The CI log of each landing (``make test: GROUP took N s``); the release 1.3 record (1,278 s alone on commit 39bbb53, the three lanes 1,243, 1,159 and 1,265 s)
    * - P1
      - Test reads never reach the register that the comparison uses: the store's ``bank_data`` and the map's read word load only on functional reads, behind gates opened by the same signal, and synthesis kept only 432 of the 512 ``bank_data`` bits, so every fail bit would set on good macros.
      - high
@@ -236,7 +236,7 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - No run that the release counts starts a test: the release bars count only the main bench, whose twelve runs are used, so every mutant in the controller, comparison or status survives.
      - high
      - A main bench of the derivative's own that keeps every check of the locked main bench and adds the self-test runs within twelve, with the inverted expected data on each macro so that each fail path shows on good memories.
-     - The derivative's coverage and mutants in the sign-off (lines 99.5%, branches 96.7%, 2 of 30 and 4 of 20 survivors at the first landing); its release run
+     - The derivative's coverage and mutants in the sign-off (lines 99.5%, branches 96.7%, 2 of 30 and 4 of 20 survivors at the first landing); its release 1.3 run (``runs/release_1_3.rst``: 28 of 30 and 17 of 20 caught, within the release bars)
    * - P3
      - A derivative marker in ``STATUS`` fails the register test, which requires ``STATUS`` to read 0 after ``rst_n``, after an all-ones write and before the first picture.
      - high

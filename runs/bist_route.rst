@@ -139,7 +139,7 @@ The first ``signoff run signoff/slice_conceal_bist.toml --release`` on bist-rout
             error run: runs/signoff.csv has no row for slice_conceal_bist: run once with --record, and commit it
     SIGNOFF FAIL slice_conceal_bist (not signed off): 31 passed; failed: record; not applicable: levels, faults
 
-The record check needs a row written by a run with ``--record``, which a release run can't make. A run with ``--record`` and every group but drc (30 passed, SIGNOFF PARTIAL) wrote it, and the release run made again on the same layout ended in **SIGNOFF PASS** (32 groups passed, ``PASS  record  20 of 20 items passed``), with the same figures. The drc check of the release run leaves the kit's extra rules out above 10,000 cells; the run with them on the same GDS (``make signoff-extra-bist``) had not ended after 98 minutes when this record was written. Figures:
+The record check needs a row written by a run with ``--record``, which a release run can't make. A run with ``--record`` and every group but drc (30 passed, SIGNOFF PARTIAL) wrote it, and the release run made again on the same layout ended in **SIGNOFF PASS** (32 groups passed, ``PASS  record  20 of 20 items passed``), with the same figures. The drc check of the release run leaves the kit's extra rules out above 10,000 cells; the run with them on the same GDS (``make signoff-extra-bist``) had not ended after 98 minutes when this record was written. It was made in the release 1.3 run, on the same GDS rebuilt from a clean checkout, and found nothing in 7,816 s (``runs/release_1_3.rst``). Figures:
 
 - Setup: +0.279 / +2.564 / +2.923 ns at slow / typical / fast; shift +2.593 ns at slow. The worst path is ``registers.reg_pic_height[3]`` to ``release_control.picture_size[9]``, a setting that crosses the strip to the release unit at the east end (+0.672 ns on the flow's extraction; bist-route6 read +0.669 ns at slow over all paths).
 - Hold: +0.166 / +0.100 / +0.032 ns; shift +0.080 ns at fast.
@@ -147,7 +147,7 @@ The record check needs a row written by a run with ``--record``, which a release
 - ``clk`` arrival at slow 1.79 ns mean, skew 0.35 ns, port-register skew 0.08 ns, clock slew 96 ps; ``clk_cfg`` 0.77 ns.
 - 55,041 cells synthesized, 68,243 placed, 10,274 registers, 55.6% utilization, 1,727 hold buffers (1.87% of cell area).
 - Workload power 20.93 mW: clock 5.05, sequential 11.24, combinational 4.54, macros 0.09 mW. IR drop 0.048%.
-- Coverage 99.5% of lines and 96.8% of branches; mutants 28 of 30 and 17 of 20 caught (the same survivors as at the first landing: two in all, four in control).
+- Coverage 99.5% of lines and 96.8% of branches; mutants 28 of 30 and 17 of 20 caught (two survivors in all and three in control, named in the README's open items).
 
 Own checks on bist-route7, each passing, and each -test target failing as it must: route and hold-buffer check, port distances (at most 140.3 um, ``fs_wready`` and ``fs_rvalid`` by wire delay), current density (Metal1 rails 14.1% of their rating), timing model within 5 ps, abstract, memory cones, LEF boundary, scan flush (10,274 flops in 9 chains), reset from an unknown state, memory off with every self-test enable (none on in 4,800 shift and 9 capture cycles), the self-test at gate level (12,288 cycles, 102.15 mW at typical), resets on the final netlist (36 runs and ``rst_n`` in mid-test), shift power (31.27 mW) and the ECO stage's test. ``make reset-x-check-bist-test`` first failed: the reset-off fault could not pass the hold delay cell that bist-route7 has on every output port, and the fault script now passes delay cells.
 
@@ -156,4 +156,4 @@ Worst shift paths and insertion (review item N1, ``make shift-paths-bist``): the
 CI time (review item N5)
 ------------------------
 
-``make test`` now prints each group's time. On a clean clone of commit e22be30, with an empty ``HOME`` and build folder, CI passed in 1,375 s while two sign-off runs of the derivative shared the machine; the groups took 16 s (model-test), 549 (bench), 144 (bench-feco), 655 (ci-bist), 297 (ci-flow), 401 (ci-layout), 604 (ci-lp) and 1,231 s (ci-mutants), in three lanes side by side, the longest lane being the mutant proofs and runs. The rise from 903 to 1,550 s at release 1.2 came with the low-power derivative's group (ci-lp, 389 to 651 s in these runs) and the mutant group's new proofs; the same CI run alone, the figure that the 20-minute aim refers to, was not made in this session.
+``make test`` now prints each group's time. On a clean clone of commit e22be30, with an empty ``HOME`` and build folder, CI passed in 1,375 s while two sign-off runs of the derivative shared the machine; the groups took 16 s (model-test), 549 (bench), 144 (bench-feco), 655 (ci-bist), 297 (ci-flow), 401 (ci-layout), 604 (ci-lp) and 1,231 s (ci-mutants), in three lanes side by side, the longest lane being the mutant proofs and runs. The rise from 903 to 1,550 s at release 1.2 came with the low-power derivative's group (ci-lp, 389 to 651 s in these runs) and the mutant group's new proofs; the same CI run alone, the figure that the 20-minute aim refers to, was not made in this session. It was made after the release 1.3 run, on commit 39bbb53: 1,278 s (``runs/release_1_3.rst``).

@@ -226,7 +226,7 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - CI time rose from 903 to 1,550 s and the cause was not read.
      - low
      - ``make test`` prints each group's time. The low-power derivative's group (389 s) and the mutant group (786 s) were the largest in a run on a loaded machine; the groups now run in three lanes side by side.
-     - The CI log of each landing (``make test: GROUP took N s``); the release 1.3 record (1,278 s alone on commit 39bbb53, the three lanes 1,243, 1,159 and 1,265 s)
+     - The CI log of each landing (``make test: GROUP took N s``); the release 1.3 record (alone on the machine: 1,278 s on commit 39bbb53, lanes 1,243, 1,159 and 1,265 s; 1,118 s on commit 38d153e)
    * - P1
      - Test reads never reach the register that the comparison uses: the store's ``bank_data`` and the map's read word load only on functional reads, behind gates opened by the same signal, and synthesis kept only 432 of the 512 ``bank_data`` bits, so every fail bit would set on good macros.
      - high

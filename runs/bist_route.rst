@@ -156,4 +156,4 @@ Worst shift paths and insertion (review item N1, ``make shift-paths-bist``): the
 CI time (review item N5)
 ------------------------
 
-``make test`` now prints each group's time. On a clean clone of commit e22be30, with an empty ``HOME`` and build folder, CI passed in 1,375 s while two sign-off runs of the derivative shared the machine; the groups took 16 s (model-test), 549 (bench), 144 (bench-feco), 655 (ci-bist), 297 (ci-flow), 401 (ci-layout), 604 (ci-lp) and 1,231 s (ci-mutants), in three lanes side by side, the longest lane being the mutant proofs and runs. The rise from 903 to 1,550 s at release 1.2 came with the low-power derivative's group (ci-lp, 389 to 651 s in these runs) and the mutant group's new proofs; the same CI run alone, the figure that the 20-minute aim refers to, was not made in this session. It was made after the release 1.3 run, on commit 39bbb53: 1,278 s (``runs/release_1_3.rst``).
+``make test`` now prints each group's time. On a clean clone of commit e22be30, with an empty ``HOME`` and build folder, CI passed in 1,375 s while two sign-off runs of the derivative shared the machine; the groups took 16 s (model-test), 549 (bench), 144 (bench-feco), 655 (ci-bist), 297 (ci-flow), 401 (ci-layout), 604 (ci-lp) and 1,231 s (ci-mutants), in three lanes side by side, the longest lane being the mutant proofs and runs. The rise from 903 to 1,550 s at release 1.2 came with the low-power derivative's group (ci-lp, 389 to 651 s in these runs) and the mutant group's new proofs; the same CI run alone, the figure that the 20-minute aim refers to, was not made in this session. It was made after the release 1.3 run: 1,278 s on commit 39bbb53 and 1,118 s on commit 38d153e (``runs/release_1_3.rst``).

@@ -179,4 +179,4 @@ In the same session, outside the release run, the extrapolator's held-output pro
 CI
 --
 
-``.ci/run`` on a clean clone of commit 39bbb53, with an empty ``HOME`` and an empty build folder, passed in 1,278 s (21 min 18 s) alone on the machine, after the release run had ended (review item N5). The groups took, in their three lanes side by side: model-test 17 s, bench 532, bench-feco 157 and ci-bist 537 s (1,243 s in all); ci-flow 246, ci-layout 320 and ci-lp 593 s (1,159 s); ci-mutants 1,265 s. The longest lane is the mutant group's, and the three lanes end within about two minutes of each other with the machine's cores busy, so the run is 78 s over the 20 minutes that CI aims at, and a shorter CI needs less work in each lane, not another order of the groups. The CI run of the landing of the same commit passed in 936 s; where that difference comes from was not read.
+``.ci/run`` on a clean clone of commit 39bbb53, with an empty ``HOME`` and an empty build folder, passed in 1,278 s (21 min 18 s) alone on the machine, after the release run had ended (review item N5). The groups took, in their three lanes side by side: model-test 17 s, bench 532, bench-feco 157 and ci-bist 537 s (1,243 s in all); ci-flow 246, ci-layout 320 and ci-lp 593 s (1,159 s); ci-mutants 1,265 s. The longest lane is the mutant group's, and the three lanes end within about two minutes of each other with the machine's cores busy, so the run is 78 s over the 20 minutes that CI aims at, and a shorter CI needs less work in each lane, not another order of the groups. The CI run of the landing of the same commit passed in 936 s; where that difference comes from was not read. A second run alone, on a clean clone of commit 38d153e, which changes only documents after 39bbb53, passed in 1,118 s (18 min 38 s): bench lane 1,108 s (16, 476, 123 and 493 s), layout lane 994 s (235, 268 and 491 s), ci-mutants 964 s. So CI time alone on this machine varied by 160 s between two runs of the same tests, one over the aim and one under it.

@@ -45,7 +45,7 @@ ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_rout
 # The scripts of the ECO, the functional ECO and the two derivatives lie
 # in folders of their own under flow, which are no inputs of the base layout.
 SYNTH_INPUTS  = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco flow/feco flow/lp flow/bist,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(filter-out $(ROUTE_FILES) flow/eco flow/feco flow/lp flow/bist flow/spare flow/meco,$(wildcard flow/*)) scripts/eco_forecast.tcl tools/tools.mk
 ROUTE_INPUTS  = $(PLACED_DEF) $(ROUTE_FILES) flow/config.mk flow/timing_summary.tcl scripts/eco_forecast.tcl tools/tools.mk
 EQUIV_INPUTS  = $(RESULTS)/3_5_place_dp.v $(RTL_COPY) $(EQUIV_TEMPLATE) tools/tools.mk
 
@@ -261,6 +261,10 @@ BIST_VIEWS_DIR := $(BUILD)/views_bist
 BIST_DIR       := $(BUILD)/bist
 BIST_FINAL     := $(BIST_DIR)/final
 BIST_GDS       := $(BIST_FINAL)/$(TOP).gds
+SPARE_VIEWS_DIR := $(BUILD)/views_spare
+SPARE_DIR       := $(BUILD)/spare
+SPARE_FINAL     := $(SPARE_DIR)/final
+SPARE_GDS       := $(SPARE_FINAL)/$(TOP).gds
 VIEW_FOLDERS  = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR) $(LP_VIEWS_DIR) $(BIST_VIEWS_DIR)
 
 views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef \
@@ -1136,3 +1140,4 @@ include bist/fault.mk
 include bist/lp_proofs.mk
 include bist/checks.mk
 include bist/ci.mk
+include spare/layout.mk

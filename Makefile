@@ -1141,3 +1141,4 @@ include bist/lp_proofs.mk
 include bist/checks.mk
 include bist/ci.mk
 include spare/layout.mk
+include meco/layout.mk

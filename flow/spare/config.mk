@@ -50,7 +50,7 @@ export SPARE_MIX = sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nand2_2 1 sg13g2_nor2_
   sg13g2_and2_1 2 sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 2 sg13g2_a21oi_1 1 \
   sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_buf_8 1 sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 1
 export SPARE_HOLD_MIX = sg13g2_dlygate4sd3_1 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_antennanp 1
-export SPARE_UNITS = registers.* tracker.* extrapolator.* release_control.* map.* memory_test.* \
+export SPARE_UNITS = port.* registers.* tracker.* extrapolator.* release_control.* map.* memory_test.* \
   damaged_count* final_count* count_tag* count_valid*
 export SPARE_PLAN_REACH       = 215
 export SPARE_BACKGROUND_REACH = 600

@@ -1137,3 +1137,4 @@ include bist/lp_proofs.mk
 include bist/checks.mk
 include bist/ci.mk
 include spare/synth.mk
+include spare/compare.mk

@@ -1138,3 +1138,4 @@ include bist/checks.mk
 include bist/ci.mk
 include spare/synth.mk
 include spare/compare.mk
+include spare/bench.mk

@@ -24,4 +24,21 @@ spare-bench:
 	if [ $$failed -ne 0 ]; then echo "spare-bench: $$failed of $$total runs failed on $(SPARE_BENCH_DESIGN)"; exit 1; fi; \
 	echo "spare-bench: $$total runs of $(SPARE_BENCH_TOP) passed on $(SPARE_BENCH_DESIGN)"
 
-.PHONY: spare-bench
+# The bad revision is a copy of the design file whose register file gives
+# the marker 0xB3, which the testbench reads in BIST_STATUS.
+SPARE_BENCH_BAD := $(BUILD)/spare_bench/bad
+
+spare-bench-test:
+	rm -rf $(SPARE_BENCH_BAD) && mkdir -p $(SPARE_BENCH_BAD)
+	sed -e '$(SPARE_MARKER_SED)' spare/rtl/register_file.sv > $(SPARE_BENCH_BAD)/register_file.sv
+	! cmp -s spare/rtl/register_file.sv $(SPARE_BENCH_BAD)/register_file.sv
+	python3 -c 'import json; design = json.load(open("spare/design.json")); \
+	  design["files"] = ["$(SPARE_BENCH_BAD)/register_file.sv" if name == "spare/rtl/register_file.sv" else name for name in design["files"]]; \
+	  json.dump(design, open("$(SPARE_BENCH_BAD)/marker.json", "w"), indent=2)'
+	! $(MAKE) --no-print-directory spare-bench SPARE_BENCH_DESIGN=$(SPARE_BENCH_BAD)/marker.json > $(SPARE_BENCH_BAD)/marker.out 2>&1
+	grep -q 'BIST_STATUS .* reads 0xb3000000, expected 0xb1000000' $(SPARE_BENCH_BAD)/marker.out
+	@grep -m 1 -o 'BENCH FAIL .*' $(SPARE_BENCH_BAD)/marker.out
+	@grep 'spare-bench: ' $(SPARE_BENCH_BAD)/marker.out
+	@echo "spare-bench-test: the marker 0xB3 failed the testbench"
+
+.PHONY: spare-bench spare-bench-test

@@ -1140,5 +1140,8 @@ include bist/fault.mk
 include bist/lp_proofs.mk
 include bist/checks.mk
 include bist/ci.mk
+include spare/synth.mk
+include spare/compare.mk
+include spare/bench.mk
 include spare/layout.mk
 include meco/layout.mk

@@ -2,11 +2,8 @@
 # The memory BIST derivative laid out anew with spare cells and a marker
 # drawn from tie cells, in a flow variant of its own (flow/spare) that keeps
 # the BIST derivative's pins and macro places. Each stage keeps its database
-# and is stamped on content. Until spare/design.json exists, give
-# SPARE_DESIGN=bist/design.json to lay out the BIST derivative's RTL.
-SPARE_DESIGN     ?= spare/design.json
+# and is stamped on content. Synthesis is in spare/synth.mk.
 SPARE_THREADS    ?= 8
-SPARE_SYNTH_DIR  := $(BUILD)/spare_synth
 SPARE_LAYOUT_DIR := $(BUILD)/spare_layout
 SPARE_RESULTS    := $(abspath $(SPARE_LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/spare
 SPARE_REPORTS    := $(abspath $(SPARE_LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/spare
@@ -17,15 +14,6 @@ SPARE_WORK       := $(foreach kind,results logs reports objects,$(abspath $(SPAR
 # make bist builds. Another build's DEF can be given instead and must then
 # exist already.
 SPARE_BOUNDARY   ?= $(BIST_FINAL)/$(TOP).def
-
-SPARE_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SPARE_DESIGN)"))["files"]))')
-
-# SYNTHESIS
-# The base's synthesis in a make of its own, at the final limits.
-spare-synth:
-	@test -f $(SPARE_DESIGN) || { echo "$(SPARE_DESIGN) does not exist, give SPARE_DESIGN=bist/design.json for the BIST derivative's RTL"; exit 1; }
-	REVISION=eco $(MAKE) --no-print-directory synth SYNTH_DIR=$(SPARE_SYNTH_DIR) STAMP_DIR=$(SPARE_SYNTH_DIR)_stamps \
-	  RTL_FILES="$(SPARE_DESIGN_FILES)"
 
 ifeq ($(SPARE_BOUNDARY),$(BIST_FINAL)/$(TOP).def)
 $(SPARE_BOUNDARY): $(BIST_GDS)

@@ -15,7 +15,8 @@ MECO_RESULTS    := $(abspath $(MECO_LAYOUT_DIR))/results/ihp-sg13g2/$(TOP)/meco
 MECO_REPORTS    := $(abspath $(MECO_LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/meco
 MECO_START      := $(SPARE_FINAL)/6_final.odb
 MECO_PATCH      ?= flow/meco/patch.tcl
-MECO_BUFFER_SPAN = 300
+MECO_BUFFER_SPAN  = 300
+MECO_BUFFER_REACH = 80
 MECO_FILES       = flow/meco/apply.tcl flow/meco/route.tcl flow/meco/load.tcl scripts/def_splice.py \
   flow/fastroute.tcl flow/global_route_layers.tcl tools/tools.mk
 
@@ -28,7 +29,7 @@ MECO_FLOW_MAKE = REVISION=eco $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 MECO_RUN = MECO_DIR=$(abspath $(1)) MECO_START=$(abspath $(MECO_START)) MECO_PATCH=$(abspath $(2)) \
   MECO_LEFS="$(PLACED_LEFS)" FASTROUTE_TCL=$(abspath flow/fastroute.tcl) \
   GLOBAL_ROUTE_LAYERS_TCL=$(abspath flow/global_route_layers.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-  MECO_BUFFER_SPAN=$(MECO_BUFFER_SPAN)
+  MECO_BUFFER_SPAN=$(MECO_BUFFER_SPAN) MECO_BUFFER_REACH=$(MECO_BUFFER_REACH)
 
 # A spare whose pin the held wiring shuts in stops the router. Its name goes
 # on the stage's list of spares to pass by, and the patch is made again on

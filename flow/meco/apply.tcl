@@ -241,16 +241,16 @@ foreach net [$block getNets] {
 source $::env(MECO_PATCH)
 
 # LONG NETS
-# A net whose pins span more than MECO_BUFFER_SPAN um once the patch is on
-# reaches the patch's loads through the nearest free spare buffer beside its
-# driver, the strongest drive for the longest spans, since no cell can be
-# added and the slew limit holds in metal as well.
-proc span_of { net } {
-  set x0 1e15
-  set y0 1e15
-  set x1 -1e15
-  set y1 -1e15
-  foreach iterm [$net getITerms] {
+# Where the patch's loads lie more than MECO_BUFFER_SPAN um from their
+# driver, they are moved behind a free spare buffer within MECO_BUFFER_REACH
+# um of the driver, the strongest drive for the longest spans, since no cell
+# can be added and the slew limit holds in metal as well. The net's other
+# loads stay where they are.
+proc patch_span { driver loads } {
+  lassign [centre $driver] x0 y0
+  set x1 $x0
+  set y1 $y0
+  foreach iterm $loads {
     lassign [centre [$iterm getInst]] x y
     set x0 [expr { min($x0, $x) }]
     set y0 [expr { min($y0, $y) }]
@@ -261,11 +261,12 @@ proc span_of { net } {
 }
 
 set limit [ord::microns_to_dbu $::env(MECO_BUFFER_SPAN)]
+set reach [ord::microns_to_dbu $::env(MECO_BUFFER_REACH)]
 set buffered 0
 foreach name [lsort [dict keys $::changed]] {
   set net [$block findNet $name]
   set driver [net_driver $net]
-  if { $driver == "NULL" || [string match *tie* [[$driver getMaster] getName]] || [span_of $net] <= $limit } {
+  if { $driver == "NULL" || [string match *tie* [[$driver getMaster] getName]] } {
     continue
   }
   set loads {}
@@ -277,23 +278,32 @@ foreach name [lsort [dict keys $::changed]] {
   if { [llength $loads] == 0 } {
     continue
   }
-  set span [span_of $net]
-  set kind [expr { $span > 2 * $limit ? "buf_8" : "buf_4" }]
+  set span [patch_span $driver $loads]
+  if { $span <= $limit } {
+    continue
+  }
   lassign [centre $driver] x y
   set best "NULL"
-  foreach inst [$block getInsts] {
-    if { ![is_free_spare $inst [dict get $::kinds $kind]] } {
-      continue
+  foreach kind [expr { $span > 2 * $limit ? {buf_8 buf_4} : {buf_4 buf_8} }] {
+    foreach inst [$block getInsts] {
+      if { ![is_free_spare $inst [dict get $::kinds $kind]] } {
+        continue
+      }
+      lassign [centre $inst] sx sy
+      set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+      if { $distance <= $reach && ($best == "NULL" || $distance < $best_distance) } {
+        set best $inst
+        set best_distance $distance
+      }
     }
-    lassign [centre $inst] sx sy
-    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
-    if { $best == "NULL" || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
+    if { $best != "NULL" } {
+      break
     }
   }
   if { $best == "NULL" } {
-    utl::error FLW 1209 "no free spare $kind left to drive $name"
+    puts $::report [format "unbuffered %s: its patch loads span %.1f um, and no free spare buffer lies within %s um of its driver" \
+      $name [ord::dbu_to_microns $span] $::env(MECO_BUFFER_REACH)]
+    continue
   }
   dict set ::used [$best getName] 1
   set output "${name}_buffered"
@@ -314,7 +324,7 @@ foreach name [lsort [dict keys $::changed]] {
     puts $::report [format "connect %s/%s  %s -> %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name $output]
   }
   mark_changed $buffered_net
-  puts $::report [format "spare %-22s %-20s %-18s %7.1f um from the driver of %s, which spans %.1f um" [$best getName] \
+  puts $::report [format "spare %-22s %-20s %-18s %7.1f um from the driver of %s, whose patch loads span %.1f um" [$best getName] \
     [[$best getMaster] getName] $output [ord::dbu_to_microns $best_distance] $name [ord::dbu_to_microns $span]]
   incr buffered
 }

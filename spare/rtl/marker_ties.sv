@@ -6,13 +6,11 @@ module marker_ties #(
 );
 
   // Each bit has both tie cells, and the unused one stays for a later change
-  // of the connection. The kit's cells exist only for synthesis, so the
-  // simulators see plain constants.
+  // of the connection.
   for (genvar b = 0; b < 8; b++) begin : g_bit
     logic high;
     logic low;
 
-`ifdef SYNTHESIS
     sg13g2_tiehi u_high (
       .L_HI (high)
     );
@@ -20,10 +18,6 @@ module marker_ties #(
     sg13g2_tielo u_low (
       .L_LO (low)
     );
-`else
-    assign high = 1'b1;
-    assign low  = 1'b0;
-`endif
 
     assign marker[b] = VALUE[b] ? high : low;
   end

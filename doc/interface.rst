@@ -355,9 +355,9 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Bits not l
      - [15:0] counter
    * - 0x00B0
      - ``VECTOR_LATENCY_MAX``
-     - RO
+     - RO, a write clears it (``slice_conceal_meco``). RO in every other revision.
      - 0
-     - [7:0] the largest number of cycles seen from a macroblock's scheduling to its concealment vector, counted by the engine. Cleared by ``rst_n``.
+     - [7:0] the largest number of cycles seen from a macroblock's scheduling to its concealment vector, counted by the engine. Cleared by ``rst_n``, and kept through ``rst_cfg_n``. In ``slice_conceal_meco`` a write of any value sets it to 0 in the ``clk`` cycle in which the write is performed. Every other revision ignores writes to it.
 
 Counters wrap at 2^16. A write loads the written value. Settings take effect from the next picture that the tracker opens; software should change them only with ``ENABLE`` low or between pictures.
 
@@ -373,6 +373,8 @@ Where requests meet
      - The read goes first; the write waits for the next free cycle. Both complete.
    * - Register write and hardware event on the same counter in one cycle
      - The written value is loaded and the event is added to it: writing 0 during an event leaves 1.
+   * - Write to ``VECTOR_LATENCY_MAX`` and a counted latency in one cycle (``slice_conceal_meco``)
+     - The counted latency is kept as the new value. A latency counted in any later cycle raises it again as usual.
    * - Concealment mark and decoded update on one map word
      - Both are applied, in either order; the final state is the same in both orders (state 3 for the concealed macroblock).
    * - Late token for a macroblock already declared missing
@@ -421,7 +423,9 @@ In the functional-ECO revision the memories' contents after a test are those fro
 Memory self-test (memory BIST derivative)
 -----------------------------------------
 
-Only the memory BIST derivative, ``slice_conceal_bist``, has this section's registers and test. It is the low-power derivative with a memory built-in self-test: ports, pins, clocks, modes and every register above are unchanged, and with no test started it behaves at every port as the low-power derivative does. ``ID`` and ``STATUS`` read as above; the derivative is told apart by the marker in ``BIST_STATUS``.
+Only the memory BIST derivative, ``slice_conceal_bist``, and the two revisions made from it have this section's registers and test. It is the low-power derivative with a memory built-in self-test: ports, pins, clocks, modes and every register above are unchanged, and with no test started it behaves at every port as the low-power derivative does. ``ID`` and ``STATUS`` read as above; the derivative is told apart by the marker in ``BIST_STATUS``.
+
+The spare-cell revision ``slice_conceal_spare`` behaves exactly as ``slice_conceal_bist``. The metal-only revision ``slice_conceal_meco`` differs from them in two things only: a write to ``VECTOR_LATENCY_MAX`` clears it, and its marker is 0xB2. Software tells the metal-only revision from the other two by a read of ``BIST_STATUS``.
 
 Macros are numbered 0 to 11: 0 to 7 are the motion-field store's 512 x 64 banks ``u_bank0`` to ``u_bank7``, 8 to 11 the map's 256 x 32 macros ``u_map0`` to ``u_map3``. Bit m of every 12-bit field below is macro m.
 
@@ -441,8 +445,8 @@ Macros are numbered 0 to 11: 0 to 7 are the motion-field store's 512 x 64 banks 
    * - 0x00C4
      - ``BIST_STATUS``
      - RO
-     - 0xB100_0000
-     - [0] ``BUSY``, [1] ``DONE``, [2] ``REFUSED``, [3] ``HELD``, [15:4] ``FAIL``: a sticky fail bit for each macro, [31:24] the derivative's marker, 0xB1.
+     - 0xB100_0000 (0xB200_0000 in ``slice_conceal_meco``)
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``REFUSED``, [3] ``HELD``, [15:4] ``FAIL``: a sticky fail bit for each macro, [31:24] the revision's marker: 0xB1 in ``slice_conceal_bist`` and ``slice_conceal_spare``, 0xB2 in ``slice_conceal_meco``.
    * - 0x00C8
      - ``BIST_FIRST_FAIL``
      - RO

@@ -6,7 +6,8 @@ module slice_conceal_meco_tb;
   localparam int BLOCKS = 3600;
 
   // REVISION MARKER
-  // The package's words carry the memory BIST derivative's marker, 0xB1.
+  // The package's status words carry the memory BIST derivative's marker,
+  // 0xB1, so this revision's marker is put in its place.
   localparam logic [7:0] REVISION_MARKER = 8'hB2;
   localparam logic [31:0] REVISION_STATUS_RESET = {REVISION_MARKER, BIST_STATUS_RESET[23:0]};
 

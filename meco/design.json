@@ -70,10 +70,10 @@
       "+test=case +case=gap_before_loss +seed=2 +bist=invert_banks",
       "+test=case +case=map_corners +bist=invert_maps",
       "+test=case +case=decoded_then_lost +seed=3 +bist=select",
-      "+test=case +case=tag_rules +seed=4 +bist=test_mode",
-      "+test=core_reset +bist=core_reset",
+      "+test=case +case=tag_rules +seed=4 +bist=test_mode +clear=traffic",
+      "+test=core_reset +bist=core_reset +clear=resets",
       "+test=cfg_reset +seed=3 +bist=cfg_reset",
-      "+test=tracker_limits +bist=refuse_transfer",
+      "+test=tracker_limits +bist=refuse_transfer +clear=sweep",
       "+test=deadlines +bist=refuse_state",
       "+test=registers_and_errors +seed=5 +bist=registers",
       "+test=field_and_map +seed=6 +bist=abort_restart"

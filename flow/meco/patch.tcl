@@ -36,10 +36,22 @@ set valid  extrapolator.u_fetch_queue.out_valid\$_DFFE_PP0P_/Q
 gate inv   meco_not_shown    $shown
 gate and2  meco_first_show   $valid meco_not_shown
 
-for { set bit 0 } { $bit < 8 } { incr bit } {
+for { set bit 0 } { $bit < 6 } { incr bit } {
   set register "extrapolator.vector_latency_max\[$bit\]\$_DFFE_PP0P_"
   gate and2 meco_counted_$bit meco_first_show "extrapolator.age\[0\]\[$bit\]\$_DFFE_PP0P_/Q"
   gate mux2 meco_next_$bit    [pin_net $register/D] meco_counted_$bit meco_clear -to $register
+  rewire $register/D meco_next_$bit
+}
+
+# The mux spares near the register run out after six bits, so the last two
+# are built as NAND-NAND muxes, on the clear and its complement.
+gate inv   meco_keep           meco_clear -to extrapolator.vector_latency_max\[6\]\$_DFFE_PP0P_
+gate and2  meco_clear_counted  meco_clear meco_first_show -to extrapolator.vector_latency_max\[6\]\$_DFFE_PP0P_
+for { set bit 6 } { $bit < 8 } { incr bit } {
+  set register "extrapolator.vector_latency_max\[$bit\]\$_DFFE_PP0P_"
+  gate nand2 meco_kept_n_$bit  [pin_net $register/D] meco_keep -to $register
+  gate nand2 meco_loaded_n_$bit "extrapolator.age\[0\]\[$bit\]\$_DFFE_PP0P_/Q" meco_clear_counted
+  gate nand2 meco_next_$bit    meco_kept_n_$bit meco_loaded_n_$bit -to $register
   rewire $register/D meco_next_$bit
 }
 

@@ -389,8 +389,8 @@ foreach centre [concat $control_centres $background_centres] {
 set main_count $index
 
 # HOLD GROUPS
-# Delay cells and buffers in each macro's input-register strip, a third and
-# two thirds along the macro, where the hold margin binds.
+# Delay cells and buffers in the middle of each macro's input-register
+# strip, beside the collar, where the hold margin binds.
 set strip [um $::env(BANK_REGISTER_STRIP)]
 set index 0
 foreach inst [$block getInsts] {
@@ -403,8 +403,8 @@ foreach inst [$block getInsts] {
   } else {
     set y [expr { [$box yMax] + $strip / 2 }]
   }
-  foreach share {1 2} {
-    set x [expr { [$box xMin] + $share * ([$box xMax] - [$box xMin]) / 3 }]
+  foreach share {1} {
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set prefix [format "spare_h%02d" $index]
     set gates [cluster_gates $prefix $hold_mix]
     set ties [tie_inputs $prefix $gates]

@@ -1,0 +1,164 @@
+include = "signoff/slice_conceal_meco.limits.toml"
+design = "meco/design.json"
+patience = 3
+
+[files]
+synth = "build/meco_synth/slice_conceal.v"
+def = "build/meco/final/slice_conceal.def"
+gds = "build/meco/final/slice_conceal.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { REVISION = "eco" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { REVISION = "eco" }
+
+# FROZEN BASE LAYERS
+# A metal-only change on the spare-cell revision's routed layout: the same
+# cells in the same places, fill and clock tree included, so that only the
+# metal and via masks differ. The logic comparison runs against the
+# synthesis of the changed RTL.
+[frozen]
+start = "build/spare/final/slice_conceal.def"
+reason = "The metal-only revision takes the spare-cell revision's base masks: the VECTOR_LATENCY_MAX clear and the 0xB2 marker are made from spare cells and marker tie cells that stand in the base layers, and only wires and vias change. Ports, pins, pin order, outline and clock tree are kept, and no cell is added, removed, moved or resized."
+
+# PORT BUDGETS
+# Scan shift keeps the functional budgets, which the 40 ns period leaves loose.
+[[timing.port]]
+name = ["mf_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["fs_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["tok_*", "rel_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# The tester's share of each clock on the chain pins
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["port.request_level", "port.acknowledge_level"]
+reason = "The register port's request and acknowledge levels each cross through a sync_2ff, and neither changes again before the other side has answered."
+
+[[crossing]]
+scheme = "qualified"
+from = ["port.held_write", "port.held_address", "port.held_write_data", "port.held_read_data"]
+reason = "The held direction, address and write data are taken in the clk domain only when the synchronised request is high, and the read data in the clk_cfg domain only when the synchronised acknowledge is high. Each is stable from before its level is raised until the handshake ends."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "Each reset asserts asynchronously and is released through its own reset_sync."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "In shift mode test_mode bypasses both reset_sync chains so that the tester drives every register's reset from the pin, and holds it released while the chains shift."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops, chain stitching and the scan outputs are added in the layout after the first global placement. The RTL has the scan ports with scan_out tied low and scan_in unread. Test mode is held low here, so the memory enable gates are checked by the project's own proofs with test_mode free and high."
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+    "fs_arsize", "fs_arburst", "fs_arcache", "fs_arprot", "fs_arlen[1]", "fs_arlen[2]", "fs_arlen[3]", "fs_arlen[4]",
+    "fs_arlen[5]", "fs_arlen[6]", "fs_arlen[7]", "fs_araddr[0]", "fs_araddr[1]", "fs_araddr[2]", "fs_araddr[3]",
+    "fs_awlen", "fs_awsize", "fs_awburst", "fs_awcache", "fs_awprot", "fs_awaddr[0]", "fs_awaddr[1]", "fs_awaddr[2]",
+    "fs_awaddr[3]", "fs_wstrb", "fs_wlast",
+]
+reason = "AXI4 fields that the engine never varies: 16-byte INCR transfers that are normal, non-cacheable and bufferable, single-beat writes with every byte strobed, bursts of at most two beats, and addresses aligned to 16 bytes. They stay at the boundary as constant outputs, as the interface of slice_conceal specifies."
+
+[[allow]]
+what = "unread_input"
+names = ["mf_data[31]"]
+reason = "The concealed flag of a motion-field entry is ignored on input. The engine sets it only on the entries that it writes back."
+
+# DESIGN RULES
+# Every whole sign-off runs the kit's main and extra rule sets, as the release
+# run of make signoff does. The extra rules run on one core for about two
+# hours on this die, so working runs leave the drc check out by naming the
+# other groups and checks with --only (make signoff-work).
+[decks]
+extra_rules = true
+
+# TEST MODE BENCH
+# The released bench leaves test_mode low. This one shifts and captures in
+# test mode while the memories are busy, and the wrappers assert that no
+# macro is enabled.
+[[extra_bench]]
+top = "memory_test_mode_tb"
+files = ["tb/memory_test_mode_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +windows=8", "+seed=3 +windows=4"]
+
+# HAND-OFF VIEWS
+# The committed text views against those that make views-meco writes.
+[[rebuilt]]
+committed = "views/meco/*.lef"
+built = "build/views_meco/*.lef"
+
+[[rebuilt]]
+committed = "views/meco/*.lib"
+built = "build/views_meco/*.lib"
+
+[[rebuilt]]
+committed = "views/meco/slice_conceal_*.sdc"
+built = "build/views_meco/slice_conceal_*.sdc"
+
+# WORKLOAD POWER
+# The patch adds about forty spare gates to the clock's workload, where they
+# switch only on register writes and counted latencies.
+[[goal]]
+figure = "power_mw"
+min = 20.63
+max = 21.23
+
+# OUTLINE
+# Fixed at RTL freeze from the placed area at 52%, as a 4:1 strip.
+[[goal]]
+figure = "die_width_um"
+min = 4324.7
+max = 4324.9
+
+[[goal]]
+figure = "die_height_um"
+min = 1092.3
+max = 1092.5

@@ -17,7 +17,9 @@ MECO_START      := $(SPARE_FINAL)/6_final.odb
 MECO_PATCH      ?= flow/meco/patch.tcl
 MECO_BUFFER_SPAN  = 300
 MECO_BUFFER_REACH = 80
-MECO_FILES       = flow/meco/apply.tcl flow/meco/route.tcl flow/meco/load.tcl scripts/def_splice.py \
+MECO_HOLD_AIM     = 0.01
+MECO_FILES       = flow/meco/apply.tcl flow/meco/route.tcl flow/meco/load.tcl flow/meco/hold.tcl \
+  flow/bist/eco_limits.tcl flow/lp/size_extract.tcl scripts/def_splice.py \
   flow/fastroute.tcl flow/global_route_layers.tcl tools/tools.mk
 
 MECO_FLOW_MAKE = REVISION=eco $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -33,25 +35,36 @@ MECO_RUN = MECO_DIR=$(abspath $(1)) MECO_START=$(abspath $(MECO_START)) MECO_PAT
 
 # A spare whose pin the held wiring shuts in stops the router. Its name goes
 # on the stage's list of spares to pass by, and the patch is made again on
-# the next nearest spares, in at most five rounds.
+# the next nearest spares, in at most five rounds. The routed result is then
+# extracted as the sign-off extracts it, and an endpoint under the hold aim
+# at any corner gets a spare delay cell in the next of at most three rounds.
 # $(1) the stage's folder, $(2) the patch
 define meco_stage
 	rm -rf $(1)
 	mkdir -p $(1)
 	touch $(1)/no_access.txt
-	for round in 1 2 3 4 5; do \
-	  $(MECO_RUN) $(LAYOUT_EXE) -threads $(MECO_THREADS) -exit flow/meco/apply.tcl > $(1)/apply.log 2>&1 \
-	    || { tail -20 $(1)/apply.log; exit 1; }; \
-	  if $(MECO_RUN) $(LAYOUT_EXE) -threads $(MECO_THREADS) -exit flow/meco/route.tcl > $(1)/route.log 2>&1; then break; fi; \
-	  cp $(1)/route.log $(1)/route_round$$round.log; \
-	  blocked=$$(sed -n 's/.*No access point for \(spare_[^/]*\)\/.*/\1/p' $(1)/route.log); \
-	  if [ -z "$$blocked" ] || [ $$round -eq 5 ]; then tail -20 $(1)/route.log; exit 1; fi; \
-	  echo "$$blocked" >> $(1)/no_access.txt; \
+	for hold_round in 0 1 2 3; do \
+	  for round in 1 2 3 4 5; do \
+	    $(MECO_RUN) $(LAYOUT_EXE) -threads $(MECO_THREADS) -exit flow/meco/apply.tcl > $(1)/apply.log 2>&1 \
+	      || { tail -20 $(1)/apply.log; exit 1; }; \
+	    if $(MECO_RUN) $(LAYOUT_EXE) -threads $(MECO_THREADS) -exit flow/meco/route.tcl > $(1)/route.log 2>&1; then break; fi; \
+	    cp $(1)/route.log $(1)/route_round$$round.log; \
+	    blocked=$$(sed -n 's/.*No access point for \(spare_[^/]*\)\/.*/\1/p' $(1)/route.log); \
+	    if [ -z "$$blocked" ] || [ $$round -eq 5 ]; then tail -20 $(1)/route.log; exit 1; fi; \
+	    echo "$$blocked" >> $(1)/no_access.txt; \
+	  done; \
+	  python3 scripts/def_splice.py --into $(1)/patched.def --routed $(1)/routed_patch.def \
+	    --nets $(1)/patch_nets.txt --out $(1)/final.def || exit 1; \
+	  $(MECO_RUN) $(LAYOUT_EXE) -threads $(MECO_THREADS) -exit flow/meco/load.tcl > $(1)/load.log 2>&1 \
+	    || { tail -20 $(1)/load.log; exit 1; }; \
+	  EXTRACT_LEFS="$(PLACED_LEFS)" EXTRACT_DEF=$(abspath $(1))/final.def EXTRACT_STEM=$(abspath $(1))/check \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules openroad -no_init -threads $(MECO_THREADS) -exit flow/lp/size_extract.tcl \
+	    > $(1)/extract.log 2>&1 || { tail -20 $(1)/extract.log; exit 1; }; \
+	  MECO_DIR=$(abspath $(1)) MECO_HOLD_AIM=$(MECO_HOLD_AIM) $(MECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/meco/hold.tcl) \
+	    RUN_LOG_NAME_STEM=5_meco_hold_$$hold_round > $(1)/hold.log 2>&1 || { tail -20 $(1)/hold.log; exit 1; }; \
+	  if [ ! -s $(1)/hold_round$$hold_round.txt ]; then break; fi; \
+	  if [ $$hold_round -eq 3 ]; then echo "hold is still under the aim after three rounds"; exit 1; fi; \
 	done
-	python3 scripts/def_splice.py --into $(1)/patched.def --routed $(1)/routed_patch.def \
-	  --nets $(1)/patch_nets.txt --out $(1)/final.def
-	$(MECO_RUN) $(LAYOUT_EXE) -threads $(MECO_THREADS) -exit flow/meco/load.tcl > $(1)/load.log 2>&1 \
-	  || { tail -20 $(1)/load.log; exit 1; }
 endef
 
 $(STAMP_DIR)/meco_stage.sha256: $(SPARE_GDS) FORCE

@@ -43,7 +43,7 @@ proc signal_net { name } {
   if { [dict exists $::patch_nets $name] } {
     return [$::block findNet $name]
   }
-  if { [regexp {^(.*)/([A-Z_0-9]+)$} $name -> inst_name pin] } {
+  if { [regexp {^(.*)/([A-Z][A-Za-z_0-9\[\]]*)$} $name -> inst_name pin] } {
     set inst [$::block findInst $inst_name]
     if { $inst == "NULL" } {
       utl::error FLW 1201 "the patch names no instance $inst_name"
@@ -185,7 +185,7 @@ proc gate { kind output args } {
 
 # A load pin moved to another net
 proc rewire { pin name } {
-  regexp {^(.*)/([A-Z_0-9]+)$} $pin -> inst_name pin_name
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
   set iterm [[$::block findInst $inst_name] findITerm $pin_name]
   set old [$iterm getNet]
   set net [signal_net $name]
@@ -239,6 +239,11 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 source $::env(MECO_PATCH)
+
+# Hold repairs of earlier rounds
+if { [file exists $::env(MECO_DIR)/hold_patch.tcl] } {
+  source $::env(MECO_DIR)/hold_patch.tcl
+}
 
 # LONG NETS
 # Where the patch's loads lie more than MECO_BUFFER_SPAN um from their

@@ -211,6 +211,29 @@ def check(args):
     return 0
 
 
+# NEAREST CLUSTER
+def nearest(args):
+    sizes = lef_sizes(args.lef) if args.lef else {}
+    components, _ = read_def(args.def_file)
+    places = [centre(component, sizes) for name, component in components.items()
+              if fnmatch.fnmatch(name, args.instance) and component[1] is not None]
+    if not places:
+        print("FAIL: no instance %s" % args.instance)
+        return 1
+    x = sum(p[0] for p in places) / len(places)
+    y = sum(p[1] for p in places) / len(places)
+    best = None
+    for name, (cluster, component) in spares_of(components).items():
+        if not cluster.startswith("spare_c"):
+            continue
+        px, py = centre(component, sizes)
+        distance = math.hypot(px - x, py - y)
+        if best is None or distance < best[0]:
+            best = (distance, cluster)
+    print(best[1])
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -225,9 +248,13 @@ def main():
     check_parser.add_argument("--def", dest="def_file", required=True)
     check_parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     check_parser.add_argument("--tie-fanout", type=int, default=8)
+    nearest_parser = commands.add_parser("nearest", help="the main cluster nearest the instances' centre")
+    nearest_parser.add_argument("--def", dest="def_file", required=True)
+    nearest_parser.add_argument("--instance", required=True, help="instance pattern")
+    nearest_parser.add_argument("--lef", nargs="*")
     args = parser.parse_args()
     try:
-        return reach(args) if args.command == "reach" else check(args)
+        return {"reach": reach, "check": check, "nearest": nearest}[args.command](args)
     except (OSError, ValueError) as error:
         print("FAIL: %s" % error)
         return 1

@@ -220,7 +220,7 @@ proc tie_inputs { prefix cells } {
   foreach iterm $loads {
     if { $count % $::tie_fanout == 0 } {
       set tie [new_cell sg13g2_tielo "${prefix}_tie_low_[llength $ties]"]
-      set net [odb::dbNet_create $::block "${prefix}_tie_low_[llength $ties]"]
+      set net [odb::dbNet_create $::block "${prefix}_tie_low_[llength $ties]_net"]
       [$tie findITerm L_LO] connect $net
       lappend ties $tie
     }
@@ -255,7 +255,7 @@ proc cluster_register { prefix } {
   [$gate findITerm GCLK] connect $gated
   [$flop findITerm CLK] connect $gated
   set high [new_cell sg13g2_tiehi "${prefix}_tie_high"]
-  set high_net [odb::dbNet_create $::block "${prefix}_tie_high"]
+  set high_net [odb::dbNet_create $::block "${prefix}_tie_high_net"]
   [$high findITerm L_HI] connect $high_net
   [$flop findITerm RESET_B] connect $high_net
   lappend ::spare_flops [list $flop $gate]

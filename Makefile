@@ -1136,3 +1136,4 @@ include bist/fault.mk
 include bist/lp_proofs.mk
 include bist/checks.mk
 include bist/ci.mk
+include bist/free_cycle.mk

@@ -1136,4 +1136,5 @@ include bist/fault.mk
 include bist/lp_proofs.mk
 include bist/checks.mk
 include bist/ci.mk
+include bist/mutants.mk
 include bist/free_cycle.mk

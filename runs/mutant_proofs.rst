@@ -315,6 +315,132 @@ What is not covered
 - The store proof takes 13 minutes, so it runs in ``make signoff`` and not in CI.
 - The interface note's wording of the held word in test mode (last access, not last read) is left for the document's owner.
 
+Memory BIST derivative's draw
+-----------------------------
+
+The memory BIST derivative's whole sign-off in the release 1.3 run caught 28 of 30 mutants over all modules and 17 of 20 in control logic, within the release bars. Its report names five survivors. Three of them are mutations of files that the derivative takes unchanged from ``lp/rtl``, and the same mutations survive the low-power derivative's draw, where they had been proved or run on that derivative's design only. The other two lie in the derivative's own map and collar and had been neither caught nor proved. ``bist/mutants.mk`` now settles all five on copies of the files that ``bist/design.json`` names, and every run in it uses the derivative's own main testbench with the free-cycle check of ``tests/bist`` bound in.
+
+.. list-table:: Survivors of the memory BIST derivative's draw (release 1.3 run)
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+     - Target
+   * - 27 (all)
+     - ``!out_ready`` inverted in the skid load of the write unit's response port (``lp/rtl/pipeline_register.sv:44``)
+     - proved equal under the write unit's rules, which a monitor holds in all 12 runs of the derivative's main testbench
+     - ``bist-mutant-response``, ``bist-mutant-rules``
+   * - 32 (all)
+     - bit 0 of the extrapolator's ``in_flight`` stuck at 1 (``lp/rtl/vector_extrapolator.sv:406``)
+     - not equal: the ports differ in 2 of 13 runs, every run passes on both copies; stays a survivor
+     - ``bist-mutant-timing``
+   * - 102 (control)
+     - ``window_valid`` stuck at 1 as the load condition of the map's fetch registers (``bist/rtl/propagation_map.sv:423``)
+     - proved equal, no assumption
+     - ``bist-mutant-map-window``, ``bist-mutant-map-macro``
+   * - 106 (control)
+     - ``take_request`` stuck at 1 as the load condition of the register port's ``held_address`` (``lp/rtl/register_port.sv:99``)
+     - proved equal under the handshake rules and the clock ratio
+     - ``bist-mutant-port``, ``bist-mutant-port-fields``
+   * - 111 (control)
+     - ``!rst_n`` inverted in the enable of map collar 2's clock gate (``bist/rtl/bist_collar.sv:41``)
+     - proved equal at the controller's outputs and the macro's pins; caught by a run of our own that reaches inside the design
+     - ``bist-mutant-collar-proof``, ``bist-mutant-collar-gate``
+
+Map's fetch registers (102)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation is the one proved as 99 of the functional ECO's draw and 101 of the low-power one. The fetch registers sit behind their own gate, which opens with ``window_valid`` or the reset, so the mutant loads them only in reset in addition. The derivative's map adds the four collars, the self-test bus and ``idle``, and its read-data registers also load while a collar's ``A_BIST_EN`` is high. ``bist_map_proof.sv`` is therefore a proof wrapper of its own: both copies of the map with their collars inside, the four macros cut out as boxes with the self-test port (``bist_stand_ins.v``), their read data shared, and ``scan_en``, ``test_mode`` and the whole self-test bus free in every step. It compares every output of the map, ``bist_fail`` and ``idle`` among them, and each macro's functional and self-test pins while the pins' own enables select them. Only a reset at the start is assumed. The draw names ``fetch_macro``, so a second copy loads that register alone in every cycle (``bist_map_window_macro.patch``). sby proved both with ``abc pdr``. With ``bist_map_window_fault.patch`` (fetch gate and registers on ``edge_valid``, a cycle early) the proof fails at ``map0_enable_equal`` in step 9.
+
+Map collar 2's clock gate (111)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The collar's gate opens with the repeater's enable, the collar's own ``macro_enable`` or the reset. The mutant opens it with ``rst_n`` high, so outside a reset collar 2 of the map loads in every cycle. Its enables then load zero, as the original's have done at the last open edge, so ``A_BIST_EN`` and ``A_BIST_MEN`` stay equal and low. Its address, pattern, expected and fail registers follow their inputs, where the original holds them. The macro ignores the self-test port's address and data while ``A_BIST_EN`` is low, and the controller takes a fail bit only six cycles after a read command of its own, by when the collar's pipeline has been loaded in both copies since the test began with at least 512 writes.
+
+``bist_collar_gate_proof.sv`` puts the controller, map repeater 10 and the collar beside a second set whose collar is the mutant. The other eleven fail bits and the collar's read word are shared inputs, since the other collars and the read-data register are the same in both copies while the pins agree, and every other input, ``scan_en`` and both resets among them, is free in every step. The proof holds all eleven outputs of the controller equal and the collar's macro pins, the address and data while ``macro_enable`` is high. sby proved it with ``abc pdr``. With ``bist_collar_gate_fault.patch`` (the gate leaves out the repeater's enable, so no test reaches the macro) it fails at ``macro_enable_equal`` in step 5.
+
+The proof says nothing of test mode. In a scan capture the mutant's collar loads where the original holds, so its registers differ after a capture, which only the chains of a netlist show. The RTL has no chains, and the port traces of the 12 runs below are the same for both copies. ``collar_gate_monitor.sv`` is bound into every collar and fails a run in which a collar register changes at an edge at which its gate must be shut (repeater's and own enables low, ``rst_n`` high, ``scan_en`` low). ``make bist-mutant-collar-gate`` runs the 12 runs of the main testbench on the original and on the mutant. No run of the original shows a change, and the monitor stops the mutant in all 12, at map collar 2 alone::
+
+    collar gate monitor: registers of slice_conceal_bist_tb.dut.map.g_collar[2].u_collar.gate_monitor changed at ... while the gate was shut
+
+This run reaches inside the design, so it is not a bench of the sign-off, whose draw still counts 111 as a survivor. ``bist-mutant-collar-gate-test`` runs the target with a copy without the mutant, which must then fail with ``the monitor did not stop the mutant``.
+
+Register port (106) and write unit's response port (27)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both files are the low-power derivative's, unchanged, so the low-power derivative's proofs fit them as they are. The targets run ``lp-mutant-port`` and ``lp-mutant-response`` with every file taken from ``bist/design.json``, and a patch that no longer applied to the named file would fail. 106 is proved under the handshake rules and the clock ratio, and so is the whole block of held fields (``lp_port_held_fields.patch``). 27 is proved where no write response arrives while the port holds one that waits. The write monitor holds that rule, and the mark monitor the map's readiness that it rests on, in all 12 runs of the derivative's main testbench (``bist-mutant-rules``), self-test runs and resets in mid-test among them. Each has its failing case: ``lp_port_held_address_fault.patch`` fails the port proof at ``address_equal``, ``lp_response_skid_fault.patch`` the response proof, and ``lp_write_count_fault.patch`` (a macroblock complete at its 23rd response) makes the write monitor report a response that arrived while one waited.
+
+Extrapolator's in-flight flag (32)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As 23 and 26 of the earlier draws, the mutant moves the cycles in which entries and tokens are taken. ``make bist-mutant-timing`` runs the 12 runs of the derivative's main testbench and ``queue_timing`` on both copies with a trace of every output. Every run passes on both, and two differ:
+
+.. list-table:: First output that differs (``make bist-mutant-timing``)
+   :header-rows: 1
+
+   * - Run
+     - Cycle
+     - Output
+   * - ``+test=case +case=gap_before_loss +seed=2 +bist=invert_banks``
+     - 2192
+     - ``mf_ready`` (1 against 0)
+   * - ``+test=queue_timing``
+     - 3116
+     - ``tok_ready`` (1 against 0)
+
+The documents leave that timing free, so 32 is not equal and stays a survivor. ``bist-mutant-timing-test`` runs two equal copies, which must show no difference.
+
+Runs and times
+~~~~~~~~~~~~~~
+
+.. list-table:: Runs of December 24 (sby ``-j 3``, simulator with 3 threads)
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``bist-mutant-map-window`` (102)
+     - PASS
+     - 240 s
+   * - ``bist-mutant-map-macro`` (102, ``fetch_macro`` alone)
+     - PASS
+     - 190 s
+   * - ``bist-mutant-collar-proof`` (111)
+     - PASS
+     - 30 s
+   * - ``bist-mutant-collar-gate`` (111)
+     - 12 runs passed on the original with no change in any collar, the monitor stopped the mutant in all 12, no port difference
+     - 50 s
+   * - ``bist-mutant-port`` (106)
+     - PASS
+     - 60 s
+   * - ``bist-mutant-port-fields`` (106, all held fields)
+     - PASS
+     - 86 s
+   * - ``bist-mutant-response`` (27)
+     - PASS under the write unit's rule
+     - 5 s
+   * - ``bist-mutant-rules`` (27)
+     - 12 runs, 0 cycles in which a mark waited, 0 broken rules of the write unit
+     - 14 s
+   * - ``bist-mutant-timing`` (32)
+     - the ports differ in 2 runs, every run passed on both copies
+     - 39 s
+   * - ``bist-mutants-test``
+     - each of the 7 failing cases failed as it must (the map proof at ``map0_enable_equal`` in step 9, the collar proof at ``macro_enable_equal`` in step 5)
+     - 152 s
+
+``make bist-mutants`` ran the nine targets in 11 min 55 s. The two new proofs have sby's time-out of 1,200 s and the low-power derivative's proofs their own 600 s. An undecided proof or one that reaches its time-out fails its target.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- The sign-off's draw still counts all five as survivors, since its own proof gives up and the runs that catch 111 reach inside the design.
+- 27 and 106 rest on rules of their inputs. The write unit's rule is held in the 12 runs, not proved, and 106's handshake rules are those of the interface note.
+- The proof of 111 shares the collar's read word between the copies and takes the other collars' fail bits as free, which holds while the pins that the proof compares agree. Its difference in a scan capture is argued from the RTL, not simulated on a netlist.
+- The proofs are made on the RTL. That the netlist equals the RTL is the flow's own equivalence check.
+
 README open item
 ----------------
 

@@ -438,7 +438,7 @@ eco-changes-test:
 # together would not fit in the machine's 47 GB: one lane runs the
 # low-power derivative and then the ECO, the other the base and then the
 # functional ECO, and a third lane of 3 threads repeats the mutant proofs of
-# the functional ECO and the derivative beside them. Then the released
+# the functional ECO and both derivatives beside them. Then the released
 # checksums and the project's own checks of what the sign-off doesn't
 # measure, the derivative's power tables on the whole runs. The views are
 # built first, since each sign-off compares them with the committed ones.
@@ -455,7 +455,8 @@ RELEASE_FLAGS ?= --release
 signoff_run = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(2) \
   > $(2).log 2>&1; status=$$?; tail -n 40 $(2).log; exit $$status
 
-MUTANT_CHECKS_RELEASE = lp-mutants lp-mutants-test feco-mutants-released feco-mutant-store-read feco-mutant-store-read-test
+MUTANT_CHECKS_RELEASE = lp-mutants lp-mutants-test feco-mutants-released feco-mutant-store-read feco-mutant-store-read-test \
+  bist-mutants bist-mutants-test
 
 # The four released revisions' whole runs go two lanes side by side, with the
 # mutant proofs in a third. Then the memory BIST derivative's whole run and
@@ -517,7 +518,7 @@ signoff-lane-base:
 
 signoff-lane-mutants:
 	mkdir -p $(BUILD)/signoff; $(MAKE) --no-print-directory -j 1 $(MUTANT_CHECKS_RELEASE) MUTANT_THREADS=3 > $(BUILD)/signoff/mutants.log 2>&1; \
-	  status=$$?; grep -E '^(feco|lp)-mutant.*(passed|failed|: [0-9]+ s)' $(BUILD)/signoff/mutants.log; exit $$status
+	  status=$$?; grep -E '^(feco|lp|bist)-mutant.*(passed|failed|: [0-9]+ s)' $(BUILD)/signoff/mutants.log; exit $$status
 
 signoff-eco: $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef
 	$(MAKE) --no-print-directory signoff-eco-run
@@ -921,8 +922,10 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
 # machine loaded by two sign-offs, the groups took 16 (model-test), 565
 # (bench), 135 (bench-feco), 565 (ci-bist), 290 (ci-flow), 400 (ci-layout),
 # 651 (ci-lp) and 1,116 s (ci-mutants), with ci-lp then in the mutant lane.
+# The free-cycle runs of the memory BIST derivative (ci-bist-free-cycle, about
+# 30 s) go in the layout lane, which ended first in the release 1.3 run.
 CI_LANE_BENCH  = model-test bench bench-feco ci-bist
-CI_LANE_LAYOUT = ci-flow ci-layout ci-lp
+CI_LANE_LAYOUT = ci-flow ci-layout ci-lp ci-bist-free-cycle
 CI_LANE_OWN    = ci-mutants
 
 ci_lane = for group in $(1); do \

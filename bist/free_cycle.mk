@@ -40,7 +40,7 @@ bist-free-cycle:
 # fail the runs with the check's own message.
 bist-free-cycle-test:
 	$(call mutant_copy,$(FREE_CYCLE_DIR)/no_free_cycle,$(FREE_CYCLE_PATCH),$(call bist_source,bist_controller))
-	! ( $(call bist_free_cycle_runs,$(FREE_CYCLE_DIR)/no_free_cycle/runs,$(patsubst %/bist_controller.sv,$(FREE_CYCLE_DIR)/no_free_cycle/mutant/%/bist_controller.sv,$(BIST_SOURCES))) ) \
+	@! ( $(call bist_free_cycle_runs,$(FREE_CYCLE_DIR)/no_free_cycle/runs,$(patsubst %/bist_controller.sv,$(FREE_CYCLE_DIR)/no_free_cycle/mutant/%/bist_controller.sv,$(BIST_SOURCES))) ) \
 	  > $(FREE_CYCLE_DIR)/no_free_cycle.out 2>&1
 	grep -q -r 'free cycle check: A_BIST_EN of .* rose at [0-9]* with a macro access at the edge after the change' \
 	  $(FREE_CYCLE_DIR)/no_free_cycle/runs --include='*.log'
@@ -60,4 +60,8 @@ bist-compare: $(FREE_CYCLE_COMPARE_BIND)
 bist-compare: SIM_MODELS += tests/bist/free_cycle_check.sv $(FREE_CYCLE_COMPARE_BIND)
 bist-fault-runs bist-fault-runs-test: SIM_MODELS += $(FREE_CYCLE_CHECK)
 
-.PHONY: bist-free-cycle bist-free-cycle-test
+# CI group, about half a minute.
+ci-bist-free-cycle: bist-free-cycle bist-free-cycle-test
+	@echo "ci-bist-free-cycle: 2 passed, 0 failed"
+
+.PHONY: bist-free-cycle bist-free-cycle-test ci-bist-free-cycle

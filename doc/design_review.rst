@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (T1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Release 1.1 as delivered was then read from the repository (README, records, the functional ECO's RTL, stage scripts and configuration, with nothing run), which gave L1 to L4, and the plan of the low-power derivative of release 1.2 was read against the delivered RTL, benches, flow scripts and sign-off files, which gave M1 to M5. Release 1.2 as delivered was read from the repository (README, release record, the derivative's changed modules, design file, configuration, flow folder, run records and layout picture, with nothing run), which gave N1 to N5. Its open items led to the second RTL change, the memory BIST derivative of release 1.3 (B1), whose plan was read against the low-power derivative's RTL, the locked bench, the flow and the SRAM macro's datasheet, model, LEF and Liberty, which gave P1 to P4. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
+The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (T1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Release 1.1 as delivered was then read from the repository (README, records, the functional ECO's RTL, stage scripts and configuration, with nothing run), which gave L1 to L4, and the plan of the low-power derivative of release 1.2 was read against the delivered RTL, benches, flow scripts and sign-off files, which gave M1 to M5. Release 1.2 as delivered was read from the repository (README, release record, the derivative's changed modules, design file, configuration, flow folder, run records and layout picture, with nothing run), which gave N1 to N5. Its open items led to the second RTL change, the memory BIST derivative of release 1.3 (B1), whose plan was read against the low-power derivative's RTL, the locked bench, the flow and the SRAM macro's datasheet, model, LEF and Liberty, which gave P1 to P4. Release 1.3's review items include Q3 and Q4. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,13 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - medium-high
      - From its start the test holds the engine until the next ``rst_n``, which clears the whole ``clk`` domain; writes to ``CONTROL`` are ignored meanwhile.
      - Main testbench runs ``+bist=pass`` and ``+bist=core_reset`` (traffic after the ``rst_n`` that ends the hold, ``ENABLE`` writes ignored while held)
+   * - Q3
+     - Two of the memory BIST derivative's surviving mutants, 102 (the map's ``window_valid`` stuck at 1) and 111 (an inverted reset in map collar 2's clock-gate enable), were neither caught nor proved, and 27, 32 and 106 were proved or run on the low-power derivative's design only.
+     - medium
+     - No design change. Each proof and run is made on the files that ``bist/design.json`` names and on the derivative's own main testbench: 102 proved with no assumption, 111 proved at the controller's outputs and the macro's pins and caught by a collar monitor, 27 and 106 proved under their input rules, 32 shown not equal and left a survivor.
+     - ``make bist-mutants`` and ``bist-mutants-test``, ``runs/mutant_proofs.rst``
+   * - Q4
+     - The macro's Liberty has no check on ``A_BIST_EN``, and nothing asserted the free cycle around it that the design rests on, so a controller that changed it next to an access would pass every run.
+     - medium
+     - A check bound into both SRAM wrappers fails a run with ``A_MEN`` or ``A_BIST_MEN`` high at the edge that changes ``A_BIST_EN`` or at the edge before or after it. It is compiled into every run of the derivative's benches that the project makes. Changes between edges (``rst_n``, ``test_mode``) are counted, not judged.
+     - ``make bist-free-cycle`` and ``bist-free-cycle-test`` (a controller that raises ``A_BIST_EN`` with the first access); ``bist-compare``, ``bist-fault-runs``

@@ -351,14 +351,14 @@ The memory BIST derivative's whole sign-off in the release 1.3 run caught 28 of 
 Map's fetch registers (102)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutation is the one proved as 99 of the functional ECO's draw and 101 of the low-power one. The fetch registers sit behind their own gate, which opens with ``window_valid`` or the reset, so the mutant loads them only in reset in addition. The derivative's map adds the four collars, the self-test bus and ``idle``, and its read-data registers also load while a collar's ``A_BIST_EN`` is high. ``bist_map_proof.sv`` is therefore a proof wrapper of its own: both copies of the map with their collars inside, the four macros cut out as boxes with the self-test port (``bist_stand_ins.v``), their read data shared, and ``scan_en``, ``test_mode`` and the whole self-test bus free in every step. It compares every output of the map, ``bist_fail`` and ``idle`` among them, and each macro's functional and self-test pins while the pins' own enables select them. Only a reset at the start is assumed. The draw names ``fetch_macro``, so a second copy loads that register alone in every cycle (``bist_map_window_macro.patch``). sby proved both with ``abc pdr``. With ``bist_map_window_fault.patch`` (fetch gate and registers on ``edge_valid``, a cycle early) the proof fails at ``map0_enable_equal`` in step 9.
+The mutation is the one proved as 99 of the functional ECO's draw and 101 of the low-power one. The fetch registers sit behind their own gate, which opens with ``window_valid``, the reset or ``scan_en``, so the mutant loads them in addition only in reset and while ``scan_en`` is high. The derivative's map adds the four collars, the self-test bus and ``idle``, and its read-data registers also load while a collar's ``A_BIST_EN`` is high. ``bist_map_proof.sv`` is therefore a proof wrapper of its own: both copies of the map with their collars inside, the four macros cut out as boxes with the self-test port (``bist_stand_ins.v``), their read data shared, and ``scan_en``, ``test_mode`` and the whole self-test bus free in every step. It compares every output of the map, ``bist_fail`` and ``idle`` among them, and each macro's functional and self-test pins while the pins' own enables select them. Only a reset at the start is assumed. The draw names ``fetch_macro``, so a second copy loads that register alone in every cycle (``bist_map_window_macro.patch``). sby proved both with ``abc pdr``. With ``bist_map_window_fault.patch`` (fetch gate and registers on ``edge_valid``, a cycle early) the proof fails at ``map0_enable_equal`` in step 9.
 
 Map collar 2's clock gate (111)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The collar's gate opens with the repeater's enable, the collar's own ``macro_enable`` or the reset. The mutant opens it with ``rst_n`` high, so outside a reset collar 2 of the map loads in every cycle. Its enables then load zero, as the original's have done at the last open edge, so ``A_BIST_EN`` and ``A_BIST_MEN`` stay equal and low. Its address, pattern, expected and fail registers follow their inputs, where the original holds them. The macro ignores the self-test port's address and data while ``A_BIST_EN`` is low, and the controller takes a fail bit only six cycles after a read command of its own, by when the collar's pipeline has been loaded in both copies since the test began with at least 512 writes.
 
-``bist_collar_gate_proof.sv`` puts the controller, map repeater 10 and the collar beside a second set whose collar is the mutant. The other eleven fail bits and the collar's read word are shared inputs, since the other collars and the read-data register are the same in both copies while the pins agree, and every other input, ``scan_en`` and both resets among them, is free in every step. The proof holds all eleven outputs of the controller equal and the collar's macro pins, the address and data while ``macro_enable`` is high. sby proved it with ``abc pdr``. With ``bist_collar_gate_fault.patch`` (the gate leaves out the repeater's enable, so no test reaches the macro) it fails at ``macro_enable_equal`` in step 5.
+``bist_collar_gate_proof.sv`` puts the controller, map repeater 10 and the collar beside a second set whose collar is the mutant. The other eleven fail bits and the collar's read word are shared inputs, since the other collars and the read-data register are the same in both copies while the pins agree, and every other input, ``scan_en`` and ``rst_n`` among them, is free in every step. The proof holds all eleven outputs of the controller equal and the collar's macro pins, the address and data while ``macro_enable`` is high. sby proved it with ``abc pdr``. With ``bist_collar_gate_fault.patch`` (the gate leaves out the repeater's enable, so no test reaches the macro) it fails at ``macro_enable_equal`` in step 5.
 
 The proof says nothing of test mode. In a scan capture the mutant's collar loads where the original holds, so its registers differ after a capture, which only the chains of a netlist show. The RTL has no chains, and the port traces of the 12 runs below are the same for both copies. ``collar_gate_monitor.sv`` is bound into every collar and fails a run in which a collar register changes at an edge at which its gate must be shut (repeater's and own enables low, ``rst_n`` high, ``scan_en`` low). ``make bist-mutant-collar-gate`` runs the 12 runs of the main testbench on the original and on the mutant. No run of the original shows a change, and the monitor stops the mutant in all 12, at map collar 2 alone::
 
@@ -440,6 +440,7 @@ What is not covered
 - 27 and 106 rest on rules of their inputs. The write unit's rule is held in the 12 runs, not proved, and 106's handshake rules are those of the interface note.
 - The proof of 111 shares the collar's read word between the copies and takes the other collars' fail bits as free, which holds while the pins that the proof compares agree. Its difference in a scan capture is argued from the RTL, not simulated on a netlist.
 - The proofs are made on the RTL. That the netlist equals the RTL is the flow's own equivalence check.
+- ``lp-mutant-rules`` negates only the exit-status test of the bench's verdict, so in a run that exits 0 it reads the monitors' lines and not the bench's last line. Its low-power runs were not made again here. ``bist-mutant-rules`` sets the monitors' lines aside and reads the whole verdict.
 
 README open item
 ----------------

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (T1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Release 1.1 as delivered was then read from the repository (README, records, the functional ECO's RTL, stage scripts and configuration, with nothing run), which gave L1 to L4, and the plan of the low-power derivative of release 1.2 was read against the delivered RTL, benches, flow scripts and sign-off files, which gave M1 to M5. Release 1.2 as delivered was read from the repository (README, release record, the derivative's changed modules, design file, configuration, flow folder, run records and layout picture, with nothing run), which gave N1 to N5. Its open items led to the second RTL change, the memory BIST derivative of release 1.3 (B1), whose plan was read against the low-power derivative's RTL, the locked bench, the flow and the SRAM macro's datasheet, model, LEF and Liberty, which gave P1 to P4. Release 1.3's review items include Q3 and Q4. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
+The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The second round (S1 to S5) came later, from a reading of the plan and the requirements in which nothing was run. A third set (F1 to F4) came from a reading of the signed-off base layout route-8 (its pictures, constraints, flow hooks and run records) before netlist freeze. A fourth set (H1 to H4) came from a rebuild of release 1.0 from a clean checkout and a reading of what it hands to the chip team. After release 1.0.1, one more finding (T1) came from its open items and led to the only RTL change after freeze, the functional-ECO revision of release 1.1; the plan for that revision was then read against the delivered block's RTL, constraints, ECO stage and sign-off files, which gave K1 to K4. Release 1.1 as delivered was then read from the repository (README, records, the functional ECO's RTL, stage scripts and configuration, with nothing run), which gave L1 to L4, and the plan of the low-power derivative of release 1.2 was read against the delivered RTL, benches, flow scripts and sign-off files, which gave M1 to M5. Release 1.2 as delivered was read from the repository (README, release record, the derivative's changed modules, design file, configuration, flow folder, run records and layout picture, with nothing run), which gave N1 to N5. Its open items led to the second RTL change, the memory BIST derivative of release 1.3 (B1), whose plan was read against the low-power derivative's RTL, the locked bench, the flow and the SRAM macro's datasheet, model, LEF and Liberty, which gave P1 to P4. Release 1.3 as delivered was read from the repository (README, release record, the BIST derivative's route record, configuration, SRAM wrappers, interface note and layout picture, with nothing run), which gave Q1 to Q7. Its lack of spare cells (U1) and a change asked for after it (U2) led to release 1.4, the spare-cell revision and the metal-only ECO on it, whose plan was read against the requirements, the new levels' locked limits, the BIST derivative's RTL, ECO stage and records and the sign-off's notes on frozen checks and ECOs. That reading gave four findings, listed here as V1 to V4, since R1 to R10 name the first round. Every finding below holds against the plan as it then stood; its fix is now part of the specification, and the last column names the testbench run (``+test=``), replay case or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,58 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - medium
      - A check bound into both SRAM wrappers fails a run with ``A_MEN`` or ``A_BIST_MEN`` high at the edge that changes ``A_BIST_EN`` or at the edge before or after it. It is compiled into every run of the derivative's benches that the project makes. Changes between edges (``rst_n``, ``test_mode``) are counted, not judged.
      - ``make bist-free-cycle`` and ``bist-free-cycle-test`` (a controller that raises ``A_BIST_EN`` with the first access); ``bist-compare``, ``bist-fault-runs``
+   * - U1
+     - No revision has a spare cell, so any functional change after the base masks are made needs a new mask set.
+     - high
+     - The spare-cell revision ``slice_conceal_spare``: 29 clusters of a fixed mix over the control units and 12 hold groups in the macros' register strips, fixed before detailed placement and tied in their clusters, and a marker drawn from tie cells that metal selects.
+     - ``make spare-reach`` and ``spare-reach-test``, ``spare-cells-check`` and ``spare-cells-check-test``, ``spare-compare``; the revision's whole sign-off
+   * - U2
+     - Software can measure the largest vector latency only from the last ``rst_n``, so a window of its choice needs a reset of the engine.
+     - medium
+     - ``VECTOR_LATENCY_MAX`` cleared by a write, a latency counted in the same cycle kept, and the marker 0xB2, made by a metal-only ECO on the spare-cell revision (``slice_conceal_meco``).
+     - The metal-only revision's main testbench (``+clear=traffic``, ``+clear=resets``, ``+clear=sweep``), which fails on the spare-cell revision's RTL; its whole sign-off
+   * - Q1
+     - On bist-route7's worst path the flow's extraction read +0.672 ns and the sign-off +0.279 ns, and neither the 0.39 ns nor the same fall from bist-route6 was explained, so the flow closed to the wrong aim.
+     - medium
+     - The two timers are compared on the twenty worst paths of the spare-cell revision, with cell and wire delays, derates, common-path credit and the long nets' parasitics, the cause named and the flow's closure aim set from the measured offset.
+     - The correlation table in ``runs/spare_route.rst``
+   * - Q2
+     - The frame-store handshake registers were meant to stand beside their pins, yet the ``fs_wready`` register landed 503.9 um away, and only wire delay was judged.
+     - medium
+     - The handshake registers are moved beside their pins before detailed placement, and judged by distance; only ``fs_rvalid``, which loads a whole bus's skid registers, keeps the wire-delay rule.
+     - ``make port-distance-spare`` and ``port-distance-meco``
+   * - Q5
+     - ``rst_cfg_n`` alone in mid-test was run at RTL only.
+     - low
+     - ``rst_cfg_n`` alone in the middle of a self-test is added to the gate-level reset bench.
+     - ``make spare-reset-check-final`` and ``meco-reset-check-final``
+   * - Q6
+     - The controller's nets to the far repeaters left routing over 1.0 ns of slew in every run and only the ECO stage brought them under it. Placement repair had buffered them, but put the buffers into the controller's register group, and legalization pulled them back into its box.
+     - medium
+     - Repair cells leave the register groups before detailed placement, and the nets' slew is reported after placement, after global route and on the final extraction.
+     - ``3_place_far_nets.txt``, ``5_global_route_far_nets.txt`` and ``make spare-far-nets`` (``runs/spare_route.rst``)
+   * - Q7
+     - The self-test's power was counted with 48% of the nets unknown.
+     - low
+     - A gate-level self-test run from a defined state, with the share of unknown nets stated.
+     - ``make spare-self-test-power``
+   * - V1
+     - An antenna miss has no legal fix in a metal-only stage: a new diode breaks the goal of no added cell, a refill breaks the kept base layers, and the planned mix had no diode.
+     - high
+     - Diodes among the spares; the stage repairs antennas only with a spare diode, a spare buffer or a layer change, never touches fillers, and writes no result before its antenna check passes.
+     - The metal-only revision's antenna, routing and frozen checks in its whole sign-off; the stage's antenna report
+   * - V2
+     - Routing a patch moves other nets, the clock trunks among them, and the kept clock tree holds cells, places and sinks, not wires; with hold at +0.032 ns at fast the only repair left is a spare delay cell, and the plan had none where hold binds.
+     - high
+     - Only the patch's nets are routed, every other net held as fixed shapes; delay cells and buffers among the spares in each macro's register strip; hold checked on the stage's own extraction and repaired with spare delay cells.
+     - The sign-off's count of nets routed again against the patch's; hold at every corner in the metal-only revision's sign-off
+   * - V3
+     - Spare flops with a tied clock can't take a metal-only register-bit change: using one adds a clock-tree sink, on a leaf net it draws clock power every cycle, and out of the chains it is a non-scan flop.
+     - high
+     - Scan flops in the chains with data tied, clocked through a spare clock gate of their cluster whose enable is tied low and which opens on ``scan_en``.
+     - ``make scan-check-spare``; the workload power in the spare-cell revision's sign-off; the kept clock tree in the metal-only revision's
+   * - V4
+     - A release run that leaves out the released revisions' sign-offs signs off nothing, and from release 1.3's group times two more whole sign-offs and a second extra-rule run bring it to 5 to 5.5 hours.
+     - high
+     - All seven whole sign-offs in the one run, each extra-rule run started as soon as its GDS exists, on a schedule planned from the measured group times and started at the beginning of a session.
+     - The release 1.4 record

@@ -423,3 +423,73 @@ Timing. The self-test paths are ordinary ``clk`` paths of the ``func`` mode with
 Flow. The flow is a variant of the low-power derivative's (``flow/bist``, ``bist/layout.mk``) with its own build folders. No file that builds route-11, eco-route11, feco-route11 or lp-route7 changes, and ``runs/released_lp_sources.sha256`` now covers the low-power derivative's design file, RTL, layout make files and flow variant. The low-power derivative's downsizing stage saved about 0.01 mW for about 1,300 swaps (finding N4), so the derivative has none; its routed layout goes through a scripted ECO stage on the sign-off's extraction that repairs only the violations left, and may change nothing.
 
 Checks of its own: the port and macro comparison with the low-power derivative on all 15 runs of the locked benches (``make bist-compare``), the derivative's main testbench with the self-test runs (finding P2), the fault bench with its own macro model (``make bist-fault-runs``), the self-test on the final netlist at gate level with its cycle count and power, each reset alone on the final netlist, the scan flush, reset from an unknown state and the memory-off shift check with every ``A_BIST_*`` pin, shift power, and the LEF held to the low-power derivative's pins (``make lef-check-bist``).
+
+Spare-cell revision
+-------------------
+
+No released revision has a spare cell, so a functional change after the base masks are made needs a new mask set (finding U1 of the design review). ``slice_conceal_spare`` is the memory BIST derivative laid out anew with spare cells in its base layers and a revision marker that metal selects, so that a later change can be made in the metal and via masks alone. It keeps the BIST derivative's function, ports, pins, pin order, outline and limits, and the chip can take it in that derivative's place. Its ports and every macro access equal the BIST derivative's RTL cycle for cycle in every run of that derivative's benches (``make spare-compare``).
+
+Sources. The only changed module is ``register_file``, a complete file in ``spare/rtl/``, which reads ``BIST_STATUS[31:24]`` from a new ``marker_ties`` instance beside its read logic in place of the controller's constant. Each marker bit has a tie-high and a tie-low cell (``registers.marker.g_bit[n].u_high`` and ``u_low``), and the bit's read logic is connected to the one that the value selects, so that metal alone sets another value. The unused cell of each bit drives nothing. Synthesis keeps all sixteen cells by a don't-touch in its own script (``tools/``), and the floorplan hook ``flow/spare/marker.tcl`` marks them before the flow's dead-logic removal and tie-fanout repair, which would otherwise delete the unused eight and rename the rest. ``spare/design.json`` names the sources.
+
+Spare mix. A late change to a block of this kind touches an enable, a decode, a register bit or a polarity. It needs inverters and two-input gates of both drives, a mux and an AND for each register bit whose load path changes, AOI and OAI gates for compact enables, buffers for nets that grow long, a delay cell for hold, a diode for an antenna, and a register that can join the function without a new clock-tree sink. Because a metal-only change can add no cell, every repair that the routing of a patch may need must already stand among the spares. Each main cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity, complements of a decode
+   * - ``sg13g2_nand2_1``, ``sg13g2_nand2_2``, ``sg13g2_nor2_1``, ``sg13g2_nor2_2``
+     - 1 each
+     - decodes and enables, two drives each
+   * - ``sg13g2_and2_1``, ``sg13g2_mux2_1``
+     - 2 each
+     - the load path of two register bits
+   * - ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - enables, compares and compact logic
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - 1 each
+     - long or heavily loaded patch nets
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna repair
+   * - ``sg13g2_sdfrbpq_1`` and ``sg13g2_slgcp_1``
+     - 1 each
+     - a register bit, behind a clock gate of its own
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6 and 1
+     - ties of the cluster's inputs, at most 8 loads each
+
+A hold group holds two delay cells, an ``sg13g2_buf_2``, an ``sg13g2_buf_4``, a diode and a tie-low cell. The clusters are planned to cover the control units at the reach below, which gives 29 main clusters over the register port, register file, tracker, extrapolator, release unit, map control and BIST controller, and one hold group in each macro's input-register strip: 913 cells and 11,614 um2, 0.98% of the cell area (spare-route1). The count is 1.3% of the instances rather than the plan's 1% because every cluster carries the full mix and its own ties.
+
+Reach. Every register of the control units must have a spare of each kind within 250 um, between cell centres. The clusters are centred by a greedy cover of those registers on a 20 um grid at a reach of 215 um, which leaves 35 um for the grid, the cluster's extent (about 24 x 25 um) and legalization; the rest of the band would get a cluster within 600 um, which the control clusters already give. The delay cells and buffers of the hold groups stand in each macro's input-register strip beside its collar, where the 60 ps hold uncertainty binds on the macros' inputs. ``make spare-reach`` measures the reach on the final DEF and fails with one cluster left out (``spare-reach-test``).
+
+Placement and connection. ``flow/spare/spares.tcl`` runs after the BIST derivative's placement repair, after global placement and before detailed placement. It finds the rows, their free sites (less macros, halos, fixed cells and hard blockages) and the control registers by query, and places each cluster as fixed cells in the rows nearest its centre, at most 24 um of cells a row. Every gate input is tied low by a tie cell of its cluster; outputs and diodes are open. The gates and ties are don't-touch, so that no repair, resizing or buffer removal sizes, moves or deletes them. The spare flop has its data tied low and its reset held inactive by a tie-high cell. It joins the ``clk`` chain in front of the nearest chain flop whose scan input comes from another flop, and shares that flop's scan enable. Its clock comes from the cluster's ``sg13g2_slgcp_1``, whose ``GATE`` is tied low and whose ``SCE`` is that scan enable, so the flop is clocked only while the chains shift, the tree is built with the gate as a sink, and a register-bit change rewires only the flop's data, its output and the gate's enable. The flops and clock gates are fixed but not don't-touch, since the tree builder connects their clock pins; the low-power derivative's tree script, which moves every clock gate to its registers, passes the spare gates by. ``make spare-cells-check`` holds every spare to its master and place after detailed placement and its inputs to its cluster's ties on the final DEF, and fails on a spare moved by one site.
+
+Placement fixes of the review of release 1.3. The frame-store handshake registers (``read_address_taken``, ``read_beat_taken``, ``write_address_taken``, ``write_beat_taken``, ``response_taken``) are moved beside their pins before detailed placement, and the port-distance check judges them by distance, with only ``fs_rvalid``, which loads the 128-bit read-data skid registers, judged on wire delay (finding Q2). Placement repair put each new buffer into its driver's register group; in the BIST derivative the buffers on the controller's nets to the far repeaters were pulled back into the controller's box by legalization, which left those nets unbuffered and over the slew limit after routing. Repair cells now leave the register groups before detailed placement, and the far nets' slew is reported after detailed placement, after global route and on the final extraction (finding Q6, ``make spare-far-nets``).
+
+Flow. ``flow/spare`` with ``spare/layout.mk`` is a variant of the BIST derivative's with its own settings and build folders; pins and macro places are read from the BIST derivative's final DEF as fixed. No file that builds route-11, eco-route11, feco-route11, lp-route7 or bist-route7 changes. The sign-off judges the spare cells as they stand, with no entry for them. Workload power must stay within 0.3 mW of the BIST derivative's 20.93 mW, since the spares draw leakage only and the spare clock gates pass no edge while ``scan_en`` is low.
+
+Metal-only ECO revision
+-----------------------
+
+``slice_conceal_meco`` is made from the spare-cell revision's routed database by a change in metal and vias alone, so that the chip keeps that revision's base masks (finding U2). It makes ``VECTOR_LATENCY_MAX`` cleared by a write, so that software can measure the largest vector latency over a window of its choice without resetting the engine, and sets the marker to 0xB2; the interface note gives the rules. Its RTL is in ``meco/rtl/`` (``register_file``, ``vector_extrapolator`` and the top), named by ``meco/design.json``; it is synthesized only as the reference of the sign-off's logic comparison.
+
+The patch. ``flow/meco/patch.tcl`` writes the logic that the changed RTL needs, gate by gate:
+
+- the clear: the register port's access strobe and write flag and the held address 0x00B0, decoded by six NOR, six NAND, three NOR and two AND gates and an inverter beside the register port's registers, and driven by an ``sg13g2_buf_8`` to the extrapolator;
+- the load path of each bit of the extrapolator's ungated 8-bit register: the clear selects the age of the request shown first in that cycle (``fetch_valid`` and not ``shown``), or 0, in place of the old next value. Six bits use an AND and a mux. The mux spares near the register run out after six, so the last two are NAND-NAND muxes on the clear and its complement;
+- the marker: the read logic of bit 0 moves from its tie-high to its tie-low cell and that of bit 1 the other way.
+
+The stage. ``flow/meco/apply.tcl`` puts each gate on the nearest free spare of its kind, found by query, from the gate's destination register or the drivers of its inputs, and connects only pins: an input leaves its tie net, and an output joins the patch net. A patch net whose new loads lie more than 300 um from its driver reaches them through a free spare buffer within 80 um of the driver. The logic that the patch replaces is the register's old next value, which stays in use as the mux's other input, so nothing is left floating. Every net whose pins change loses its wiring and is routed again. ``flow/meco/route.tcl`` routes those nets alone: every other net becomes a special net with its wiring as fixed shapes, since the router otherwise tears up neighbours and clock trunks whatever their wire type. A spare whose pins the held wiring shuts in is passed by and the patch is made again on the next nearest spares. The antenna check must find nothing before the routed nets are written; the only allowed repair is a spare diode, a layer change or a new wire. ``scripts/def_splice.py`` splices the routed nets into the patched DEF, and no filler is removed or placed.
+
+The stage then extracts the result as the sign-off extracts it and checks hold at every corner. An endpoint under 10 ps gets the nearest free spare delay cell in front of its pin, and the patch is made again with it, in at most three rounds. The flow's final report and GDS steps write the views in the flow variant ``meco``, and the result must keep every final limit of the BIST derivative in both modes and at every corner, with setup met.
+
+Checks. The sign-off's ``[frozen]`` table keeps base layers, ports, pins, pin order, outline and clock tree against the spare-cell revision's final DEF, with goals of 0 cells added, removed, moved and resized, and its count of nets routed again must equal the patch's. Its logic comparison proves the final netlist against the changed RTL's synthesis. The project's own checks: a proof that the final netlist equals the spare-cell revision's where no write to 0x00B0 is performed, the marker bits aside; the GDS of both revisions compared on every layer below Metal1; a report of each connection changed, each spare used with its kind and distance, and the nets routed again with their layers. Its main testbench keeps every check of the BIST derivative's with the marker at 0xB2 and adds the clear in mid-traffic, in the same cycle as a counted latency, after ``rst_cfg_n`` alone and a read right after it, and it fails on the spare-cell revision's RTL.

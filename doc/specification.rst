@@ -471,7 +471,7 @@ A hold group holds two delay cells, an ``sg13g2_buf_2``, an ``sg13g2_buf_4``, a 
 
 Reach. Every register of the control units must have a spare of each kind within 250 um, between cell centres. The clusters are centred by a greedy cover of those registers on a 20 um grid at a reach of 215 um, which leaves 35 um for the grid, the cluster's extent (about 24 x 25 um) and legalization; the rest of the band would get a cluster within 600 um, which the control clusters already give. The delay cells and buffers of the hold groups stand in each macro's input-register strip beside its collar, where the 60 ps hold uncertainty binds on the macros' inputs. ``make spare-reach`` measures the reach on the final DEF and fails with one cluster left out (``spare-reach-test``).
 
-Placement and connection. ``flow/spare/spares.tcl`` runs after the BIST derivative's placement repair, after global placement and before detailed placement. It finds the rows, their free sites (less macros, halos, fixed cells and hard blockages) and the control registers by query, and places each cluster as fixed cells in the rows nearest its centre, at most 24 um of cells a row. Every gate input is tied low by a tie cell of its cluster; outputs and diodes are open. The gates and ties are don't-touch, so that no repair, resizing or buffer removal sizes, moves or deletes them. The spare flop has its data tied low and its reset held inactive by a tie-high cell. It joins the ``clk`` chain in front of the nearest chain flop whose scan input comes from another flop, and shares that flop's scan enable. Its clock comes from the cluster's ``sg13g2_slgcp_1``, whose ``GATE`` is tied low and whose ``SCE`` is that scan enable, so the flop is clocked only while the chains shift, the tree is built with the gate as a sink, and a register-bit change rewires only the flop's data, its output and the gate's enable. The flops and clock gates are fixed but not don't-touch, since the tree builder connects their clock pins; the low-power derivative's tree script, which moves every clock gate to its registers, passes the spare gates by. ``make spare-cells-check`` holds every spare to its master and place after detailed placement and its inputs to its cluster's ties on the final DEF, and fails on a spare moved by one site.
+Placement and connection. ``flow/spare/spares.tcl`` runs after the BIST derivative's placement repair, after global placement and before detailed placement. It finds the rows, their free sites (less macros, halos, fixed cells and hard blockages) and the control registers by query, and places each cluster as fixed cells in the rows nearest its centre, at most 24 um of cells a row. Every gate input is tied low by a tie cell of its cluster; outputs and diodes are open. The gates and ties are don't-touch, so that no repair, resizing or buffer removal sizes, moves or deletes them. The spare flop has its data tied low and its reset held inactive by a tie-high cell. It joins the ``clk`` chain in front of the nearest chain flop whose scan input comes from another flop, and shares that flop's scan enable. Its clock comes from the cluster's ``sg13g2_slgcp_1``, whose ``SCE`` is that scan enable and whose ``GATE`` is the flop's own output. That output is low from the flop's first clock edge on, so the gate is shut outside shift after at most one cycle, the flop is clocked only while the chains shift, the tree is built with the gate as a sink, and a register-bit change rewires only the flop's data, its output and the gate's enable. A tie-low cell on ``GATE``, as first planned, is a constant that the timer carries through the gate whatever ``SCE`` is, so it read the flop as unclocked in both modes and the next chain flop's scan input as an unconstrained endpoint (the sign-off's ``constrained`` check on spare-route1). The flops and clock gates are fixed but not don't-touch, since the tree builder connects their clock pins; the low-power derivative's tree script, which moves every clock gate to its registers, passes the spare gates by. ``make spare-cells-check`` holds every spare to its master and place after detailed placement and its inputs to its cluster's ties on the final DEF, and fails on a spare moved by one site.
 
 Placement fixes of the review of release 1.3. The frame-store handshake registers (``read_address_taken``, ``read_beat_taken``, ``write_address_taken``, ``write_beat_taken``, ``response_taken``) are moved beside their pins before detailed placement, and the port-distance check judges them by distance, with only ``fs_rvalid``, which loads the 128-bit read-data skid registers, judged on wire delay (finding Q2). Placement repair put each new buffer into its driver's register group; in the BIST derivative the buffers on the controller's nets to the far repeaters were pulled back into the controller's box by legalization, which left those nets unbuffered and over the slew limit after routing. Repair cells now leave the register groups before detailed placement, and the far nets' slew is reported after detailed placement, after global route and on the final extraction (finding Q6, ``make spare-far-nets``).
 

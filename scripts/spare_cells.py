@@ -176,7 +176,11 @@ def check(args):
         if master.startswith("sg13g2_tie") or "antenna" in master:
             continue
         if master in KEPT_FREE:
-            expect = {"sg13g2_sdfrbpq_1": {"D": "L_LO", "RESET_B": "L_HI"}, "sg13g2_slgcp_1": {"GATE": "L_LO"}}[master]
+            expect = {"sg13g2_sdfrbpq_1": {"D": "L_LO", "RESET_B": "L_HI"}, "sg13g2_slgcp_1": {}}[master]
+            if master == "sg13g2_slgcp_1":
+                flop_q = pins.get(cluster + "_flop", {}).get("Q")
+                if connected.get("GATE") is None or connected.get("GATE") != flop_q:
+                    failures.append("%s/GATE is on %s, not on its cluster flop's output" % (name, connected.get("GATE")))
         else:
             expect = {pin: "L_LO" for pin in connected if pin not in ("X", "Y")}
             outputs = [pin for pin in connected if pin in ("X", "Y")]

@@ -210,7 +210,8 @@ proc tie_inputs { prefix cells } {
   set loads {}
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] == "NULL" && ![string match *antenna* [[$inst getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [$iterm getNet] == "NULL" && ![string match *antenna* [[$inst getMaster] getName]]
+           && [lsearch {SCD SCE GATE} [[$iterm getMTerm] getName]] < 0 } {
         lappend loads $iterm
       }
     }
@@ -244,9 +245,13 @@ proc cluster_gates { prefix mix } {
 }
 
 # Each main cluster also has a scan flop behind a clock gate of its own. The
-# gate's functional enable is tied low and its test enable is scan_en, so
-# the flop is clocked only while the chains shift. The flop's data is tied
-# low and its reset held inactive by a tie-high cell.
+# gate's test enable is scan_en, so the flop is clocked while the chains
+# shift. The flop's data is tied low and its reset held inactive by a
+# tie-high cell. The gate's functional enable is the flop's own output, which
+# is low from the first clock on: a tie cell there would be a constant that
+# the timer carries through the gate whatever its test enable, so the flop
+# would count as unclocked in both modes and the next chain flop's scan
+# input as unconstrained.
 proc cluster_register { prefix } {
   set gate [new_cell sg13g2_slgcp_1 "${prefix}_clock_gate"]
   set flop [new_cell sg13g2_sdfrbpq_1 "${prefix}_flop"]
@@ -481,6 +486,7 @@ foreach pair $::spare_flops {
   set enable [[$best findITerm SCE] getNet]
   [$flop findITerm SCE] connect $enable
   [$gate findITerm SCE] connect $enable
+  [$gate findITerm GATE] connect $link
   puts $report [format "%s  in front of %s, %.1f um" [$flop getName] [$best getName] [to_um $best_distance]]
 }
 

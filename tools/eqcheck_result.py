@@ -83,9 +83,14 @@ def judge_differ(args):
     points = DIFFERENCE.findall(out)
     if not points:
         fail(args.name, "no compare point named as different")
-    others = [point for point in points if not point.endswith("." + args.pin)]
-    if others:
-        fail(args.name, "differences at %s, not only at %s pins" % (", ".join(others), args.pin))
+    if args.points:
+        others = [point for point in points if not re.fullmatch(args.points, point)]
+        if others:
+            fail(args.name, "differences at %s, not only at %s" % (", ".join(others), args.points))
+    else:
+        others = [point for point in points if not point.endswith("." + args.pin)]
+        if others:
+            fail(args.name, "differences at %s, not only at %s pins" % (", ".join(others), args.pin))
     if args.at and sorted(points) != sorted(args.at):
         fail(args.name, "differences at %s, not at %s" % (", ".join(points), ", ".join(args.at)))
     if args.count and len(points) != args.count:
@@ -102,6 +107,7 @@ def main():
     parser.add_argument("--boxes", type=int, default=0, help="macros that must be compared at their pins")
     parser.add_argument("--differ", action="store_true", help="pass only on a difference at --pin")
     parser.add_argument("--pin", default="A_MEN")
+    parser.add_argument("--points", default="", help="a pattern that every point that differs must match, in place of --pin")
     parser.add_argument("--at", nargs="*", default=[], help="the points that must differ, and no others")
     parser.add_argument("--count", type=int, default=0, help="the number of points that must differ")
     args = parser.parse_args()

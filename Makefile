@@ -1145,3 +1145,5 @@ include spare/compare.mk
 include spare/bench.mk
 include spare/layout.mk
 include meco/layout.mk
+include tools/meco_proofs.mk
+include meco/checks_proof.mk

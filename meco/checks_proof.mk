@@ -1,0 +1,77 @@
+# METAL-ONLY ECO CHECKS
+# These read the final results of both revisions as they stand and build no
+# layout, so a missing file fails them.
+MECO_SPARE_NETLIST ?= $(SPARE_FINAL)/$(TOP).v
+MECO_NETLIST       ?= $(MECO_FINAL)/$(TOP).v
+
+# NETLIST PROOF
+# The metal-only netlist is proved equal to the spare-cell netlist register by
+# register, with scan_en held low and scan_out taken off both.
+#
+# In both copies the register port's access strobe (port.reg_access) is read
+# as low in every cycle in which the write flag and held address
+# (port.reg_write, port.reg_address[15:0]) make a write to 0x00B0. The decode
+# for this is added by the proof and shares no gate with the patch. Every other
+# state is left as it is, so the proof holds exactly where no write to 0x00B0
+# is performed, and it fails if the patch's decode fires on any other access.
+# Holding the patch's clear net at 0 instead would take that decode on trust.
+#
+# The marker's bits 0 and 1 are read from the spare-cell revision's tie cells
+# in the metal-only copy, after both netlists are checked for their own
+# marker (0xB1 and 0xB2). What a write to 0x00B0 does (the clear and the kept
+# latency) and the marker value 0xB2 are covered by the sign-off's logic
+# comparison of the final netlist against the synthesis of the changed RTL.
+MECO_PROOF_SET    ?= proof
+MECO_PROOF_ROOT   := $(shell readlink -f $(BUILD))/meco_proofs
+MECO_PROOF_DIR     = $(MECO_PROOF_ROOT)/$(MECO_PROOF_SET)
+MECO_WRITE        := 00B0
+MECO_MARKER_BITS  := 0 1
+MECO_MACROS       := 12
+
+meco-netlist-proof: $(MECO_NETLIST) $(MECO_SPARE_NETLIST)
+	rm -rf $(MECO_PROOF_DIR)
+	mkdir -p $(MECO_PROOF_DIR)/ref $(MECO_PROOF_DIR)/net
+	sha256sum $(MECO_SPARE_NETLIST) $(MECO_NETLIST) > $(MECO_PROOF_DIR)/inputs.sha256
+	python3 scripts/marker_ties.py $(MECO_SPARE_NETLIST) --value B1 > $(MECO_PROOF_DIR)/marker_spare.txt \
+	  || { tail -3 $(MECO_PROOF_DIR)/marker_spare.txt; exit 1; }
+	python3 scripts/marker_ties.py $(MECO_NETLIST) --value B2 > $(MECO_PROOF_DIR)/marker_meco.txt \
+	  || { tail -3 $(MECO_PROOF_DIR)/marker_meco.txt; exit 1; }
+
+	python3 scripts/proof_netlist.py $(MECO_SPARE_NETLIST) $(MECO_PROOF_DIR)/ref/masked.v --mask-write $(MECO_WRITE)
+	python3 scripts/drop_ports.py $(MECO_PROOF_DIR)/ref/masked.v $(MECO_PROOF_DIR)/ref/ref.v scan_out
+	python3 scripts/proof_netlist.py $(MECO_NETLIST) $(MECO_PROOF_DIR)/net/masked.v --mask-write $(MECO_WRITE) \
+	  --swap-ties $(MECO_MARKER_BITS)
+	python3 scripts/drop_ports.py $(MECO_PROOF_DIR)/net/masked.v $(MECO_PROOF_DIR)/net/net.v scan_out
+	rm $(MECO_PROOF_DIR)/ref/masked.v $(MECO_PROOF_DIR)/net/masked.v
+	python3 scripts/marker_ties.py $(MECO_PROOF_DIR)/net/net.v --value B1 > $(MECO_PROOF_DIR)/marker_restored.txt \
+	  || { tail -3 $(MECO_PROOF_DIR)/marker_restored.txt; exit 1; }
+
+	$(call MECO_PROOF_JOB,$(MECO_PROOF_DIR))
+	$(call MECO_PROOF_RUN,$(MECO_PROOF_DIR))
+	$(call MECO_PROOF_PASSED,$(MECO_PROOF_DIR),$@,$(MECO_MACROS))
+
+# The proof must fail on two copies of the metal-only netlist, each wrong in
+# one connection of the patch:
+# - the data inputs of the mux that loads vector_latency_max[3] swapped, which
+#   differs at that register alone;
+# - the decode's address bit 0 taken from bit 1, so that a write to 0x00B1
+#   clears the register too, which differs at all eight bits.
+MECO_FAULT_DIR = $(MECO_PROOF_ROOT)/faults
+MECO_FAULT     = $(MAKE) --no-print-directory meco-netlist-proof MECO_PROOF_SET=$(1) MECO_NETLIST=$(MECO_FAULT_DIR)/$(1).v \
+  > $(MECO_FAULT_DIR)/$(1).log 2>&1
+MECO_LATENCY_POINT = extrapolator\.vector_latency_max\[$(1)\]\$$_DFFE_PP0P_:data
+
+meco-netlist-proof-test: $(MECO_NETLIST) $(MECO_SPARE_NETLIST)
+	rm -rf $(MECO_FAULT_DIR)
+	mkdir -p $(MECO_FAULT_DIR)
+	python3 scripts/proof_netlist.py $(MECO_NETLIST) $(MECO_FAULT_DIR)/swapped_mux.v --swap-inputs meco_next_3 A0 A1
+	! $(call MECO_FAULT,swapped_mux)
+	$(call MECO_PROOF_DIFFERED,$(MECO_PROOF_ROOT)/swapped_mux,meco-netlist-proof,--points '$(call MECO_LATENCY_POINT,3)' --count 1)
+
+	python3 scripts/proof_netlist.py $(MECO_NETLIST) $(MECO_FAULT_DIR)/decode_bit.v \
+	  --move-input meco_zero_0 A 'port.reg_address[1]'
+	! $(call MECO_FAULT,decode_bit)
+	$(call MECO_PROOF_DIFFERED,$(MECO_PROOF_ROOT)/decode_bit,meco-netlist-proof,--points '$(call MECO_LATENCY_POINT,[0-7])' --count 8)
+	@echo "meco-netlist-proof-test: both wrong connections failed the proof at the latency register"
+
+.PHONY: meco-netlist-proof meco-netlist-proof-test

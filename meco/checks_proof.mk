@@ -1,8 +1,11 @@
 # METAL-ONLY ECO CHECKS
-# These read the final results of both revisions as they stand and build no
-# layout, so a missing file fails them.
+# These read the final results of both revisions as they stand. None of them
+# names a layout file as a prerequisite, since make would then rebuild the
+# whole chain behind it, and a missing file fails them instead.
+meco_inputs = for file in $(1); do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
 MECO_SPARE_NETLIST ?= $(SPARE_FINAL)/$(TOP).v
 MECO_NETLIST       ?= $(MECO_FINAL)/$(TOP).v
+MECO_CHECKS_DIR    := $(BUILD)/meco/checks
 
 # NETLIST PROOF
 # The metal-only netlist is proved equal to the spare-cell netlist register by
@@ -28,7 +31,8 @@ MECO_WRITE        := 00B0
 MECO_MARKER_BITS  := 0 1
 MECO_MACROS       := 12
 
-meco-netlist-proof: $(MECO_NETLIST) $(MECO_SPARE_NETLIST)
+meco-netlist-proof:
+	@$(call meco_inputs,$(MECO_SPARE_NETLIST) $(MECO_NETLIST))
 	rm -rf $(MECO_PROOF_DIR)
 	mkdir -p $(MECO_PROOF_DIR)/ref $(MECO_PROOF_DIR)/net
 	sha256sum $(MECO_SPARE_NETLIST) $(MECO_NETLIST) > $(MECO_PROOF_DIR)/inputs.sha256
@@ -61,7 +65,8 @@ MECO_FAULT     = $(MAKE) --no-print-directory meco-netlist-proof MECO_PROOF_SET=
   > $(MECO_FAULT_DIR)/$(1).log 2>&1
 MECO_LATENCY_POINT = extrapolator\.vector_latency_max\[$(1)\]\$$_DFFE_PP0P_:data
 
-meco-netlist-proof-test: $(MECO_NETLIST) $(MECO_SPARE_NETLIST)
+meco-netlist-proof-test:
+	@$(call meco_inputs,$(MECO_SPARE_NETLIST) $(MECO_NETLIST))
 	rm -rf $(MECO_FAULT_DIR)
 	mkdir -p $(MECO_FAULT_DIR)
 	python3 scripts/proof_netlist.py $(MECO_NETLIST) $(MECO_FAULT_DIR)/swapped_mux.v --swap-inputs meco_next_3 A0 A1
@@ -75,3 +80,41 @@ meco-netlist-proof-test: $(MECO_NETLIST) $(MECO_SPARE_NETLIST)
 	@echo "meco-netlist-proof-test: both wrong connections failed the proof at the latency register"
 
 .PHONY: meco-netlist-proof meco-netlist-proof-test
+
+# ECO REPORT
+# Each connection that the stage changed, each spare that it used and how far
+# from the logic it serves, and the nets that it routed again with the layers
+# of their new wires. It fails where a net of the stage's list with two pins
+# or more has no routing, or where any other net's routing or pins differ
+# from the spare-cell revision's DEF. The count of nets whose routing differs
+# stands beside the sign-off's nets_rerouted where MECO_SIGNOFF_REPORT names
+# a sign-off's report.json of this revision.
+MECO_SPARE_DEF   ?= $(SPARE_FINAL)/$(TOP).def
+MECO_DEF         ?= $(MECO_FINAL)/$(TOP).def
+MECO_PATCH_LIST  ?= $(MECO_STAGE)/patch.txt
+MECO_PATCH_NETS  ?= $(MECO_STAGE)/patch_nets.txt
+MECO_REPORT      ?= $(MECO_DIR)/eco_report.txt
+MECO_HELD_NET    := _000001_
+MECO_SIGNOFF_REPORT ?=
+
+meco_report = python3 scripts/meco_report.py --patch $(MECO_PATCH_LIST) --nets $(MECO_PATCH_NETS) \
+  --before $(MECO_SPARE_DEF) --after $(1) --out $(2) $(if $(MECO_SIGNOFF_REPORT),--signoff $(MECO_SIGNOFF_REPORT))
+
+meco-eco-report:
+	@$(call meco_inputs,$(MECO_PATCH_LIST) $(MECO_PATCH_NETS) $(MECO_SPARE_DEF) $(MECO_DEF))
+	$(call meco_report,$(MECO_DEF),$(MECO_REPORT))
+
+# A copy of the metal-only DEF with the first wire point of a net that the
+# patch does not touch moved by one track, which must fail.
+meco-eco-report-test:
+	@$(call meco_inputs,$(MECO_PATCH_LIST) $(MECO_PATCH_NETS) $(MECO_SPARE_DEF) $(MECO_DEF))
+	mkdir -p $(MECO_CHECKS_DIR)
+	! grep -qx '$(MECO_HELD_NET)' $(MECO_PATCH_NETS)
+	python3 tests/meco/alter_route.py $(MECO_DEF) $(MECO_CHECKS_DIR)/altered_route.def $(MECO_HELD_NET)
+	! $(call meco_report,$(MECO_CHECKS_DIR)/altered_route.def,$(MECO_CHECKS_DIR)/altered_route.txt) \
+	  > $(MECO_CHECKS_DIR)/altered_route.log
+	grep -x "FAIL: $(MECO_HELD_NET) is not in the patch's list, and its routing differs from the spare-cell revision's" \
+	  $(MECO_CHECKS_DIR)/altered_route.txt
+	@echo "meco-eco-report-test: the altered route was found"
+
+.PHONY: meco-eco-report meco-eco-report-test

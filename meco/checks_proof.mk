@@ -81,6 +81,43 @@ meco-netlist-proof-test:
 
 .PHONY: meco-netlist-proof meco-netlist-proof-test
 
+# BASE LAYERS
+# Every layer that is not Metal1 to TopMetal2 or a via between them, in the
+# kit's stream layer map, is compared between the two GDS files, flattened, by
+# XOR. These are the base masks (wells, active, poly, implants, contacts) and
+# the kit's marker and boundary layers, and none may differ. The routing
+# layers that differ are printed, the masks that the metal-only revision
+# changes. Text labels print no mask and are left out.
+MECO_SPARE_GDS     ?= $(SPARE_GDS)
+MECO_CHECK_GDS     ?= $(MECO_GDS)
+MECO_GDS_THREADS   ?= 3
+MECO_MOVED_CELL    := sg13g2_inv_1
+GDS_PYTHON         ?= $(or $(PYTHON_EXE),python3)
+
+meco_base_layers = $(GDS_PYTHON) scripts/gds_layers.py $(1) $(2) --layer-map $(PLATFORM_DIR)/sg13g2.map \
+  --layer-names $(PLATFORM_DIR)/sg13g2.lyp --threads $(MECO_GDS_THREADS) --name $(3)
+
+meco-base-layers:
+	@$(call meco_inputs,$(MECO_SPARE_GDS) $(MECO_CHECK_GDS))
+	mkdir -p $(MECO_CHECKS_DIR)
+	sha256sum $(MECO_SPARE_GDS) $(MECO_CHECK_GDS) > $(MECO_CHECKS_DIR)/base_layers.sha256
+	$(call meco_base_layers,$(MECO_SPARE_GDS),$(MECO_CHECK_GDS),$@) > $(MECO_CHECKS_DIR)/base_layers.txt \
+	  || { cat $(MECO_CHECKS_DIR)/base_layers.txt; exit 1; }
+	@cat $(MECO_CHECKS_DIR)/base_layers.txt
+
+# The spare-cell GDS against a copy of itself with one inverter moved by one
+# site, which must fail on the base layers.
+meco-base-layers-test:
+	@$(call meco_inputs,$(MECO_SPARE_GDS))
+	mkdir -p $(MECO_CHECKS_DIR)
+	$(GDS_PYTHON) tests/meco/move_cell.py $(MECO_SPARE_GDS) $(MECO_CHECKS_DIR)/moved_cell.gds $(MECO_MOVED_CELL)
+	! $(call meco_base_layers,$(MECO_SPARE_GDS),$(MECO_CHECKS_DIR)/moved_cell.gds,meco-base-layers) \
+	  > $(MECO_CHECKS_DIR)/moved_cell.txt
+	grep "^FAIL: base layers differ: .*Activ" $(MECO_CHECKS_DIR)/moved_cell.txt
+	@echo "meco-base-layers-test: the moved cell was found on the base layers"
+
+.PHONY: meco-base-layers meco-base-layers-test
+
 # ECO REPORT
 # Each connection that the stage changed, each spare that it used and how far
 # from the logic it serves, and the nets that it routed again with the layers

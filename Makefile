@@ -1153,3 +1153,5 @@ include meco/layout.mk
 include spare/own.mk
 include meco/own.mk
 include meco/ci.mk
+include tools/meco_proofs.mk
+include meco/checks_proof.mk

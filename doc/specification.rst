@@ -488,7 +488,7 @@ The patch. ``flow/meco/patch.tcl`` writes the logic that the changed RTL needs, 
 - the load path of each bit of the extrapolator's ungated 8-bit register: the clear selects the age of the request shown first in that cycle (``fetch_valid`` and not ``shown``), or 0, in place of the old next value. Six bits use an AND and a mux. The mux spares near the register run out after six, so the last two are NAND-NAND muxes on the clear and its complement;
 - the marker: the read logic of bit 0 moves from its tie-high to its tie-low cell and that of bit 1 the other way.
 
-The stage. ``flow/meco/apply.tcl`` puts each gate on the nearest free spare of its kind, found by query, from the gate's destination register or the drivers of its inputs, and connects only pins: an input leaves its tie net, and an output joins the patch net. A patch net whose new loads lie more than 300 um from its driver reaches them through a free spare buffer within 80 um of the driver. The logic that the patch replaces is the register's old next value, which stays in use as the mux's other input, so nothing is left floating. Every net whose pins change loses its wiring and is routed again. ``flow/meco/route.tcl`` routes those nets alone: every other net becomes a special net with its wiring as fixed shapes, since the router otherwise tears up neighbours and clock trunks whatever their wire type. A spare whose pins the held wiring shuts in is passed by and the patch is made again on the next nearest spares. The antenna check must find nothing before the routed nets are written; the only allowed repair is a spare diode, a layer change or a new wire. ``scripts/def_splice.py`` splices the routed nets into the patched DEF, and no filler is removed or placed.
+The stage. ``flow/meco/apply.tcl`` puts each gate on the nearest free spare of its kind, found by query, from the gate's destination register or the drivers of its inputs, and connects only pins: an input leaves its tie net, and an output joins the patch net. A patch net whose new loads lie more than 300 um from its driver reaches them through a free spare buffer within 200 um of the driver. The logic that the patch replaces is the register's old next value, which stays in use as the mux's other input, so nothing is left floating. Every net whose pins change loses its wiring and is routed again. ``flow/meco/route.tcl`` routes those nets alone: every other net becomes a special net with its wiring as fixed shapes, since the router otherwise tears up neighbours and clock trunks whatever their wire type. A spare whose pins the held wiring shuts in is passed by and the patch is made again on the next nearest spares. The antenna check must find nothing before the routed nets are written; the only allowed repair is a spare diode, a layer change or a new wire. ``scripts/def_splice.py`` splices the routed nets into the patched DEF, and no filler is removed or placed.
 
 The stage then extracts the result as the sign-off extracts it and checks hold at every corner. An endpoint under 10 ps gets the nearest free spare delay cell in front of its pin, and the patch is made again with it, in at most three rounds. The flow's final report and GDS steps write the views in the flow variant ``meco``, and the result must keep every final limit of the BIST derivative in both modes and at every corner, with setup met.
 

@@ -16,7 +16,7 @@ MECO_REPORTS    := $(abspath $(MECO_LAYOUT_DIR))/reports/ihp-sg13g2/$(TOP)/meco
 MECO_START      := $(SPARE_FINAL)/6_final.odb
 MECO_PATCH      ?= flow/meco/patch.tcl
 MECO_BUFFER_SPAN  = 300
-MECO_BUFFER_REACH = 80
+MECO_BUFFER_REACH = 200
 MECO_HOLD_AIM     = 0.01
 MECO_FILES       = flow/meco/apply.tcl flow/meco/route.tcl flow/meco/load.tcl flow/meco/hold.tcl \
   flow/bist/eco_limits.tcl flow/lp/size_extract.tcl scripts/def_splice.py \
@@ -68,7 +68,7 @@ define meco_stage
 endef
 
 $(STAMP_DIR)/meco_stage.sha256: $(SPARE_GDS) FORCE
-	@$(call update_stamp,$(MECO_START) $(MECO_PATCH) $(MECO_FILES) $(PLACED_LEFS),$(MECO_THREADS))
+	@$(call update_stamp,$(MECO_START) $(MECO_PATCH) $(MECO_FILES) $(PLACED_LEFS),$(MECO_THREADS) $(MECO_BUFFER_SPAN) $(MECO_BUFFER_REACH) $(MECO_HOLD_AIM))
 
 meco-stage: $(MECO_STAGE)/6_1_fill.odb
 

@@ -16,8 +16,10 @@ module fault_tb;
   localparam logic [15:0] BIST_FIRST_FAIL = 16'h00C8;
 
   localparam logic [31:0] BIST_CONTROL_RESET = 32'h0000_FFF0;
-  localparam logic [31:0] BIST_STATUS_RESET = 32'hB100_0000;
-  localparam logic [7:0] MARKER = 8'hB1;
+
+  // The metal-only revision's marker is given with +marker=B2.
+  logic [7:0] marker = 8'hB1;
+  logic [31:0] status_reset = 32'hB100_0000;
 
   // Access cycles of the test, and the most that it may take beyond them
   // from the start's acknowledge to DONE
@@ -233,6 +235,44 @@ module fault_tb;
     repeat (8) @(negedge clk);
   endtask
 
+  // SCAN FLUSH
+  // With +flush_cycles=N the chains are shifted with seeded random data for
+  // N clk_cfg cycles before the resets, so that every scan flop, the
+  // functional registers without a reset included, holds a known value when
+  // the test starts. test_mode puts the reset pins straight onto every
+  // flop's reset, so both resets are high for the shift. They are asserted
+  // again before scan_en and test_mode fall: a functional edge with the
+  // flushed state would load the macros' unknown read words into the
+  // registers that take them.
+  int flush_cycles = 0;
+  int flush_seed = 1;
+  bit flushing = 1'b0;
+  int flush_state;
+
+  always @(negedge clk) if (flushing) scan_in[7:0] = 8'($random(flush_state));
+  always @(negedge clk_cfg) if (flushing) scan_in[8] = 1'($random(flush_state));
+
+  task automatic scan_flush();
+    flush_state = flush_seed;
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    flushing = 1'b1;
+    repeat (flush_cycles) @(negedge clk_cfg);
+    flushing = 1'b0;
+    @(negedge clk);
+    scan_in = '0;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    $display("scan flush: %0d clk_cfg cycles of seed %0d, resets asserted at %0d ps", flush_cycles, flush_seed,
+             longint'($realtime * 1000.0));
+    repeat (2) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
   task automatic pulse_core_reset();
     @(negedge clk);
     rst_n = 1'b0;
@@ -256,11 +296,11 @@ module fault_tb;
   task automatic run_test();
     register_check(ID, BLOCK_ID, "ID");
     register_read(BIST_STATUS, status);
-    if (status[31:24] !== MARKER) begin
-      fail($sformatf("BIST_STATUS reads %h without the marker %h: the design has no self-test", status, MARKER));
+    if (status[31:24] !== marker) begin
+      fail($sformatf("BIST_STATUS reads %h without the marker %h: the design has no self-test", status, marker));
       finish_run();
     end
-    if (status !== BIST_STATUS_RESET) fail($sformatf("BIST_STATUS reads %h after reset, expected %h", status, BIST_STATUS_RESET));
+    if (status !== status_reset) fail($sformatf("BIST_STATUS reads %h after reset, expected %h", status, status_reset));
     register_check(BIST_CONTROL, BIST_CONTROL_RESET, "BIST_CONTROL after reset");
     register_check(BIST_FIRST_FAIL, 32'h0, "BIST_FIRST_FAIL after reset");
     register_check(CONTROL, 32'h0, "CONTROL after reset");
@@ -275,7 +315,7 @@ module fault_tb;
     forever begin
       register_read(BIST_STATUS, status);
       polls++;
-      if (status[31:24] !== MARKER) poll_fail("marker", $sformatf("BIST_STATUS reads %h without the marker", status));
+      if (status[31:24] !== marker) poll_fail("marker", $sformatf("BIST_STATUS reads %h without the marker", status));
       if (status[2] !== 1'b0) poll_fail("refused", $sformatf("BIST_STATUS reads %h: the start was refused", status));
       if (status[3] !== 1'b1) poll_fail("held", $sformatf("BIST_STATUS reads %h: HELD is not set after the start", status));
       if (status[0] === status[1]) poll_fail("busy", $sformatf("BIST_STATUS reads %h: BUSY and DONE are not opposite", status));
@@ -300,8 +340,8 @@ module fault_tb;
 
     // Fail record
     register_read(BIST_FIRST_FAIL, first_fail);
-    if (status !== (BIST_STATUS_RESET | {16'd0, expected_fail, 4'b1010}))
-      fail($sformatf("BIST_STATUS reads %h at DONE, expected %h", status, BIST_STATUS_RESET | {16'd0, expected_fail, 4'b1010}));
+    if (status !== (status_reset | {16'd0, expected_fail, 4'b1010}))
+      fail($sformatf("BIST_STATUS reads %h at DONE, expected %h", status, status_reset | {16'd0, expected_fail, 4'b1010}));
     if (fail_field(status) !== expected_fail)
       fail($sformatf("FAIL reads %h, expected %h", fail_field(status), expected_fail));
     if (first_fail !== expected_first_fail)
@@ -314,7 +354,7 @@ module fault_tb;
     // The result stays until rst_n, which returns every self-test register to its reset value.
     register_check(BIST_FIRST_FAIL, expected_first_fail, "BIST_FIRST_FAIL read again");
     pulse_core_reset();
-    register_check(BIST_STATUS, BIST_STATUS_RESET, "BIST_STATUS after rst_n");
+    register_check(BIST_STATUS, status_reset, "BIST_STATUS after rst_n");
     register_check(BIST_FIRST_FAIL, 32'h0, "BIST_FIRST_FAIL after rst_n");
     register_check(BIST_CONTROL, BIST_CONTROL_RESET, "BIST_CONTROL after rst_n");
   endtask
@@ -322,7 +362,12 @@ module fault_tb;
   initial begin
     void'($value$plusargs("fault=%s", run_name));
     void'($value$plusargs("faults=%s", faults_file));
+    void'($value$plusargs("marker=%h", marker));
+    void'($value$plusargs("flush_cycles=%d", flush_cycles));
+    void'($value$plusargs("flush_seed=%d", flush_seed));
+    status_reset = {marker, 24'h0};
     read_expectation();
+    if (flush_cycles > 0) scan_flush();
     release_resets();
     run_test();
     finish_run();

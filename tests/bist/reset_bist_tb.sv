@@ -5,7 +5,7 @@ module reset_bist_tb;
   localparam real CLK_PERIOD_NS = 8.333;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real SAMPLE_NS = 0.25;
-  localparam real WATCHDOG_NS = 200000.0;
+  localparam real WATCHDOG_NS = 400000.0;
   localparam int HANDSHAKE_LIMIT = 64;
   localparam int MACROS = 12;
   localparam int PINS = 4;
@@ -22,7 +22,15 @@ module reset_bist_tb;
   localparam logic [15:0] BIST_FIRST_FAIL = 16'h00C8;
 
   localparam logic [31:0] BIST_CONTROL_RESET = 32'h0000_FFF0;
-  localparam logic [31:0] BIST_STATUS_RESET = 32'hB100_0000;
+
+  // Access cycles of the test, and the most that it may take beyond them
+  // from the start's acknowledge to DONE
+  localparam int ACCESS_CYCLES = 12288;
+  localparam int EXTRA_CYCLES = 64;
+
+  // The metal-only revision's marker is given with +marker=B2.
+  logic [7:0] marker = 8'hB1;
+  logic [31:0] status_reset = 32'hB100_0000;
 
   // The test runs on every macro with macros 0 and 11 inverted, so that the
   // record and both settings differ from their reset values when rst_n comes.
@@ -33,6 +41,8 @@ module reset_bist_tb;
   int reset_after = 6000;                  // clk cycles from the start's acknowledge
   real reset_offset_ns = 2.0;              // after the rising edge of clk
   int reset_cycles = 8;
+  int cfg_reset_after = 3000;              // clk cycles from the start's acknowledge to rst_cfg_n
+  int cfg_reset_edges = 4;                 // clk_cfg edges that rst_cfg_n is held low
 
   // CLOCKS
   logic clk = 1'b0;
@@ -172,9 +182,29 @@ module reset_bist_tb;
     end
   endfunction
 
+  // PINS OF A RUNNING TEST
+  // While rst_cfg_n cuts into a test, every macro's A_BIST_EN must stay 1,
+  // and cfg_ack must be low while the reset is asserted.
+  bit hold_running = 1'b0;
+
+  longint running_samples = 0;
+
+  function automatic void check_running();
+    running_samples++;
+    if (pin_state[0] !== {MACROS{1'b1}} && !pin_reported.exists({phase, " A_BIST_EN"})) begin
+      pin_reported[{phase, " A_BIST_EN"}] = 1'b1;
+      fail($sformatf("%s: A_BIST_EN reads %b at %0.3f ns, expected every macro in the test", phase, pin_state[0], $realtime));
+    end
+    if (rst_cfg_n === 1'b0 && cfg_ack !== 1'b0 && !pin_reported.exists({phase, " cfg_ack"})) begin
+      pin_reported[{phase, " cfg_ack"}] = 1'b1;
+      fail($sformatf("%s: cfg_ack is %b at %0.3f ns while rst_cfg_n is asserted", phase, cfg_ack, $realtime));
+    end
+  endfunction
+
   initial forever begin
     #(SAMPLE_NS);
     if (hold_low) check_low();
+    if (hold_running) check_running();
   end
 
   // REGISTER PORT
@@ -182,6 +212,7 @@ module reset_bist_tb;
   // and the next starts only after cfg_ack has fallen.
   longint ack_rise_cycle = 0;
   longint ack_cycle = 0;
+  longint request_cycle = 0;
 
   always @(posedge cfg_ack) ack_rise_cycle = cycle;
 
@@ -192,6 +223,7 @@ module reset_bist_tb;
     cfg_addr = address;
     cfg_wdata = data;
     cfg_req = 1'b1;
+    request_cycle = cycle;
     while (cfg_ack !== 1'b1) begin
       @(negedge clk_cfg);
       if (++waited > HANDSHAKE_LIMIT) begin
@@ -223,8 +255,41 @@ module reset_bist_tb;
     if (value !== expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
   endtask
 
+  // A read whose request rises in the same step as the reset's release, so
+  // that it stands when the reset ends and is the first access after it.
+  task automatic read_at_release(bit core, logic [15:0] address, logic [31:0] expected, string name);
+    int edges = 0;
+    cfg_write = 1'b0;
+    cfg_addr = address;
+    cfg_wdata = '0;
+    cfg_req = 1'b1;
+    request_cycle = cycle;
+    if (core) rst_n = 1'b1;
+    else rst_cfg_n = 1'b1;
+    while (cfg_ack !== 1'b1) begin
+      @(posedge clk_cfg);
+      if (++edges > HANDSHAKE_LIMIT) begin
+        fail($sformatf("no cfg_ack for %s", name));
+        finish_run();
+      end
+    end
+    if (cfg_rdata !== expected) fail($sformatf("%s reads %h, expected %h", name, cfg_rdata, expected));
+    $display("%s: %h, acknowledged %0d clk_cfg edges after the release", name, cfg_rdata, edges);
+    ack_cycle = ack_rise_cycle;
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    edges = 0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge clk_cfg);
+      if (++edges > HANDSHAKE_LIMIT) begin
+        fail($sformatf("cfg_ack stays high after %s", name));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic reset_values(string when);
-    register_check(BIST_STATUS, BIST_STATUS_RESET, {"BIST_STATUS ", when});
+    register_check(BIST_STATUS, status_reset, {"BIST_STATUS ", when});
     register_check(BIST_CONTROL, BIST_CONTROL_RESET, {"BIST_CONTROL ", when});
     register_check(BIST_FIRST_FAIL, 32'h0, {"BIST_FIRST_FAIL ", when});
   endtask
@@ -233,11 +298,16 @@ module reset_bist_tb;
   logic [31:0] status_word;
   longint start_ack;
   longint reset_cycle;
+  longint last_busy_request;
 
   initial begin
     void'($value$plusargs("reset_after=%d", reset_after));
     void'($value$plusargs("reset_offset_ns=%f", reset_offset_ns));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("cfg_reset_after=%d", cfg_reset_after));
+    void'($value$plusargs("cfg_reset_edges=%d", cfg_reset_edges));
+    void'($value$plusargs("marker=%h", marker));
+    status_reset = {marker, 24'h0};
 
     // Power-up: both resets low from time zero, every flop unknown
     phase = "power-up reset";
@@ -255,13 +325,68 @@ module reset_bist_tb;
     reset_values("after the power-up reset");
     $display("power-up reset: %0d checks failed", failures);
 
+    // Test started, then rst_cfg_n alone in its middle
+    phase = "";
+    hold_low = 1'b0;
+    register_write(BIST_CONTROL, {4'd0, INVERT, SELECT, 4'd1});
+    start_ack = ack_cycle;
+    while (cycle < start_ack + cfg_reset_after) @(posedge clk);
+    #(reset_offset_ns);
+    $display("rst_cfg_n asserted %0d cycles after the start's acknowledge, %0.3f ns after a rising edge of clk, with A_BIST_EN %h",
+             cycle - start_ack, reset_offset_ns, pin_state[0]);
+    phase = "rst_cfg_n in the test";
+    hold_running = 1'b1;
+    check_running();
+    rst_cfg_n = 1'b0;
+    repeat (cfg_reset_edges) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    read_at_release(1'b0, BIST_STATUS, status_reset | {16'd0, INVERT, 4'b1001},
+                    "rst_cfg_n in the test: BIST_STATUS in the first access after the reset");
+    hold_running = 1'b0;
+    register_check(BIST_FIRST_FAIL, FIRST_FAIL, "BIST_FIRST_FAIL after rst_cfg_n in the test");
+    register_check(BIST_CONTROL, {4'd0, INVERT, SELECT, 4'd0}, "BIST_CONTROL after rst_cfg_n in the test");
+
+    // The test must end on time with its record. A read that shows DONE must
+    // be answered at least ACCESS_CYCLES after the start's acknowledge, and a
+    // read asked for later than the run time allows must show it.
+    last_busy_request = start_ack;
+    forever begin
+      register_access(1'b0, BIST_STATUS, '0, status_word);
+      if (status_word[1] === 1'b1) break;
+      last_busy_request = request_cycle;
+      if (request_cycle - start_ack > ACCESS_CYCLES + EXTRA_CYCLES) begin
+        fail($sformatf("rst_cfg_n in the test: DONE not seen %0d cycles after the start's acknowledge", request_cycle - start_ack));
+        break;
+      end
+    end
+    if (status_word[1] === 1'b1 && ack_cycle - start_ack < ACCESS_CYCLES)
+      fail($sformatf("rst_cfg_n in the test: DONE seen %0d cycles after the start's acknowledge, fewer than %0d",
+                     ack_cycle - start_ack, ACCESS_CYCLES));
+    if (status_word !== (status_reset | {16'd0, INVERT, 4'b1010}))
+      fail($sformatf("BIST_STATUS reads %h at DONE after rst_cfg_n in the test, expected %h",
+                     status_word, status_reset | {16'd0, INVERT, 4'b1010}));
+    register_check(BIST_FIRST_FAIL, FIRST_FAIL, "BIST_FIRST_FAIL at DONE after rst_cfg_n in the test");
+    $display("rst_cfg_n in the test: DONE rose between %0d and %0d cycles after the start's acknowledge, BIST_STATUS %h, %0d samples with the test running, %0d checks failed so far",
+             last_busy_request - start_ack, ack_cycle - start_ack, status_word, running_samples, failures);
+
+    // rst_n ends the hold
+    @(negedge clk);
+    rst_n = 1'b0;
+    phase = "rst_n after the test";
+    hold_low = 1'b1;
+    repeat (reset_cycles) @(negedge clk);
+    @(negedge clk_cfg);
+    phase = "after rst_n after the test";
+    read_at_release(1'b1, BIST_STATUS, status_reset, "rst_n after the test: BIST_STATUS in the first access after the reset");
+    reset_values("after rst_n after the test");
+
     // Test started, then rst_n alone in its middle
     phase = "";
     hold_low = 1'b0;
     register_write(BIST_CONTROL, {4'd0, INVERT, SELECT, 4'd1});
     start_ack = ack_cycle;
     while (cycle < start_ack + reset_after / 2) @(posedge clk);
-    register_check(BIST_STATUS, BIST_STATUS_RESET | {16'd0, INVERT, 4'b1001}, "BIST_STATUS in the test");
+    register_check(BIST_STATUS, status_reset | {16'd0, INVERT, 4'b1001}, "BIST_STATUS in the test");
     register_check(BIST_FIRST_FAIL, FIRST_FAIL, "BIST_FIRST_FAIL in the test");
     register_check(BIST_CONTROL, {4'd0, INVERT, SELECT, 4'd0}, "BIST_CONTROL in the test");
     while (cycle < start_ack + reset_after) @(posedge clk);
@@ -277,19 +402,19 @@ module reset_bist_tb;
     #0.001;
     check_low();
     repeat (reset_cycles) @(negedge clk);
-    rst_n = 1'b1;
+    @(negedge clk_cfg);
     phase = "after rst_n in the test";
-    repeat (8) @(negedge clk);
+    read_at_release(1'b1, BIST_STATUS, status_reset, "rst_n in the test: BIST_STATUS in the first access after the reset");
     reset_values("after rst_n in the test");
     repeat (400) @(negedge clk);
-    register_check(BIST_STATUS, BIST_STATUS_RESET, "BIST_STATUS 400 cycles later");
+    register_check(BIST_STATUS, status_reset, "BIST_STATUS 400 cycles later");
     $display("rst_n in the test: %0d checks failed so far", failures);
 
     // The hold ends with the reset, so a new start is taken
     phase = "";
     hold_low = 1'b0;
     register_write(BIST_CONTROL, {4'd0, 12'h000, SELECT, 4'd1});
-    register_check(BIST_STATUS, BIST_STATUS_RESET | 32'h9, "BIST_STATUS after a start that follows the reset");
+    register_check(BIST_STATUS, status_reset | 32'h9, "BIST_STATUS after a start that follows the reset");
     repeat (20) @(negedge clk);
     if (pin_state[0] !== {MACROS{1'b1}})
       fail($sformatf("A_BIST_EN reads %b 20 cycles after the new start, expected every macro", pin_state[0]));

@@ -522,7 +522,9 @@ module slice_conceal_meco_tb;
                        tok_ready, mf_ready, fs_arvalid, fs_rready, fs_awvalid, fs_wvalid, fs_bready, rel_valid));
     end else begin
       core_reset_edges = 0;
-      if (scan_out !== '0) fail($sformatf("scan_out is %b in functional mode", scan_out));
+      // The netlist's chains reach scan_out while test_mode is high, where
+      // the RTL ties it low, so only functional mode is checked.
+      if (test_mode === 1'b0 && scan_out !== '0) fail($sformatf("scan_out is %b in functional mode", scan_out));
       if ({fs_arsize, fs_arburst, fs_arcache, fs_arprot} !== {3'd4, 2'd1, 4'b0011, 3'b000}
           || {fs_awlen, fs_awsize, fs_awburst, fs_awcache, fs_awprot} !== {8'd0, 3'd4, 2'd1, 4'b0011, 3'b000}
           || fs_wstrb !== 16'hFFFF || fs_wlast !== 1'b1)

@@ -1145,3 +1145,4 @@ include spare/compare.mk
 include spare/bench.mk
 include spare/layout.mk
 include meco/layout.mk
+include spare/checks.mk

@@ -1146,3 +1146,4 @@ include spare/bench.mk
 include spare/layout.mk
 include meco/layout.mk
 include spare/checks.mk
+include meco/checks.mk

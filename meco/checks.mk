@@ -13,8 +13,16 @@ meco_make           = $(call gate_level_make,$(1),$(MECO_FINAL),$(MECO_SYNTH_NET
 meco-gate-test: $(MECO_GDS)
 	$(call meco_make,bist-gate-test)
 
-meco-gate-test-test: $(MECO_GDS)
+# Beside the BIST failing cases, the spare-cell netlist read with this
+# revision's marker must fail on it.
+MECO_MARKER_BAD := $(BUILD)/meco_marker
+
+meco-gate-test-test: $(MECO_GDS) $(SPARE_GDS)
 	$(call meco_make,bist-gate-test-test)
+	! $(call gate_level_make,bist-gate-test,$(SPARE_FINAL),$(SPARE_SYNTH_NETLIST),meco_marker,+marker=$(MECO_MARKER)) \
+	  > $(MECO_MARKER_BAD).out 2>&1
+	grep 'BIST_STATUS reads b1000000 without the marker b2' $(MECO_MARKER_BAD)_gate/clean/run.log
+	@echo "meco-gate-test-test: the spare-cell netlist failed on the marker 0xB2"
 
 .PHONY: meco-gate-test meco-gate-test-test
 

@@ -249,12 +249,12 @@ Running the test. The chip's control processor runs it through the register port
 
 A start with ``INVERT`` set for chosen macros makes every read of those macros fail, so the chip can check that each fail bit and the record reach it on a good memory.
 
-Test power. With all twelve macros selected the block draws 102.15 mW at the typical corner during the test, 77.33 mW of it in the macros (9.02 mW a bank, 1.28 mW a map macro), against 20.81 mW on the workload (``make bist-gate-test``, bist-route7; nearly half of the functional registers hold unknown values in that run and count as idle, so the figure is an estimate). ``SELECT`` lets the chip test any group of macros; the run time is the same for any group. On bist-route6, banks 0 to 3 drew 54.17 mW, banks 4 to 7 54.43 mW, the four map macros 16.72 mW and bank 0 alone 24.17 mW, so three groups keep the peak near 54 mW for about 0.31 ms in all.
+Test power. With all twelve macros selected the block draws 102.15 mW at the typical corner during the test, 77.33 mW of it in the macros (9.02 mW a bank, 1.28 mW a map macro), against 20.81 mW on the workload (``make bist-gate-test``, bist-route7; nearly half of the functional registers hold unknown values in that run and count as idle, so the figure is an estimate). On the spare-cell revision's netlist, where the same run from X gives 102.64 mW, the test after a scan flush and both resets, with every flop known, drew 103.02 mW (``make spare-self-test-power``). ``SELECT`` lets the chip test any group of macros; the run time is the same for any group. On bist-route6, banks 0 to 3 drew 54.17 mW, banks 4 to 7 54.43 mW, the four map macros 16.72 mW and bank 0 alone 24.17 mW, so three groups keep the peak near 54 mW for about 0.31 ms in all.
 
 What stays the same, and how it was checked:
 
 - Outline, pins, pin order, pin layers and shapes: read from the low-power derivative's DEF as fixed before placement, held by the sign-off's frozen check, and the LEF's boundary compared with ``views/lp`` by ``make lef-check-bist`` (640 pins equal), which fails on a pin moved by 1 um (``make lef-check-bist-test``).
-- Function at the ports with no test started: every output port and every access of the 12 memories compared cycle by cycle with the low-power derivative's RTL in all 12 runs of the locked main bench and the 3 runs of the test-mode bench, with ``A_BIST_EN`` and ``A_BIST_MEN`` low throughout (``make bist-compare``). ``ID`` and ``STATUS`` read as before. Its resets, each alone in mid-traffic and from a start with reset already low, were simulated on the final netlist, and ``rst_n`` in mid-test drops every self-test enable at the macros at once (``make bist-reset-check-final``).
+- Function at the ports with no test started: every output port and every access of the 12 memories compared cycle by cycle with the low-power derivative's RTL in all 12 runs of the locked main bench and the 3 runs of the test-mode bench, with ``A_BIST_EN`` and ``A_BIST_MEN`` low throughout (``make bist-compare``). ``ID`` and ``STATUS`` read as before. Its resets, each alone in mid-traffic and from a start with reset already low, were simulated on the final netlist, and ``rst_n`` in mid-test drops every self-test enable at the macros at once (``make bist-reset-check-final``). ``rst_cfg_n`` alone in mid-test leaves the test running to ``DONE`` with its record, and a read in the first access after either reset is answered.
 - Test mode: no memory is enabled through either port in shift or capture (``make memory-off-check-bist``: ``A_MEN`` and the four self-test enables of all 12 macros low in 4,800 shift and 9 capture cycles).
 
 What differs, and what the chip must check with the derivative's own views:

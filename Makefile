@@ -1155,3 +1155,5 @@ include meco/own.mk
 include meco/ci.mk
 include tools/meco_proofs.mk
 include meco/checks_proof.mk
+include spare/checks.mk
+include meco/checks.mk

@@ -51,12 +51,13 @@ module register_port (
   logic        acknowledge_level;
   logic        capture_read;
   logic [31:0] held_read_data;      // clk domain, no reset
+  logic        core_running;        // rst_n released, on clk_cfg
   logic        answer;
   logic        answer_clock;
   logic        held_clock;
 
   assign take_request = pin_request && !request_level && !cfg_ack && !acknowledge_synced;
-  assign answer       = !take_request && request_level && acknowledge_synced;
+  assign answer       = !take_request && request_level && acknowledge_synced && core_running;
 
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
@@ -111,6 +112,16 @@ module register_port (
     .rst_n (rst_cfg_n),
     .d     (acknowledge_level),
     .q     (acknowledge_synced)
+  );
+
+  // A core reset clears core_running at once, and it rises on the second clk_cfg edge after the reset ends, when
+  // acknowledge_sync holds only samples taken after the reset. An acknowledge of an access that the reset undid is
+  // therefore never answered, and the request still standing is performed again after the reset.
+  sync_2ff core_sync (
+    .clk   (clk_cfg),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_running)
   );
 
   // CORE SIDE

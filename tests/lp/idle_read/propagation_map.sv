@@ -172,9 +172,11 @@ module propagation_map (
   logic        input_entry_next;
 
   assign entry_take = entry_valid & entry_ready;
-  assign entry_slot = input_entry_valid & following & ~start_pending & (phase == 2'd1);
-  assign entry_inject = entry_slot & (input_entry_tag == picture_tag);
-  assign entry_drop = entry_slot & (input_entry_tag != picture_tag);
+  // An entry met with no head followed and none pending belongs to the released picture, every macroblock of which is
+  // final, so it is dropped at once rather than held for the next head.
+  assign entry_slot = input_entry_valid & ~start_pending & (phase == 2'd1);
+  assign entry_inject = entry_slot & following & (input_entry_tag == picture_tag);
+  assign entry_drop = entry_slot & (~following | (input_entry_tag != picture_tag));
   assign input_entry_next = entry_take | (input_entry_valid & ~entry_slot);
 
   always_ff @(posedge clk or negedge rst_n) begin

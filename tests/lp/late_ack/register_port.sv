@@ -50,6 +50,7 @@ module register_port (
   logic        acknowledge_level;
   logic        capture_read;
   logic [31:0] held_read_data;      // clk domain, no reset
+  logic        core_running;        // rst_n released, on clk_cfg
   logic        acknowledge_late;    // acknowledge_synced one clk_cfg cycle later
 
   assign take_request = pin_request && !request_level && !cfg_ack && !acknowledge_synced;
@@ -61,7 +62,7 @@ module register_port (
       cfg_rdata     <= '0;
     end else if (take_request) begin
       request_level <= 1'b1;
-    end else if (request_level && acknowledge_late) begin
+    end else if (request_level && acknowledge_late && core_running) begin
       request_level <= 1'b0;
       cfg_ack       <= 1'b1;
       cfg_rdata     <= held_write ? 32'd0 : held_read_data;
@@ -92,6 +93,16 @@ module register_port (
     .rst_n (rst_cfg_n),
     .d     (acknowledge_level),
     .q     (acknowledge_synced)
+  );
+
+  // A core reset clears core_running at once, and it rises on the second clk_cfg edge after the reset ends, when
+  // acknowledge_sync holds only samples taken after the reset. An acknowledge of an access that the reset undid is
+  // therefore never answered, and the request still standing is performed again after the reset.
+  sync_2ff core_sync (
+    .clk   (clk_cfg),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_running)
   );
 
   // CORE SIDE

@@ -305,7 +305,7 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
    * - V3
      - Spare flops with a tied clock can't take a metal-only register-bit change: using one adds a clock-tree sink, on a leaf net it draws clock power every cycle, and out of the chains it is a non-scan flop.
      - high
-     - Scan flops in the chains with data tied, clocked through a spare clock gate of their cluster whose enable is tied low and which opens on ``scan_en``.
+     - Scan flops in the chains with data tied, clocked through a spare clock gate of their cluster whose enable is the flop's own output, low from its first clock edge, and which opens on ``scan_en``.
      - ``make scan-check-spare``; the workload power in the spare-cell revision's sign-off; the kept clock tree in the metal-only revision's
    * - V4
      - A release run that leaves out the released revisions' sign-offs signs off nothing, and from release 1.3's group times two more whole sign-offs and a second extra-rule run bring it to 5 to 5.5 hours.

@@ -241,7 +241,7 @@ Memory BIST derivative
 
 Running the test. The chip's control processor runs it through the register port, with the registers of the interface note (Memory self-test):
 
-#. Stop the traffic: write ``CONTROL.ENABLE`` = 0 and wait until ``STATUS`` bits 1 and 8 read 0 (no picture unreleased) and the frame-store controller has answered every transfer.
+#. Stop the traffic: assert and release ``rst_n`` together with the frame-store controller's reset. No picture is then held and no transfer is outstanding, and ``ENABLE`` and ``HELD`` read 0. Clearing ``ENABLE`` alone does not stop it, because the open picture's end is dropped with every other token, so ``STATUS`` bit 1 stays 1 and every start is refused.
 #. Write ``BIST_CONTROL`` with ``START`` = 1, the macros to test in ``SELECT`` and ``INVERT`` = 0. Read ``BIST_STATUS``: ``REFUSED`` set means the engine was not idle, and nothing was started.
 #. Poll ``BIST_STATUS`` until ``DONE``. The test takes 12,288 ``clk`` cycles from the start's acknowledge (102.4 us at 120 MHz, measured at gate level on the final netlist, ``make bist-gate-test``).
 #. ``FAIL`` = 0 passes. Otherwise ``FAIL`` names each failing macro and ``BIST_FIRST_FAIL`` the macro, element and address of the first failing read.

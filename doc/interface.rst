@@ -218,7 +218,13 @@ Missing macroblocks are concealed in raster order, oldest picture first. Those o
 Row deadlines
 -------------
 
-Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time of the last two pulses with their tags. When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A macroblock that is concealed (its last write response received) after its row fell due is counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. A picture whose start pulse has not arrived has no deadlines.
+Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time of the last two pulses with their tags. A picture that opens takes the newer of the kept pulses with its tag, or else the first pulse with its tag that comes after it opens, and keeps that pulse's time until it is released, whatever pulses follow. A picture whose start pulse has not arrived has no deadlines.
+
+When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A declaration that needs a 33rd range waits, and holds the tokens behind it, until the scheduler has taken a range of its picture, so it comes no earlier than the picture becoming the head.
+
+With ``ROW_TIME`` of 3 or more, a token taken up to 3 cycles after ``LEAD`` cycles are left is still applied, and one taken 5 or more cycles after is dropped. Rows that are already overdue (fewer than ``LEAD`` cycles left) when the pulse arrives or the picture opens are stepped through at 2 cycles a row. With r the last of them, a token taken up to 2r + 6 cycles after the pulse is applied, and one taken 2r + 8 or more cycles after is dropped. Counted from the handshake of the token that opens the picture, the bounds are 2r + 4 and 2r + 6 cycles. These bounds hold while no token waits for a range.
+
+A macroblock counts as late when its concealment mark reaches the tracker 2 or more cycles after its row fell due. It is then counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. The mark reaches the tracker 7 to 10 cycles after the macroblock's last write response, because the map takes marks in one cycle of four, and later where the map is busy.
 
 Propagation map and release
 ---------------------------

@@ -63,7 +63,7 @@ Link tokens (west)
      - reserved
      - Must be 0
 
-A token with kind 3, a reserved bit set, ``first`` greater than ``last``, or ``last`` at or beyond the picture size is dropped and counted in ``FORMAT_ERRORS``. A picture end ignores ``first`` and ``last``.
+A token with kind 3, a reserved bit set, ``first`` greater than ``last``, or ``last`` at or beyond the picture size is malformed. It is dropped and, while ``CONTROL.ENABLE`` is set, counted in ``FORMAT_ERRORS``, also before the first picture. A picture end ignores ``first`` and ``last``.
 
 Motion field entries (north)
 ----------------------------
@@ -131,7 +131,7 @@ Release token and display start (east)
      - A frame-store read or write of this picture had an error response
    * - 31
      - ``dropped``
-     - A token of this picture was dropped in whole or in part: it lay below the frontier (late, repeated, or after its rows were declared missing), or it was stale while the picture was still held. Entries never set this flag.
+     - A token of this picture was dropped in whole or in part: it lay below the frontier (late, repeated, or after its rows were declared missing), or it was stale while the picture was still held. The flag is sampled when the release token is offered. A dropped token taken in the cycle before ``rel_valid`` rises, or later, is counted in ``TOKENS_DROPPED`` but does not set it. Entries never set this flag.
 
 ``rel_start`` and ``rel_start_tag[3:0]`` come from the display engine: a one-cycle pulse when it starts to read the picture with that tag. They have no ready. The rows of that picture fall due from this pulse (see row deadlines below).
 
@@ -204,16 +204,18 @@ The concealment vector ``(mx, my)`` is the median of the nine horizontal compone
 Slice tracking
 --------------
 
-The engine holds two pictures: the open one (X), which takes tokens, and the one before it (X - 1), closed but not yet released. The first token of the next picture opens it with its frontier at macroblock 0, and closes X if X is still open. It waits (``tok_ready`` low) while both slots are taken, that is until X - 1 is released. The frontier is the next macroblock that a token is expected to start at.
+The engine holds two pictures: the open one (X), which takes tokens, and the one before it (X - 1), closed but not yet released. The first token of the next picture opens it with its frontier at macroblock 0, and closes X if X is still open. It waits (``tok_ready`` low) while both slots are taken, that is until X - 1 is released. The engine applies a token while it is presented and raises ``tok_ready`` only after that, so the link must hold a presented token unchanged until it is taken. A token that waits for a slot has therefore already closed X and counted its tag error, if it has one. ``STATUS`` shows X closed, and no row of X is declared during the wait. The frontier is the next macroblock that a token is expected to start at.
 
 - A token whose ``first`` lies past the frontier adds the gap from the frontier as missing. A loss token also adds its own range. The frontier then moves past ``last``.
-- The part of a token that lies below the frontier is dropped and counted in ``TOKENS_DROPPED``, and sets the picture's ``dropped`` flag.
+- The part of a token that lies below the frontier is dropped and sets the picture's ``dropped`` flag. ``TOKENS_DROPPED`` counts the token once, whether all or part of it is dropped.
 - A picture end, or the first token of the next picture, closes the open picture and adds the rest of it (from the frontier to the end) as missing.
 - Adjacent and overlapping missing ranges merge. Each picture holds up to 32 ranges; a token that would need a 33rd waits (``tok_ready`` low) until the scheduler has taken a range.
 - Tag rules, with ``t`` the token's tag less the open picture's tag (or the last picture's, when none is open), modulo 16: 0 is the open picture (with none open, the token lies below the closed picture's frontier and is dropped); 1 is the next picture; 12 to 15 are stale tokens, dropped and counted in ``TOKENS_DROPPED``; any other value (2 to 11) closes the open picture, counts a tag error in ``TAG_ERRORS``, and restarts with the token's picture as a first picture without predecessor. A token of a third picture waits (``tok_ready`` low) until a slot frees.
-- After ``rst_n``, and until ``CONTROL.ENABLE`` is set, every token is taken and dropped (counted in ``TOKENS_DROPPED``). Once enabled, tokens are dropped (and counted) until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
+- While ``CONTROL.ENABLE`` is 0, as it is after ``rst_n`` and through the self-test's hold, every token is taken and dropped and counts in ``TOKENS_DROPPED``, malformed or not. Once enabled after ``rst_n``, well-formed tokens are dropped (and counted) until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
 
 Missing macroblocks are concealed in raster order, oldest picture first. Those of X are concealed only after X - 1 is released.
+
+Clearing ``ENABLE`` only makes the tracker drop tokens. The pictures held are still concealed and the closed one is released, but the open picture stays open until tokens are taken again or ``rst_n``, and its row deadlines still apply. When ``ENABLE`` is set again without ``rst_n``, the tag rules go on from the last picture opened.
 
 Row deadlines
 -------------
@@ -268,7 +270,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Bits not l
      - ``STATUS``
      - RO
      - 0
-     - [0] started (a first picture has begun), [1] open picture valid, [7:4] open tag, [8] closed picture valid, [15:12] oldest unreleased tag
+     - [0] started (a first picture has begun), [1] open picture valid, [7:4] open tag, or with no picture open the tag of the last picture opened (0 before the first), [8] closed picture valid, [15:12] oldest unreleased tag, undefined while bits 1 and 8 are both 0
    * - 0x0010
      - ``PIC_SIZE``
      - RW

@@ -98,7 +98,7 @@ Motion field entries (north)
      - ``tag``
      - Picture tag
 
-An entry whose ``mb`` is at or beyond the picture size is taken and discarded, and counted in ``ENTRIES_DISCARDED``.
+An entry whose ``mb`` is at or beyond the picture size first waits by its tag like any other (see Propagation map and release). Its ``mb`` is checked against ``PIC_SIZE`` when it is taken, and it is then discarded and counted in ``ENTRIES_DISCARDED``.
 
 Release token and display start (east)
 --------------------------------------
@@ -199,7 +199,7 @@ For a missing macroblock (c, r) of picture X the engine reads the motion-field e
 
 ``v' = (v * R[d] + 8192) >>> 14`` with ``R[d] = floor(16384 / d + 1/2)``, where ``>>>`` is an arithmetic shift and ``d`` is the distance (0 taken as 1). A concealed entry is stored with its vector as it is, distance 1, and the concealed flag set.
 
-The concealment vector ``(mx, my)`` is the median of the nine horizontal components and, apart, the median of the nine vertical ones. Its absolute position is ``qx = 64c + mx`` and ``qy = 64r + my``, clamped to ``0 <= qx <= 4 (16W - 17)`` and ``0 <= qy <= 4 (16H - 17)``, where W and H are the picture's width and height in macroblocks. The entry written back for (c, r) carries ``(mx, my)`` before the clamp. A macroblock of a picture without predecessor is written back with a zero vector.
+The concealment vector ``(mx, my)`` is the median of the nine horizontal components and, apart, the median of the nine vertical ones. Its absolute position is ``qx = 64c + mx`` and ``qy = 64r + my``, clamped to ``0 <= qx <= 4 (16W - 17)`` and ``0 <= qy <= 4 (16H - 17)``, where W and H are the picture's width and height in macroblocks. Where W is 1, qx is 0, and where H is 1, qy is 0. The entry written back for (c, r) carries ``(mx, my)`` before the clamp. A macroblock of a picture without predecessor is written back with a zero vector.
 
 Slice tracking
 --------------
@@ -239,7 +239,7 @@ The map keeps two bits per macroblock: 0 not final, 1 clean, 2 damaged by predic
 
 Picture X is released when it is closed, every missing macroblock has been concealed with all 24 write responses received, and its final count equals the picture size. The release token is then offered; the picture is released when the token is taken, which counts ``PICTURES_RELEASED``.
 
-Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture (the head), modulo 16. An entry with t = 0 is taken. Behind a first picture, entries with t = 1 or 2 wait (``mf_ready`` low) and every other tag is taken, discarded and counted in ``ENTRIES_DISCARDED``. Behind any other head, entries with t = 13 to 15 (pictures already released) are taken and discarded, and t = 1 to 12 wait until their picture becomes the head. While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. The reconstruction core delivers entries in picture order, so entries of a picture that follows a tag error wait behind the pictures before it, and entries left over from before a core reset are discarded behind the first picture.
+Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture (the head), modulo 16. An entry with t = 0 is taken. Behind a first picture, entries with t = 1 or 2 wait (``mf_ready`` low) and every other tag is taken, discarded and counted in ``ENTRIES_DISCARDED``. Behind any other head, entries with t = 13 to 15 (pictures already released) are taken and discarded, and t = 1 to 12 wait until their picture becomes the head. While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. An entry is judged against the head of the cycle in which it is taken. One taken in the cycle after the release handshake is still judged against the released picture, so with that picture's tag it is taken, its map update is ignored (counted in ``ENTRIES_IGNORED``) and its vector is written. One taken in the second cycle after is discarded, since no picture is the head in that cycle, and from the third cycle on entries are judged against the next head. The reconstruction core delivers entries in picture order, so entries of a picture that follows a tag error wait behind the pictures before it, and entries left over from before a core reset are discarded behind the first picture.
 
 Register port (west)
 --------------------

@@ -1,0 +1,66 @@
+# PORT RULE RUNS
+# Every run of the port-rule bench on the RTL of one revision, named by its
+# design file. A run passes on the bench's verdict. The controls hold rules
+# that the RTL before the port rules were mended already keeps.
+PORT_RULES_BENCH    := tests/port_rules/port_rules_tb.sv
+PORT_RULES_DIR       = $(shell readlink -f $(BUILD))/port_rules
+PORT_RULES_DEFECTS  := entries_ahead_first entries_ahead_tag_error entries_across_reset \
+  settings_stride settings_luma_base settings_chroma_base settings_pic_size \
+  pulse_kept pulse_after_release \
+  register_reset_write register_reset_read register_reset_long \
+  entries_at_release
+PORT_RULES_CONTROLS := pulse_before_open pulse_newer
+PORT_RULES_RUNS     := $(PORT_RULES_DEFECTS) $(PORT_RULES_CONTROLS)
+
+PORT_RULES_REVISIONS    := base feco lp bist spare meco
+PORT_RULES_DESIGN_base  := design.json
+PORT_RULES_DESIGN_feco  := eco/design.json
+PORT_RULES_DESIGN_lp    := lp/design.json
+PORT_RULES_DESIGN_bist  := bist/design.json
+PORT_RULES_DESIGN_spare := spare/design.json
+PORT_RULES_DESIGN_meco  := meco/design.json
+
+# $(1) the tree, $(2) its design file, $(3) the work folder, $(4) the runs
+# that must pass, $(5) the runs that must fail. Every run is made, and the
+# command fails after them if any run ended otherwise.
+port_rules_runs = test -f $(1)/$(2) || { echo "port-rules: no design file $(1)/$(2)"; exit 1; }; \
+  files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+    $(1)/$(2) $(1)) || exit 1; \
+  rm -rf $(3) && mkdir -p $(3) && wrong=0 && \
+  for run in $(4) $(5); do \
+    log=$(3)/$$run.log; \
+    start=$$(date +%s.%N); \
+    $(call BENCH_SIM,port_rules_tb,$$files $(PORT_RULES_BENCH),$$log,+test=$$run); status=$$?; \
+    seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+    if $(call bench_verdict,$$log,$$status); then result=PASS; reason=; \
+    else result=FAIL; reason=": $$(grep -m 1 -E 'BENCH FAIL|assertion failed|%Error|$(SIM_ERROR_LINE)' $$log || tail -n 1 $$log)"; fi; \
+    case " $(5) " in *" $$run "*) wanted=FAIL;; *) wanted=PASS;; esac; \
+    echo "$$run: $$result in $$seconds s$$reason"; \
+    [ $$result = $$wanted ] || { wrong=$$((wrong + 1)); echo "  $$run must end $$wanted on $(2)"; }; \
+  done; \
+  [ $$wrong -eq 0 ] || { echo "port-rules: $$wrong runs ended otherwise than they must on $(1)/$(2)"; exit 1; }
+
+$(addprefix port-rules-,$(PORT_RULES_REVISIONS)): port-rules-%:
+	@$(call port_rules_runs,.,$(PORT_RULES_DESIGN_$*),$(PORT_RULES_DIR)/$*,$(PORT_RULES_RUNS),)
+
+port-rules:
+	@failed=; for revision in $(PORT_RULES_REVISIONS); do \
+	  echo "port-rules-$$revision"; \
+	  $(MAKE) --no-print-directory port-rules-$$revision || failed="$$failed $$revision"; \
+	done; \
+	[ -z "$$failed" ] || { echo "port-rules: failed on$$failed"; exit 1; }
+
+# The same runs on the RTL of the last commit before the port rules were
+# mended. Every defect run must fail there and every control pass.
+PORT_RULES_BEFORE        := 688610e5378d1a74df5c3652e8eb26694b9c9821
+PORT_RULES_BEFORE_DESIGN ?= design.json
+PORT_RULES_BEFORE_TREE    = $(PORT_RULES_DIR)/before_tree
+PORT_RULES_BEFORE_PATHS  := design.json eco/design.json lp/design.json bist/design.json spare/design.json meco/design.json \
+  rtl eco/rtl lp/rtl bist/rtl spare/rtl meco/rtl
+
+port-rules-before:
+	rm -rf $(PORT_RULES_BEFORE_TREE) && mkdir -p $(PORT_RULES_BEFORE_TREE)
+	git archive $(PORT_RULES_BEFORE) $(PORT_RULES_BEFORE_PATHS) | tar -x -C $(PORT_RULES_BEFORE_TREE)
+	@$(call port_rules_runs,$(PORT_RULES_BEFORE_TREE),$(PORT_RULES_BEFORE_DESIGN),$(PORT_RULES_DIR)/before,$(PORT_RULES_CONTROLS),$(PORT_RULES_DEFECTS))
+
+.PHONY: port-rules port-rules-before $(addprefix port-rules-,$(PORT_RULES_REVISIONS))

@@ -1157,3 +1157,4 @@ include tools/meco_proofs.mk
 include meco/checks_proof.mk
 include spare/checks.mk
 include meco/checks.mk
+include tests/port_rules/port_rules.mk

@@ -1268,6 +1268,7 @@ module port_rules_tb;
       if (verbose) $display("try %0d: reset %0.2f clk periods after cfg_req, outcome %0d, read 0x%08h", try_index, delay,
                             outcome, read_data);
       engine.register_read(DISPLAY_DELAY_ADDRESS, stored);
+      if (!write && stored !== 0) fail($sformatf("try %0d: DISPLAY_DELAY reads 0x%08h after rst_n", try_index, stored));
       case (outcome)
         0: begin
           if (write && stored !== value && stored !== 0)

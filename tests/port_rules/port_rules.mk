@@ -5,11 +5,11 @@
 PORT_RULES_BENCH    := tests/port_rules/port_rules_tb.sv
 PORT_RULES_DIR       = $(shell readlink -f $(BUILD))/port_rules
 PORT_RULES_DEFECTS  := entries_ahead_first entries_ahead_tag_error entries_across_reset \
-  settings_stride settings_luma_base settings_chroma_base settings_pic_size \
+  settings_stride settings_luma_base settings_chroma_base settings_pic_size settings_pic_width \
   pulse_kept pulse_after_release \
   register_reset_write register_reset_read register_reset_long \
   entries_at_release
-PORT_RULES_CONTROLS := pulse_before_open pulse_newer
+PORT_RULES_CONTROLS := pulse_before_open pulse_newer settings_after_release
 PORT_RULES_RUNS     := $(PORT_RULES_DEFECTS) $(PORT_RULES_CONTROLS)
 
 PORT_RULES_REVISIONS    := base feco lp bist spare meco

@@ -927,21 +927,22 @@ module port_rules_tb;
   endfunction
 
   // Picture 5 is whole, picture 6 misses macroblocks 2 to 11. After the engine's fourth read
-  // address for 6 one setting is written to the engine and not to its twin. Picture 7 is lost.
-  task automatic run_settings(input string which);
+  // address for 6, or after 6 was released, one setting is written to the engine and not to
+  // its twin. Picture 7 is lost.
+  task automatic run_settings(input string which, input bit after_release);
     settings_t old_settings;
     settings_t new_settings;
     logic [15:0] address;
     logic [31:0] value;
     logic [127:0] engine_lines [logic [31:0]];
     logic [127:0] twin_lines [logic [31:0]];
-    logic [127:0] later_lines [logic [31:0]];
+    logic [127:0] engine_later [logic [31:0]];
+    logic [127:0] twin_later [logic [31:0]];
     bit expected [logic [31:0]];
     logic [31:0] engine_reads [$];
     logic [31:0] twin_reads [$];
     int engine_count;
     int twin_count;
-    int later_count;
     int differing;
 
     old_settings = default_settings(4, 3);
@@ -961,6 +962,12 @@ module port_rules_tb;
         address = CHROMA_BASE_ADDRESS + 16'h8;
         value = old_settings.chroma[2] + 32'h0008_0000;
         new_settings.chroma[2] = value;
+      end
+      "pic_width": begin
+        address = PIC_SIZE_ADDRESS;
+        value = 32'h0303;
+        new_settings.width = 3;
+        new_settings.height = 3;
       end
       default: begin
         address = PIC_SIZE_ADDRESS;
@@ -997,10 +1004,15 @@ module port_rules_tb;
     twin.send_token(PICTURE_END, 6, 0, 0);
     twin.send_entries(6, 0, 1, 1'b0, 1'b0);
     wait (engine.reads_taken >= 4);
+    if (after_release) begin
+      engine.wait_for_releases(2, 40000);
+      twin.wait_for_releases(2, 40000);
+    end
     engine.register_write(address, value);
     $display("%s written with 0x%08h at cycle %0d, after %0d read addresses and %0d writes of picture 6",
              which, value, engine.cycle, engine.reads_taken, engine.write_address_log.size());
-    if (engine.releases_taken != 1) fail("picture 6 was released before the setting was written");
+    if (engine.releases_taken != (after_release ? 2 : 1))
+      fail("picture 6 was released before the setting was written");
 
     @(negedge clk);
     engine.send_token(LOSS, 7, 0, 0);
@@ -1035,16 +1047,20 @@ module port_rules_tb;
                      twin_reads.size()));
     check_reads("engine, picture 6", old_settings, 5, engine_reads);
 
+    check_release(1, 6, 10, 1'b0);
+    if (engine.release_data[1] !== twin.release_data[1])
+      fail($sformatf("picture 6 released as 0x%08h by the engine, 0x%08h by its twin", engine.release_data[1],
+                     twin.release_data[1]));
+
     // Picture 7 with the new setting in the engine and the old one in its twin
     expected.delete();
     expected_lines(new_settings, 7, 0, new_settings.width * new_settings.height - 1, expected);
-    later_count = engine.collect_writes(engine.release_cycle[1] + 1, engine.release_cycle[2], later_lines);
-    check_lines("engine, picture 7", later_count, later_lines, expected);
+    engine_count = engine.collect_writes(engine.release_cycle[1] + 1, engine.release_cycle[2], engine_later);
+    check_lines("engine, picture 7", engine_count, engine_later, expected);
     expected.delete();
-    later_lines.delete();
     expected_lines(old_settings, 7, 0, 11, expected);
-    later_count = twin.collect_writes(twin.release_cycle[1] + 1, twin.release_cycle[2], later_lines);
-    check_lines("twin, picture 7", later_count, later_lines, expected);
+    twin_count = twin.collect_writes(twin.release_cycle[1] + 1, twin.release_cycle[2], twin_later);
+    check_lines("twin, picture 7", twin_count, twin_later, expected);
     if (which != "pic_size") begin
       engine_reads.delete();
       twin_reads.delete();
@@ -1053,13 +1069,29 @@ module port_rules_tb;
       check_reads("engine, picture 7", new_settings, 6, engine_reads);
       check_reads("twin, picture 7", old_settings, 6, twin_reads);
     end
-
-    check_release(1, 6, 10, 1'b0);
-    if (engine.release_data.size() > 2 && int'(engine.release_data[2][27:16]) != new_settings.width * new_settings.height)
+    if (int'(engine.release_data[2][27:16]) != new_settings.width * new_settings.height)
       fail($sformatf("engine: picture 7 released as 0x%08h, expected %0d concealed", engine.release_data[2],
                      new_settings.width * new_settings.height));
-    if (twin.release_data.size() > 2 && int'(twin.release_data[2][27:16]) != 12)
+    if (int'(twin.release_data[2][27:16]) != 12)
       fail($sformatf("twin: picture 7 released as 0x%08h, expected 12 concealed", twin.release_data[2]));
+
+    // Where the new setting leaves the geometry alone, picture 7 must come out alike in both.
+    // With three columns, macroblocks 0 and 1 have the same neighbourhood in picture 6 as with
+    // four, so their pixels show whether 6's field was written back as 6 opened.
+    if (which != "pic_size" && which != "pic_width") begin
+      if (engine.release_data[2] !== twin.release_data[2])
+        fail($sformatf("picture 7 released as 0x%08h by the engine, 0x%08h by its twin", engine.release_data[2],
+                       twin.release_data[2]));
+    end
+    if (which == "pic_width") begin
+      expected.delete();
+      expected_lines(new_settings, 7, 0, 1, expected);
+      differing = 0;
+      foreach (expected[line])
+        if (!engine_later.exists(line) || !twin_later.exists(line) || engine_later[line] !== twin_later[line]) differing++;
+      if (differing > 0)
+        fail($sformatf("%0d lines of macroblocks 0 and 1 of picture 7 differ between the engines", differing));
+    end
   endtask
 
   // START PULSES
@@ -1404,10 +1436,12 @@ module port_rules_tb;
       "entries_ahead_first": run_entries_ahead_first();
       "entries_ahead_tag_error": run_entries_ahead_tag_error();
       "entries_across_reset": run_entries_across_reset();
-      "settings_stride": run_settings("stride");
-      "settings_luma_base": run_settings("luma_base");
-      "settings_chroma_base": run_settings("chroma_base");
-      "settings_pic_size": run_settings("pic_size");
+      "settings_stride": run_settings("stride", 1'b0);
+      "settings_luma_base": run_settings("luma_base", 1'b0);
+      "settings_chroma_base": run_settings("chroma_base", 1'b0);
+      "settings_pic_size": run_settings("pic_size", 1'b0);
+      "settings_pic_width": run_settings("pic_width", 1'b0);
+      "settings_after_release": run_settings("pic_width", 1'b1);
       "pulse_kept": run_pulse_kept(1'b0);
       "pulse_after_release": run_pulse_kept(1'b1);
       "pulse_before_open": run_pulse_before_open();

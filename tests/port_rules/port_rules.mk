@@ -9,7 +9,7 @@ PORT_RULES_DEFECTS  := entries_ahead_first entries_ahead_tag_error entries_acros
   pulse_kept pulse_after_release \
   register_reset_write register_reset_read register_reset_long \
   entries_at_release
-PORT_RULES_CONTROLS := pulse_before_open pulse_newer settings_after_release
+PORT_RULES_CONTROLS := entries_at_head settings_after_release pulse_before_open pulse_newer entries_before_release
 PORT_RULES_RUNS     := $(PORT_RULES_DEFECTS) $(PORT_RULES_CONTROLS)
 
 PORT_RULES_REVISIONS    := base feco lp bist spare meco

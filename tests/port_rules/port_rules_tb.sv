@@ -710,8 +710,8 @@ module port_rules_tb;
 
   // PICTURES AHEAD OF THE HEAD
   // Picture 10 is a first picture. 11 and 12 are lost, 13 is whole, and the entries of 13 follow
-  // those of 10 while 10 waits for the display.
-  task automatic run_entries_ahead_first();
+  // those of 10 while 10 waits for the display, or with at_head set once 12 was released.
+  task automatic run_entries_ahead_first(input bit at_head);
     engine.configure(2, 2);
     engine.register_write(CONTROL_ADDRESS, 32'd1);
     engine.order_checks = 1'b1;
@@ -727,11 +727,16 @@ module port_rules_tb;
     engine.send_token(COMPLETION, 13, 0, 3);
     engine.send_token(PICTURE_END, 13, 0, 0);
     engine.send_entries(10, 0, 3, 1'b1, 1'b0);
-    engine.send_entries(13, 0, 3, 1'b1, 1'b0);
-
-    engine.wait_for_entry_held(13, 100, 2000);
-    if (engine.releases_taken != 0) fail("picture 10 was released before the entries of 13 came");
-    engine.rel_mode = READY_PAUSES;
+    if (at_head) begin
+      engine.rel_mode = READY_PAUSES;
+      engine.wait_for_releases(3, 20000);
+      engine.send_entries(13, 0, 3, 1'b1, 1'b0);
+    end else begin
+      engine.send_entries(13, 0, 3, 1'b1, 1'b0);
+      engine.wait_for_entry_held(13, 100, 2000);
+      if (engine.releases_taken != 0) fail("picture 10 was released before the entries of 13 came");
+      engine.rel_mode = READY_PAUSES;
+    end
     engine.wait_for_releases(4, 20000);
 
     // One more picture, to see the engine still takes tokens and entries
@@ -1329,10 +1334,10 @@ module port_rules_tb;
 
   // ENTRIES AT A RELEASE
   // An 80 x 45 first picture loses macroblocks 0 to 207. Once its release token is offered, entries
-  // for five of those are taken 4 cycles apart, and the handshake follows 2 cycles after the last.
+  // for five of those are taken 4 cycles apart, and the handshake follows gap cycles after the last.
   localparam int COUNT_BOUND = 16;   // cycles from the handshake to the request of the counter reads
 
-  task automatic run_entries_at_release();
+  task automatic run_entries_at_release(input int gap);
     int late_blocks [5] = '{28, 35, 58, 88, 93};
     logic [31:0] ignored;
     logic [31:0] discarded;
@@ -1378,7 +1383,7 @@ module port_rules_tb;
         disable fork;
       end
     join
-    @(posedge clk);
+    repeat (gap - 1) @(posedge clk);
     engine.rel_ready <= 1'b1;
     @(posedge clk);
     engine.rel_ready <= 1'b0;
@@ -1392,7 +1397,8 @@ module port_rules_tb;
     for (int index = 0; index < 5; index++)
       offsets = {offsets, $sformatf(" %0d", handshake - engine.entry_cycle[taken + index])};
     $display("late entries taken%s cycles before the release handshake", offsets);
-    if (handshake - engine.entry_cycle[taken + 4] != 2) fail("the last late entry was not taken 2 cycles before the handshake");
+    if (handshake - engine.entry_cycle[taken + 4] != gap)
+      fail($sformatf("the last late entry was not taken %0d cycles before the handshake", gap));
 
     engine.wait_until(handshake + COUNT_BOUND);
     engine.register_read(ENTRIES_IGNORED_ADDRESS, ignored);
@@ -1433,7 +1439,8 @@ module port_rules_tb;
 
     power_up();
     case (test_name)
-      "entries_ahead_first": run_entries_ahead_first();
+      "entries_ahead_first": run_entries_ahead_first(1'b0);
+      "entries_at_head": run_entries_ahead_first(1'b1);
       "entries_ahead_tag_error": run_entries_ahead_tag_error();
       "entries_across_reset": run_entries_across_reset();
       "settings_stride": run_settings("stride", 1'b0);
@@ -1453,7 +1460,8 @@ module port_rules_tb;
         run_register_reset(1'b1, 13, 40);
         run_register_reset(1'b0, 13, 40);
       end
-      "entries_at_release": run_entries_at_release();
+      "entries_at_release": run_entries_at_release(2);
+      "entries_before_release": run_entries_at_release(200);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1035,13 +1035,15 @@ module port_rules_tb;
     check_lines("engine, picture 6", engine_count, engine_lines, expected);
     check_lines("twin, picture 6", twin_count, twin_lines, expected);
     differing = 0;
-    foreach (engine_lines[line])
-      if (twin_lines.exists(line) && twin_lines[line] !== engine_lines[line]) begin
+    foreach (engine_lines[line]) begin
+      if (!twin_lines.exists(line)) continue;
+      if (twin_lines[line] !== engine_lines[line]) begin
         if (differing == 0)
           fail($sformatf("picture 6 line 0x%08h is %032h in the engine, %032h in its twin", line, engine_lines[line],
                          twin_lines[line]));
         differing++;
       end
+    end
     if (differing > 0) $display("%0d lines of picture 6 differ between the engines", differing);
     engine.collect_reads(0, engine.release_cycle[1], engine_reads);
     twin.collect_reads(0, twin.release_cycle[1], twin_reads);
@@ -1092,8 +1094,10 @@ module port_rules_tb;
       expected.delete();
       expected_lines(new_settings, 7, 0, 1, expected);
       differing = 0;
-      foreach (expected[line])
-        if (!engine_later.exists(line) || !twin_later.exists(line) || engine_later[line] !== twin_later[line]) differing++;
+      foreach (expected[line]) begin
+        if (!engine_later.exists(line) || !twin_later.exists(line)) differing++;
+        else if (engine_later[line] !== twin_later[line]) differing++;
+      end
       if (differing > 0)
         fail($sformatf("%0d lines of macroblocks 0 and 1 of picture 7 differ between the engines", differing));
     end
@@ -1371,23 +1375,18 @@ module port_rules_tb;
     taken = engine.entries_taken;
     @(negedge clk);
     foreach (late_blocks[index]) engine.send_entry(0, late_blocks[index]);
-    fork
-      begin
-        fork
-          wait (engine.entries_taken >= taken + 5);
-          begin
-            engine.wait_cycles(200);
-            engine.give_up("the late entries were not taken while the picture was the head");
-          end
-        join_any
-        disable fork;
+    for (int waited = 0; engine.entries_taken < taken + 5; waited++) begin
+      if (waited == 200) begin
+        engine.give_up("the late entries were not taken while the picture was the head");
+        return;
       end
-    join
-    repeat (gap - 1) @(posedge clk);
-    engine.rel_ready <= 1'b1;
-    @(posedge clk);
-    engine.rel_ready <= 1'b0;
+      @(negedge clk);
+    end
+    // rel_ready changes at falling edges, away from the edge that samples it.
+    repeat (gap - 1) @(negedge clk);
+    engine.rel_ready = 1'b1;
     @(negedge clk);
+    engine.rel_ready = 1'b0;
     if (engine.releases_taken != 1) begin
       engine.give_up("the release handshake did not follow the late entries");
       return;

@@ -253,15 +253,11 @@ module port_rules_engine #(parameter string LABEL = "engine") (
 
   // No access may be acknowledged while rst_n is asserted.
   realtime ack_rise_time = -1.0;
-  int ack_rises_in_reset = 0;
 
   always @(posedge cfg_ack) begin
     if (cfg_ack === 1'b1) begin
       ack_rise_time = $realtime;
-      if (rst_n !== 1'b1) begin
-        ack_rises_in_reset++;
-        fail("cfg_ack rose while rst_n was asserted");
-      end
+      if (rst_n !== 1'b1) fail("cfg_ack rose while rst_n was asserted");
     end
   end
 

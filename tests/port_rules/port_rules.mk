@@ -22,7 +22,9 @@ PORT_RULES_DESIGN_meco  := meco/design.json
 
 # $(1) the tree, $(2) its design file, $(3) the work folder, $(4) the runs
 # that must pass, $(5) the runs that must fail. Every run is made, and the
-# command fails after them if any run ended otherwise.
+# command fails after them if any run ended otherwise. A run fails only with
+# the bench's own BENCH FAIL as its last line; a run without a verdict (no
+# simulator, a build error, a crash) is wrong whatever it had to do.
 port_rules_runs = test -f $(1)/$(2) || { echo "port-rules: no design file $(1)/$(2)"; exit 1; }; \
   files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
     $(1)/$(2) $(1)) || exit 1; \
@@ -33,7 +35,9 @@ port_rules_runs = test -f $(1)/$(2) || { echo "port-rules: no design file $(1)/$
     $(call BENCH_SIM,port_rules_tb,$$files $(PORT_RULES_BENCH),$$log,+test=$$run); status=$$?; \
     seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
     if $(call bench_verdict,$$log,$$status); then result=PASS; reason=; \
-    else result=FAIL; reason=": $$(grep -m 1 -E 'BENCH FAIL|assertion failed|%Error|$(SIM_ERROR_LINE)' $$log || tail -n 1 $$log)"; fi; \
+    elif grep -v '^- ' $$log | tail -n 1 | grep -q '^BENCH FAIL'; then \
+      result=FAIL; reason=": $$(grep -v '^- ' $$log | tail -n 1)"; \
+    else result=BROKEN; reason=": no verdict, the log ends $$(tail -n 1 $$log)"; fi; \
     case " $(5) " in *" $$run "*) wanted=FAIL;; *) wanted=PASS;; esac; \
     echo "$$run: $$result in $$seconds s$$reason"; \
     [ $$result = $$wanted ] || { wrong=$$((wrong + 1)); echo "  $$run must end $$wanted on $(2)"; }; \

@@ -997,23 +997,30 @@ module port_rules_tb;
     engine.wait_for_releases(1, 2000);
     twin.wait_for_releases(1, 2000);
 
+    // The entries of 6 come after the write, so that the store and the map take them under it.
     @(negedge clk);
     engine.send_token(COMPLETION, 6, 0, 1);
     engine.send_token(PICTURE_END, 6, 0, 0);
-    engine.send_entries(6, 0, 1, 1'b0, 1'b0);
     twin.send_token(COMPLETION, 6, 0, 1);
     twin.send_token(PICTURE_END, 6, 0, 0);
-    twin.send_entries(6, 0, 1, 1'b0, 1'b0);
-    wait (engine.reads_taken >= 4);
     if (after_release) begin
+      @(negedge clk);
+      engine.send_entries(6, 0, 1, 1'b0, 1'b0);
+      twin.send_entries(6, 0, 1, 1'b0, 1'b0);
       engine.wait_for_releases(2, 40000);
       twin.wait_for_releases(2, 40000);
     end
+    wait (engine.reads_taken >= 4);
     engine.register_write(address, value);
     $display("%s written with 0x%08h at cycle %0d, after %0d read addresses and %0d writes of picture 6",
              which, value, engine.cycle, engine.reads_taken, engine.write_address_log.size());
     if (engine.releases_taken != (after_release ? 2 : 1))
       fail("picture 6 was released before the setting was written");
+    if (!after_release) begin
+      @(negedge clk);
+      engine.send_entries(6, 0, 1, 1'b0, 1'b0);
+      twin.send_entries(6, 0, 1, 1'b0, 1'b0);
+    end
 
     @(negedge clk);
     engine.send_token(LOSS, 7, 0, 0);
@@ -1086,6 +1093,8 @@ module port_rules_tb;
         fail($sformatf("picture 7 released as 0x%08h by the engine, 0x%08h by its twin", engine.release_data[2],
                        twin.release_data[2]));
     end
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "engine: ENTRIES_DISCARDED");
+    twin.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "twin: ENTRIES_DISCARDED");
     if (which == "pic_width") begin
       expected.delete();
       expected_lines(new_settings, 7, 0, 1, expected);

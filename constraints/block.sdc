@@ -104,3 +104,10 @@ set_false_path -hold -from $crossing_sources -to [get_clocks clk]
 set crossing_sources [get_pins {port.acknowledge_level*/CLK port.held_read_data*/CLK}]
 set_max_delay 8.333 -ignore_clock_latency -from $crossing_sources -to [get_clocks clk_cfg]
 set_false_path -hold -from $crossing_sources -to [get_clocks clk_cfg]
+
+# CORE RESET INTO THE REGISTER PORT
+# The core reset clears core_sync in the clk_cfg domain at once and is released through it, so the same bound of one
+# clk period stands in for recovery against clk_cfg, and removal is not checked.
+set crossing_sources [get_pins core_reset.synchronized*/CLK]
+set_max_delay 8.333 -ignore_clock_latency -from $crossing_sources -to [get_clocks clk_cfg]
+set_false_path -hold -from $crossing_sources -to [get_clocks clk_cfg]

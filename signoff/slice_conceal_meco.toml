@@ -84,6 +84,12 @@ modes = ["func"]
 reason = "Each reset asserts asynchronously and is released through its own reset_sync."
 
 [[crossing]]
+scheme = "reset"
+from = ["core_reset.synchronized"]
+modes = ["func"]
+reason = "The register port's core_sync, on clk_cfg, is cleared by the core reset at once and releases it through its two stages, so that no acknowledge sampled before the reset is answered."
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "rst_cfg_n"]
 modes = ["shift"]

@@ -245,13 +245,13 @@ FECO_VIEWS_DIR := $(BUILD)/views_feco
 # committed, so their checksums are kept in runs/.
 HANDOFF_SUMS := runs/handoff.sha256
 
-# $(1) the base, ECO, functional ECO and two derivatives' view folders, in that order
+# $(1) the view folders of VIEW_REVISIONS, in that order
 handoff_sums = { echo "\# written by make views-record"; \
   echo "\# GDS: sha256 with the write dates of the library and its structures blanked (scripts/gds_sum.py)"; \
   python3 scripts/gds_sum.py $(addsuffix /$(TOP).gds,$(1)) || exit 1; \
   echo "\# netlist, SPEF and text views: sha256"; \
   sha256sum $(foreach folder,$(1),$(addprefix $(folder)/$(TOP).,v spef)) \
-    $(foreach revision,base eco feco lp bist,$(addprefix views/$(revision)/,$(TEXT_VIEWS))); }
+    $(foreach revision,$(VIEW_REVISIONS),$(addprefix views/$(revision)/,$(TEXT_VIEWS))); }
 
 LP_VIEWS_DIR := $(BUILD)/views_lp
 LP_DIR       := $(BUILD)/lp
@@ -262,20 +262,21 @@ BIST_DIR       := $(BUILD)/bist
 BIST_FINAL     := $(BIST_DIR)/final
 BIST_GDS       := $(BIST_FINAL)/$(TOP).gds
 SPARE_VIEWS_DIR := $(BUILD)/views_spare
+MECO_VIEWS_DIR  := $(BUILD)/views_meco
 SPARE_DIR       := $(BUILD)/spare
 SPARE_FINAL     := $(SPARE_DIR)/final
 SPARE_GDS       := $(SPARE_FINAL)/$(TOP).gds
-VIEW_FOLDERS  = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR) $(LP_VIEWS_DIR) $(BIST_VIEWS_DIR)
+VIEW_REVISIONS = base eco feco lp bist spare meco
+VIEW_FOLDERS   = $(VIEWS_DIR) $(ECO_VIEWS_DIR) $(FECO_VIEWS_DIR) $(LP_VIEWS_DIR) $(BIST_VIEWS_DIR) $(SPARE_VIEWS_DIR) \
+  $(MECO_VIEWS_DIR)
+VIEW_LEFS      = $(addsuffix /$(TOP).lef,$(VIEW_FOLDERS))
 
-views-record: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef \
-  $(BIST_VIEWS_DIR)/$(TOP).lef
-	rm -rf views/base views/eco views/feco views/lp views/bist
-	mkdir -p views/base views/eco views/feco views/lp views/bist
-	cp $(addprefix $(VIEWS_DIR)/,$(TEXT_VIEWS)) views/base/
-	cp $(addprefix $(ECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/eco/
-	cp $(addprefix $(FECO_VIEWS_DIR)/,$(TEXT_VIEWS)) views/feco/
-	cp $(addprefix $(LP_VIEWS_DIR)/,$(TEXT_VIEWS)) views/lp/
-	cp $(addprefix $(BIST_VIEWS_DIR)/,$(TEXT_VIEWS)) views/bist/
+views-record: $(VIEW_LEFS)
+	rm -rf $(addprefix views/,$(VIEW_REVISIONS))
+	@set -e; set -- $(VIEW_FOLDERS); for revision in $(VIEW_REVISIONS); do \
+	  mkdir -p views/$$revision; \
+	  cp $(addprefix $$1/,$(TEXT_VIEWS)) views/$$revision/; shift; \
+	done
 	$(call handoff_sums,$(VIEW_FOLDERS)) > $(HANDOFF_SUMS)
 
 # The views just built against the recorded sums: the GDS files by their sums
@@ -289,8 +290,7 @@ handoff_check = mkdir -p $(2) && grep '\.gds$$' $(1) > $(2)/gds_recorded.sha256 
   diff $(2)/gds_recorded.sha256 $(2)/gds_built.sha256 && \
   grep -v '^\#' $(1) | grep -v '\.gds$$' | sha256sum --check --strict --quiet
 
-handoff-check: $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_VIEWS_DIR)/$(TOP).lef $(LP_VIEWS_DIR)/$(TOP).lef \
-  $(BIST_VIEWS_DIR)/$(TOP).lef
+handoff-check: $(VIEW_LEFS)
 	$(call handoff_check,$(HANDOFF_SUMS),$(HANDOFF_TEST)/built)
 	@echo "handoff-check: $$(grep -vc '^#' $(HANDOFF_SUMS)) views have the recorded checksums"
 

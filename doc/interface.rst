@@ -231,7 +231,7 @@ The map keeps two bits per macroblock: 0 not final, 1 clean, 2 damaged by predic
 
 Picture X is released when it is closed, every missing macroblock has been concealed with all 24 write responses received, and its final count equals the picture size. The release token is then offered; the picture is released when the token is taken, which counts ``PICTURES_RELEASED``.
 
-Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture (the head), modulo 16. An entry with t = 0 is taken. Behind a first picture, entries with t = 1 or 2 wait (``mf_ready`` low) and every other tag is taken, discarded and counted in ``ENTRIES_DISCARDED``. Behind any other head, entries with t = 13 to 15 (pictures already released) are taken and discarded, and t = 1 to 12 wait until their picture becomes the head. While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. The reconstruction core delivers entries in picture order, so entries of a picture that follows a tag error wait behind the pictures before it, and entries left over from before a core reset are discarded behind the first picture.
+Motion field entries are judged against the oldest unreleased picture (the head). An entry with the head's tag is taken. An entry with another tag is judged by two counts of the head. The first is the number of entries with its tag and ``mb`` inside the picture that have been taken since it became the head. The second is the number of its decoded macroblocks, those below its frontier that are not missing (the macroblocks of its completion tokens). While the first count is below the second, the entry is taken, discarded and counted in ``ENTRIES_DISCARDED``. Otherwise it waits (``mf_ready`` low). While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. The reconstruction core delivers entries in picture order, with an entry for every decoded macroblock. An entry of another tag that comes before the head has an entry for each of its decoded macroblocks therefore belongs to a picture already released or to one from before a core reset, and is discarded. One that comes after them belongs to a picture still to come, and waits until that picture becomes the head, also behind wholly lost pictures and after a tag error. Entries left over from before a core reset are discarded once the first picture has a decoded macroblock. Those that carry the first picture's own tag cannot be told from its entries and are taken as its own.
 
 Register port (west)
 --------------------

@@ -216,8 +216,8 @@ All signals are on ``clk`` and active high. Valid/ready pairs follow the port ru
      - ``sched_valid``, ``sched_ready``, ``sched_tag``, ``sched_col``, ``sched_row``, ``sched_first``
      - one missing macroblock; ``sched_first`` when its picture has no predecessor
    * - ``slice_tracker`` to store, map and release
-     - ``head_valid``, ``head_tag``, ``head_first``, ``head_start``, ``head_complete``, ``head_concealed[11:0]``, ``head_flags[3:0]``
-     - the head picture; ``head_start`` pulses once when a picture becomes the head; flags are late, no reference, bus error, dropped (bits 0 to 3)
+     - ``head_valid``, ``head_tag``, ``head_first``, ``head_decoded[11:0]``, ``head_start``, ``head_complete``, ``head_concealed[11:0]``, ``head_flags[3:0]``
+     - the head picture; ``head_decoded`` counts its macroblocks below the frontier that are not missing; ``head_start`` pulses once when a picture becomes the head; flags are late, no reference, bus error, dropped (bits 0 to 3)
    * - ``release_unit`` to tracker and map
      - ``release``
      - one-cycle pulse when the release token is taken

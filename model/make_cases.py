@@ -329,9 +329,8 @@ def tag_rules():
 
     # Tag 8 skips 7: tag error, picture 6 closed with 20 to 23 missing, and 8
     # restarts as a first picture. Tag 7 then lies one behind and is stale.
-    # The skip is kept to one tag because entries of 8 must wait while 6 is
-    # the oldest picture. With a longer skip they would be discarded, and 8
-    # could never be released.
+    # Entries of 8 wait while 6 is the oldest picture, which by then has an
+    # entry for each of its decoded macroblocks.
     case.completion(8, 0, 4)
     case.completion(7, 0, 23)
     case.loss(8, 5, 6)

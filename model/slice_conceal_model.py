@@ -210,6 +210,7 @@ class Picture:
     current: list = None
     missing: list = field(default_factory=list)
     marks: int = 0
+    taken: int = 0
     dropped: bool = False
     state: list = None
     final: int = 0
@@ -227,6 +228,10 @@ class Picture:
     @property
     def complete(self):
         return self.closed and self.marks == len(self.missing)
+
+    @property
+    def decoded_count(self):
+        return self.frontier - len(self.missing)
 
 
 class SliceConceal:
@@ -441,14 +446,18 @@ class SliceConceal:
         head = self.head
         if head is None:
             return False
-        step = (entry.tag - head.tag) % 16
-        if head.first and step in (1, 2):
-            return False
-        if not head.first and 1 <= step <= 12:
-            return False
-        if step != 0 or entry.mb >= head.size:
+        if entry.tag != head.tag:
+            # Entries come in picture order, so another tag is old while the
+            # head still has fewer entries than decoded macroblocks, and may be
+            # of a picture to come once it has as many.
+            if head.taken >= head.decoded_count:
+                return False
             self.count("ENTRIES_DISCARDED")
             return True
+        if entry.mb >= head.size:
+            self.count("ENTRIES_DISCARDED")
+            return True
+        head.taken = min(head.taken + 1, 0xFFF)
 
         dist = entry.dist or 1
         slot = head.tag % 2

@@ -29,6 +29,7 @@ module slice_tracker (
   output logic        head_valid,
   output logic [3:0]  head_tag,
   output logic        head_first,
+  output logic [11:0] head_decoded,       // macroblocks below the frontier that are not missing
   output logic        head_start,
   output logic        head_complete,
   output logic [11:0] head_concealed,
@@ -784,6 +785,7 @@ module slice_tracker (
       head_valid     <= 1'b0;
       head_tag       <= '0;
       head_first     <= 1'b0;
+      head_decoded   <= '0;
       head_start     <= 1'b0;
       head_complete  <= 1'b0;
       head_concealed <= '0;
@@ -792,6 +794,7 @@ module slice_tracker (
       head_valid     <= slot_valid[head_slot] && !release_now;
       head_tag       <= slot_tag[head_slot];
       head_first     <= slot_first[head_slot];
+      head_decoded   <= slot_frontier[head_slot] - slot_missing[head_slot];
       head_start     <= becomes_head_delayed;
       head_complete  <= slot_valid[head_slot]
                      && !release_now

@@ -328,6 +328,68 @@ def test_lost_macroblock_decoded_after_its_mark():
     assert engine.counters["ENTRIES_IGNORED"] == 2
 
 
+# MOTION FIELD ENTRIES
+
+ENTRY_ORDERS = ["tokens", "entries", "work", 1, 2, 3]
+
+
+def whole(tag, size):
+    return [token_word(COMPLETION, 0, size - 1, tag), token_word(PICTURE_END, 0, 0, tag)]
+
+
+def lost(tag, size):
+    return [token_word(LOSS, 0, size - 1, tag), token_word(PICTURE_END, 0, 0, tag)]
+
+
+def intra_entries(tag, size):
+    return [entry_word(mb, tag, intra=True) for mb in range(size)]
+
+
+def test_entries_of_a_picture_to_come_wait():
+    tokens = whole(10, 4) + lost(11, 4) + lost(12, 4) + whole(13, 4)
+    entries = intra_entries(10, 4) + intra_entries(13, 4)
+    for order in ENTRY_ORDERS:
+        engine = replay(configure(2, 2), tokens, entries, order=order)
+        assert [word & 15 for word in engine.releases] == [10, 11, 12, 13]
+        assert engine.counters["ENTRIES_DISCARDED"] == 0
+
+    engine = engine_for(configure(2, 2))
+    offer_all(engine, engine.offer_token, tokens[:4])
+    offer_all(engine, engine.offer_entry, intra_entries(10, 4))
+    assert engine.head.tag == 10 and engine.head.first
+    assert not engine.offer_entry(entry_word(0, 13, intra=True))
+
+
+def test_entries_after_a_long_tag_skip_wait():
+    # Head 1 is not a first picture, and tag 14 lies 13 ahead of it.
+    tokens = whole(0, 4) + whole(1, 4) + lost(2, 4) + lost(3, 4) + whole(14, 4)
+    entries = intra_entries(0, 4) + intra_entries(1, 4) + intra_entries(14, 4)
+    for order in ENTRY_ORDERS:
+        engine = replay(configure(2, 2), tokens, entries, order=order)
+        assert [word & 15 for word in engine.releases] == [0, 1, 2, 3, 14]
+        assert engine.counters["ENTRIES_DISCARDED"] == 0
+        assert engine.counters["TAG_ERRORS"] == 1
+
+
+def test_entries_left_over_before_the_first_picture():
+    # Entries of tag 6 lie ahead of those of the first picture, tag 5.
+    tokens = whole(5, 4) + whole(6, 4)
+    entries = intra_entries(6, 2) + intra_entries(5, 4) + intra_entries(6, 4)
+    for order in ENTRY_ORDERS:
+        engine = replay(configure(2, 2), tokens, entries, order=order)
+        assert [word & 15 for word in engine.releases] == [5, 6]
+        assert engine.counters["ENTRIES_DISCARDED"] == 2
+
+    # With no macroblock reported decoded the head may still be waiting for
+    # its own tokens, so an entry of another tag waits.
+    engine = engine_for(configure(2, 2))
+    assert engine.offer_token(token_word(LOSS, 0, 1, 5))
+    assert not engine.offer_entry(entry_word(0, 6, intra=True))
+    assert engine.offer_token(token_word(COMPLETION, 2, 3, 5))
+    assert engine.offer_entry(entry_word(0, 6, intra=True))
+    assert engine.counters["ENTRIES_DISCARDED"] == 1
+
+
 # GENERATED CASES
 
 def test_cases_are_current(tmp_path):

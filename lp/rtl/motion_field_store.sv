@@ -11,7 +11,7 @@ module motion_field_store (
 
     input  logic         head_valid,
     input  logic [3:0]   head_tag,
-    input  logic         head_first,
+    input  logic [11:0]  head_decoded,       // head macroblocks that tokens reported decoded
 
     input  logic         mf_valid,
     output logic         mf_ready,
@@ -67,7 +67,7 @@ module motion_field_store (
     logic [47:0] pin_data;
     logic        pin_head_valid;
     logic [3:0]  pin_head_tag;
-    logic        pin_head_first;
+    logic [11:0] pin_head_decoded;
     logic        taken;                      // pin_data holds the word taken at the last edge
     logic        taken_before;
 
@@ -82,14 +82,14 @@ module motion_field_store (
             pin_valid      <= 1'b0;
             pin_head_valid <= 1'b0;
             pin_head_tag   <= '0;
-            pin_head_first <= 1'b0;
+            pin_head_decoded <= '0;
             taken          <= 1'b0;
             taken_before   <= 1'b0;
         end else begin
             pin_valid      <= mf_valid;
             pin_head_valid <= head_valid;
             pin_head_tag   <= head_tag;
-            pin_head_first <= head_first;
+            pin_head_decoded <= head_decoded;
             taken          <= mf_valid & mf_ready;
             taken_before   <= taken;
         end
@@ -116,21 +116,35 @@ module motion_field_store (
     logic       pin_current;
     logic       pin_waits;
     logic       accept;
+    logic [11:0] own_taken;                  // entries kept for the present head
 
     assign pin_age        = pin_tag - pin_head_tag;
     assign pin_in_picture = pin_macroblock < picture_size;
     assign pin_current    = pin_head_valid & (pin_age == 4'd0) & pin_in_picture;
-    // Behind a first picture only the next two pictures can still come, so
-    // every other tag is old. Behind any other head a picture that follows a
-    // tag error can be up to twelve ahead, so only the last three are old.
+    // Entries come in picture order. An entry of another tag that comes while
+    // the head has fewer entries than decoded macroblocks lies ahead of the
+    // head's own and is old. Once the head has as many, it may be of a
+    // picture still to come, so it waits.
     assign pin_waits      = ~pin_head_valid
-                          | (pin_head_first & ((pin_age == 4'd1) | (pin_age == 4'd2)))
-                          | (~pin_head_first & (pin_age != 4'd0) & (pin_age < 4'd13));
+                          | ((pin_age != 4'd0) & (own_taken >= pin_head_decoded));
 
     // The rule is applied again to the taken word, because the head can move
     // between the decision and the transfer. A taken word that is not current
     // is discarded, even one that would now have to wait.
     assign accept = taken & pin_current;
+
+    // Counted at the take, so that an entry still on its way to the map is
+    // already in. The tracker drops head_valid for a cycle at every release,
+    // which clears the count for the next head.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            own_taken <= '0;
+        end else if (!pin_head_valid) begin
+            own_taken <= '0;
+        end else if (accept && own_taken != 12'hFFF) begin
+            own_taken <= own_taken + 12'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

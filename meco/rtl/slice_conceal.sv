@@ -210,6 +210,7 @@ module slice_conceal (
   logic         head_valid;
   logic [3:0]   head_tag;
   logic         head_first;
+  logic [11:0]  head_decoded;
   logic         head_start;
   logic         head_complete;
   logic [11:0]  head_concealed;
@@ -242,6 +243,7 @@ module slice_conceal (
     .head_valid          (head_valid),
     .head_tag            (head_tag),
     .head_first          (head_first),
+    .head_decoded        (head_decoded),
     .head_start          (head_start),
     .head_complete       (head_complete),
     .head_concealed      (head_concealed),
@@ -498,7 +500,7 @@ module slice_conceal (
     .reg_pic_height        (reg_pic_height),
     .head_valid            (head_valid),
     .head_tag              (head_tag),
-    .head_first            (head_first),
+    .head_decoded          (head_decoded),
     .mf_valid              (mf_valid),
     .mf_ready              (mf_ready),
     .mf_data               (mf_data),

@@ -218,7 +218,7 @@ Missing macroblocks are concealed in raster order, oldest picture first. Those o
 Row deadlines
 -------------
 
-Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time of the last two pulses with their tags. When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A macroblock that is concealed (its last write response received) after its row fell due is counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. A picture whose start pulse has not arrived has no deadlines.
+Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time and tag of the last two pulses whose tag is that of the last picture opened or one or two ahead of it, modulo 16 (until the first picture after ``rst_n`` opens, every pulse is kept), so that a pulse that comes before its picture opens applies when it opens. A picture that opens takes the newer kept pulse with its tag, and the opening drops every kept pulse whose tag is neither its own nor one or two ahead of it. A pulse of the last picture opened is thus dropped at the next opening, and a pulse of an earlier picture is not kept, unless its tag lies 14 or 15 behind, where the tags cannot tell it from an early pulse. When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A macroblock that is concealed (its last write response received) after its row fell due is counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. A picture whose start pulse has not arrived has no deadlines.
 
 Propagation map and release
 ---------------------------

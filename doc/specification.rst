@@ -115,7 +115,7 @@ Tokens of a picture arrive in decode order. Each of the two picture slots keeps 
 
 The scheduler hands missing macroblocks to the extrapolator one at a time, in raster order, oldest picture first, and only for the head picture (the oldest unreleased one). Macroblocks of picture X wait until X - 1 is released, because their vectors and reference pixels come from X - 1. The tracker counts the missing macroblocks that it has added and the concealment completions that the map reports, and declares the head picture complete when it is closed and the two counts agree.
 
-Row deadlines are timed from the display engine's start pulse for each picture (``rel_start``). An earlier plan ran a free timer from the first picture, which drifts against the encoder's own clock until every row is declared missing. With the start pulse the deadlines follow the display's actual reading. The tracker keeps a free-running cycle count, the time and tag of the last two start pulses, and for the open picture the next row to be checked and its declaration time, advanced by ``ROW_TIME`` each row.
+Row deadlines are timed from the display engine's start pulse for each picture (``rel_start``). An earlier plan ran a free timer from the first picture, which drifts against the encoder's own clock until every row is declared missing. With the start pulse the deadlines follow the display's actual reading. The tracker keeps a free-running cycle count, the time and tag of the last two start pulses that it keeps (interface note, Row deadlines), and for the open picture the next row to be checked and its declaration time, advanced by ``ROW_TIME`` each row.
 
 Motion-field store
 ~~~~~~~~~~~~~~~~~~

@@ -648,19 +648,37 @@ module slice_tracker (
   end
 
   // DISPLAY START PULSES
+  // A pulse is kept only for the last picture opened or the two after it, and each opening drops the kept pulses that are not for it or the two after it, so that no kept pulse reaches a picture sixteen tags later.
+  logic [3:0] pulse_reference;
+  logic [3:0] pulse_ahead;
+  logic       keep_pulse;
+  logic [1:0] pulse_remains;
+
+  assign pulse_reference = open_now ? token_tag : last_tag;
+  assign pulse_ahead     = display_start_tag - pulse_reference;
+  assign keep_pulse      = (!started && !open_now) || pulse_ahead <= 4'd2;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      pulse_remains[k] = pulse_valid[k] && (!open_now || 4'(pulse_tag[k] - token_tag) <= 4'd2);
+    end
+  end
+
   logic pulse_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_valid <= '0;
-    end else if (display_start) begin
-      pulse_valid <= {pulse_valid[0], 1'b1};
+    end else if (display_start && keep_pulse) begin
+      pulse_valid <= {pulse_remains[0], 1'b1};
+    end else begin
+      pulse_valid <= pulse_remains;
     end
   end
 
   clock_gate pulse_gate (
     .clk       (clk),
-    .enable    (display_start || !rst_n),
+    .enable    ((display_start && keep_pulse) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pulse_clock)
   );
@@ -671,7 +689,7 @@ module slice_tracker (
         pulse_tag[k]  <= '0;
         pulse_time[k] <= '0;
       end
-    end else if (display_start) begin
+    end else if (display_start && keep_pulse) begin
       pulse_tag[1]  <= pulse_tag[0];
       pulse_time[1] <= pulse_time[0];
       pulse_tag[0]  <= display_start_tag;

@@ -798,6 +798,15 @@ module slice_tracker (
   end
 
   // HEAD OUTPUTS
+  // The decoded count is formed in both slots and chosen after, to keep the subtraction off the head_slot fan-out.
+  logic [11:0] slot_decoded [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      slot_decoded[k] = slot_frontier[k] - slot_missing[k];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid     <= 1'b0;
@@ -812,7 +821,7 @@ module slice_tracker (
       head_valid     <= slot_valid[head_slot] && !release_now;
       head_tag       <= slot_tag[head_slot];
       head_first     <= slot_first[head_slot];
-      head_decoded   <= slot_frontier[head_slot] - slot_missing[head_slot];
+      head_decoded   <= slot_decoded[head_slot];
       head_start     <= becomes_head_delayed;
       head_complete  <= slot_valid[head_slot]
                      && !release_now

@@ -220,7 +220,7 @@ Clearing ``ENABLE`` only makes the tracker drop tokens. The pictures held are st
 Row deadlines
 -------------
 
-Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time of the last two pulses with their tags. A picture that opens takes the newer of the kept pulses with its tag, or else the first pulse with its tag that comes after it opens, and keeps that pulse's time until it is released, whatever pulses follow. A picture whose start pulse has not arrived has no deadlines.
+Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time and tag of the last two pulses whose tag is that of the last picture opened or one or two ahead of it, modulo 16 (until the first picture after ``rst_n`` opens, every pulse is kept), so that a pulse that comes before its picture opens applies when it opens. A picture that opens takes the newer of the kept pulses with its tag, or else the first pulse with its tag that comes after it opens, and keeps that pulse's time until it is released, whatever pulses follow. The opening drops every kept pulse whose tag is neither its own nor one or two ahead of it. A pulse of the last picture opened is thus dropped at the next opening, and a pulse of an earlier picture is not kept, unless its tag lies 14 or 15 behind, where the tags cannot tell it from an early pulse. A picture whose start pulse has not arrived has no deadlines.
 
 When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A declaration that needs a 33rd range waits, and holds the tokens behind it, until the scheduler has taken a range of its picture, so it comes no earlier than the picture becoming the head.
 
@@ -239,7 +239,7 @@ The map keeps two bits per macroblock: 0 not final, 1 clean, 2 damaged by predic
 
 Picture X is released when it is closed, every missing macroblock has been concealed with all 24 write responses received, and its final count equals the picture size. The release token is then offered; the picture is released when the token is taken, which counts ``PICTURES_RELEASED``.
 
-Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture (the head), modulo 16. An entry with t = 0 is taken. Behind a first picture, entries with t = 1 or 2 wait (``mf_ready`` low) and every other tag is taken, discarded and counted in ``ENTRIES_DISCARDED``. Behind any other head, entries with t = 13 to 15 (pictures already released) are taken and discarded, and t = 1 to 12 wait until their picture becomes the head. While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. An entry is judged against the head of the cycle in which it is taken. One taken in the cycle after the release handshake is still judged against the released picture, so with that picture's tag it is taken, its map update is ignored (counted in ``ENTRIES_IGNORED``) and its vector is written. One taken in the second cycle after is discarded, since no picture is the head in that cycle, and from the third cycle on entries are judged against the next head. The reconstruction core delivers entries in picture order, so entries of a picture that follows a tag error wait behind the pictures before it, and entries left over from before a core reset are discarded behind the first picture.
+Motion field entries are judged against the oldest unreleased picture (the head). An entry with the head's tag is taken. An entry with another tag is judged by two counts of the head. The first is the number of entries with its tag and ``mb`` inside the picture that have been taken since it became the head. The second is the number of its decoded macroblocks, those below its frontier that are not missing (the macroblocks of its completion tokens). While the first count is below the second, the entry is taken, discarded and counted in ``ENTRIES_DISCARDED``. Otherwise it waits (``mf_ready`` low). While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. An entry is judged against the head of the cycle in which it is taken. One taken in the cycle after the release handshake is still judged against the released picture, so with that picture's tag it is taken, its map update is ignored (counted in ``ENTRIES_IGNORED``) and its vector is written. One taken in the second cycle after is discarded, since no picture is the head in that cycle, and from the third cycle on entries are judged against the next head. The reconstruction core delivers entries in picture order, with an entry for every decoded macroblock. An entry of another tag that comes before the head has an entry for each of its decoded macroblocks therefore belongs to a picture already released or to one from before a core reset, and is discarded. One that comes after them belongs to a picture still to come, and waits until that picture becomes the head, also behind wholly lost pictures and after a tag error. Entries left over from before a core reset are discarded once the first picture has a decoded macroblock. Those that carry the first picture's own tag cannot be told from its entries and are taken as its own.
 
 Register port (west)
 --------------------

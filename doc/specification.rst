@@ -115,7 +115,7 @@ Tokens of a picture arrive in decode order. Each of the two picture slots keeps 
 
 The scheduler hands missing macroblocks to the extrapolator one at a time, in raster order, oldest picture first, and only for the head picture (the oldest unreleased one). Macroblocks of picture X wait until X - 1 is released, because their vectors and reference pixels come from X - 1. The tracker counts the missing macroblocks that it has added and the concealment completions that the map reports, and declares the head picture complete when it is closed and the two counts agree.
 
-Row deadlines are timed from the display engine's start pulse for each picture (``rel_start``). An earlier plan ran a free timer from the first picture, which drifts against the encoder's own clock until every row is declared missing. With the start pulse the deadlines follow the display's actual reading. The tracker keeps a free-running cycle count, the time and tag of the last two start pulses, and for the open picture the next row to be checked and its declaration time, advanced by ``ROW_TIME`` each row.
+Row deadlines are timed from the display engine's start pulse for each picture (``rel_start``). An earlier plan ran a free timer from the first picture, which drifts against the encoder's own clock until every row is declared missing. With the start pulse the deadlines follow the display's actual reading. The tracker keeps a free-running cycle count, the time and tag of the last two start pulses that it keeps (interface note, Row deadlines), and for the open picture the next row to be checked and its declaration time, advanced by ``ROW_TIME`` each row.
 
 Motion-field store
 ~~~~~~~~~~~~~~~~~~
@@ -216,8 +216,8 @@ All signals are on ``clk`` and active high. Valid/ready pairs follow the port ru
      - ``sched_valid``, ``sched_ready``, ``sched_tag``, ``sched_col``, ``sched_row``, ``sched_first``
      - one missing macroblock; ``sched_first`` when its picture has no predecessor
    * - ``slice_tracker`` to store, map and release
-     - ``head_valid``, ``head_tag``, ``head_first``, ``head_start``, ``head_complete``, ``head_concealed[11:0]``, ``head_flags[3:0]``
-     - the head picture; ``head_start`` pulses once when a picture becomes the head; flags are late, no reference, bus error, dropped (bits 0 to 3)
+     - ``head_valid``, ``head_tag``, ``head_first``, ``head_decoded[11:0]``, ``head_start``, ``head_complete``, ``head_concealed[11:0]``, ``head_flags[3:0]``
+     - the head picture; ``head_decoded`` counts its macroblocks below the frontier that are not missing; ``head_start`` pulses once when a picture becomes the head; flags are late, no reference, bus error, dropped (bits 0 to 3)
    * - ``release_unit`` to tracker and map
      - ``release``
      - one-cycle pulse when the release token is taken

@@ -1040,6 +1040,60 @@ mutant-proofs-test:
 	grep -q 'failed assertion pipeline_register_proof.word_held' $(FAULT_DIR)/buffer/pipeline_register.out
 	@echo "mutant-proofs-test: each of the 4 proofs failed on its fault"
 
+# PENDING RUNS
+# tb/pending lists the runs of the locked testbenches that encode a rule the
+# RTL no longer has, in rows such as slice_conceal*:bench:run/test=tracker_limits*
+# (* matches any text). A run is named as the sign-off names it, by its
+# plusargs without '+' and joined by commas. The targets that loop over the
+# benches' plusargs still make a listed run and apply every other check to
+# it, but take the bench's own BENCH FAIL there. A listed run that passes
+# fails the target, because its row must then be removed. Only the part of a
+# row after ":bench:run/" is read, so a row holds in every revision's targets.
+PENDING_FILE      ?= tb/pending
+PENDING_BENCH_RUNS = $(if $(wildcard $(PENDING_FILE)),$(shell sed -n 's|^[^ ]*:bench:run/\([^ ]*\).*|\1|p' $(PENDING_FILE)))
+
+# $(1) the plusargs. Globbing is turned off, so that a row's * stays a pattern.
+pending_run = ( set -f; name=$$(echo $(1) | tr -d '+' | tr ' ' ','); \
+  for pattern in $(PENDING_BENCH_RUNS); do case $$name in $$pattern) exit 0;; esac; done; exit 1 )
+
+# A listed run must still end on the bench's own verdict with status 0, and a
+# failed assertion or a simulator error fails it as before.
+pending_verdict = [ $(2) -eq 0 ] && grep -v '^- ' $(1) | tail -n 1 | grep -q '^BENCH FAIL ' \
+  && ! grep -q -i -E 'assertion failed|%Error|$(SIM_ERROR_LINE)' $(1)
+
+# $(1) the log, $(2) the status, $(3) the plusargs, $(4) the verdict of a run
+# that no row lists, bench_verdict where empty
+listed_verdict = if $(call pending_run,$(3)); then \
+    if $(call pending_verdict,$(1),$(2)); then echo "$(3): BENCH FAIL, listed in $(PENDING_FILE) ($$(basename $(1)))"; \
+    elif $(call bench_verdict,$(1),$(2)); then echo "$(3): passed, but listed in $(PENDING_FILE): remove its row"; false; \
+    else false; fi; \
+  else $(or $(4),$(call bench_verdict,$(1),$(2))); fi
+
+# A run of a test that the bench does not know fails on the bench alone. On
+# both copies of lp-port-compare it must be accepted under a row that lists
+# it and fail the target without one, and a row that lists a passing run
+# must fail the target with the request to remove the row.
+PENDING_TEST_DIR = $(shell readlink -f $(BUILD))/pending_test
+PENDING_TEST     = $(MAKE) --no-print-directory lp-port-compare TEST_MODE_RUNS=
+
+pending-runs-test:
+	rm -rf $(PENDING_TEST_DIR) && mkdir -p $(PENDING_TEST_DIR)
+	echo 'slice_conceal*:bench:run/test=no_such_test*  No bench has this test.' > $(PENDING_TEST_DIR)/listed
+	echo 'slice_conceal*:bench:run/test=core_reset  This run passes.' > $(PENDING_TEST_DIR)/passing
+	: > $(PENDING_TEST_DIR)/empty
+	$(PENDING_TEST) LP_COMPARE=$(PENDING_TEST_DIR)/listed.runs PENDING_FILE=$(PENDING_TEST_DIR)/listed \
+	  BENCH_PLUSARGS='echo +test=no_such_test +seed=1' > $(PENDING_TEST_DIR)/listed.out 2>&1
+	grep -q -F '+test=no_such_test +seed=1: BENCH FAIL, listed in $(PENDING_TEST_DIR)/listed (test_no_such_test,seed_1.lp.log)' $(PENDING_TEST_DIR)/listed.out
+	! $(PENDING_TEST) LP_COMPARE=$(PENDING_TEST_DIR)/empty.runs PENDING_FILE=$(PENDING_TEST_DIR)/empty \
+	  BENCH_PLUSARGS='echo +test=no_such_test +seed=1' > $(PENDING_TEST_DIR)/empty.out 2>&1
+	grep -q -F '+test=no_such_test +seed=1 failed on the eco RTL' $(PENDING_TEST_DIR)/empty.out
+	! $(PENDING_TEST) LP_COMPARE=$(PENDING_TEST_DIR)/passing.runs PENDING_FILE=$(PENDING_TEST_DIR)/passing \
+	  BENCH_PLUSARGS='echo +test=core_reset' > $(PENDING_TEST_DIR)/passing.out 2>&1
+	grep -q -F '+test=core_reset: passed, but listed in $(PENDING_TEST_DIR)/passing: remove its row' $(PENDING_TEST_DIR)/passing.out
+	@echo "pending-runs-test: the listed failure was accepted, the same run failed without its row, and a listed run that passed failed the target"
+
+.PHONY: pending-runs-test
+
 # MUTANT RUNS
 # Simulations behind the record of the mutants, on copies of the RTL.
 # - The map's proof assumes that the datapath never waits for the map to take a
@@ -1064,7 +1118,8 @@ mutant-marks:
 	  log=$(RUNS_DIR)/marks/$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
 	  $(call RTL_SIM,$(RUNS_DIR)/marks/mutant,$(MUTANT_TESTS)/mark_monitor.sv,$$log,$$args +period_ns=$(CLK_PERIOD)); \
 	  status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log || \
+	  grep -v '^mark monitor:' $$log > $$log.bench; \
+	  if ! $(call listed_verdict,$$log.bench,$$status,$$args,[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log) || \
 	    ! grep -q 'mark monitor: [0-9]* marks taken, 0 cycles of waiting' $$log; then \
 	    grep -m 3 -i -E 'mark waited|bench fail|error' $$log; echo "mutant-marks: $$args failed (status $$status)"; exit 1; fi; \
 	  echo "$$args: $$(grep -o 'mark monitor: .*' $$log)"; \
@@ -1072,11 +1127,13 @@ mutant-marks:
 
 mutant-timing:
 	$(call mutant_copy,$(RUNS_DIR)/timing,$(TIMING_PATCH),$(RTL_FILES))
-	@{ $(BENCH_PLUSARGS); echo +test=queue_timing; } | { differing=0; while read -r args; do \
+	@{ $(BENCH_PLUSARGS); echo +test=queue_timing; } | { differing=0; listed=0; while read -r args; do \
 	  name=$(RUNS_DIR)/timing/$$(echo $$args | tr -d '+' | tr ' =' ',_'); \
+	  if $(call pending_run,$$args); then listed=$$((listed + 1)); fi; \
 	  for copy in original mutant; do \
 	    $(call RTL_SIM,$(RUNS_DIR)/timing/$$copy,$(MUTANT_TESTS)/port_trace.sv,$$name.$$copy.log,$$args +period_ns=$(CLK_PERIOD) +trace=$$name.$$copy.txt); \
-	    grep -qx 'BENCH PASS' $$name.$$copy.log && ! grep -q 'BENCH FAIL' $$name.$$copy.log \
+	    status=$$?; \
+	    $(call listed_verdict,$$name.$$copy.log,$$status,$$args,grep -qx 'BENCH PASS' $$name.$$copy.log && ! grep -q 'BENCH FAIL' $$name.$$copy.log) \
 	      || { echo "mutant-timing: $$args failed on the $$copy copy"; exit 1; }; \
 	  done; \
 	  if python3 $(MUTANT_TESTS)/compare_traces.py $$name.original.txt $$name.mutant.txt > $$name.compare; then \
@@ -1084,7 +1141,8 @@ mutant-timing:
 	  elif [ $$? -ne 3 ]; then cat $$name.compare; exit 1; fi; \
 	done; \
 	if [ $$differing -eq 0 ]; then echo "mutant-timing: no port difference in any run"; exit 1; fi; \
-	echo "mutant-timing: the ports differ in $$differing runs, and every run passed on both copies"; }
+	note=; [ $$listed -eq 0 ] || note=" but the $$listed listed in $(PENDING_FILE), which failed on the bench alone"; \
+	echo "mutant-timing: the ports differ in $$differing runs, and every run passed on both copies$$note"; }
 
 mutant-runs-test:
 	mkdir -p $(RUNS_DIR)
@@ -1094,8 +1152,8 @@ mutant-runs-test:
 	grep -q 'no port difference in any run' $(RUNS_DIR)/fault_timing.out
 	@echo "mutant-runs-test: the monitor found the waits and equal copies showed no difference"
 
-ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test feco-mutants
-	@echo "ci-mutants: 5 passed, 0 failed"
+ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test pending-runs-test feco-mutants
+	@echo "ci-mutants: 6 passed, 0 failed"
 
 .PHONY: mutant-proofs mutant-tracker mutant-port mutant-map mutant-buffer mutant-proofs-test
 .PHONY: mutant-runs mutant-marks mutant-timing mutant-runs-test ci-mutants

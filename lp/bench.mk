@@ -20,7 +20,7 @@ lp-port-compare:
 	  for copy in eco lp; do \
 	    $(call RTL_SIM,$(LP_COMPARE)/$$copy,$(MUTANT_TESTS)/port_trace.sv,$$name.$$copy.log,$$args +period_ns=$(CLK_PERIOD) +trace=$$name.$$copy.txt); \
 	    status=$$?; \
-	    $(call bench_verdict,$$name.$$copy.log,$$status) || { tail -5 $$name.$$copy.log; echo "$$args failed on the $$copy RTL"; exit 1; }; \
+	    $(call listed_verdict,$$name.$$copy.log,$$status,$$args) || { tail -5 $$name.$$copy.log; echo "$$args failed on the $$copy RTL"; exit 1; }; \
 	    grep '^FIGURE' $$name.$$copy.log > $$name.$$copy.figures || true; \
 	  done; \
 	  cmp -s $$name.eco.figures $$name.lp.figures || { diff $$name.eco.figures $$name.lp.figures; echo "$$args: the figures differ"; exit 1; }; \

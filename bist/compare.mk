@@ -36,7 +36,7 @@ bist-compare:
 	$(if $(BIST_COMPARE_EXTRA),$(call bist_compare_build,$(BIST_COMPARE_WORK),$(LP_EXTRA_TOP),$(LP_EXTRA_FILES)))
 	$(call lp_compare_runs,$(BIST_COMPARE_WORK),$(BIST_LOCKED_TOP),$(BIST_LOCKED_PLUSARGS))
 	$(if $(BIST_COMPARE_EXTRA),$(call lp_compare_runs,$(BIST_COMPARE_WORK),$(LP_EXTRA_TOP),$(BIST_EXTRA_PLUSARGS)))
-	@echo "bist-compare: $$(cat $(BIST_COMPARE_WORK)/*.runs | wc -l) runs passed with every output and macro access equal to the low-power derivative's and no self-test pin raised ($(BIST_DESIGN))"
+	@echo "bist-compare: $(call lp_compare_count,$(BIST_COMPARE_WORK)) with every output and macro access equal to the low-power derivative's and no self-test pin raised ($(BIST_DESIGN))"
 
 .PHONY: bist-compare
 

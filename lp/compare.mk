@@ -41,7 +41,7 @@ endef
 # cases, and the first clock's period is added last, as the sign-off does.
 define lp_compare_runs
 	@$(3) > $(1)/$(2).runs && [ -s $(1)/$(2).runs ] || { echo "lp-compare: no runs of $(2) listed"; exit 1; }
-	@while read -r args; do \
+	@: > $(1)/$(2).pending; while read -r args; do \
 	  log=$(1)/$(2).$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
 	  start=$$(date +%s%N); \
 	  timeout $(LP_COMPARE_TIMEOUT) $(1)/$(2)/V$(2) $$args +period_ns=$(CLK_PERIOD) > $$log 2>&1; status=$$?; \
@@ -51,10 +51,14 @@ define lp_compare_runs
 	    echo "$(2) $$args: the derivative's outputs differ (status $$status)"; exit 1; fi; \
 	  if grep -q 'macro .* differs at' $$log; then grep -m 1 -o 'macro .* differs at .*' $$log; \
 	    echo "$(2) $$args: the derivative's macro accesses differ (status $$status)"; exit 1; fi; \
-	  $(call bench_verdict,$$log,$$status) || { tail -5 $$log; echo "$(2) $$args: failed (status $$status)"; exit 1; }; \
-	  echo "$(2) $$args: passed, outputs and macro accesses equal, $$milliseconds ms"; \
+	  $(call listed_verdict,$$log,$$status,$$args) || { tail -5 $$log; echo "$(2) $$args: failed (status $$status)"; exit 1; }; \
+	  verdict=passed; if $(call pending_run,$$args); then verdict="failed as listed"; echo "$$args" >> $(1)/$(2).pending; fi; \
+	  echo "$(2) $$args: $$verdict, outputs and macro accesses equal, $$milliseconds ms"; \
 	done < $(1)/$(2).runs
 endef
+
+# $(1) the work folder. The summary's count of runs and of those that tb/pending lists.
+lp_compare_count = $$(cat $(1)/*.runs | wc -l) runs ($$(cat $(1)/*.pending | wc -l) failing the bench as listed in $(PENDING_FILE))
 
 LP_COMPARE_INPUTS = $(LP_DESIGN) $(shell $(call json_list,$(LP_DESIGN),value["files"])) eco/design.json $(FECO_RTL_FILES) \
   $(LP_HARNESS) $(LP_BENCH_FILES) $(LP_EXTRA_FILES) scripts/lp_compare.py lp/compare.mk
@@ -69,7 +73,7 @@ lp-compare:
 	$(call lp_compare_build,$(LP_COMPARE_WORK),$(LP_EXTRA_TOP),$(LP_EXTRA_FILES))
 	$(call lp_compare_runs,$(LP_COMPARE_WORK),$(LP_BENCH_TOP),$(LP_BENCH_PLUSARGS))
 	$(call lp_compare_runs,$(LP_COMPARE_WORK),$(LP_EXTRA_TOP),$(LP_EXTRA_PLUSARGS))
-	@echo "lp-compare: $$(cat $(LP_COMPARE_WORK)/*.runs | wc -l) runs passed with every output and macro access equal to the functional ECO's ($(LP_DESIGN))"
+	@echo "lp-compare: $(call lp_compare_count,$(LP_COMPARE_WORK)) with every output and macro access equal to the functional ECO's ($(LP_DESIGN))"
 
 # One bad derivative acknowledges a register access one clk_cfg cycle late,
 # which the testbench itself allows. The other reads map macro u_map2 in

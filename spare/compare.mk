@@ -35,7 +35,7 @@ spare-compare:
 	$(if $(SPARE_COMPARE_EXTRA),$(call spare_compare_build,$(SPARE_COMPARE_WORK),$(LP_EXTRA_TOP),$(LP_EXTRA_FILES)))
 	$(call lp_compare_runs,$(SPARE_COMPARE_WORK),$(SPARE_BENCH_TOP),$(SPARE_BENCH_PLUSARGS))
 	$(if $(SPARE_COMPARE_EXTRA),$(call lp_compare_runs,$(SPARE_COMPARE_WORK),$(LP_EXTRA_TOP),$(SPARE_EXTRA_PLUSARGS)))
-	@echo "spare-compare: $$(cat $(SPARE_COMPARE_WORK)/*.runs | wc -l) runs passed with every output and macro pin equal to the BIST derivative's ($(SPARE_DESIGN))"
+	@echo "spare-compare: $(call lp_compare_count,$(SPARE_COMPARE_WORK)) with every output and macro pin equal to the BIST derivative's ($(SPARE_DESIGN))"
 
 .PHONY: spare-compare
 

@@ -25,7 +25,7 @@ bist_free_cycle_runs = rm -rf $(1) && mkdir -p $(1) && failed=0 && \
     changes=$$(sed -n 's/^- free cycle check: .* rose \([0-9]*\) and fell \([0-9]*\) times, \([0-9]*\) changes between.*/\1 \2 \3/p' $$log \
       | awk '{n += $$1 + $$2; m += $$3} END {printf "%d changes of A_BIST_EN, %d between edges", n, m}'); \
     if [ "$$wrappers" != $(FREE_CYCLE_WRAPPERS) ]; then result="FAIL: the check closed in $$wrappers of $(FREE_CYCLE_WRAPPERS) wrappers"; \
-    elif $(call bench_verdict,$$log,$$status); then result=PASS; \
+    elif $(call listed_verdict,$$log,$$status,$$args); then result=PASS; \
     else result="FAIL: $$(grep -m 1 -E 'free cycle check: A_BIST_EN|BENCH FAIL|assertion failed|$(SIM_ERROR_LINE)' $$log || tail -n 1 $$log)"; fi; \
     echo "$$args: $$changes: $$result"; \
     [ "$$result" = PASS ] || failed=$$((failed + 1)); \

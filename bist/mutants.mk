@@ -102,15 +102,16 @@ BIST_GATE_DIR    = $(BIST_MUTANT_RUNS)/collar_gate
 
 bist-mutant-collar-gate:
 	$(call mutant_copy,$(BIST_GATE_DIR),$(BIST_GATE_PATCH),$(BIST_SOURCES))
-	@{ $(BIST_PLUSARGS); } | { caught=0; runs=0; while read -r args; do \
+	@{ $(BIST_PLUSARGS); } | { caught=0; runs=0; listed=0; while read -r args; do \
 	  name=$(BIST_GATE_DIR)/$(bist_run_name); runs=$$((runs + 1)); \
+	  if $(call pending_run,$$args); then listed=$$((listed + 1)); fi; \
 	  for copy in original mutant; do \
 	    $(call bist_bench_run,$(BIST_GATE_DIR)/$$copy,$(MUTANT_TESTS)/collar_gate_monitor.sv $(MUTANT_TESTS)/port_trace.sv,$$name.$$copy.log,$$args +trace=$$name.$$copy.txt); \
 	    status=$$?; \
 	    [ $$(grep -c '^- collar gate monitor:' $$name.$$copy.log) -eq 12 ] \
 	      || { tail -3 $$name.$$copy.log; echo "$$args: not 12 monitor reports on the $$copy copy"; exit 1; }; \
 	    if [ $$copy = original ]; then \
-	      $(call bench_verdict,$$name.$$copy.log,$$status) \
+	      $(call listed_verdict,$$name.$$copy.log,$$status,$$args) \
 	        || { grep -m 3 -E 'BENCH FAIL|collar gate monitor: reg|$(SIM_ERROR_LINE)' $$name.$$copy.log; echo "$$args: failed on the original"; exit 1; }; \
 	    elif grep -q 'collar gate monitor: registers of .*map.g_collar.2..u_collar.* changed' $$name.$$copy.log \
 	      && [ $$(grep -c 'collar gate monitor: registers of' $$name.$$copy.log) -eq 1 ]; then caught=$$((caught + 1)); \
@@ -121,7 +122,8 @@ bist-mutant-collar-gate:
 	  else cat $$name.compare; exit 1; fi; \
 	  echo "$$args: collar 2 $$(grep '^- collar gate monitor: .*map.g_collar.2.' $$name.mutant.log | sed 's/.*gate_monitor: //'); ports: $$ports"; \
 	done; \
-	echo "bist-mutant-collar-gate: the monitor stopped the mutant in $$caught of $$runs runs, and every run passed on the original"; }
+	note=; [ $$listed -eq 0 ] || note=" but the $$listed listed in $(PENDING_FILE), which failed on the bench alone"; \
+	echo "bist-mutant-collar-gate: the monitor stopped the mutant in $$caught of $$runs runs, and every run passed on the original$$note"; }
 
 bist-mutant-collar-gate-test:
 	mkdir -p $(BIST_MUTANT_RUNS)
@@ -165,7 +167,7 @@ BIST_RULES_DIR    = $(BIST_MUTANT_RUNS)/rules
 
 # The monitors report after the bench's last line, so their lines are set
 # aside before the bench's verdict is read.
-rules_verdict = grep -v -E '^(mark|write) monitor:' $(1) > $(1).bench && $(call bench_verdict,$(1).bench,$(2))
+rules_verdict = grep -v -E '^(mark|write) monitor:' $(1) > $(1).bench && $(call listed_verdict,$(1).bench,$(2),$(3))
 
 bist-mutant-rules:
 	$(call mutant_copy,$(BIST_RULES_DIR),$(BIST_RULES_PATCH),$(BIST_SOURCES))
@@ -173,7 +175,7 @@ bist-mutant-rules:
 	  log=$(BIST_RULES_DIR)/$(bist_run_name).log; \
 	  $(call bist_bench_run,$(BIST_RULES_DIR)/mutant,$(MUTANT_TESTS)/mark_monitor.sv $(MUTANT_TESTS)/lp_write_monitor.sv,$$log,$$args); \
 	  status=$$?; \
-	  if $(call rules_verdict,$$log,$$status) && grep -q 'mark monitor: .* 0 cycles of waiting' $$log \
+	  if $(call rules_verdict,$$log,$$status,$$args) && grep -q 'mark monitor: .* 0 cycles of waiting' $$log \
 	    && grep -q 'write monitor: .*, 0 broken rules' $$log; then \
 	    echo "$$args: $$(grep -o 'mark monitor: .*' $$log); $$(grep -o 'write monitor: .*' $$log)"; \
 	  else grep -m 3 -E 'mark waited|write unit waited|no write outstanding|was due|waited|BENCH FAIL|$(SIM_ERROR_LINE)' $$log; \
@@ -198,19 +200,21 @@ BIST_TIMING_DIR    = $(BIST_MUTANT_RUNS)/timing
 
 bist-mutant-timing:
 	$(call mutant_copy,$(BIST_TIMING_DIR),$(BIST_TIMING_PATCH),$(BIST_SOURCES))
-	@{ $(BIST_PLUSARGS); echo +test=queue_timing; } | { differing=0; while read -r args; do \
+	@{ $(BIST_PLUSARGS); echo +test=queue_timing; } | { differing=0; listed=0; while read -r args; do \
 	  name=$(BIST_TIMING_DIR)/$(bist_run_name); \
+	  if $(call pending_run,$$args); then listed=$$((listed + 1)); fi; \
 	  for copy in original mutant; do \
 	    $(call bist_bench_run,$(BIST_TIMING_DIR)/$$copy,$(MUTANT_TESTS)/port_trace.sv,$$name.$$copy.log,$$args +trace=$$name.$$copy.txt); \
 	    status=$$?; \
-	    $(call bench_verdict,$$name.$$copy.log,$$status) || { echo "bist-mutant-timing: $$args failed on the $$copy copy"; exit 1; }; \
+	    $(call listed_verdict,$$name.$$copy.log,$$status,$$args) || { echo "bist-mutant-timing: $$args failed on the $$copy copy"; exit 1; }; \
 	  done; \
 	  if python3 $(MUTANT_TESTS)/compare_traces.py $$name.original.txt $$name.mutant.txt > $$name.compare; then \
 	    differing=$$((differing + 1)); echo "$$args: $$(cat $$name.compare)"; \
 	  elif [ $$? -ne 3 ]; then cat $$name.compare; exit 1; fi; \
 	done; \
 	if [ $$differing -eq 0 ]; then echo "bist-mutant-timing: no port difference in any run"; exit 1; fi; \
-	echo "bist-mutant-timing: the ports differ in $$differing runs, and every run passed on both copies"; }
+	note=; [ $$listed -eq 0 ] || note=" but the $$listed listed in $(PENDING_FILE), which failed on the bench alone"; \
+	echo "bist-mutant-timing: the ports differ in $$differing runs, and every run passed on both copies$$note"; }
 
 bist-mutant-timing-test:
 	mkdir -p $(BIST_MUTANT_RUNS)

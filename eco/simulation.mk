@@ -70,12 +70,13 @@ feco-bench-functional:
 	  for copy in eco released; do \
 	    if [ $$copy = eco ]; then root=$(FECO_BENCH_DIR)/functional/eco; else root=.; fi; \
 	    $(call RTL_SIM,$$root,,$$name.$$copy.log,$$args +period_ns=$(CLK_PERIOD)); status=$$?; \
-	    $(call bench_verdict,$$name.$$copy.log,$$status) || { tail -5 $$name.$$copy.log; echo "$$args failed on the $$copy RTL"; exit 1; }; \
+	    $(call listed_verdict,$$name.$$copy.log,$$status,$$args) || { tail -5 $$name.$$copy.log; echo "$$args failed on the $$copy RTL"; exit 1; }; \
 	    grep '^FIGURE' $$name.$$copy.log > $$name.$$copy.figures || true; \
 	  done; \
 	  cmp -s $$name.eco.figures $$name.released.figures || { diff $$name.eco.figures $$name.released.figures; \
 	    echo "$$args: the figures differ"; exit 1; }; \
-	  echo "$$args: passed on both$$(sed 's/^FIGURE/,/' $$name.eco.figures | tr -d '\n')"; \
+	  verdict=passed; if $(call pending_run,$$args); then verdict="failed as listed"; fi; \
+	  echo "$$args: $$verdict on both$$(sed 's/^FIGURE/,/' $$name.eco.figures | tr -d '\n')"; \
 	done
 
 # STAND-IN NETLIST

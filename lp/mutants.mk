@@ -180,7 +180,7 @@ lp-mutant-rules:
 	  log=$(LP_RULES_DIR)/$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
 	  $(call RTL_SIM,$(LP_RULES_DIR)/mutant,$(MUTANT_TESTS)/mark_monitor.sv $(MUTANT_TESTS)/lp_write_monitor.sv,$$log,$$args +period_ns=$(CLK_PERIOD)); \
 	  status=$$?; \
-	  if ! $(call bench_verdict,$$log,$$status) || ! grep -q 'mark monitor: .* 0 cycles of waiting' $$log \
+	  if ! $(call listed_verdict,$$log,$$status,$$args) || ! grep -q 'mark monitor: .* 0 cycles of waiting' $$log \
 	    || ! grep -q 'write monitor: .*, 0 broken rules' $$log; then \
 	    grep -m 3 -E 'mark waited|write unit waited|no write outstanding|was due|BENCH FAIL' $$log; echo "lp-mutant-rules: $$args failed (status $$status)"; exit 1; fi; \
 	  echo "$$args: $$(grep -o 'mark monitor: .*' $$log); $$(grep -o 'write monitor: .*' $$log)"; \

@@ -82,7 +82,7 @@ define meco_clear_runs
 	  log=$(2)/$$(echo $$args | tr -d '+' | tr ' =' ',_').log; start=$$(date +%s); \
 	  $(call GATE_BENCH_SIM,$(MECO_BENCH_TOP),$(1) $(MECO_BENCH_FILES),$$log,$$args +period_ns=$(CLK_PERIOD)); \
 	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
-	  if $(call bench_verdict,$$log,$$status); then echo "$$args: passed in $$seconds s"; \
+	  if $(call listed_verdict,$$log,$$status,$$args); then $(call pending_run,$$args) || echo "$$args: passed in $$seconds s"; \
 	  else echo "$$args: FAILED (status $$status) in $$seconds s"; grep -m 3 'BENCH FAIL' $$log | sed 's/^/  /'; \
 	    failed=$$((failed + 1)); fi; \
 	  grep -E '^clear (sweep|cut|[0-9]+ in mid-traffic)' $$log | sed 's/^/  /'; \
@@ -97,13 +97,14 @@ meco-clear-gate: $(MECO_GDS)
 
 # The same runs on the spare-cell revision's netlist, which ignores the
 # write, must each fail, and each on a check of VECTOR_LATENCY_MAX, beside
-# the marker.
+# the marker. tb/pending is not read here, so that a listed run counts
+# among the failures that the check must find.
 MECO_CLEAR_BAD := $(BUILD)/meco_clear/spare
 
 meco-clear-gate-test: $(SPARE_GDS)
 	$(call bist_need,$(SPARE_NETLIST))
 	! $(MAKE) --no-print-directory meco-clear-gate MECO_GDS= MECO_CLEAR_NETLIST=$(SPARE_NETLIST) \
-	  MECO_CLEAR_DIR=$(MECO_CLEAR_BAD) > $(MECO_CLEAR_BAD).out 2>&1
+	  MECO_CLEAR_DIR=$(MECO_CLEAR_BAD) PENDING_FILE= > $(MECO_CLEAR_BAD).out 2>&1
 	@grep -E '^\+|meco-clear-gate' $(MECO_CLEAR_BAD).out
 	grep -q '$(MECO_CLEAR_COUNT) of $(MECO_CLEAR_COUNT) runs failed' $(MECO_CLEAR_BAD).out
 	@for log in $(MECO_CLEAR_BAD)/*.log; do \

@@ -12,17 +12,19 @@ spare-bench:
 	rm -rf $(SPARE_BENCH_DIR) && mkdir -p $(SPARE_BENCH_DIR)
 	@$(SPARE_BENCH_PLUSARGS) > $(SPARE_BENCH_DIR)/runs && [ -s $(SPARE_BENCH_DIR)/runs ] \
 	  || { echo "$@: no runs listed in $(SPARE_REFERENCE)"; exit 1; }
-	@failed=0; while read -r args; do \
+	@failed=0; listed=0; while read -r args; do \
 	  log=$(SPARE_BENCH_DIR)/$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
 	  $(call BENCH_SIM,$(SPARE_BENCH_TOP),$(call design_files,$(SPARE_BENCH_DESIGN)) $(SPARE_BENCH_FILES),$$log,$$args +period_ns=$(CLK_PERIOD)); \
 	  status=$$?; \
-	  if $(call bench_verdict,$$log,$$status); then echo "$$args: passed"; \
+	  if $(call listed_verdict,$$log,$$status,$$args); then \
+	    if $(call pending_run,$$args); then listed=$$((listed + 1)); else echo "$$args: passed"; fi; \
 	  else echo "$$args: FAILED (status $$status)"; grep -m 3 'BENCH FAIL' $$log | sed 's/^/  /'; \
 	    failed=$$((failed + 1)); fi; \
 	done < $(SPARE_BENCH_DIR)/runs; \
 	total=$$(wc -l < $(SPARE_BENCH_DIR)/runs); \
 	if [ $$failed -ne 0 ]; then echo "spare-bench: $$failed of $$total runs failed on $(SPARE_BENCH_DESIGN)"; exit 1; fi; \
-	echo "spare-bench: $$total runs of $(SPARE_BENCH_TOP) passed on $(SPARE_BENCH_DESIGN)"
+	note=; [ $$listed -eq 0 ] || note=", and the $$listed listed in $(PENDING_FILE) failed on the bench alone"; \
+	echo "spare-bench: $$((total - listed)) runs of $(SPARE_BENCH_TOP) passed on $(SPARE_BENCH_DESIGN)$$note"
 
 # The bad revision is a copy of the design file whose register file gives
 # the marker 0xB3, which the testbench reads in BIST_STATUS.

@@ -165,10 +165,6 @@ bist-mutant-response-test:
 BIST_RULES_PATCH ?=
 BIST_RULES_DIR    = $(BIST_MUTANT_RUNS)/rules
 
-# The monitors report after the bench's last line, so their lines are set
-# aside before the bench's verdict is read.
-rules_verdict = grep -v -E '^(mark|write) monitor:' $(1) > $(1).bench && $(call listed_verdict,$(1).bench,$(2),$(3))
-
 bist-mutant-rules:
 	$(call mutant_copy,$(BIST_RULES_DIR),$(BIST_RULES_PATCH),$(BIST_SOURCES))
 	@$(BIST_PLUSARGS) | while read -r args; do \

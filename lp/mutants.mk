@@ -173,6 +173,10 @@ lp-mutant-response-test:
 LP_RULES_PATCH ?=
 LP_RULES_DIR    = $(LP_MUTANT_RUNS)/rules
 
+# The monitors report after the bench's last line, so their lines are set
+# aside before the bench's verdict is read.
+rules_verdict = grep -v -E '^(mark|write) monitor:' $(1) > $(1).bench && $(call listed_verdict,$(1).bench,$(2),$(3))
+
 lp-mutant-rules: RTL_FILES = $(LP_RTL_FILES)
 lp-mutant-rules:
 	$(call mutant_copy,$(LP_RULES_DIR),$(LP_RULES_PATCH),$(LP_RTL_FILES))
@@ -180,7 +184,7 @@ lp-mutant-rules:
 	  log=$(LP_RULES_DIR)/$$(echo $$args | tr -d '+' | tr ' =' ',_').log; \
 	  $(call RTL_SIM,$(LP_RULES_DIR)/mutant,$(MUTANT_TESTS)/mark_monitor.sv $(MUTANT_TESTS)/lp_write_monitor.sv,$$log,$$args +period_ns=$(CLK_PERIOD)); \
 	  status=$$?; \
-	  if ! $(call listed_verdict,$$log,$$status,$$args) || ! grep -q 'mark monitor: .* 0 cycles of waiting' $$log \
+	  if ! { $(call rules_verdict,$$log,$$status,$$args); } || ! grep -q 'mark monitor: .* 0 cycles of waiting' $$log \
 	    || ! grep -q 'write monitor: .*, 0 broken rules' $$log; then \
 	    grep -m 3 -E 'mark waited|write unit waited|no write outstanding|was due|BENCH FAIL' $$log; echo "lp-mutant-rules: $$args failed (status $$status)"; exit 1; fi; \
 	  echo "$$args: $$(grep -o 'mark monitor: .*' $$log); $$(grep -o 'write monitor: .*' $$log)"; \

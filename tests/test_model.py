@@ -390,6 +390,27 @@ def test_entries_left_over_before_the_first_picture():
     assert engine.counters["ENTRIES_DISCARDED"] == 1
 
 
+def test_late_entry_of_the_released_picture():
+    # Tag 1 is held with all its entries in when a late entry of tag 0 comes.
+    engine = engine_for(configure(2, 2))
+    offer_all(engine, engine.offer_token, whole(0, 4) + whole(1, 4))
+    offer_all(engine, engine.offer_entry, intra_entries(0, 4))
+    assert engine.release_next()
+    offer_all(engine, engine.offer_entry, intra_entries(1, 4))
+    assert engine.head.tag == 1 and engine.head.taken == engine.head.decoded_count
+    assert engine.offer_entry(entry_word(2, 0, intra=True))
+    assert engine.counters["ENTRIES_DISCARDED"] == 1
+    assert not engine.offer_entry(entry_word(0, 2, intra=True))
+    assert engine.release_next()
+    assert [word & 15 for word in engine.releases] == [0, 1]
+
+    # A fresh engine, as after a core reset, has released nothing.
+    engine = engine_for(configure(2, 2))
+    offer_all(engine, engine.offer_token, whole(1, 4))
+    offer_all(engine, engine.offer_entry, intra_entries(1, 4))
+    assert not engine.offer_entry(entry_word(2, 0, intra=True))
+
+
 # GENERATED CASES
 
 def test_cases_are_current(tmp_path):

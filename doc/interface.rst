@@ -359,7 +359,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Bits not l
      - 0
      - [7:0] the largest number of cycles seen from a macroblock's scheduling to its concealment vector, counted by the engine. Cleared by ``rst_n``, and kept through ``rst_cfg_n``. In ``slice_conceal_meco`` a write of any value sets it to 0 in the ``clk`` cycle in which the write is performed. Every other revision ignores writes to it.
 
-Counters wrap at 2^16. A write loads the written value. Settings take effect from the next picture that the tracker opens; software should change them only with ``ENABLE`` low or between pictures.
+Counters wrap at 2^16. A write loads the written value. Settings take effect from the next picture that the tracker opens; software should change them only with ``ENABLE`` low or between pictures. A picture keeps the settings that it opened with until it is released, which includes the bases of buffer (X - 1) mod 4 from which picture X is concealed.
 
 Where requests meet
 -------------------

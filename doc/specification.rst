@@ -115,6 +115,8 @@ Tokens of a picture arrive in decode order. Each of the two picture slots keeps 
 
 The scheduler hands missing macroblocks to the extrapolator one at a time, in raster order, oldest picture first, and only for the head picture (the oldest unreleased one). Macroblocks of picture X wait until X - 1 is released, because their vectors and reference pixels come from X - 1. The tracker counts the missing macroblocks that it has added and the concealment completions that the map reports, and declares the head picture complete when it is closed and the two counts agree.
 
+Each slot also keeps the settings that its picture opened with: the size, the stride, the deadline settings, and the luma and chroma bases of the picture's own buffer and of the buffer that it reads. The other units take the head picture's copy, never the registers. The map takes the size when it starts a new head, and the store keeps the width with each entry that it divides, because those stages can still hold the old picture's work after the head has moved.
+
 Row deadlines are timed from the display engine's start pulse for each picture (``rel_start``). An earlier plan ran a free timer from the first picture, which drifts against the encoder's own clock until every row is declared missing. With the start pulse the deadlines follow the display's actual reading. The tracker keeps a free-running cycle count, the time and tag of the last two start pulses, and for the open picture the next row to be checked and its declaration time, advanced by ``ROW_TIME`` each row.
 
 Motion-field store
@@ -206,7 +208,7 @@ All signals are on ``clk`` and active high. Valid/ready pairs follow the port ru
    * - ``register_file`` to ``register_port``
      - ``reg_read_data[31:0]``
      - valid in the cycle after ``reg_access``
-   * - ``register_file`` to units
+   * - ``register_file`` to tracker
      - ``reg_enable``, ``reg_pic_width[6:0]``, ``reg_pic_height[5:0]``, ``reg_stride[11:0]`` (16-byte units), ``reg_luma_base[111:0]`` and ``reg_chroma_base[111:0]`` (four 28-bit bases of 16-byte units, buffer k at bits 28k + 27 to 28k), ``reg_display_delay[23:0]``, ``reg_row_time[19:0]``, ``reg_lead[19:0]``
      - settings
    * - units to ``register_file``
@@ -218,6 +220,9 @@ All signals are on ``clk`` and active high. Valid/ready pairs follow the port ru
    * - ``slice_tracker`` to store, map and release
      - ``head_valid``, ``head_tag``, ``head_first``, ``head_start``, ``head_complete``, ``head_concealed[11:0]``, ``head_flags[3:0]``
      - the head picture; ``head_start`` pulses once when a picture becomes the head; flags are late, no reference, bus error, dropped (bits 0 to 3)
+   * - ``slice_tracker`` to store, extrapolator, datapath, map and release
+     - ``head_pic_width[6:0]``, ``head_pic_height[5:0]``, ``head_pic_size[11:0]``, ``head_stride[11:0]``, ``head_luma_base[27:0]``, ``head_luma_reference[27:0]``, ``head_chroma_base[27:0]``, ``head_chroma_reference[27:0]``
+     - the settings that head picture X opened with, loaded in the cycle after it becomes the head; the ``_reference`` bases are those of buffer (X - 1) mod 4, the others those of buffer X mod 4
    * - ``release_unit`` to tracker and map
      - ``release``
      - one-cycle pulse when the release token is taken

@@ -7,10 +7,12 @@ module conceal_datapath #(
     input  logic         rst_n,
     input  logic         scan_en,
 
-    // SETTINGS
-    input  logic [11:0]  reg_stride,
-    input  logic [111:0] reg_luma_base,
-    input  logic [111:0] reg_chroma_base,
+    // SETTINGS OF THE HEAD PICTURE
+    input  logic [11:0]  head_stride,
+    input  logic [27:0]  head_luma_base,
+    input  logic [27:0]  head_luma_reference,
+    input  logic [27:0]  head_chroma_base,
+    input  logic [27:0]  head_chroma_reference,
 
     // CONCEALMENT REQUESTS
     input  logic         fetch_valid,
@@ -83,9 +85,11 @@ module conceal_datapath #(
     fetch_unit fetch (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .reg_stride           (reg_stride),
-        .reg_luma_base        (reg_luma_base),
-        .reg_chroma_base      (reg_chroma_base),
+        .head_stride          (head_stride),
+        .head_luma_base       (head_luma_base),
+        .head_luma_reference  (head_luma_reference),
+        .head_chroma_base     (head_chroma_base),
+        .head_chroma_reference (head_chroma_reference),
         .fetch_valid          (fetch_valid),
         .fetch_ready          (fetch_ready),
         .fetch_tag            (fetch_tag),

@@ -4,8 +4,8 @@ module motion_field_store (
     input  logic         clk,
     input  logic         rst_n,
 
-    input  logic [6:0]   reg_pic_width,
-    input  logic [5:0]   reg_pic_height,
+    input  logic [6:0]   head_pic_width,
+    input  logic [11:0]  head_pic_size,
 
     input  logic         head_valid,
     input  logic [3:0]   head_tag,
@@ -41,22 +41,21 @@ module motion_field_store (
 );
 
     // SETTINGS
-    logic [6:0]  width;
-    logic [5:0]  height;
-    logic [8:0]  width_triple;
+    // The head's width and size are sampled with the word. A taken entry
+    // keeps its width for the division, since the head can move before the
+    // division ends.
+    logic [6:0]  pin_head_width;
     logic [11:0] picture_size;
+    logic [6:0]  width;                      // of the working entry
+    logic [8:0]  width_triple;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            width        <= '0;
-            height       <= '0;
-            width_triple <= '0;
-            picture_size <= '0;
+            pin_head_width <= '0;
+            picture_size   <= '0;
         end else begin
-            width        <= reg_pic_width;
-            height       <= reg_pic_height;
-            width_triple <= 9'(width) + 9'({width, 1'b0});
-            picture_size <= 12'(width) * 12'(height);
+            pin_head_width <= head_pic_width;
+            picture_size   <= head_pic_size;
         end
     end
 
@@ -223,6 +222,8 @@ module motion_field_store (
             work_dist       <= (pin_dist == 4'd0) ? 4'd1 : pin_dist;
             work_intra      <= pin_intra;
             work_reciprocal <= reciprocal;
+            width           <= pin_head_width;
+            width_triple    <= 9'(pin_head_width) + 9'({pin_head_width, 1'b0});
         end
     end
 

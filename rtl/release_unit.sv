@@ -3,8 +3,7 @@ module release_unit (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [6:0]  reg_pic_width,
-  input  logic [5:0]  reg_pic_height,
+  input  logic [11:0] head_pic_size,
 
   input  logic        head_valid,
   input  logic [3:0]  head_tag,
@@ -31,13 +30,14 @@ module release_unit (
 );
 
   // PICTURE SIZE
+  // The head's size is registered beside the compare. It lags head_tag by one cycle, which is harmless because the map's first count of a new head comes later.
   logic [11:0] picture_size;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       picture_size <= '0;
     end else begin
-      picture_size <= 12'(reg_pic_width * reg_pic_height);
+      picture_size <= head_pic_size;
     end
   end
 

@@ -13,6 +13,9 @@ module slice_tracker (
   input  logic        reg_enable,
   input  logic [6:0]  reg_pic_width,
   input  logic [5:0]  reg_pic_height,
+  input  logic [11:0] reg_stride,
+  input  logic [111:0] reg_luma_base,
+  input  logic [111:0] reg_chroma_base,
   input  logic [23:0] reg_display_delay,
   input  logic [19:0] reg_row_time,
   input  logic [19:0] reg_lead,
@@ -34,6 +37,16 @@ module slice_tracker (
   output logic [11:0] head_concealed,
   output logic [3:0]  head_flags,
   input  logic        released,           // release token taken
+
+  // SETTINGS OF THE HEAD PICTURE
+  output logic [6:0]  head_pic_width,
+  output logic [5:0]  head_pic_height,
+  output logic [11:0] head_pic_size,
+  output logic [11:0] head_stride,
+  output logic [27:0] head_luma_base,     // own frame buffer
+  output logic [27:0] head_luma_reference,
+  output logic [27:0] head_chroma_base,
+  output logic [27:0] head_chroma_reference,
 
   // DISPLAY, MAP AND DATAPATH
   input  logic        display_start,
@@ -112,6 +125,20 @@ module slice_tracker (
     end else begin
       setting_size <= 12'({5'd0, reg_pic_width} * {6'd0, reg_pic_height});
       cycle_count  <= cycle_count + 32'd1;
+    end
+  end
+
+  // Width and height are registered beside the size, so that a picture opens with all three from one cycle.
+  logic [6:0]  setting_width;
+  logic [5:0]  setting_height;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setting_width  <= '0;
+      setting_height <= '0;
+    end else begin
+      setting_width  <= reg_pic_width;
+      setting_height <= reg_pic_height;
     end
   end
 
@@ -465,8 +492,8 @@ module slice_tracker (
           slot_tag[k]           <= token_tag;
           slot_frontier[k]      <= '0;
           slot_size[k]          <= setting_size;
-          slot_width[k]         <= reg_pic_width;
-          slot_height[k]        <= reg_pic_height;
+          slot_width[k]         <= setting_width;
+          slot_height[k]        <= setting_height;
           slot_display_delay[k] <= reg_display_delay;
           slot_row_time[k]      <= reg_row_time;
           slot_lead[k]          <= reg_lead;
@@ -537,6 +564,41 @@ module slice_tracker (
               slot_start_time[k]  <= pulse_time[1];
             end
           end
+        end
+      end
+    end
+  end
+
+  // FRAME-STORE SETTINGS
+  // A picture writes its own buffer (tag mod 4) and reads the one before it, so only those two bases of each plane are kept.
+  logic [1:0]  open_buffer;
+  logic [1:0]  open_reference;
+  logic [11:0] slot_stride           [2];
+  logic [27:0] slot_luma_base        [2];
+  logic [27:0] slot_luma_reference   [2];
+  logic [27:0] slot_chroma_base      [2];
+  logic [27:0] slot_chroma_reference [2];
+
+  assign open_buffer    = token_tag[1:0];
+  assign open_reference = token_tag[1:0] - 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        slot_stride[k]           <= '0;
+        slot_luma_base[k]        <= '0;
+        slot_luma_reference[k]   <= '0;
+        slot_chroma_base[k]      <= '0;
+        slot_chroma_reference[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (open_now && open_index == 1'(k)) begin
+          slot_stride[k]           <= reg_stride;
+          slot_luma_base[k]        <= reg_luma_base[28 * open_buffer +: 28];
+          slot_luma_reference[k]   <= reg_luma_base[28 * open_reference +: 28];
+          slot_chroma_base[k]      <= reg_chroma_base[28 * open_buffer +: 28];
+          slot_chroma_reference[k] <= reg_chroma_base[28 * open_reference +: 28];
         end
       end
     end
@@ -799,6 +861,30 @@ module slice_tracker (
                      && slot_missing[head_slot] == slot_concealed[head_slot];
       head_concealed <= slot_concealed[head_slot];
       head_flags     <= {slot_dropped[head_slot], slot_bus_error[head_slot], slot_first[head_slot], slot_late[head_slot]};
+    end
+  end
+
+  // HEAD SETTINGS
+  // Loaded in the cycle after a picture becomes the head, so that they change together with head_tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_pic_width        <= '0;
+      head_pic_height       <= '0;
+      head_pic_size         <= '0;
+      head_stride           <= '0;
+      head_luma_base        <= '0;
+      head_luma_reference   <= '0;
+      head_chroma_base      <= '0;
+      head_chroma_reference <= '0;
+    end else if (becomes_head_delayed) begin
+      head_pic_width        <= slot_width[head_slot];
+      head_pic_height       <= slot_height[head_slot];
+      head_pic_size         <= slot_size[head_slot];
+      head_stride           <= slot_stride[head_slot];
+      head_luma_base        <= slot_luma_base[head_slot];
+      head_luma_reference   <= slot_luma_reference[head_slot];
+      head_chroma_base      <= slot_chroma_base[head_slot];
+      head_chroma_reference <= slot_chroma_reference[head_slot];
     end
   end
 

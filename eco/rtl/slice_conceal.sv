@@ -206,6 +206,15 @@ module slice_conceal (
   logic         mark_done;
   logic [5:0]   mark_done_row;
 
+  logic [6:0]   head_pic_width;
+  logic [5:0]   head_pic_height;
+  logic [11:0]  head_pic_size;
+  logic [11:0]  head_stride;
+  logic [27:0]  head_luma_base;
+  logic [27:0]  head_luma_reference;
+  logic [27:0]  head_chroma_base;
+  logic [27:0]  head_chroma_reference;
+
   slice_tracker tracker (
     .clk                 (clk),
     .rst_n               (core_reset_n),
@@ -216,6 +225,9 @@ module slice_conceal (
     .reg_enable          (reg_enable),
     .reg_pic_width       (reg_pic_width),
     .reg_pic_height      (reg_pic_height),
+    .reg_stride          (reg_stride),
+    .reg_luma_base       (reg_luma_base),
+    .reg_chroma_base     (reg_chroma_base),
     .reg_display_delay   (reg_display_delay),
     .reg_row_time        (reg_row_time),
     .reg_lead            (reg_lead),
@@ -233,6 +245,14 @@ module slice_conceal (
     .head_concealed      (head_concealed),
     .head_flags          (head_flags),
     .released            (released),
+    .head_pic_width      (head_pic_width),
+    .head_pic_height     (head_pic_height),
+    .head_pic_size       (head_pic_size),
+    .head_stride         (head_stride),
+    .head_luma_base      (head_luma_base),
+    .head_luma_reference (head_luma_reference),
+    .head_chroma_base    (head_chroma_base),
+    .head_chroma_reference (head_chroma_reference),
     .display_start       (display_start),
     .display_start_tag   (display_start_tag),
     .mark_done           (mark_done),
@@ -296,8 +316,8 @@ module slice_conceal (
     .clk                   (clk),
     .rst_n                 (core_reset_n),
     .test_mode             (test_mode),
-    .reg_pic_width         (reg_pic_width),
-    .reg_pic_height        (reg_pic_height),
+    .head_pic_width        (head_pic_width),
+    .head_pic_size         (head_pic_size),
     .head_valid            (head_valid),
     .head_tag              (head_tag),
     .head_first            (head_first),
@@ -339,8 +359,8 @@ module slice_conceal (
   vector_extrapolator extrapolator (
     .clk                (clk),
     .rst_n              (core_reset_n),
-    .reg_pic_width      (reg_pic_width),
-    .reg_pic_height     (reg_pic_height),
+    .head_pic_width     (head_pic_width),
+    .head_pic_height    (head_pic_height),
     .sched_valid        (sched_valid),
     .sched_ready        (sched_ready),
     .sched_tag          (sched_tag),
@@ -384,9 +404,11 @@ module slice_conceal (
     .clk               (clk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
-    .reg_stride        (reg_stride),
-    .reg_luma_base     (reg_luma_base),
-    .reg_chroma_base   (reg_chroma_base),
+    .head_stride       (head_stride),
+    .head_luma_base    (head_luma_base),
+    .head_luma_reference (head_luma_reference),
+    .head_chroma_base  (head_chroma_base),
+    .head_chroma_reference (head_chroma_reference),
     .fetch_valid       (fetch_valid),
     .fetch_ready       (fetch_ready),
     .fetch_tag         (fetch_tag),
@@ -478,8 +500,8 @@ module slice_conceal (
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .reg_pic_width       (reg_pic_width),
-    .reg_pic_height      (reg_pic_height),
+    .head_pic_width      (head_pic_width),
+    .head_pic_height     (head_pic_height),
     .head_valid          (head_valid),
     .head_tag            (head_tag),
     .head_first          (head_first),
@@ -532,8 +554,7 @@ module slice_conceal (
   release_unit release_control (
     .clk               (clk),
     .rst_n             (core_reset_n),
-    .reg_pic_width     (reg_pic_width),
-    .reg_pic_height    (reg_pic_height),
+    .head_pic_size     (head_pic_size),
     .head_valid        (head_valid),
     .head_tag          (head_tag),
     .head_start        (head_start),

@@ -5,10 +5,12 @@ module fetch_unit (
     input  logic         rst_n,
     input  logic         scan_en,
 
-    // SETTINGS
-    input  logic [11:0]  reg_stride,
-    input  logic [111:0] reg_luma_base,
-    input  logic [111:0] reg_chroma_base,
+    // SETTINGS OF THE HEAD PICTURE
+    input  logic [11:0]  head_stride,
+    input  logic [27:0]  head_luma_base,
+    input  logic [27:0]  head_luma_reference,
+    input  logic [27:0]  head_chroma_base,
+    input  logic [27:0]  head_chroma_reference,
 
     // REQUESTS
     input  logic         fetch_valid,
@@ -63,15 +65,6 @@ module fetch_unit (
     localparam logic [4:0] LAST_LUMA_ROW = 5'd16;
     localparam logic [4:0] LAST_ROW = 5'd25;
 
-    // FRAME BUFFER BASES
-    logic [27:0] luma_base [4];
-    logic [27:0] chroma_base [4];
-
-    for (genvar buffer = 0; buffer < 4; buffer++) begin : g_base
-        assign luma_base[buffer] = reg_luma_base[28*buffer +: 28];
-        assign chroma_base[buffer] = reg_chroma_base[28*buffer +: 28];
-    end
-
     // REQUEST REGISTERS
     typedef enum logic [1:0] {
         SETUP_IDLE,
@@ -96,14 +89,12 @@ module fetch_unit (
     logic [20:0]  chroma_product;
     logic [17:0]  write_product;
     logic [21:0]  read_product_next;
-    logic [1:0]   reference;
     logic         handoff;
 
     // START PRODUCTS
     // The first row of each plane times the stride is built by shift and add,
     // one bit a cycle, while the previous macroblock is still being read.
     assign read_product_next = {read_product[20:0], 1'b0} + (vertical_bits[9] ? {10'd0, stride} : 22'd0);
-    assign reference = tag[1:0] - 2'd1;
 
     always_comb begin
         setup_state_next = setup_state;
@@ -152,7 +143,7 @@ module fetch_unit (
             qx <= fetch_qx;
             qy_fraction <= fetch_qy[2:0];
             grey <= fetch_grey;
-            stride <= reg_stride;
+            stride <= head_stride;
             vertical_bits <= fetch_qy[11:2];
             row_bits <= {4'd0, fetch_row};
             read_product <= '0;
@@ -184,10 +175,10 @@ module fetch_unit (
 
     always_ff @(posedge sum_clock) begin
         if (setup_state == SETUP_SUM) begin
-            luma_read_address <= luma_base[reference] + {6'd0, read_product} + {21'd0, qx[12:6]};
-            chroma_read_address <= chroma_base[reference] + {7'd0, chroma_product} + {21'd0, qx[12:6]};
-            luma_write_address <= luma_base[tag[1:0]] + {6'd0, write_product, 4'd0} + {21'd0, col};
-            chroma_write_address <= chroma_base[tag[1:0]] + {7'd0, write_product, 3'd0} + {21'd0, col};
+            luma_read_address <= head_luma_reference + {6'd0, read_product} + {21'd0, qx[12:6]};
+            chroma_read_address <= head_chroma_reference + {7'd0, chroma_product} + {21'd0, qx[12:6]};
+            luma_write_address <= head_luma_base + {6'd0, write_product, 4'd0} + {21'd0, col};
+            chroma_write_address <= head_chroma_base + {7'd0, write_product, 3'd0} + {21'd0, col};
         end
     end
 

@@ -207,6 +207,15 @@ module slice_conceal (
   logic         mark_done;
   logic [5:0]   mark_done_row;
 
+  logic [6:0]   head_pic_width;
+  logic [5:0]   head_pic_height;
+  logic [11:0]  head_pic_size;
+  logic [11:0]  head_stride;
+  logic [27:0]  head_luma_base;
+  logic [27:0]  head_luma_reference;
+  logic [27:0]  head_chroma_base;
+  logic [27:0]  head_chroma_reference;
+
   slice_tracker tracker (
     .clk                 (clk),
     .rst_n               (core_reset_n),
@@ -217,6 +226,9 @@ module slice_conceal (
     .reg_enable          (reg_enable),
     .reg_pic_width       (reg_pic_width),
     .reg_pic_height      (reg_pic_height),
+    .reg_stride          (reg_stride),
+    .reg_luma_base       (reg_luma_base),
+    .reg_chroma_base     (reg_chroma_base),
     .reg_display_delay   (reg_display_delay),
     .reg_row_time        (reg_row_time),
     .reg_lead            (reg_lead),
@@ -234,6 +246,14 @@ module slice_conceal (
     .head_concealed      (head_concealed),
     .head_flags          (head_flags),
     .released            (released),
+    .head_pic_width      (head_pic_width),
+    .head_pic_height     (head_pic_height),
+    .head_pic_size       (head_pic_size),
+    .head_stride         (head_stride),
+    .head_luma_base      (head_luma_base),
+    .head_luma_reference (head_luma_reference),
+    .head_chroma_base    (head_chroma_base),
+    .head_chroma_reference (head_chroma_reference),
     .display_start       (display_start),
     .display_start_tag   (display_start_tag),
     .mark_done           (mark_done),
@@ -299,8 +319,8 @@ module slice_conceal (
     .rst_n                 (core_reset_n),
     .scan_en               (scan_en),
     .test_mode             (test_mode),
-    .reg_pic_width         (reg_pic_width),
-    .reg_pic_height        (reg_pic_height),
+    .head_pic_width        (head_pic_width),
+    .head_pic_size         (head_pic_size),
     .head_valid            (head_valid),
     .head_tag              (head_tag),
     .head_first            (head_first),
@@ -343,8 +363,8 @@ module slice_conceal (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
-    .reg_pic_width      (reg_pic_width),
-    .reg_pic_height     (reg_pic_height),
+    .head_pic_width     (head_pic_width),
+    .head_pic_height    (head_pic_height),
     .sched_valid        (sched_valid),
     .sched_ready        (sched_ready),
     .sched_tag          (sched_tag),
@@ -388,9 +408,11 @@ module slice_conceal (
     .clk               (clk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
-    .reg_stride        (reg_stride),
-    .reg_luma_base     (reg_luma_base),
-    .reg_chroma_base   (reg_chroma_base),
+    .head_stride       (head_stride),
+    .head_luma_base    (head_luma_base),
+    .head_luma_reference (head_luma_reference),
+    .head_chroma_base  (head_chroma_base),
+    .head_chroma_reference (head_chroma_reference),
     .fetch_valid       (fetch_valid),
     .fetch_ready       (fetch_ready),
     .fetch_tag         (fetch_tag),
@@ -484,8 +506,8 @@ module slice_conceal (
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .reg_pic_width       (reg_pic_width),
-    .reg_pic_height      (reg_pic_height),
+    .head_pic_width      (head_pic_width),
+    .head_pic_height     (head_pic_height),
     .head_valid          (head_valid),
     .head_tag            (head_tag),
     .head_first          (head_first),
@@ -539,8 +561,7 @@ module slice_conceal (
     .clk               (clk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
-    .reg_pic_width     (reg_pic_width),
-    .reg_pic_height    (reg_pic_height),
+    .head_pic_size     (head_pic_size),
     .head_valid        (head_valid),
     .head_tag          (head_tag),
     .head_start        (head_start),

@@ -5,8 +5,8 @@ module vector_extrapolator (
     input  logic         rst_n,
     input  logic         scan_en,
 
-    input  logic [6:0]   reg_pic_width,
-    input  logic [5:0]   reg_pic_height,
+    input  logic [6:0]   head_pic_width,
+    input  logic [5:0]   head_pic_height,
 
     input  logic         sched_valid,
     output logic         sched_ready,
@@ -71,8 +71,8 @@ module vector_extrapolator (
             limit_x <= '0;
             limit_y <= '0;
         end else begin
-            width   <= reg_pic_width;
-            height  <= reg_pic_height;
+            width   <= head_pic_width;
+            height  <= head_pic_height;
             limit_x <= signed'({2'b00, width, 6'd0}) - 15'sd68;
             limit_y <= signed'({2'b00, height, 6'd0}) - 14'sd68;
         end

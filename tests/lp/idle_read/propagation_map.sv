@@ -5,9 +5,9 @@ module propagation_map (
   input  logic        scan_en,
   input  logic        test_mode,
 
-  // SETTINGS
-  input  logic [6:0]  reg_pic_width,
-  input  logic [5:0]  reg_pic_height,
+  // SETTINGS OF THE HEAD PICTURE
+  input  logic [6:0]  head_pic_width,
+  input  logic [5:0]  head_pic_height,
 
   // HEAD PICTURE
   input  logic        head_valid,
@@ -134,6 +134,21 @@ module propagation_map (
       picture_select <= 4'b0001 << pending_tag[1:0];
     end else if (released || !head_valid) begin
       following <= 1'b0;
+    end
+  end
+
+  // Size of the picture being updated
+  // Taken when the picture is applied, so that entries of the old picture that are still in the footprint stages keep its clamp.
+  logic [6:0] picture_width;
+  logic [5:0] picture_height;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_width <= 7'd0;
+      picture_height <= 6'd0;
+    end else if (start_apply) begin
+      picture_width <= head_pic_width;
+      picture_height <= head_pic_height;
     end
   end
 
@@ -310,10 +325,10 @@ module propagation_map (
 
   always_ff @(posedge window_clock) begin
     if (edge_valid) begin
-      window_col_first <= clamp_column(edge_col_first, reg_pic_width - 7'd1);
-      window_col_last <= clamp_column(edge_col_last, reg_pic_width - 7'd1);
-      window_row_first <= clamp_row(edge_row_first, reg_pic_height - 6'd1);
-      window_row_last <= clamp_row(edge_row_last, reg_pic_height - 6'd1);
+      window_col_first <= clamp_column(edge_col_first, picture_width - 7'd1);
+      window_col_last <= clamp_column(edge_col_last, picture_width - 7'd1);
+      window_row_first <= clamp_row(edge_row_first, picture_height - 6'd1);
+      window_row_last <= clamp_row(edge_row_last, picture_height - 6'd1);
       window_address <= word_address(edge_row[5:1], edge_col[6:3]);
       window_index <= {edge_row[0], edge_col[2:0]};
       window_intra <= edge_intra;

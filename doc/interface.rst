@@ -63,7 +63,7 @@ Link tokens (west)
      - reserved
      - Must be 0
 
-A token with kind 3, a reserved bit set, ``first`` greater than ``last``, or ``last`` at or beyond the picture size is dropped and counted in ``FORMAT_ERRORS``. A picture end ignores ``first`` and ``last``.
+A token with kind 3, a reserved bit set, ``first`` greater than ``last``, or ``last`` at or beyond the picture size is malformed. It is dropped and, while ``CONTROL.ENABLE`` is set, counted in ``FORMAT_ERRORS``, also before the first picture. A picture end ignores ``first`` and ``last``.
 
 Motion field entries (north)
 ----------------------------
@@ -98,7 +98,7 @@ Motion field entries (north)
      - ``tag``
      - Picture tag
 
-An entry whose ``mb`` is at or beyond the picture size is taken and discarded, and counted in ``ENTRIES_DISCARDED``.
+An entry whose ``mb`` is at or beyond the picture size first waits by its tag like any other (see Propagation map and release). Its ``mb`` is checked against ``PIC_SIZE`` when it is taken, and it is then discarded and counted in ``ENTRIES_DISCARDED``.
 
 Release token and display start (east)
 --------------------------------------
@@ -131,7 +131,7 @@ Release token and display start (east)
      - A frame-store read or write of this picture had an error response
    * - 31
      - ``dropped``
-     - A token of this picture was dropped in whole or in part: it lay below the frontier (late, repeated, or after its rows were declared missing), or it was stale while the picture was still held. Entries never set this flag.
+     - A token of this picture was dropped in whole or in part: it lay below the frontier (late, repeated, or after its rows were declared missing), or it was stale while the picture was still held. The flag is sampled when the release token is offered. A dropped token taken in the cycle before ``rel_valid`` rises, or later, is counted in ``TOKENS_DROPPED`` but does not set it. Entries never set this flag.
 
 ``rel_start`` and ``rel_start_tag[3:0]`` come from the display engine: a one-cycle pulse when it starts to read the picture with that tag. They have no ready. The rows of that picture fall due from this pulse (see row deadlines below).
 
@@ -199,26 +199,34 @@ For a missing macroblock (c, r) of picture X the engine reads the motion-field e
 
 ``v' = (v * R[d] + 8192) >>> 14`` with ``R[d] = floor(16384 / d + 1/2)``, where ``>>>`` is an arithmetic shift and ``d`` is the distance (0 taken as 1). A concealed entry is stored with its vector as it is, distance 1, and the concealed flag set.
 
-The concealment vector ``(mx, my)`` is the median of the nine horizontal components and, apart, the median of the nine vertical ones. Its absolute position is ``qx = 64c + mx`` and ``qy = 64r + my``, clamped to ``0 <= qx <= 4 (16W - 17)`` and ``0 <= qy <= 4 (16H - 17)``, where W and H are the picture's width and height in macroblocks. The entry written back for (c, r) carries ``(mx, my)`` before the clamp. A macroblock of a picture without predecessor is written back with a zero vector.
+The concealment vector ``(mx, my)`` is the median of the nine horizontal components and, apart, the median of the nine vertical ones. Its absolute position is ``qx = 64c + mx`` and ``qy = 64r + my``, clamped to ``0 <= qx <= 4 (16W - 17)`` and ``0 <= qy <= 4 (16H - 17)``, where W and H are the picture's width and height in macroblocks. Where W is 1, qx is 0, and where H is 1, qy is 0. The entry written back for (c, r) carries ``(mx, my)`` before the clamp. A macroblock of a picture without predecessor is written back with a zero vector.
 
 Slice tracking
 --------------
 
-The engine holds two pictures: the open one (X), which takes tokens, and the one before it (X - 1), closed but not yet released. The first token of the next picture opens it with its frontier at macroblock 0, and closes X if X is still open. It waits (``tok_ready`` low) while both slots are taken, that is until X - 1 is released. The frontier is the next macroblock that a token is expected to start at.
+The engine holds two pictures: the open one (X), which takes tokens, and the one before it (X - 1), closed but not yet released. The first token of the next picture opens it with its frontier at macroblock 0, and closes X if X is still open. It waits (``tok_ready`` low) while both slots are taken, that is until X - 1 is released. The engine applies a token while it is presented and raises ``tok_ready`` only after that, so the link must hold a presented token unchanged until it is taken. A token that waits for a slot has therefore already closed X and counted its tag error, if it has one. ``STATUS`` shows X closed, and no row of X is declared during the wait. The frontier is the next macroblock that a token is expected to start at.
 
 - A token whose ``first`` lies past the frontier adds the gap from the frontier as missing. A loss token also adds its own range. The frontier then moves past ``last``.
-- The part of a token that lies below the frontier is dropped and counted in ``TOKENS_DROPPED``, and sets the picture's ``dropped`` flag.
+- The part of a token that lies below the frontier is dropped and sets the picture's ``dropped`` flag. ``TOKENS_DROPPED`` counts the token once, whether all or part of it is dropped.
 - A picture end, or the first token of the next picture, closes the open picture and adds the rest of it (from the frontier to the end) as missing.
 - Adjacent and overlapping missing ranges merge. Each picture holds up to 32 ranges; a token that would need a 33rd waits (``tok_ready`` low) until the scheduler has taken a range.
 - Tag rules, with ``t`` the token's tag less the open picture's tag (or the last picture's, when none is open), modulo 16: 0 is the open picture (with none open, the token lies below the closed picture's frontier and is dropped); 1 is the next picture; 12 to 15 are stale tokens, dropped and counted in ``TOKENS_DROPPED``; any other value (2 to 11) closes the open picture, counts a tag error in ``TAG_ERRORS``, and restarts with the token's picture as a first picture without predecessor. A token of a third picture waits (``tok_ready`` low) until a slot frees.
-- After ``rst_n``, and until ``CONTROL.ENABLE`` is set, every token is taken and dropped (counted in ``TOKENS_DROPPED``). Once enabled, tokens are dropped (and counted) until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
+- While ``CONTROL.ENABLE`` is 0, as it is after ``rst_n`` and through the self-test's hold, every token is taken and dropped and counts in ``TOKENS_DROPPED``, malformed or not. Once enabled after ``rst_n``, well-formed tokens are dropped (and counted) until a completion or loss token with ``first`` 0 arrives; it starts the first picture, which has no predecessor.
 
 Missing macroblocks are concealed in raster order, oldest picture first. Those of X are concealed only after X - 1 is released.
+
+Clearing ``ENABLE`` only makes the tracker drop tokens. The pictures held are still concealed and the closed one is released, but the open picture stays open until tokens are taken again or ``rst_n``, and its row deadlines still apply. When ``ENABLE`` is set again without ``rst_n``, the tag rules go on from the last picture opened.
 
 Row deadlines
 -------------
 
-Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time of the last two pulses with their tags. When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A macroblock that is concealed (its last write response received) after its row fell due is counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. A picture whose start pulse has not arrived has no deadlines.
+Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time and tag of the last two pulses whose tag is that of the last picture opened or one or two ahead of it, modulo 16 (until the first picture after ``rst_n`` opens, every pulse is kept), so that a pulse that comes before its picture opens applies when it opens. A picture that opens takes the newer of the kept pulses with its tag, or else the first pulse with its tag that comes after it opens, and keeps that pulse's time until it is released, whatever pulses follow. The opening drops every kept pulse whose tag is neither its own nor one or two ahead of it. A pulse of the last picture opened is thus dropped at the next opening, and a pulse of an earlier picture is not kept, unless its tag lies 14 or 15 behind, where the tags cannot tell it from an early pulse. A picture whose start pulse has not arrived has no deadlines.
+
+When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A declaration that needs a 33rd range waits, and holds the tokens behind it, until the scheduler has taken a range of its picture, so it comes no earlier than the picture becoming the head.
+
+With ``ROW_TIME`` of 3 or more, a token taken up to 3 cycles after ``LEAD`` cycles are left is still applied, and one taken 5 or more cycles after is dropped. Rows that are already overdue (fewer than ``LEAD`` cycles left) when the pulse arrives or the picture opens are stepped through at 2 cycles a row. With r the last of them, a token taken up to 2r + 6 cycles after the pulse is applied, and one taken 2r + 8 or more cycles after is dropped. Counted from the handshake of the token that opens the picture, the bounds are 2r + 4 and 2r + 6 cycles. These bounds hold while no token waits for a range.
+
+A macroblock counts as late when its concealment mark reaches the tracker 2 or more cycles after its row fell due. It is then counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. The mark reaches the tracker 7 to 10 cycles after the macroblock's last write response, because the map takes marks in one cycle of four, and later where the map is busy.
 
 Propagation map and release
 ---------------------------
@@ -231,7 +239,7 @@ The map keeps two bits per macroblock: 0 not final, 1 clean, 2 damaged by predic
 
 Picture X is released when it is closed, every missing macroblock has been concealed with all 24 write responses received, and its final count equals the picture size. The release token is then offered; the picture is released when the token is taken, which counts ``PICTURES_RELEASED``.
 
-Motion field entries are taken as follows, with ``t`` the entry's tag less that of the oldest unreleased picture (the head), modulo 16. An entry with t = 0 is taken. Behind a first picture, entries with t = 1 or 2 wait (``mf_ready`` low) and every other tag is taken, discarded and counted in ``ENTRIES_DISCARDED``. Behind any other head, entries with t = 13 to 15 (pictures already released) are taken and discarded, and t = 1 to 12 wait until their picture becomes the head. While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. The reconstruction core delivers entries in picture order, so entries of a picture that follows a tag error wait behind the pictures before it, and entries left over from before a core reset are discarded behind the first picture.
+Motion field entries are judged against the oldest unreleased picture (the head). An entry with the head's tag is taken. An entry with another tag is judged by two counts of the head. The first is the number of entries with its tag and ``mb`` inside the picture that have been taken since it became the head. The second is the number of its decoded macroblocks, those below its frontier that are not missing (the macroblocks of its completion tokens). While the first count is below the second, the entry is taken, discarded and counted in ``ENTRIES_DISCARDED``. Otherwise it waits (``mf_ready`` low). While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. An entry is judged against the head of the cycle in which it is taken. One taken in the cycle after the release handshake is still judged against the released picture, so with that picture's tag it is taken, its map update is ignored (counted in ``ENTRIES_IGNORED``) and its vector is written. One taken in the second cycle after is discarded, since no picture is the head in that cycle, and from the third cycle on entries are judged against the next head. The reconstruction core delivers entries in picture order, with an entry for every decoded macroblock. An entry of another tag that comes before the head has an entry for each of its decoded macroblocks therefore belongs to a picture already released or to one from before a core reset, and is discarded. One that comes after them belongs to a picture still to come, and waits until that picture becomes the head, also behind wholly lost pictures and after a tag error. Entries left over from before a core reset are discarded once the first picture has a decoded macroblock. Those that carry the first picture's own tag cannot be told from its entries and are taken as its own.
 
 Register port (west)
 --------------------
@@ -262,7 +270,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Bits not l
      - ``STATUS``
      - RO
      - 0
-     - [0] started (a first picture has begun), [1] open picture valid, [7:4] open tag, [8] closed picture valid, [15:12] oldest unreleased tag
+     - [0] started (a first picture has begun), [1] open picture valid, [7:4] open tag, or with no picture open the tag of the last picture opened (0 before the first), [8] closed picture valid, [15:12] oldest unreleased tag, undefined while bits 1 and 8 are both 0
    * - 0x0010
      - ``PIC_SIZE``
      - RW

@@ -117,7 +117,7 @@ The scheduler hands missing macroblocks to the extrapolator one at a time, in ra
 
 Each slot also keeps the settings that its picture opened with: the size, the stride, the deadline settings, and the luma and chroma bases of the picture's own buffer and of the buffer that it reads. The other units take the head picture's copy, never the registers. The map takes the size when it starts a new head, and the store keeps the width with each entry that it divides, because those stages can still hold the old picture's work after the head has moved.
 
-Row deadlines are timed from the display engine's start pulse for each picture (``rel_start``). An earlier plan ran a free timer from the first picture, which drifts against the encoder's own clock until every row is declared missing. With the start pulse the deadlines follow the display's actual reading. The tracker keeps a free-running cycle count, the time and tag of the last two start pulses, and for the open picture the next row to be checked and its declaration time, advanced by ``ROW_TIME`` each row.
+Row deadlines are timed from the display engine's start pulse for each picture (``rel_start``). An earlier plan ran a free timer from the first picture, which drifts against the encoder's own clock until every row is declared missing. With the start pulse the deadlines follow the display's actual reading. The tracker keeps a free-running cycle count, the time and tag of the last two start pulses that it keeps (interface note, Row deadlines), and for the open picture the next row to be checked and its declaration time, advanced by ``ROW_TIME`` each row.
 
 Motion-field store
 ~~~~~~~~~~~~~~~~~~
@@ -218,8 +218,8 @@ All signals are on ``clk`` and active high. Valid/ready pairs follow the port ru
      - ``sched_valid``, ``sched_ready``, ``sched_tag``, ``sched_col``, ``sched_row``, ``sched_first``
      - one missing macroblock; ``sched_first`` when its picture has no predecessor
    * - ``slice_tracker`` to store, map and release
-     - ``head_valid``, ``head_tag``, ``head_first``, ``head_start``, ``head_complete``, ``head_concealed[11:0]``, ``head_flags[3:0]``
-     - the head picture; ``head_start`` pulses once when a picture becomes the head; flags are late, no reference, bus error, dropped (bits 0 to 3)
+     - ``head_valid``, ``head_tag``, ``head_first``, ``head_decoded[11:0]``, ``head_start``, ``head_complete``, ``head_concealed[11:0]``, ``head_flags[3:0]``
+     - the head picture; ``head_decoded`` counts its macroblocks below the frontier that are not missing; ``head_start`` pulses once when a picture becomes the head; flags are late, no reference, bus error, dropped (bits 0 to 3)
    * - ``slice_tracker`` to store, extrapolator, datapath, map and release
      - ``head_pic_width[6:0]``, ``head_pic_height[5:0]``, ``head_pic_size[11:0]``, ``head_stride[11:0]``, ``head_luma_base[27:0]``, ``head_luma_reference[27:0]``, ``head_chroma_base[27:0]``, ``head_chroma_reference[27:0]``
      - the settings that head picture X opened with, loaded in the cycle after it becomes the head; the ``_reference`` bases are those of buffer (X - 1) mod 4, the others those of buffer X mod 4

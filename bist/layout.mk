@@ -38,7 +38,7 @@ $(BIST_BOUNDARY):
 endif
 
 # STAGE INPUTS
-BIST_ROUTE_FILES = $(LP_ROUTE_FILES) flow/bist/cts.tcl flow/bist/global_route_report.tcl
+BIST_ROUTE_FILES = $(LP_ROUTE_FILES) flow/bist/global_route_report.tcl
 BIST_ECO_FILES   = $(wildcard flow/bist/eco*.tcl) flow/lp/size_checks.tcl flow/lp/size_extract.tcl
 BIST_CONFIGS     = flow/config.mk flow/lp/config.mk flow/bist/config.mk flow/lp/route.mk flow/route.mk
 BIST_PLACE_INPUTS = $(BIST_SYNTH_DIR)/$(TOP).v $(BIST_BOUNDARY) $(SDC_FILES) $(BIST_CONFIGS) tools/tools.mk \

@@ -32,7 +32,7 @@ $(LP_BOUNDARY):
 	@echo "the derivative takes its pins and macros from $@, which make feco builds"; exit 1
 
 # STAGE INPUTS
-LP_ROUTE_FILES = flow/lp/route.mk flow/lp/clock_tree.tcl flow/lp/cts.tcl flow/lp/final_report.tcl flow/route.mk flow/cts.tcl \
+LP_ROUTE_FILES = flow/lp/route.mk flow/lp/clock_tree.tcl flow/lp/cts.tcl flow/lp/gate_clocks.tcl flow/lp/final_report.tcl flow/route.mk flow/cts.tcl \
   flow/fastroute.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl \
   flow/timing_summary.tcl scripts/stage_report.tcl scripts/eco_forecast.tcl
 LP_SIZE_FILES  = $(wildcard flow/lp/size*.tcl)

@@ -23,7 +23,7 @@ $(SPARE_BOUNDARY):
 endif
 
 # STAGE INPUTS
-SPARE_ROUTE_FILES = $(LP_ROUTE_FILES) flow/bist/cts.tcl flow/bist/global_route_report.tcl $(wildcard flow/spare/route_*.tcl)
+SPARE_ROUTE_FILES = $(LP_ROUTE_FILES) flow/bist/global_route_report.tcl $(wildcard flow/spare/route_*.tcl)
 SPARE_ECO_FILES   = $(wildcard flow/bist/eco*.tcl) flow/lp/size_checks.tcl flow/lp/size_extract.tcl
 SPARE_CONFIGS     = flow/config.mk flow/lp/config.mk flow/spare/config.mk flow/lp/route.mk flow/route.mk
 SPARE_PLACE_INPUTS = $(SPARE_SYNTH_DIR)/$(TOP).v $(SPARE_BOUNDARY) $(SDC_FILES) $(SPARE_CONFIGS) tools/tools.mk \

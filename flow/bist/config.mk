@@ -51,5 +51,5 @@ export POST_RESIZE_TCL = $(BIST_FLOW_DIR)/place_repair.tcl
 # A clock gate over the tree's slew aim gets a buffer beside its clock pin
 # after the tree is built, and the ECO stage does the same for any clock pin
 # that the sign-off's extraction still reads over the limit.
-export POST_CTS_TCL          = $(BIST_FLOW_DIR)/cts.tcl
-export BIST_CLOCK_PIN_BUFFER = sg13g2_buf_4
+export POST_CTS_TCL            = $(BIST_FLOW_DIR)/cts.tcl
+export CLOCK_PIN_BUFFER_PREFIX = bist_gate_clock

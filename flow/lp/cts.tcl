@@ -1,3 +1,5 @@
+source $::env(LP_FLOW_DIR)/gate_clocks.tcl
+
 # CLOCK ROOTS AT THEIR PINS
 # The builder puts the clk tree's root buffer near the middle of its sinks,
 # 590 um south of the pin in lp-route6, so the pin drove 69 fF through 302 ohm

@@ -14,9 +14,12 @@ export PRE_CTS_TCL          = $(LP_FLOW_DIR)/clock_tree.tcl
 export LP_CLOCK_FANOUT      = 8
 export CTS_ARGS             = -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.3 -max_slew 0.15
 
-# The first buffer of each clock pin is put beside the pin before the base's
-# repair after the tree runs.
-export POST_CTS_TCL         = $(LP_FLOW_DIR)/cts.tcl
+# A clock gate over the tree's slew aim gets a buffer beside its clock pin,
+# and the first buffer of each clock pin is put beside the pin, before the
+# base's repair after the tree runs.
+export POST_CTS_TCL            = $(LP_FLOW_DIR)/cts.tcl
+export CLOCK_PIN_BUFFER        = sg13g2_buf_4
+export CLOCK_PIN_BUFFER_PREFIX = lp_gate_clock
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(LP_FLOW_DIR)/final_report.tcl

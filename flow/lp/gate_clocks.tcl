@@ -18,13 +18,11 @@ foreach pin [get_pins */CLK] {
     continue
   }
   incr buffered
-  insert_buffer -load_pins $pin -buffer_cell $::env(BIST_CLOCK_PIN_BUFFER) \
+  insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_PIN_BUFFER) \
     -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
-    -buffer_name bist_gate_clock_buffer_$buffered -net_name bist_gate_clock_net_$buffered
+    -buffer_name $::env(CLOCK_PIN_BUFFER_PREFIX)_buffer_$buffered -net_name $::env(CLOCK_PIN_BUFFER_PREFIX)_net_$buffered
   # The tool appends a number to the net's name, so the net is found at the pin.
   [[$inst findITerm CLK] getNet] setSigType CLOCK
   utl::info FLW 1020 [format "%s: clock pin at %.3f ns, buffered" [$inst getName] $slew]
 }
 utl::info FLW 1021 "$buffered clock gates over the tree's aim of $aim ns buffered"
-
-source $::env(LP_FLOW_DIR)/cts.tcl

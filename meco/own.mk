@@ -1,5 +1,5 @@
 # VIEWS
-MECO_RUN_NAME ?= meco-stage1
+MECO_RUN_NAME ?= meco-stage2
 
 views-meco: $(MECO_VIEWS_DIR)/$(TOP).lef
 

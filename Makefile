@@ -581,11 +581,11 @@ freeze-check-test: $(FINAL_GDS)
 .PHONY: freeze-record freeze-check freeze-check-test
 
 # RELEASED SOURCES
-# The sources that the three released revisions are built and signed off
-# from: the RTL, the design file, the benches and the mutant stand-ins of
-# release 1.0.1, and every flow, constraint and tool file that the stamps of
-# synthesis, layout, routing, the ECO and the functional ECO read, of release
-# 1.1. The derivative's flow lies in flow/lp and is none of them. A file added
+# The sources that the base, ECO and functional-ECO revisions are built and
+# signed off from: the RTL, the design file, the benches and the mutant
+# stand-ins, and every flow, constraint and tool file that the stamps of
+# synthesis, layout, routing, the ECO and the functional ECO read. The
+# derivative's flow lies in flow/lp and is none of them. A file added
 # beside the released flow files or constraints would enter the base's
 # stamps through their wildcards, so released-check refuses one that has no
 # recorded sum.
@@ -596,7 +596,7 @@ RELEASED_FILES   = design.json $(RTL_FILES) $(BENCH_FILES) tests/scan/scan_shift
   tests/mutants/stand_ins.v $(RELEASED_FLOW)
 
 released-record:
-	{ echo "# written by make released-record; RTL, design file and benches of release 1.0.1 (commit b5bb200), flow, constraints and tool files of release 1.1 (commit 501b9b9)"; \
+	{ echo "# written by make released-record; RTL, design file, benches, flow, constraints and tool files of the base, ECO and functional-ECO revisions with the port-rule mends of release 1.4"; \
 	  sha256sum $(RELEASED_FILES); } > $(RELEASED_SUMS)
 
 # $(1) the folder to check, $(2) the sums, as a path from that folder
@@ -611,7 +611,7 @@ RELEASED_LP_SUMS  := runs/released_lp_sources.sha256
 RELEASED_LP_FILES  = lp/design.json $(filter-out $(RELEASED_FILES),$(LP_RTL_FILES)) lp/layout.mk lp/size.mk $(wildcard flow/lp/*)
 
 released-lp-record:
-	{ echo "# written by make released-lp-record; the low-power derivative's sources, layout make files and flow variant of release 1.2 (commit 8a5489e)"; \
+	{ echo "# written by make released-lp-record; the low-power derivative's sources, layout make files and flow variant with the port-rule mends of release 1.4"; \
 	  sha256sum $(RELEASED_LP_FILES); } > $(RELEASED_LP_SUMS)
 
 released_lp_check = cd $(1) && grep -v '^\#' $(2) | sha256sum --check --strict --quiet && \

@@ -340,12 +340,12 @@ A bit-exact reference model in Python covers tracker scheduling, vector normaliz
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit cabf3a2 (the entry rule behind a first picture), the last commit that changed ``rtl/``. The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it. The only such change is the functional ECO of release 1.1 (design review T1), which leaves ``rtl/`` as it is and keeps its modules in ``eco/rtl/``.
+The RTL was frozen at the state of commit cabf3a2 (the entry rule behind a first picture). The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it. The functional ECO of release 1.1 (design review T1) kept its modules in ``eco/rtl/`` and left ``rtl/`` as it was. The port-rule mends changed ``rtl/`` and every revision's copy of the units concerned, in one change per revision: the entry acceptance rule, the settings kept with each held picture, the start pulses that a picture may take, no acknowledge for a register access that a core reset undid, and an entry of a released picture counted at once (interface note; the runs are in ``tests/port_rules`` and ``runs/port_rules.rst``).
 
 Netlist freeze
 --------------
 
-The base revision's netlist is frozen at the layout run route-11, built by ``make final`` (``LAYOUT_THREADS`` 8) from the layout flow as of commit 51c0b60. Its routed database (``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``), DEF and netlist (``build/layout/final/``) are what the ECO revision starts from. ``runs/netlist_freeze.sha256`` holds the checksums of the netlist and the DEF, and ``make freeze-check`` holds a rebuild to them. Builds at 8 and at 4 threads, in separate folders, gave the same files (see ``runs/base_closure.rst``).
+The base revision's netlist is frozen at the layout run route-12, the first layout of the mended RTL, built by ``make final`` (``LAYOUT_THREADS`` 8). Its routed database (``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``), DEF and netlist (``build/layout/final/``) are what the ECO revision starts from. ``runs/netlist_freeze.sha256`` holds the checksums of the netlist and the DEF, and ``make freeze-check`` holds a rebuild to them.
 
 ECO revision
 ------------
@@ -365,7 +365,7 @@ In test mode the base and ECO revisions enable every SRAM from functional flops 
 
 Each SRAM wrapper takes ``test_mode`` and drives the macro's ``A_MEN`` from ``enable & ~test_mode``. ``A_WEN`` and ``A_REN`` are left as they are, because the macro's model takes a write or a read only on a clock edge with ``A_MEN`` high: with ``A_MEN`` low it neither changes its contents nor its registered output, so ``A_DOUT`` holds the word of the last read made before test mode (or an unknown value after power-up). A write doesn't load the output register, since ``A_REN`` is low on writes. ``motion_field_store`` and ``propagation_map`` pass ``test_mode`` to their wrappers. We gate with ``test_mode`` and not ``scan_en``: ``test_mode`` is held for a whole test and is low in functional mode, so neither mode gets a new timed path and the ``scan_en`` tree is untouched. Gating with ``scan_en`` would have left capture cycles writing at random and added an untimed path from the west edge to every macro at each change between shift and capture.
 
-The released revisions keep their sources. ``rtl/`` and ``design.json`` stay exactly as release 1.0.1 built them, checked in CI against ``runs/released_sources.sha256`` (``make released-check``). The five modules that change (the two wrappers, the store, the map and the top) are kept as complete module files in ``eco/rtl/``, and the revision's own design file ``eco/design.json`` names them with the unchanged modules of ``rtl/``. We chose two folders in one checkout over rebuilding the released revisions from their release commit, so that one ``make signoff`` builds and signs off all three revisions from the same tree, and the change stays readable as ``diff -r rtl eco/rtl``.
+Each revision keeps its own sources. ``rtl/`` and ``design.json`` are the base's, and the five modules that the functional ECO changes (the two wrappers, the store, the map and the top) are kept as complete module files in ``eco/rtl/``, which the revision's own design file ``eco/design.json`` names with the unchanged modules of ``rtl/``. CI holds the sources, flow and constraints that the revisions are built from to ``runs/released_sources.sha256`` (``make released-check``), written when they last changed. We chose two folders in one checkout over rebuilding each revision from its own commit, so that one ``make signoff`` builds and signs off all of them from the same tree, and the change stays readable as ``diff -r rtl eco/rtl``.
 
 The revision is an ECO on the ECO revision's routed database, not a new synthesis (``make feco``, scripts in ``flow/feco``). It finds each macro's ``A_MEN`` driver by query, puts one ``sg13g2_nor2b_1`` next to the pin with the old enable on its inverted input and ``test_mode`` on the other, and feeds ``test_mode`` to the twelve gates through buffers placed along the macros from the pin on the north edge. The new cells are legalized and their nets routed incrementally, and the result is repaired at the final limits where the new cells need it. Clock tree, macros, pins and outline stay as they are, and cells move only to legalize. The revision takes the ECO revision's limits (60 ps of hold uncertainty, 1.0 ns of maximum transition), both modes and every corner.
 
@@ -425,7 +425,7 @@ Floorplan. Pins, pin order, outline and the twelve macro places are the low-powe
 
 Timing. The self-test paths are ordinary ``clk`` paths of the ``func`` mode with no exception: controller to repeaters, repeaters to collars, collars to the ``A_BIST_*`` pins through the layout's fanout-8 buffer trees of the data and mask bits, read-data registers to the fail bits, and fail bits back to the controller. The placement, global-route and ECO stages report the worst setup at the slow corner and hold at the fast corner of each group (``3_place_bist_paths.txt``, ``5_global_route_bist_paths.txt`` and the ECO stage's report). In ``shift`` mode every ``A_BIST_*`` enable is held low by ``test_mode``.
 
-Flow. The flow is a variant of the low-power derivative's (``flow/bist``, ``bist/layout.mk``) with its own build folders. No file that builds route-11, eco-route11, feco-route11 or lp-route7 changes, and ``runs/released_lp_sources.sha256`` now covers the low-power derivative's design file, RTL, layout make files and flow variant. The low-power derivative's downsizing stage saved about 0.01 mW for about 1,300 swaps (finding N4), so the derivative has none; its routed layout goes through a scripted ECO stage on the sign-off's extraction that repairs only the violations left, and may change nothing.
+Flow. The flow is a variant of the low-power derivative's (``flow/bist``, ``bist/layout.mk``) with its own build folders. It includes the low-power derivative's flow files and changes none of them, and ``runs/released_lp_sources.sha256`` covers the low-power derivative's design file, RTL, layout make files and flow variant. The low-power derivative's downsizing stage saved about 0.01 mW for about 1,300 swaps (finding N4), so the derivative has none; its routed layout goes through a scripted ECO stage on the sign-off's extraction that repairs only the violations left, and may change nothing.
 
 Checks of its own: the port and macro comparison with the low-power derivative on all 15 runs of the locked benches (``make bist-compare``), the derivative's main testbench with the self-test runs (finding P2), the fault bench with its own macro model (``make bist-fault-runs``), the self-test on the final netlist at gate level with its cycle count and power, each reset alone on the final netlist, the scan flush, reset from an unknown state and the memory-off shift check with every ``A_BIST_*`` pin, shift power, and the LEF held to the low-power derivative's pins (``make lef-check-bist``).
 
@@ -480,7 +480,7 @@ Placement and connection. ``flow/spare/spares.tcl`` runs after the BIST derivati
 
 Placement fixes of the review of release 1.3. The frame-store handshake registers (``read_address_taken``, ``read_beat_taken``, ``write_address_taken``, ``write_beat_taken``, ``response_taken``) are moved beside their pins before detailed placement, and the port-distance check judges them by distance, with only ``fs_rvalid``, which loads the 128-bit read-data skid registers, judged on wire delay (finding Q2). Placement repair put each new buffer into its driver's register group; in the BIST derivative the buffers on the controller's nets to the far repeaters were pulled back into the controller's box by legalization, which left those nets unbuffered and over the slew limit after routing. Repair cells now leave the register groups before detailed placement, and the far nets' slew is reported after detailed placement, after global route and on the final extraction (finding Q6, ``make spare-far-nets``).
 
-Flow. ``flow/spare`` with ``spare/layout.mk`` is a variant of the BIST derivative's with its own settings and build folders; pins and macro places are read from the BIST derivative's final DEF as fixed. No file that builds route-11, eco-route11, feco-route11, lp-route7 or bist-route7 changes. The sign-off judges the spare cells as they stand, with no entry for them. Workload power must stay within 0.3 mW of the BIST derivative's 20.93 mW, since the spares draw leakage only and the spare clock gates pass no edge while ``scan_en`` is low.
+Flow. ``flow/spare`` with ``spare/layout.mk`` is a variant of the BIST derivative's with its own settings and build folders; pins and macro places are read from the BIST derivative's final DEF as fixed. It changes none of the files that build the other revisions. The sign-off judges the spare cells as they stand, with no entry for them. Workload power must stay within 0.3 mW of the BIST derivative's 20.93 mW, since the spares draw leakage only and the spare clock gates pass no edge while ``scan_en`` is low.
 
 Metal-only ECO revision
 -----------------------

@@ -49,7 +49,7 @@ export POST_RESIZE_TCL = $(BIST_FLOW_DIR)/place_repair.tcl
 
 # CLOCK GATES
 # A clock gate over the tree's slew aim gets a buffer beside its clock pin
-# after the tree is built, and the ECO stage does the same for any clock pin
-# that the sign-off's extraction still reads over the limit.
-export POST_CTS_TCL            = $(BIST_FLOW_DIR)/cts.tcl
+# after the tree is built, as in the low-power flow, and the ECO stage does
+# the same for any clock pin that the sign-off's extraction still reads over
+# the limit.
 export CLOCK_PIN_BUFFER_PREFIX = bist_gate_clock

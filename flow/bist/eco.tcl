@@ -54,7 +54,7 @@ if { [llength $misses] == 0 } {
     }
     set inst [sta::sta_to_db_inst [get_property $sink instance]]
     incr clock_buffers
-    insert_buffer -load_pins $sink -buffer_cell $::env(BIST_CLOCK_PIN_BUFFER) \
+    insert_buffer -load_pins $sink -buffer_cell $::env(CLOCK_PIN_BUFFER) \
       -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
       -buffer_name bist_eco_clock_buffer_$clock_buffers -net_name bist_eco_clock_net_$clock_buffers
     # The tool appends a number to the net's name, so the net is found at the pin.

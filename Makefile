@@ -928,9 +928,14 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
 # 651 (ci-lp) and 1,116 s (ci-mutants), with ci-lp then in the mutant lane.
 # The free-cycle runs of the memory BIST derivative (ci-bist-free-cycle, about
 # 30 s) go in the layout lane, which ended first in the release 1.3 run.
-CI_LANE_BENCH  = model-test bench bench-feco ci-bist ci-spare
+CI_LANE_BENCH  = model-test bench bench-feco ci-bist ci-spare ci-port-rules
 CI_LANE_LAYOUT = ci-flow ci-layout ci-lp ci-bist-free-cycle ci-meco
 CI_LANE_OWN    = ci-mutants
+
+# The port-rule runs on every revision's RTL, and on the RTL before the
+# mends, where each defect run must fail.
+ci-port-rules: port-rules port-rules-before
+	@echo "ci-port-rules: 2 passed, 0 failed"
 
 ci_lane = for group in $(1); do \
 	  start=$$(date +%s); \

@@ -53,9 +53,26 @@ if { [llength $misses] == 0 } {
       error "clock pin $pin of the slew report is not found"
     }
     set inst [sta::sta_to_db_inst [get_property $sink instance]]
+    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
     incr clock_buffers
-    insert_buffer -load_pins $sink -buffer_cell $::env(CLOCK_PIN_BUFFER) \
-      -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
+    # A clock gate's output over the limit drives too much of its own tree:
+    # a buffer beside it takes the whole net, and the gate drives only that
+    # buffer.
+    if { [get_property $sink direction] == "output" } {
+      set net [[$inst findITerm [get_property $sink lib_pin_name]] getNet]
+      insert_buffer -net [$net getName] -buffer_cell $::env(CLOCK_PIN_BUFFER) -location $location \
+        -buffer_name bist_eco_clock_buffer_$clock_buffers -net_name bist_eco_clock_net_$clock_buffers
+      set net [[$inst findITerm [get_property $sink lib_pin_name]] getNet]
+      $net setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        if { [string match bist_eco_clock_buffer_* [[$iterm getInst] getName]] } {
+          [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK
+        }
+      }
+      puts $::report "  clock pin $pin: buffer after it on [$net getName]"
+      continue
+    }
+    insert_buffer -load_pins $sink -buffer_cell $::env(CLOCK_PIN_BUFFER) -location $location \
       -buffer_name bist_eco_clock_buffer_$clock_buffers -net_name bist_eco_clock_net_$clock_buffers
     # The tool appends a number to the net's name, so the net is found at the pin.
     set net [[$inst findITerm [get_property $sink lib_pin_name]] getNet]

@@ -2,38 +2,38 @@ name,figure,value
 slice_conceal,bench_conceal_cycles_per_mb,56.81
 slice_conceal,bench_map_cycles_per_mb,4
 slice_conceal,bench_vector_latency_cycles,12
-slice_conceal,cell_area_um2,1.05485e+06
+slice_conceal,cell_area_um2,1.10616e+06
 slice_conceal,core_area_um2,4.63842e+06
 slice_conceal,die_area_um2,4.7245e+06
-slice_conceal,excepted_endpoints,5022
-slice_conceal,exceptions,12
-slice_conceal,hold_slack_ns,0.059036
+slice_conceal,excepted_endpoints,5936
+slice_conceal,exceptions,14
+slice_conceal,hold_slack_ns,0.078029
 slice_conceal,lost_picture_ms,1.70423
 slice_conceal,max_delays_ns,28.333
 slice_conceal,period_ns,8.333
-slice_conceal,power_mw,55.8635
-slice_conceal,setup_slack_ns,0.725204
-slice_conceal,synth_cells,50800
-slice_conceal,timed_endpoints,44081
-slice_conceal,wire_length_um,4.17682e+06
+slice_conceal,power_mw,59.2697
+slice_conceal,setup_slack_ns,0.668627
+slice_conceal,synth_cells,52401
+slice_conceal,timed_endpoints,46873
+slice_conceal,wire_length_um,4.20859e+06
 slice_conceal_bist,bench_bist_cycles,12293
 slice_conceal_bist,bench_conceal_cycles_per_mb,56.81
 slice_conceal_bist,bench_map_cycles_per_mb,4
 slice_conceal_bist,bench_vector_latency_cycles,12
-slice_conceal_bist,cell_area_um2,1.17949e+06
+slice_conceal_bist,cell_area_um2,1.21254e+06
 slice_conceal_bist,core_area_um2,4.63842e+06
 slice_conceal_bist,die_area_um2,4.7245e+06
-slice_conceal_bist,excepted_endpoints,7636
-slice_conceal_bist,exceptions,12
-slice_conceal_bist,hold_slack_ns,0.032209
+slice_conceal_bist,excepted_endpoints,8552
+slice_conceal_bist,exceptions,14
+slice_conceal_bist,hold_slack_ns,0.074939
 slice_conceal_bist,lost_picture_ms,1.70423
 slice_conceal_bist,max_delays_ns,28.333
 slice_conceal_bist,period_ns,8.333
-slice_conceal_bist,power_mw,20.9271
-slice_conceal_bist,setup_slack_ns,0.278956
-slice_conceal_bist,synth_cells,55041
-slice_conceal_bist,timed_endpoints,51627
-slice_conceal_bist,wire_length_um,4.68421e+06
+slice_conceal_bist,power_mw,21.5713
+slice_conceal_bist,setup_slack_ns,0.638961
+slice_conceal_bist,synth_cells,56791
+slice_conceal_bist,timed_endpoints,54421
+slice_conceal_bist,wire_length_um,4.75248e+06
 slice_conceal_eco,bench_conceal_cycles_per_mb,56.81
 slice_conceal_eco,bench_map_cycles_per_mb,4
 slice_conceal_eco,bench_vector_latency_cycles,12

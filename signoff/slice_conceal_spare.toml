@@ -150,11 +150,11 @@ built = "build/views_spare/slice_conceal_*.sdc"
 # WORKLOAD POWER
 # The spare cells draw leakage only, and the spare clock gates pass no edge
 # while scan_en is low, so the workload's power stays within 0.3 mW of the
-# BIST derivative's 20.93 mW (bist-route7, release 1.3 run).
+# BIST derivative's 21.57 mW (bist-route8, its sign-off of the mended RTL).
 [[goal]]
 figure = "power_mw"
-min = 20.63
-max = 21.23
+min = 21.27
+max = 21.87
 
 # OUTLINE
 # Fixed at RTL freeze from the placed area at 52%, as a 4:1 strip.

@@ -263,3 +263,29 @@ What differs, and what the chip must check with the derivative's own views:
 - Clock insertion and timing at the boundary: the Liberty models carry bist-route7's tree, and the derivative's SDCs must not be mixed with the low-power derivative's.
 - Scan: the same nine ports and modes, with 10,274 flops in the chains (9,077 in the low-power derivative) in a new order, so the chip's test team needs new patterns.
 - Power: see the README's table; the workload power is within 1.0 mW of the low-power derivative's, and shift power rises because the self-test's address, data and mask pins toggle with the shifted registers.
+
+Spare-cell revision
+-------------------
+
+``slice_conceal_spare`` is the memory BIST derivative laid out anew with spare cells, made to be taken in its place (specification, Spare-cell revision). Function, ports, pins, pin order, outline and limits are the BIST derivative's. Its figures below are from spare-route2.
+
+What stays the same, and how it was checked:
+
+- Outline, pins, pin order, pin layers and shapes: read from the BIST derivative's final DEF as fixed before placement, held by the sign-off's frozen check, and the LEF's boundary compared with the BIST derivative's (``make lef-check-spare``).
+- Function at the ports: every output port and every macro access equals the BIST derivative's RTL cycle for cycle in every run of the locked benches (``make spare-compare``).
+
+What differs, and what the chip must check with the revision's own views:
+
+- All views: GDS, netlist, SPEF, Liberty, SDC and the LEF's obstructions and antenna figures are new, with the checksums of ``views/spare`` in ``runs/handoff.sha256``. The chip's DRC, LVS and antenna checks must be run again on the merged GDS.
+- The base layers hold 800 spare cells in 26 clusters over the control units and 12 hold groups in the macros' register strips (10,309.4 um2). A later metal-only change of this revision keeps its base masks, so the chip's masks below Metal1 stay as they are for it.
+- ``BIST_STATUS[31:24]`` reads the marker 0xB1 from tie cells, which metal selects.
+- Scan: the spare flops are in the chains, clocked through spare clock gates that open on ``scan_en``, so the chains are longer than the BIST derivative's and the chip's test team needs new patterns.
+
+Metal-only ECO revision
+-----------------------
+
+``slice_conceal_meco`` is a change of the spare-cell revision in metal and vias alone: ``VECTOR_LATENCY_MAX`` is cleared by a write, and the marker reads 0xB2 (interface note). The chip keeps the spare-cell revision's masks below Metal1 and takes new masks for Via1 to Via4 and Metal2 to Metal5. Metal1 is unchanged. Its figures below are from meco-stage2, made on spare-route2: 53 spares used and 128 nets routed again, with no cell added, removed, moved or resized (sign-off's frozen check).
+
+- Outline, pins, pin order, the clock tree and the base layers are the spare-cell revision's, held by the sign-off's frozen check.
+- The views are new and carry the patch's timing. Their checksums are those of ``views/meco`` in ``runs/handoff.sha256``. The LEF's boundary comparison with the spare-cell revision (``make lef-check-meco``) fails on meco-stage2 because the supply pin ``VDD`` stands at another place in the file, which is listed as open in the README.
+- Software that reads ``VECTOR_LATENCY_MAX`` must write it to start a new window. The other registers behave as in the spare-cell revision.

@@ -307,6 +307,76 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0 (router)
      - 1.180
      - :doc:`bist_route`, :doc:`release_1_3`
+   * - route-12
+     - RTL with the port-rule mends
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - 64,793
+     - +0.669 / 0 (sign-off)
+     - +0.078 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.106
+     - :doc:`port_rules`
+   * - eco-route12
+     - RTL with the port-rule mends
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - 64,816
+     - +0.669 / 0 (sign-off)
+     - +0.058 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.106
+     - :doc:`port_rules`
+   * - feco-route12
+     - RTL with the port-rule mends
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - 64,838
+     - +0.665 / 0 (sign-off)
+     - +0.058 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.107
+     - :doc:`port_rules`
+   * - lp-route8
+     - RTL with the port-rule mends
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - 65,381
+     - +0.430 / 0 (sign-off)
+     - +0.038 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.097
+     - :doc:`port_rules`
+   * - bist-route8
+     - RTL with the port-rule mends
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - 69,550
+     - +0.639 / 0 (sign-off)
+     - +0.075 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.213
+     - :doc:`port_rules`
+   * - spare-route2
+     - RTL with the port-rule mends
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - 70,076
+     - +0.533 / 0 (sign-off)
+     - +0.036 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.221
+     - :doc:`port_rules`
+   * - meco-stage2
+     - RTL with the port-rule mends
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - 70,076
+     - +0.533 / 0 (sign-off)
+     - +0.030 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.221
+     - :doc:`port_rules`
 
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, the memory BIST derivative's runs bist-route0 to bist-route7 in :doc:`bist_route` (bist-route5 is described there only), release 1.2 in :doc:`release_1_2` and release 1.3, which adds the memory BIST derivative, in :doc:`release_1_3`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's rows were recorded again by a whole run with the extra design rules (SIGNOFF PASS, the same figures as the working run without drc that first wrote them), and the derivative's by a run of every check but drc on lp-route7 (``runs/lp_route.rst``), since a release run may not record; each release run's record check holds its whole runs to them.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, the memory BIST derivative's runs bist-route0 to bist-route7 in :doc:`bist_route` (bist-route5 is described there only), release 1.2 in :doc:`release_1_2` and release 1.3, which adds the memory BIST derivative, in :doc:`release_1_3`, the layouts of the RTL with the port-rule mends in :doc:`port_rules`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's rows were recorded again by a whole run with the extra design rules (SIGNOFF PASS, the same figures as the working run without drc that first wrote them), and the derivative's by a run of every check but drc on lp-route7 (``runs/lp_route.rst``), since a release run may not record; each release run's record check holds its whole runs to them.

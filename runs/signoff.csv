@@ -37,53 +37,89 @@ slice_conceal_bist,wire_length_um,4.75248e+06
 slice_conceal_eco,bench_conceal_cycles_per_mb,56.81
 slice_conceal_eco,bench_map_cycles_per_mb,4
 slice_conceal_eco,bench_vector_latency_cycles,12
-slice_conceal_eco,cell_area_um2,1.05494e+06
+slice_conceal_eco,cell_area_um2,1.10636e+06
 slice_conceal_eco,core_area_um2,4.63842e+06
 slice_conceal_eco,die_area_um2,4.7245e+06
-slice_conceal_eco,eco_changed_pct,0.0193165
-slice_conceal_eco,excepted_endpoints,5022
-slice_conceal_eco,exceptions,12
-slice_conceal_eco,hold_slack_ns,0.039035
+slice_conceal_eco,eco_changed_pct,0.0463013
+slice_conceal_eco,excepted_endpoints,5936
+slice_conceal_eco,exceptions,14
+slice_conceal_eco,hold_slack_ns,0.058029
 slice_conceal_eco,lost_picture_ms,1.70423
 slice_conceal_eco,max_delays_ns,28.333
 slice_conceal_eco,period_ns,8.333
-slice_conceal_eco,power_mw,55.8658
-slice_conceal_eco,setup_slack_ns,0.725205
-slice_conceal_eco,synth_cells,62120
-slice_conceal_eco,timed_endpoints,44081
-slice_conceal_eco,wire_length_um,4.17687e+06
+slice_conceal_eco,power_mw,59.2718
+slice_conceal_eco,setup_slack_ns,0.668652
+slice_conceal_eco,synth_cells,64790
+slice_conceal_eco,timed_endpoints,46873
+slice_conceal_eco,wire_length_um,4.2088e+06
 slice_conceal_feco,bench_conceal_cycles_per_mb,56.81
 slice_conceal_feco,bench_map_cycles_per_mb,4
 slice_conceal_feco,bench_vector_latency_cycles,12
-slice_conceal_feco,cell_area_um2,1.05519e+06
+slice_conceal_feco,cell_area_um2,1.10661e+06
 slice_conceal_feco,core_area_um2,4.63842e+06
 slice_conceal_feco,die_area_um2,4.7245e+06
-slice_conceal_feco,excepted_endpoints,5022
-slice_conceal_feco,exceptions,12
-slice_conceal_feco,feco_changed_pct,0.0354073
-slice_conceal_feco,hold_slack_ns,0.038061
+slice_conceal_feco,excepted_endpoints,5936
+slice_conceal_feco,exceptions,14
+slice_conceal_feco,feco_changed_pct,0.0339422
+slice_conceal_feco,hold_slack_ns,0.05808
 slice_conceal_feco,lost_picture_ms,1.70423
 slice_conceal_feco,max_delays_ns,28.333
 slice_conceal_feco,period_ns,8.333
-slice_conceal_feco,power_mw,55.8739
-slice_conceal_feco,setup_slack_ns,0.710632
-slice_conceal_feco,synth_cells,50767
-slice_conceal_feco,timed_endpoints,42789
-slice_conceal_feco,wire_length_um,4.18423e+06
+slice_conceal_feco,power_mw,59.275
+slice_conceal_feco,setup_slack_ns,0.665058
+slice_conceal_feco,synth_cells,52455
+slice_conceal_feco,timed_endpoints,45581
+slice_conceal_feco,wire_length_um,4.21617e+06
 slice_conceal_lp,bench_conceal_cycles_per_mb,56.81
 slice_conceal_lp,bench_map_cycles_per_mb,4
 slice_conceal_lp,bench_vector_latency_cycles,12
-slice_conceal_lp,cell_area_um2,1.05534e+06
+slice_conceal_lp,cell_area_um2,1.09698e+06
 slice_conceal_lp,core_area_um2,4.63842e+06
 slice_conceal_lp,die_area_um2,4.7245e+06
-slice_conceal_lp,excepted_endpoints,5184
-slice_conceal_lp,exceptions,12
-slice_conceal_lp,hold_slack_ns,0.059519
+slice_conceal_lp,excepted_endpoints,6100
+slice_conceal_lp,exceptions,14
+slice_conceal_lp,hold_slack_ns,0.038382
 slice_conceal_lp,lost_picture_ms,1.70423
 slice_conceal_lp,max_delays_ns,28.333
 slice_conceal_lp,period_ns,8.333
-slice_conceal_lp,power_mw,20.19
-slice_conceal_lp,setup_slack_ns,0.377438
-slice_conceal_lp,synth_cells,51122
-slice_conceal_lp,timed_endpoints,42967
-slice_conceal_lp,wire_length_um,4.29533e+06
+slice_conceal_lp,power_mw,20.6953
+slice_conceal_lp,setup_slack_ns,0.430404
+slice_conceal_lp,synth_cells,52815
+slice_conceal_lp,timed_endpoints,45761
+slice_conceal_lp,wire_length_um,4.2645e+06
+slice_conceal_meco,bench_bist_cycles,12293
+slice_conceal_meco,bench_conceal_cycles_per_mb,56.81
+slice_conceal_meco,bench_map_cycles_per_mb,4
+slice_conceal_meco,bench_vector_latency_cycles,12
+slice_conceal_meco,cell_area_um2,1.22102e+06
+slice_conceal_meco,core_area_um2,4.63842e+06
+slice_conceal_meco,die_area_um2,4.7245e+06
+slice_conceal_meco,excepted_endpoints,8552
+slice_conceal_meco,exceptions,14
+slice_conceal_meco,hold_slack_ns,0.029561
+slice_conceal_meco,lost_picture_ms,1.70423
+slice_conceal_meco,max_delays_ns,28.333
+slice_conceal_meco,period_ns,8.333
+slice_conceal_meco,power_mw,21.4041
+slice_conceal_meco,setup_slack_ns,0.533448
+slice_conceal_meco,synth_cells,56671
+slice_conceal_meco,timed_endpoints,54525
+slice_conceal_meco,wire_length_um,4.78592e+06
+slice_conceal_spare,bench_bist_cycles,12293
+slice_conceal_spare,bench_conceal_cycles_per_mb,56.81
+slice_conceal_spare,bench_map_cycles_per_mb,4
+slice_conceal_spare,bench_vector_latency_cycles,12
+slice_conceal_spare,cell_area_um2,1.22102e+06
+slice_conceal_spare,core_area_um2,4.63842e+06
+slice_conceal_spare,die_area_um2,4.7245e+06
+slice_conceal_spare,excepted_endpoints,8552
+slice_conceal_spare,exceptions,14
+slice_conceal_spare,hold_slack_ns,0.035546
+slice_conceal_spare,lost_picture_ms,1.70423
+slice_conceal_spare,max_delays_ns,28.333
+slice_conceal_spare,period_ns,8.333
+slice_conceal_spare,power_mw,21.3848
+slice_conceal_spare,setup_slack_ns,0.533448
+slice_conceal_spare,synth_cells,56554
+slice_conceal_spare,timed_endpoints,54525
+slice_conceal_spare,wire_length_um,4.76125e+06

@@ -148,8 +148,8 @@ MODES = func shift
 
 # The text views are committed in views/, so each names the make target and
 # the layout run that wrote it, and the final DEF's checksum.
-LAYOUT_RUN := route-11
-ECO_RUN    := eco-route11
+LAYOUT_RUN := route-12
+ECO_RUN    := eco-route12
 TEXT_VIEWS  = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
 
 # $(1) the flow's results, $(2) the final folder, $(3) the views folder,
@@ -581,11 +581,11 @@ freeze-check-test: $(FINAL_GDS)
 .PHONY: freeze-record freeze-check freeze-check-test
 
 # RELEASED SOURCES
-# The sources that the three released revisions are built and signed off
-# from: the RTL, the design file, the benches and the mutant stand-ins of
-# release 1.0.1, and every flow, constraint and tool file that the stamps of
-# synthesis, layout, routing, the ECO and the functional ECO read, of release
-# 1.1. The derivative's flow lies in flow/lp and is none of them. A file added
+# The sources that the base, ECO and functional-ECO revisions are built and
+# signed off from: the RTL, the design file, the benches and the mutant
+# stand-ins, and every flow, constraint and tool file that the stamps of
+# synthesis, layout, routing, the ECO and the functional ECO read. The
+# derivative's flow lies in flow/lp and is none of them. A file added
 # beside the released flow files or constraints would enter the base's
 # stamps through their wildcards, so released-check refuses one that has no
 # recorded sum.
@@ -596,7 +596,7 @@ RELEASED_FILES   = design.json $(RTL_FILES) $(BENCH_FILES) tests/scan/scan_shift
   tests/mutants/stand_ins.v $(RELEASED_FLOW)
 
 released-record:
-	{ echo "# written by make released-record; RTL, design file and benches of release 1.0.1 (commit b5bb200), flow, constraints and tool files of release 1.1 (commit 501b9b9)"; \
+	{ echo "# written by make released-record; RTL, design file, benches, flow, constraints and tool files of the base, ECO and functional-ECO revisions with the port-rule mends of release 1.4"; \
 	  sha256sum $(RELEASED_FILES); } > $(RELEASED_SUMS)
 
 # $(1) the folder to check, $(2) the sums, as a path from that folder
@@ -611,7 +611,7 @@ RELEASED_LP_SUMS  := runs/released_lp_sources.sha256
 RELEASED_LP_FILES  = lp/design.json $(filter-out $(RELEASED_FILES),$(LP_RTL_FILES)) lp/layout.mk lp/size.mk $(wildcard flow/lp/*)
 
 released-lp-record:
-	{ echo "# written by make released-lp-record; the low-power derivative's sources, layout make files and flow variant of release 1.2 (commit 8a5489e)"; \
+	{ echo "# written by make released-lp-record; the low-power derivative's sources, layout make files and flow variant with the port-rule mends of release 1.4"; \
 	  sha256sum $(RELEASED_LP_FILES); } > $(RELEASED_LP_SUMS)
 
 released_lp_check = cd $(1) && grep -v '^\#' $(2) | sha256sum --check --strict --quiet && \
@@ -928,9 +928,14 @@ ci-layout: final scan-check scan-check-test reset-x-check reset-x-check-test che
 # 651 (ci-lp) and 1,116 s (ci-mutants), with ci-lp then in the mutant lane.
 # The free-cycle runs of the memory BIST derivative (ci-bist-free-cycle, about
 # 30 s) go in the layout lane, which ended first in the release 1.3 run.
-CI_LANE_BENCH  = model-test bench bench-feco ci-bist ci-spare
+CI_LANE_BENCH  = model-test bench bench-feco ci-bist ci-spare ci-port-rules
 CI_LANE_LAYOUT = ci-flow ci-layout ci-lp ci-bist-free-cycle ci-meco
 CI_LANE_OWN    = ci-mutants
+
+# The port-rule runs on every revision's RTL, and on the RTL before the
+# mends, where each defect run must fail.
+ci-port-rules: port-rules port-rules-before
+	@echo "ci-port-rules: 2 passed, 0 failed"
 
 ci_lane = for group in $(1); do \
 	  start=$$(date +%s); \

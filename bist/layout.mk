@@ -38,7 +38,7 @@ $(BIST_BOUNDARY):
 endif
 
 # STAGE INPUTS
-BIST_ROUTE_FILES = $(LP_ROUTE_FILES) flow/bist/cts.tcl flow/bist/global_route_report.tcl
+BIST_ROUTE_FILES = $(LP_ROUTE_FILES) flow/bist/global_route_report.tcl
 BIST_ECO_FILES   = $(wildcard flow/bist/eco*.tcl) flow/lp/size_checks.tcl flow/lp/size_extract.tcl
 BIST_CONFIGS     = flow/config.mk flow/lp/config.mk flow/bist/config.mk flow/lp/route.mk flow/route.mk
 BIST_PLACE_INPUTS = $(BIST_SYNTH_DIR)/$(TOP).v $(BIST_BOUNDARY) $(SDC_FILES) $(BIST_CONFIGS) tools/tools.mk \
@@ -208,7 +208,7 @@ $(BIST_GDS): $(STAMP_DIR)/bist_final.sha256
 .PHONY: bist bist-synth bist-place bist-grt bist-route bist-eco bist-eco-stage bist-eco-test
 
 # VIEWS
-BIST_RUN       ?= bist-route7
+BIST_RUN       ?= bist-route8
 
 views-bist: $(BIST_VIEWS_DIR)/$(TOP).lef
 

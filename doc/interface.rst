@@ -98,7 +98,7 @@ Motion field entries (north)
      - ``tag``
      - Picture tag
 
-An entry whose ``mb`` is at or beyond the picture size first waits by its tag like any other (see Propagation map and release). Its ``mb`` is checked against ``PIC_SIZE`` when it is taken, and it is then discarded and counted in ``ENTRIES_DISCARDED``.
+An entry whose ``mb`` is at or beyond the picture size first waits by its tag like any other (see Propagation map and release). Its ``mb`` is checked, when it is taken, against the size that its picture opened with, and it is then discarded and counted in ``ENTRIES_DISCARDED``.
 
 Release token and display start (east)
 --------------------------------------

@@ -226,7 +226,7 @@ When ``LEAD`` cycles are left before row r of the open picture falls due and its
 
 With ``ROW_TIME`` of 3 or more, a token taken up to 3 cycles after ``LEAD`` cycles are left is still applied, and one taken 5 or more cycles after is dropped. Rows that are already overdue (fewer than ``LEAD`` cycles left) when the pulse arrives or the picture opens are stepped through at 2 cycles a row. With r the last of them, a token taken up to 2r + 6 cycles after the pulse is applied, and one taken 2r + 8 or more cycles after is dropped. Counted from the handshake of the token that opens the picture, the bounds are 2r + 4 and 2r + 6 cycles. These bounds hold while no token waits for a range.
 
-A macroblock counts as late when its concealment mark reaches the tracker 2 or more cycles after its row fell due. It is then counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. The mark reaches the tracker 7 to 10 cycles after the macroblock's last write response, because the map takes marks in one cycle of four, and later where the map is busy.
+A macroblock counts as late when its concealment mark reaches the tracker 2 or more cycles after its row fell due. Where ``ROW_TIME`` is 0, every row falls due in the same cycle, but the engine passes the rows one a cycle from then on, so a macroblock of row r counts as late only when its mark reaches the tracker r + 2 or more cycles after that cycle. It is then counted in ``LATE_CONCEALS`` and sets the picture's ``late`` flag. The mark reaches the tracker 7 to 10 cycles after the macroblock's last write response, because the map takes marks in one cycle of four, and later where the map is busy.
 
 Propagation map and release
 ---------------------------

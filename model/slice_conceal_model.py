@@ -266,7 +266,6 @@ class SliceConceal:
         self.open = None
         self.last_tag = 0
         self.unreleased = []
-        self.released_tag = None
         self.macro_tag = [0] * 4
         self.macro_valid = [False] * 4
         self.macro_picture = [None] * 4
@@ -316,7 +315,10 @@ class SliceConceal:
             self.count("TOKENS_DROPPED")
             return True
 
-        size = self.open.size if self.open else self.width * self.height
+        # Settings take effect from the next picture, so only the open
+        # picture's own tokens are checked against the size it opened with.
+        own = self.open and token.tag == self.open.tag
+        size = self.open.size if own else self.width * self.height
         ranged = token.kind in (COMPLETION, LOSS)
         if (token.kind == 3 or token.reserved
                 or ranged and (token.first > token.last or token.last >= size)):
@@ -450,9 +452,8 @@ class SliceConceal:
         if entry.tag != head.tag:
             # Entries come in picture order, so another tag is old while the
             # head still has fewer entries than decoded macroblocks, and may be
-            # of a picture to come once it has as many. The tag of the picture
-            # released last is taken as old in either case.
-            if entry.tag != self.released_tag and head.taken >= head.decoded_count:
+            # of a picture to come once it has as many.
+            if head.taken >= head.decoded_count:
                 return False
             self.count("ENTRIES_DISCARDED")
             return True
@@ -612,7 +613,6 @@ class SliceConceal:
             picture.tag, picture.damaged, picture.marks,
             no_reference=picture.first, dropped=picture.dropped))
         self.count("PICTURES_RELEASED")
-        self.released_tag = picture.tag
         self.unreleased.pop(0)
         if self.unreleased:
             self.make_head(self.unreleased[0])

@@ -1777,12 +1777,13 @@ module slice_conceal_bist_tb;
     token_queue.push_back(make_token(COMPLETION, 1, 51, 71));
     token_queue.push_back(make_token(PICTURE_END, 1, 0, 0));
     wait_for_releases(1, 20000);
+    // A late entry of tag 0, released, ahead of the entries of tag 1 (entries come in picture order)
+    entry_queue.push_back(make_entry(0, 6, 8, 8, 1, 1'b0));
     queue_entries(1, 0, 9, 20);
     queue_entries(1, 30, 39, 20);
     queue_entries(1, 46, 71, 20);
     entry_queue.push_back(make_entry(1, 72, 0, 0, 1, 1'b1));
     entry_queue.push_back(make_entry(1, 5, 8, 8, 1, 1'b0));
-    entry_queue.push_back(make_entry(0, 6, 8, 8, 1, 1'b0));
 
     // Tag 2: 33 ranges while tag 1 is held back, so the scheduler takes none
     rel_hold = 1'b1;

@@ -391,24 +391,58 @@ def test_entries_left_over_before_the_first_picture():
 
 
 def test_late_entry_of_the_released_picture():
-    # Tag 1 is held with all its entries in when a late entry of tag 0 comes.
+    # In picture order a late entry of tag 0 comes ahead of tag 1's own.
+    engine = engine_for(configure(2, 2))
+    offer_all(engine, engine.offer_token, whole(0, 4) + whole(1, 4))
+    offer_all(engine, engine.offer_entry, intra_entries(0, 4))
+    assert engine.release_next()
+    assert engine.offer_entry(entry_word(2, 0, intra=True))
+    assert engine.counters["ENTRIES_DISCARDED"] == 1
+    offer_all(engine, engine.offer_entry, intra_entries(1, 4))
+    assert engine.release_next()
+    assert [word & 15 for word in engine.releases] == [0, 1]
+
+    # After the head's own entries the same word may be of a picture to come.
     engine = engine_for(configure(2, 2))
     offer_all(engine, engine.offer_token, whole(0, 4) + whole(1, 4))
     offer_all(engine, engine.offer_entry, intra_entries(0, 4))
     assert engine.release_next()
     offer_all(engine, engine.offer_entry, intra_entries(1, 4))
-    assert engine.head.tag == 1 and engine.head.taken == engine.head.decoded_count
-    assert engine.offer_entry(entry_word(2, 0, intra=True))
-    assert engine.counters["ENTRIES_DISCARDED"] == 1
-    assert not engine.offer_entry(entry_word(0, 2, intra=True))
-    assert engine.release_next()
-    assert [word & 15 for word in engine.releases] == [0, 1]
-
-    # A fresh engine, as after a core reset, has released nothing.
-    engine = engine_for(configure(2, 2))
-    offer_all(engine, engine.offer_token, whole(1, 4))
-    offer_all(engine, engine.offer_entry, intra_entries(1, 4))
     assert not engine.offer_entry(entry_word(2, 0, intra=True))
+
+
+def test_picture_with_the_released_tag_after_a_tag_error():
+    # Picture 0 is released, a tag error restarts at 11, and 16 (tag 0 again)
+    # follows four lost pictures. Its entries come right after those of 11.
+    tokens = whole(0, 4)
+    tokens += [token_word(COMPLETION, 0, 2, 11), token_word(LOSS, 3, 3, 11),
+               token_word(PICTURE_END, 0, 0, 11)]
+    tokens += lost(12, 4) + lost(13, 4) + lost(14, 4) + lost(15, 4) + whole(0, 4)
+    entries = intra_entries(0, 4) + intra_entries(11, 3) + intra_entries(0, 4)
+    for order in ENTRY_ORDERS:
+        engine = replay(configure(2, 2), tokens, entries, order=order)
+        assert [word & 15 for word in engine.releases] == [0, 11, 12, 13, 14, 15, 0]
+        assert engine.counters["ENTRIES_DISCARDED"] == 0
+        assert engine.counters["TAG_ERRORS"] == 1
+
+
+def test_waiting_token_checked_against_the_new_size():
+    # Both slots are taken while PIC_SIZE changes to 2 x 2, so the waiting
+    # token 0-7 of picture 2 is malformed for the picture that it would open.
+    engine = engine_for(configure(4, 3))
+    offer_all(engine, engine.offer_token, whole(0, 12) + whole(1, 12))
+    assert not engine.offer_token(token_word(COMPLETION, 0, 7, 2))
+    engine.write_register(0x0010, 2 | 2 << 8)
+    offer_all(engine, engine.offer_entry, intra_entries(0, 12))
+    settle(engine)
+    offer_all(engine, engine.offer_entry, intra_entries(1, 12))
+    settle(engine)
+    assert engine.offer_token(token_word(COMPLETION, 0, 7, 2))
+    assert engine.counters["FORMAT_ERRORS"] == 1
+    offer_all(engine, engine.offer_token, whole(2, 4))
+    offer_all(engine, engine.offer_entry, intra_entries(2, 4))
+    settle(engine)
+    assert engine.releases[-1] == 0x00000002
 
 
 # GENERATED CASES

@@ -112,28 +112,19 @@ module motion_field_store (
     logic [3:0] pin_age;
     logic       pin_in_picture;
     logic       pin_current;
-    logic       pin_released;
     logic       pin_waits;
     logic       accept;
     logic [11:0] own_taken;                  // entries kept for the present head
-    logic       last_head_valid;
-    logic [3:0] last_head_tag;
-    logic       released_valid;
-    logic [3:0] released_tag;                // head released last
 
     assign pin_age        = pin_tag - pin_head_tag;
     assign pin_in_picture = pin_macroblock < picture_size;
     assign pin_current    = pin_head_valid & (pin_age == 4'd0) & pin_in_picture;
-    assign pin_released   = released_valid & (pin_tag == released_tag);
     // Entries come in picture order. An entry of another tag that comes while
     // the head has fewer entries than decoded macroblocks lies ahead of the
     // head's own and is old. Once the head has as many, it may be of a
-    // picture still to come, so it waits. An entry with the tag of the head
-    // released last is discarded all the same. It is a late entry of that
-    // picture, which would otherwise wait for good, unless a picture fifteen
-    // ahead (or fewer after a tag error) carries the same tag.
+    // picture still to come, so it waits, whatever its tag.
     assign pin_waits      = ~pin_head_valid
-                          | ((pin_age != 4'd0) & ~pin_released & (own_taken >= pin_head_decoded));
+                          | ((pin_age != 4'd0) & (own_taken >= pin_head_decoded));
 
     // The rule is applied again to the taken word, because the head can move
     // between the decision and the transfer. A taken word that is not current
@@ -150,28 +141,6 @@ module motion_field_store (
             own_taken <= '0;
         end else if (accept && own_taken != 12'hFFF) begin
             own_taken <= own_taken + 12'd1;
-        end
-    end
-
-    // LAST RELEASED HEAD
-    // A head goes away only at a release, where the tracker drops head_valid
-    // for a cycle. The reset clears the tag, so that no entry counts as
-    // released after a core reset.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            last_head_valid <= 1'b0;
-            last_head_tag   <= '0;
-            released_valid  <= 1'b0;
-            released_tag    <= '0;
-        end else begin
-            last_head_valid <= pin_head_valid;
-            if (pin_head_valid) begin
-                last_head_tag <= pin_head_tag;
-            end
-            if (last_head_valid && !pin_head_valid) begin
-                released_valid <= 1'b1;
-                released_tag   <= last_head_tag;
-            end
         end
     end
 

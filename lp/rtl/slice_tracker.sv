@@ -284,6 +284,10 @@ module slice_tracker (
   assign free_slot  = !slot_valid[head_slot] || !slot_valid[!head_slot];
   assign open_index = slot_valid[head_slot] ? !head_slot : head_slot;
 
+  logic open_oversize;
+
+  assign open_oversize = token_kind != 2'd2 && token_last >= setting_size;
+
   always_comb begin
     next_state     = state;
     token_take     = 1'b0;
@@ -339,8 +343,15 @@ module slice_tracker (
         end
       end
 
+      // A token that waited for a slot was checked against the size before
+      // its picture opened, so it is checked again against the size that the
+      // picture opens with. Found malformed now, it opens nothing.
       STATE_OPEN: begin
-        if (free_slot) begin
+        if (free_slot && open_oversize) begin
+          format_now = 1'b1;
+          token_take = 1'b1;
+          next_state = STATE_IDLE;
+        end else if (free_slot) begin
           open_now   = 1'b1;
           next_state = STATE_PROCESS;
         end
@@ -710,7 +721,7 @@ module slice_tracker (
   end
 
   // DISPLAY START PULSES
-  // A pulse is kept only for the last picture opened or the two after it, and each opening drops the kept pulses that are not for it or the two after it, so that no kept pulse reaches a picture sixteen tags later.
+  // A pulse is kept only for a tag that can still open, 1 to 11 ahead of the last picture opened, or for the picture that opens in the same cycle. Each opening drops the kept pulses that are neither its own nor 1 to 11 ahead of it. A late pulse of a picture still on display lies at most three tags behind the last one opened, so it is never kept and never reaches a picture sixteen tags later.
   logic [3:0] pulse_reference;
   logic [3:0] pulse_ahead;
   logic       keep_pulse;
@@ -718,11 +729,12 @@ module slice_tracker (
 
   assign pulse_reference = open_now ? token_tag : last_tag;
   assign pulse_ahead     = display_start_tag - pulse_reference;
-  assign keep_pulse      = (!started && !open_now) || pulse_ahead <= 4'd2;
+  assign keep_pulse      = (!started && !open_now)
+                        || (pulse_ahead <= 4'd11 && (open_now || pulse_ahead != 4'd0));
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      pulse_remains[k] = pulse_valid[k] && (!open_now || 4'(pulse_tag[k] - token_tag) <= 4'd2);
+      pulse_remains[k] = pulse_valid[k] && (!open_now || 4'(pulse_tag[k] - token_tag) <= 4'd11);
     end
   end
 

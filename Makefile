@@ -148,8 +148,8 @@ MODES = func shift
 
 # The text views are committed in views/, so each names the make target and
 # the layout run that wrote it, and the final DEF's checksum.
-LAYOUT_RUN := route-12
-ECO_RUN    := eco-route12
+LAYOUT_RUN := route-13
+ECO_RUN    := eco-route13
 TEXT_VIEWS  = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
 
 # $(1) the flow's results, $(2) the final folder, $(3) the views folder,

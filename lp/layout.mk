@@ -194,7 +194,7 @@ lp-clock-tree-feco: | $(FECO_RESULTS)/6_final.odb
 .PHONY: lp-clock-tree lp-clock-tree-feco
 
 # VIEWS
-LP_RUN       ?= lp-route8
+LP_RUN       ?= lp-route9
 
 views-lp: $(LP_VIEWS_DIR)/$(TOP).lef
 

@@ -101,6 +101,7 @@ Clocks, resets and start
 - ``clk`` (120 MHz) and ``clk_cfg`` (50 MHz) are asynchronous to each other. Both are needed in scan shift at 25 MHz.
 - ``rst_n`` and ``rst_cfg_n`` are asserted asynchronously and released inside the block; either can be pulsed alone.
 - The frame-store controller must reset its AXI4 side together with ``rst_n``, since transfers in flight are lost when the engine resets.
+- The reconstruction core must drop the motion-field entries that it has not delivered when ``rst_n`` is asserted. The engine cannot tell such an entry from the first picture's own when both carry the same tag, so one presented after the reset would set that picture's map states and damaged count wrongly.
 - After ``rst_n`` software must program the picture size, stride, frame-buffer bases and deadline settings and then set ``CONTROL.ENABLE``. Until then the engine drops every token and issues no frame-store transfer.
 
 Timing at the boundary
@@ -241,7 +242,7 @@ Memory BIST derivative
 
 Running the test. The chip's control processor runs it through the register port, with the registers of the interface note (Memory self-test):
 
-#. Stop the traffic: assert and release ``rst_n`` together with the frame-store controller's reset. No picture is then held and no transfer is outstanding, and ``ENABLE`` and ``HELD`` read 0. Clearing ``ENABLE`` alone does not stop it, because the open picture's end is dropped with every other token, so ``STATUS`` bit 1 stays 1 and every start is refused.
+#. Stop the traffic: assert and release ``rst_n`` together with the frame-store controller's reset, with the reconstruction core dropping the entries that it has not delivered. No picture is then held and no transfer is outstanding, and ``ENABLE`` and ``HELD`` read 0. Clearing ``ENABLE`` alone does not stop it, because the open picture's end is dropped with every other token, so ``STATUS`` bit 1 stays 1 and every start is refused.
 #. Write ``BIST_CONTROL`` with ``START`` = 1, the macros to test in ``SELECT`` and ``INVERT`` = 0. Read ``BIST_STATUS``: ``REFUSED`` set means the engine was not idle, and nothing was started.
 #. Poll ``BIST_STATUS`` until ``DONE``. The test takes 12,288 ``clk`` cycles from the start's acknowledge (102.4 us at 120 MHz, measured at gate level on the final netlist, ``make bist-gate-test``).
 #. ``FAIL`` = 0 passes. Otherwise ``FAIL`` names each failing macro and ``BIST_FIRST_FAIL`` the macro, element and address of the first failing read.

@@ -204,7 +204,7 @@ The concealment vector ``(mx, my)`` is the median of the nine horizontal compone
 Slice tracking
 --------------
 
-The engine holds two pictures: the open one (X), which takes tokens, and the one before it (X - 1), closed but not yet released. The first token of the next picture opens it with its frontier at macroblock 0, and closes X if X is still open. It waits (``tok_ready`` low) while both slots are taken, that is until X - 1 is released. The engine applies a token while it is presented and raises ``tok_ready`` only after that, so the link must hold a presented token unchanged until it is taken. A token that waits for a slot has therefore already closed X and counted its tag error, if it has one. ``STATUS`` shows X closed, and no row of X is declared during the wait. The frontier is the next macroblock that a token is expected to start at.
+The engine holds two pictures: the open one (X), which takes tokens, and the one before it (X - 1), closed but not yet released. The first token of the next picture opens it with its frontier at macroblock 0, and closes X if X is still open. It waits (``tok_ready`` low) while both slots are taken, that is until X - 1 is released. The engine applies a token while it is presented and raises ``tok_ready`` only after that, so the link must hold a presented token unchanged until it is taken. A token that waits for a slot has therefore already closed X and counted its tag error, if it has one. When a slot frees, it is checked again against the size that its picture opens with, the size in force in that cycle. A token malformed by that size is dropped, counted in ``FORMAT_ERRORS`` and opens nothing, and the next token of the picture opens it. ``STATUS`` shows X closed, and no row of X is declared during the wait. The frontier is the next macroblock that a token is expected to start at.
 
 - A token whose ``first`` lies past the frontier adds the gap from the frontier as missing. A loss token also adds its own range. The frontier then moves past ``last``.
 - The part of a token that lies below the frontier is dropped and sets the picture's ``dropped`` flag. ``TOKENS_DROPPED`` counts the token once, whether all or part of it is dropped.
@@ -220,7 +220,7 @@ Clearing ``ENABLE`` only makes the tracker drop tokens. The pictures held are st
 Row deadlines
 -------------
 
-Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time and tag of the last two pulses whose tag is that of the last picture opened or one or two ahead of it, modulo 16 (until the first picture after ``rst_n`` opens, every pulse is kept), so that a pulse that comes before its picture opens applies when it opens. A picture that opens takes the newer of the kept pulses with its tag, or else the first pulse with its tag that comes after it opens, and keeps that pulse's time until it is released, whatever pulses follow. The opening drops every kept pulse whose tag is neither its own nor one or two ahead of it. A pulse of the last picture opened is thus dropped at the next opening, and a pulse of an earlier picture is not kept, unless its tag lies 14 or 15 behind, where the tags cannot tell it from an early pulse. A picture whose start pulse has not arrived has no deadlines.
+Row r of a picture falls due ``DISPLAY_DELAY + r * ROW_TIME`` cycles after the ``rel_start`` pulse with its tag. The engine keeps the time and tag of the last two pulses whose tag can still open, that is 1 to 11 ahead of the last picture opened, modulo 16, or that of a picture opening in the same cycle (until the first picture after ``rst_n`` opens, every pulse is kept), so that a pulse that comes before its picture opens applies when it opens. A picture that opens takes the newer of the kept pulses with its tag, or else the first pulse with its tag that comes after it opens, and keeps that pulse's time until it is released, whatever pulses follow. The opening drops every kept pulse whose tag is neither its own nor 1 to 11 ahead of it. A pulse of a picture already opened is not kept. The display still reads a picture whose late pulse comes, and that picture shares its frame buffer with the picture four tags later, so such a pulse lies at most three tags behind the last picture opened and is never taken for a picture to come. A picture whose start pulse has not arrived has no deadlines.
 
 When ``LEAD`` cycles are left before row r of the open picture falls due and its frontier has not passed row r, the rest of row r and every earlier row is declared missing (the frontier moves to the start of row r + 1), and ``DEADLINE_ROWS`` counts each such declaration. One declaration covers every row that is overdue at that time. Tokens that arrive later for those macroblocks are dropped as lying below the frontier. A declaration that needs a 33rd range waits, and holds the tokens behind it, until the scheduler has taken a range of its picture, so it comes no earlier than the picture becoming the head.
 
@@ -239,7 +239,7 @@ The map keeps two bits per macroblock: 0 not final, 1 clean, 2 damaged by predic
 
 Picture X is released when it is closed, every missing macroblock has been concealed with all 24 write responses received, and its final count equals the picture size. The release token is then offered; the picture is released when the token is taken, which counts ``PICTURES_RELEASED``.
 
-Motion field entries are judged against the oldest unreleased picture (the head). An entry with the head's tag is taken. An entry with another tag is judged by two counts of the head. The first is the number of entries with its tag and ``mb`` inside the picture that have been taken since it became the head. The second is the number of its decoded macroblocks, those below its frontier that are not missing (the macroblocks of its completion tokens). While the first count is below the second, or at any count when its tag is that of the last picture released since ``rst_n``, the entry is taken, discarded and counted in ``ENTRIES_DISCARDED``. Otherwise it waits (``mf_ready`` low). While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. An entry is judged against the head of the cycle in which it is taken. One taken in the cycle after the release handshake is still judged against the released picture, so with that picture's tag it is taken, its map update is ignored (counted in ``ENTRIES_IGNORED``) and its vector is written. One taken in the second cycle after is discarded, since no picture is the head in that cycle, and from the third cycle on entries are judged against the next head. The reconstruction core delivers entries in picture order, with an entry for every decoded macroblock. An entry of another tag that comes before the head has an entry for each of its decoded macroblocks therefore belongs to a picture already released or to one from before a core reset, and is discarded. One that comes after them belongs to a picture still to come, and waits until that picture becomes the head, also behind wholly lost pictures and after a tag error. An entry with the tag of the picture released last is taken for a late entry of that picture, so an entry of a picture still to come with that tag (15 ahead of the head, or fewer after a tag error) is discarded. Entries left over from before a core reset are discarded once the first picture has a decoded macroblock. Those that carry the first picture's own tag cannot be told from its entries and are taken as its own.
+Motion field entries are judged against the oldest unreleased picture (the head). An entry with the head's tag is taken. An entry with another tag is judged by two counts of the head. The first is the number of entries with its tag and ``mb`` inside the picture that have been taken since it became the head. The second is the number of its decoded macroblocks, those below its frontier that are not missing (the macroblocks of its completion tokens). While the first count is below the second, the entry is taken, discarded and counted in ``ENTRIES_DISCARDED``. Otherwise it waits (``mf_ready`` low). While no picture is unreleased, and before the first picture after ``rst_n`` is started by its token, ``mf_ready`` is low. At most one entry is taken every four cycles. An entry is judged against the head of the cycle in which it is taken. One taken in the cycle after the release handshake is still judged against the released picture, so with that picture's tag it is taken, its map update is ignored (counted in ``ENTRIES_IGNORED``) and its vector is written. One taken in the second cycle after is discarded, since no picture is the head in that cycle, and from the third cycle on entries are judged against the next head. The reconstruction core delivers entries in picture order, with an entry for every decoded macroblock. An entry of another tag that comes before the head has an entry for each of its decoded macroblocks therefore belongs to a picture already released or to one from before a core reset, and is discarded. One that comes after them belongs to a picture still to come, whatever its tag, and waits until that picture becomes the head, also behind wholly lost pictures and after a tag error. A late entry of a released picture thus comes ahead of the head's own entries. The reconstruction core must drop the entries that it has not delivered when ``rst_n`` is asserted. An entry from before a core reset is forbidden after it, because one with the first picture's tag cannot be told from that picture's own.
 
 Register port (west)
 --------------------
@@ -396,7 +396,7 @@ Where requests meet
    * - Access that meets ``rst_n``
      - Registers return to their reset values. No access is acknowledged while ``rst_n`` is asserted; a pending request completes after it ends, against the reset values. A write acknowledged just before the reset may be lost to it.
    * - Transfers that meet ``rst_n``
-     - Every ready and valid output of the ``clk`` domain is low during the reset. Transfers in flight are lost, and the frame-store controller must reset its side too. After the reset the engine starts clean as described under slice tracking.
+     - Every ready and valid output of the ``clk`` domain is low during the reset. Transfers in flight are lost. The frame-store controller must reset its side too, and the reconstruction core must drop the entries that it has not delivered. After the reset the engine starts clean as described under slice tracking.
 
 Reset of one domain alone
 -------------------------

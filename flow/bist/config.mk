@@ -43,9 +43,9 @@ export BIST_PATHS = \
   {repeaters_controller g_*_repeater* memory_test.*}
 
 # CHAIN ENDS
-# Placement repair is the low-power derivative's, and each chain end then
-# moves to its fixed pin.
-export POST_RESIZE_TCL = $(BIST_FLOW_DIR)/place_repair.tcl
+# Placement repair is the low-power derivative's, which then moves each
+# chain end to its fixed pin.
+export POST_RESIZE_TCL = $(LP_FLOW_DIR)/place_repair.tcl
 
 # CLOCK GATES
 # A clock gate over the tree's slew aim gets a buffer beside its clock pin

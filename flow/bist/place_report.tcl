@@ -8,7 +8,7 @@ if { [llength $differences] > 0 } {
 }
 
 # CHAIN ENDS
-source $::env(BIST_FLOW_DIR)/chain_ends.tcl
+source $::env(LP_FLOW_DIR)/chain_ends.tcl
 set block [ord::get_db_block]
 set limit $::env(LP_SCAN_END_DISTANCE)
 set out [open $::env(REPORTS_DIR)/3_place_scan_ends.txt w]

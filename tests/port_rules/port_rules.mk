@@ -4,12 +4,13 @@
 # that the RTL before the port rules were mended already keeps.
 PORT_RULES_BENCH    := tests/port_rules/port_rules_tb.sv
 PORT_RULES_DIR       = $(shell readlink -f $(BUILD))/port_rules
-PORT_RULES_DEFECTS  := entries_ahead_first entries_ahead_tag_error entries_across_reset \
+PORT_RULES_DEFECTS  := entries_ahead_first entries_ahead_tag_error \
   settings_stride settings_luma_base settings_chroma_base settings_pic_size settings_pic_width \
   pulse_kept pulse_after_release \
   register_reset_write register_reset_read register_reset_long \
   entries_at_release
-PORT_RULES_CONTROLS := entries_at_head settings_after_release pulse_before_open pulse_newer entries_before_release
+PORT_RULES_CONTROLS := entries_at_head entries_across_reset settings_after_release pulse_before_open pulse_newer \
+  entries_before_release
 PORT_RULES_RUNS     := $(PORT_RULES_DEFECTS) $(PORT_RULES_CONTROLS)
 
 PORT_RULES_REVISIONS    := base feco lp bist spare meco

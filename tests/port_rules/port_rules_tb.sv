@@ -280,13 +280,21 @@ module port_rules_engine #(parameter string LABEL = "engine") (
   endtask
 
   // MOTION FIELD ENTRIES
-  // Bit 48 of a queued entry marks one that the bench expects to be discarded. The
-  // entries that stand at the port stay there through rst_n, as the core keeps them.
+  // Bit 48 of a queued entry marks one that the bench expects to be discarded. The core
+  // drops every entry that it has not delivered when rst_n is asserted, the one at the port
+  // included.
   logic [48:0] entry_queue [$];
   logic mf_discard = 1'b0;
 
+  always @(negedge rst_n) begin
+    entry_queue.delete();
+    mf_valid <= 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!mf_valid || mf_ready === 1'b1) begin
+    if (!rst_n) begin
+      mf_valid <= 1'b0;
+    end else if (!mf_valid || mf_ready === 1'b1) begin
       if (entry_queue.size() > 0) begin
         mf_valid <= 1'b1;
         {mf_discard, mf_data} <= entry_queue.pop_front();
@@ -798,8 +806,8 @@ module port_rules_tb;
     engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
   endtask
 
-  // The core still offers entries of picture 4, which the engine never opened, when rst_n comes.
-  // The first picture after the reset has tag 3, and its own entries queue behind those.
+  // The core offers entries of picture 4, which the engine never opened, when rst_n comes, and
+  // drops them with the reset. The first picture after the reset has tag 3, and 4 follows.
   task automatic run_entries_across_reset();
     engine.configure(2, 2);
     engine.register_write(CONTROL_ADDRESS, 32'd1);
@@ -818,6 +826,7 @@ module port_rules_tb;
     engine.wait_for_entry_held(4, 50, 500);
     engine.core_reset(10);
     if (engine.discards_taken != 0) fail("an entry of picture 4 was taken before the reset");
+    if (engine.mf_valid) fail("an entry from before the reset still stands at the port");
 
     engine.picture_order = '{3, 4};
     engine.configure(2, 2);
@@ -832,11 +841,11 @@ module port_rules_tb;
     engine.send_entries(4, 0, 3, 1'b1, 1'b0);
     engine.wait_for_releases(4, 5000);
 
-    if (engine.discards_taken != 4) fail($sformatf("%0d of the 4 left-over entries were taken", engine.discards_taken));
+    if (engine.discards_taken != 0) fail($sformatf("%0d entries from before the reset were taken", engine.discards_taken));
     check_release(2, 3, 0, 1'b0);
     check_release(3, 4, 0, 1'b0);
     engine.register_check(PICTURES_RELEASED_ADDRESS, 2, "PICTURES_RELEASED");
-    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 4, "ENTRIES_DISCARDED");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
     engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
   endtask
 

@@ -11,7 +11,11 @@ PORT_RULES_DEFECTS  := entries_ahead_first entries_ahead_tag_error \
   entries_at_release
 PORT_RULES_CONTROLS := entries_at_head entries_across_reset settings_after_release pulse_before_open pulse_newer \
   entries_before_release
-PORT_RULES_RUNS     := $(PORT_RULES_DEFECTS) $(PORT_RULES_CONTROLS)
+
+# Runs of the rules that the RTL of 5a80849 still breaks, with their controls
+PORT_RULES_SECOND_DEFECTS  := entries_ahead_released_tag entries_ahead_lost_fourteen
+PORT_RULES_SECOND_CONTROLS := entries_released_tag_at_head
+PORT_RULES_RUNS := $(PORT_RULES_DEFECTS) $(PORT_RULES_SECOND_DEFECTS) $(PORT_RULES_CONTROLS) $(PORT_RULES_SECOND_CONTROLS)
 
 PORT_RULES_REVISIONS    := base feco lp bist spare meco
 PORT_RULES_DESIGN_base  := design.json
@@ -55,17 +59,29 @@ port-rules:
 	done; \
 	[ -z "$$failed" ] || { echo "port-rules: failed on$$failed"; exit 1; }
 
-# The same runs on the RTL of the last commit before the port rules were
-# mended. Every defect run must fail there and every control pass.
+# The same runs on the RTL before each set of mends. The first set's defect
+# runs must fail on 688610e and its controls pass. On 5a80849 the second
+# set's defect runs must fail and every control pass.
 PORT_RULES_BEFORE        := 688610e5378d1a74df5c3652e8eb26694b9c9821
+PORT_RULES_BEFORE_SECOND := 5a808490c1acd52a7f6dc5fe9e116b39a32bf7f6
 PORT_RULES_BEFORE_DESIGN ?= design.json
 PORT_RULES_BEFORE_TREE    = $(PORT_RULES_DIR)/before_tree
+PORT_RULES_SECOND_TREE    = $(PORT_RULES_DIR)/before_second_tree
 PORT_RULES_BEFORE_PATHS  := design.json eco/design.json lp/design.json bist/design.json spare/design.json meco/design.json \
   rtl eco/rtl lp/rtl bist/rtl spare/rtl meco/rtl
 
 port-rules-before:
-	rm -rf $(PORT_RULES_BEFORE_TREE) && mkdir -p $(PORT_RULES_BEFORE_TREE)
+	rm -rf $(PORT_RULES_BEFORE_TREE) $(PORT_RULES_SECOND_TREE)
+	mkdir -p $(PORT_RULES_BEFORE_TREE) $(PORT_RULES_SECOND_TREE)
 	git archive $(PORT_RULES_BEFORE) $(PORT_RULES_BEFORE_PATHS) | tar -x -C $(PORT_RULES_BEFORE_TREE)
-	@$(call port_rules_runs,$(PORT_RULES_BEFORE_TREE),$(PORT_RULES_BEFORE_DESIGN),$(PORT_RULES_DIR)/before,$(PORT_RULES_CONTROLS),$(PORT_RULES_DEFECTS))
+	git archive $(PORT_RULES_BEFORE_SECOND) $(PORT_RULES_BEFORE_PATHS) | tar -x -C $(PORT_RULES_SECOND_TREE)
+	@failed=; \
+	echo "RTL of $(PORT_RULES_BEFORE)"; \
+	( $(call port_rules_runs,$(PORT_RULES_BEFORE_TREE),$(PORT_RULES_BEFORE_DESIGN),$(PORT_RULES_DIR)/before,$(PORT_RULES_CONTROLS),$(PORT_RULES_DEFECTS)) ) \
+	  || failed="$$failed $(PORT_RULES_BEFORE)"; \
+	echo "RTL of $(PORT_RULES_BEFORE_SECOND)"; \
+	( $(call port_rules_runs,$(PORT_RULES_SECOND_TREE),$(PORT_RULES_BEFORE_DESIGN),$(PORT_RULES_DIR)/before_second,$(PORT_RULES_CONTROLS) $(PORT_RULES_SECOND_CONTROLS),$(PORT_RULES_SECOND_DEFECTS)) ) \
+	  || failed="$$failed $(PORT_RULES_BEFORE_SECOND)"; \
+	[ -z "$$failed" ] || { echo "port-rules-before: wrong on the RTL of$$failed"; exit 1; }
 
 .PHONY: port-rules port-rules-before $(addprefix port-rules-,$(PORT_RULES_REVISIONS))

@@ -14,6 +14,7 @@ package port_rules_map;
   localparam logic [15:0] PICTURES_RELEASED_ADDRESS = 16'h0080;
   localparam logic [15:0] TOKENS_DROPPED_ADDRESS    = 16'h0084;
   localparam logic [15:0] TAG_ERRORS_ADDRESS        = 16'h0088;
+  localparam logic [15:0] FORMAT_ERRORS_ADDRESS     = 16'h008C;
   localparam logic [15:0] ENTRIES_DISCARDED_ADDRESS = 16'h0090;
   localparam logic [15:0] ENTRIES_IGNORED_ADDRESS   = 16'h0094;
   localparam logic [15:0] LATE_CONCEALS_ADDRESS     = 16'h0098;
@@ -282,9 +283,10 @@ module port_rules_engine #(parameter string LABEL = "engine") (
   // MOTION FIELD ENTRIES
   // Bit 48 of a queued entry marks one that the bench expects to be discarded. The core
   // drops every entry that it has not delivered when rst_n is asserted, the one at the port
-  // included.
+  // included. With delivery_paused set it presents no new entry, as while it still decodes.
   logic [48:0] entry_queue [$];
   logic mf_discard = 1'b0;
+  bit delivery_paused = 1'b0;
 
   always @(negedge rst_n) begin
     entry_queue.delete();
@@ -295,7 +297,7 @@ module port_rules_engine #(parameter string LABEL = "engine") (
     if (!rst_n) begin
       mf_valid <= 1'b0;
     end else if (!mf_valid || mf_ready === 1'b1) begin
-      if (entry_queue.size() > 0) begin
+      if (entry_queue.size() > 0 && !delivery_paused) begin
         mf_valid <= 1'b1;
         {mf_discard, mf_data} <= entry_queue.pop_front();
       end else begin
@@ -315,6 +317,10 @@ module port_rules_engine #(parameter string LABEL = "engine") (
 
   task automatic send_entry(input int tag, input int block);
     entry_queue.push_back({1'b0, make_entry(tag, block, 0, 0, 1, 1'b1)});
+  endtask
+
+  task automatic send_inter_entry(input int tag, input int block, input int mvx, input int mvy);
+    entry_queue.push_back({1'b0, make_entry(tag, block, mvx, mvy, 1, 1'b0)});
   endtask
 
   // DISPLAY
@@ -407,6 +413,7 @@ module port_rules_engine #(parameter string LABEL = "engine") (
         release_data.push_back(rel_data);
         release_cycle.push_back(cycle);
         if (order_checks) check_release(rel_data);
+        token_seen[rel_data[3:0]] = 1'b0;
         releases_since_reset++;
         releases_taken++;
       end
@@ -429,6 +436,23 @@ module port_rules_engine #(parameter string LABEL = "engine") (
       @(posedge clk);
       if (cycle > deadline) begin
         give_up($sformatf("release %0d not taken within %0d cycles (%0d taken)", count, limit, releases_taken));
+        return;
+      end
+    end
+  endtask
+
+  // Returns once a token of the tag has stood at the port, not taken, for the given cycles.
+  task automatic wait_for_token_held(input int tag, input int cycles, input int limit);
+    longint deadline;
+    int held;
+    deadline = cycle + limit;
+    held = 0;
+    while (held < cycles) begin
+      @(posedge clk);
+      if (tok_valid && int'(tok_data[31:28]) == tag && tok_ready !== 1'b1) held++;
+      else held = 0;
+      if (cycle > deadline) begin
+        give_up($sformatf("no token of picture %0d waited at the port within %0d cycles", tag, limit));
         return;
       end
     end
@@ -802,6 +826,91 @@ module port_rules_tb;
     check_release(5, 15, 0, 1'b0);
     engine.register_check(PICTURES_RELEASED_ADDRESS, 6, "PICTURES_RELEASED");
     engine.register_check(TAG_ERRORS_ADDRESS, 1, "TAG_ERRORS");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
+    engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
+  endtask
+
+  // Picture 5 is released. A tag error restarts at picture 0 (5 + 11), which loses its macroblock
+  // 3, and 1 to 4 are lost. Picture 5 comes back as the sixth picture, and its entries follow
+  // those of 0 while 0 waits for the display, or with at_head set once 4 was released.
+  task automatic run_entries_ahead_released_tag(input bit at_head);
+    engine.configure(2, 2);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.order_checks = 1'b1;
+    engine.picture_order = '{5, 0, 1, 2, 3, 4, 5};
+
+    engine.send_token(COMPLETION, 5, 0, 3);
+    engine.send_token(PICTURE_END, 5, 0, 0);
+    engine.send_entries(5, 0, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(1, 2000);
+
+    engine.rel_mode = READY_HELD;
+    engine.send_token(COMPLETION, 0, 0, 2);
+    engine.send_token(LOSS, 0, 3, 3);
+    engine.send_token(PICTURE_END, 0, 0, 0);
+    for (int tag = 1; tag <= 4; tag++) begin
+      engine.send_token(LOSS, tag, 0, 3);
+      engine.send_token(PICTURE_END, tag, 0, 0);
+    end
+    engine.send_token(COMPLETION, 5, 0, 3);
+    engine.send_token(PICTURE_END, 5, 0, 0);
+    engine.send_entries(0, 0, 2, 1'b1, 1'b0);
+    if (at_head) begin
+      engine.rel_mode = READY_ALWAYS;
+      engine.wait_for_releases(6, 20000);
+      engine.send_entries(5, 0, 3, 1'b1, 1'b0);
+    end else begin
+      engine.send_entries(5, 0, 3, 1'b1, 1'b0);
+      engine.wait_for_entry_held(5, 100, 2000);
+      if (engine.releases_taken != 1) fail("picture 0 was released before the entries of the second 5 came");
+      engine.rel_mode = READY_ALWAYS;
+    end
+    engine.wait_for_releases(7, 20000);
+
+    check_release(1, 0, 1, 1'b0);
+    for (int tag = 1; tag <= 4; tag++) check_release(1 + tag, tag, 4, 1'b0);
+    check_release(6, 5, 0, 1'b0);
+    engine.register_check(PICTURES_RELEASED_ADDRESS, 7, "PICTURES_RELEASED");
+    engine.register_check(TAG_ERRORS_ADDRESS, 1, "TAG_ERRORS");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
+    engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
+  endtask
+
+  // Picture 3 is released, 4 is whole and waits for the display, 5 to 2 (fourteen) are lost, and
+  // 3 comes back sixteen pictures on with its entries right behind those of 4.
+  task automatic run_entries_ahead_lost_fourteen();
+    engine.configure(2, 2);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.order_checks = 1'b1;
+    engine.picture_order.delete();
+    for (int picture = 0; picture <= 16; picture++) engine.picture_order.push_back((3 + picture) % 16);
+
+    engine.send_token(COMPLETION, 3, 0, 3);
+    engine.send_token(PICTURE_END, 3, 0, 0);
+    engine.send_entries(3, 0, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(1, 2000);
+
+    engine.rel_mode = READY_HELD;
+    engine.send_token(COMPLETION, 4, 0, 3);
+    engine.send_token(PICTURE_END, 4, 0, 0);
+    for (int picture = 2; picture <= 15; picture++) begin
+      engine.send_token(LOSS, (3 + picture) % 16, 0, 3);
+      engine.send_token(PICTURE_END, (3 + picture) % 16, 0, 0);
+    end
+    engine.send_token(COMPLETION, 3, 0, 3);
+    engine.send_token(PICTURE_END, 3, 0, 0);
+    engine.send_entries(4, 0, 3, 1'b1, 1'b0);
+    engine.send_entries(3, 0, 3, 1'b1, 1'b0);
+    engine.wait_for_entry_held(3, 100, 2000);
+    if (engine.releases_taken != 1) fail("picture 4 was released before the entries of the second 3 came");
+    engine.rel_mode = READY_ALWAYS;
+    engine.wait_for_releases(17, 40000);
+
+    check_release(1, 4, 0, 1'b0);
+    for (int picture = 2; picture <= 15; picture++) check_release(picture, (3 + picture) % 16, 4, 1'b0);
+    check_release(16, 3, 0, 1'b0);
+    engine.register_check(PICTURES_RELEASED_ADDRESS, 17, "PICTURES_RELEASED");
+    engine.register_check(TAG_ERRORS_ADDRESS, 0, "TAG_ERRORS");
     engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
     engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
   endtask
@@ -1455,6 +1564,9 @@ module port_rules_tb;
       "entries_ahead_first": run_entries_ahead_first(1'b0);
       "entries_at_head": run_entries_ahead_first(1'b1);
       "entries_ahead_tag_error": run_entries_ahead_tag_error();
+      "entries_ahead_released_tag": run_entries_ahead_released_tag(1'b0);
+      "entries_released_tag_at_head": run_entries_ahead_released_tag(1'b1);
+      "entries_ahead_lost_fourteen": run_entries_ahead_lost_fourteen();
       "entries_across_reset": run_entries_across_reset();
       "settings_stride": run_settings("stride", 1'b0);
       "settings_luma_base": run_settings("luma_base", 1'b0);

@@ -958,6 +958,51 @@ module port_rules_tb;
     engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
   endtask
 
+  // Picture 6 has taken its completion 0-3 when rst_n comes, and the core still holds its four
+  // entries. The first picture after the reset has tag 6 too, with macroblocks 0 and 1 decoded
+  // inter and 2 and 3 lost. Picture 7 predicts macroblocks 0 and 1 from those of 6.
+  task automatic run_entries_reset_first_tag();
+    logic [31:0] expected [2] = '{32'h2002_0046, 32'h0000_0027};
+    engine.configure(2, 2);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.order_checks = 1'b1;
+    engine.picture_order = '{6};
+
+    engine.delivery_paused = 1'b1;
+    engine.send_token(COMPLETION, 6, 0, 3);
+    engine.send_entries(6, 0, 3, 1'b1, 1'b1);
+    engine.wait_for_tokens_taken(1, 2000);
+    engine.wait_cycles(50);
+    engine.core_reset(4);
+    engine.delivery_paused = 1'b0;
+
+    engine.picture_order = '{6, 7};
+    engine.configure(2, 2);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.send_token(COMPLETION, 6, 0, 1);
+    engine.send_token(LOSS, 6, 2, 3);
+    engine.send_token(PICTURE_END, 6, 0, 0);
+    engine.send_inter_entry(6, 0, 8, 8);
+    engine.send_inter_entry(6, 1, 8, 8);
+    engine.wait_for_releases(1, 5000);
+
+    engine.send_token(COMPLETION, 7, 0, 3);
+    engine.send_token(PICTURE_END, 7, 0, 0);
+    engine.send_inter_entry(7, 0, 0, 0);
+    engine.send_inter_entry(7, 1, 0, 0);
+    engine.send_entries(7, 2, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(2, 5000);
+
+    if (engine.discards_taken != 0) fail($sformatf("%0d entries from before the reset were taken", engine.discards_taken));
+    foreach (expected[index])
+      if (engine.release_data[index] !== expected[index])
+        fail($sformatf("picture %0d released as 0x%08h, expected 0x%08h", 6 + index, engine.release_data[index],
+                       expected[index]));
+    engine.register_check(PICTURES_RELEASED_ADDRESS, 2, "PICTURES_RELEASED");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
+    engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
+  endtask
+
   // SETTINGS BETWEEN PICTURES
   typedef struct {
     int width;
@@ -1568,6 +1613,7 @@ module port_rules_tb;
       "entries_released_tag_at_head": run_entries_ahead_released_tag(1'b1);
       "entries_ahead_lost_fourteen": run_entries_ahead_lost_fourteen();
       "entries_across_reset": run_entries_across_reset();
+      "entries_reset_first_tag": run_entries_reset_first_tag();
       "settings_stride": run_settings("stride", 1'b0);
       "settings_luma_base": run_settings("luma_base", 1'b0);
       "settings_chroma_base": run_settings("chroma_base", 1'b0);

@@ -1271,6 +1271,57 @@ module port_rules_tb;
     end
   endtask
 
+  // Pictures 0 and 1 are whole at 4 x 3, and 0 is held unreleased by its entries. The first
+  // token of 2, completion 0-7, waits for a slot while PIC_SIZE is written with 0x0202, or with
+  // before_token set comes after the write. Either way 2 opens at 2 x 2, so the token is
+  // malformed, and 2 starts with its completion 0-3. Picture 3 follows.
+  task automatic run_settings_size_waiting(input bit before_token);
+    logic [31:0] expected [4] = '{32'h2000_0000, 32'h0000_0001, 32'h0000_0002, 32'h0000_0003};
+    longint tokens;
+    engine.configure(4, 3);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.order_checks = 1'b1;
+    engine.picture_order = '{0, 1, 2, 3};
+
+    for (int tag = 0; tag <= 1; tag++) begin
+      engine.send_token(COMPLETION, tag, 0, 11);
+      engine.send_token(PICTURE_END, tag, 0, 0);
+    end
+    tokens = engine.tokens_taken;
+    if (before_token) begin
+      engine.wait_for_tokens_taken(tokens + 4, 2000);
+      engine.register_write(PIC_SIZE_ADDRESS, 32'h0202);
+      engine.wait_cycles(20);
+      engine.send_token(COMPLETION, 2, 0, 7);
+    end else begin
+      engine.send_token(COMPLETION, 2, 0, 7);
+      engine.wait_for_token_held(2, 50, 2000);
+      engine.register_write(PIC_SIZE_ADDRESS, 32'h0202);
+      engine.wait_cycles(20);
+      if (engine.tokens_taken != tokens + 4) fail("the first token of picture 2 did not wait for a slot");
+    end
+    $display("PIC_SIZE written at cycle %0d, %0d tokens taken", engine.cycle, engine.tokens_taken - tokens);
+
+    engine.send_entries(0, 0, 11, 1'b1, 1'b0);
+    engine.send_entries(1, 0, 11, 1'b1, 1'b0);
+    engine.send_token(COMPLETION, 2, 0, 3);
+    engine.send_token(PICTURE_END, 2, 0, 0);
+    engine.send_entries(2, 0, 3, 1'b1, 1'b0);
+    engine.send_token(COMPLETION, 3, 0, 3);
+    engine.send_token(PICTURE_END, 3, 0, 0);
+    engine.send_entries(3, 0, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(4, 10000);
+
+    foreach (expected[index])
+      if (engine.release_data[index] !== expected[index])
+        fail($sformatf("picture %0d released as 0x%08h, expected 0x%08h", index, engine.release_data[index],
+                       expected[index]));
+    engine.register_check(FORMAT_ERRORS_ADDRESS, 1, "FORMAT_ERRORS");
+    engine.register_check(TOKENS_DROPPED_ADDRESS, 0, "TOKENS_DROPPED");
+    engine.register_check(PICTURES_RELEASED_ADDRESS, 4, "PICTURES_RELEASED");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
+  endtask
+
   // START PULSES
   task automatic deadline_settings(input int display_delay);
     engine.configure(2, 2);
@@ -1594,7 +1645,8 @@ module port_rules_tb;
     void'($value$plusargs("reset_from=%f", reset_from));
     void'($value$plusargs("reset_to=%f", reset_to));
     void'($value$plusargs("tries=%d", tries));
-    twin_on = test_name.len() > 9 && test_name.substr(0, 8) == "settings_";
+    twin_on = test_name inside {"settings_stride", "settings_luma_base", "settings_chroma_base", "settings_pic_size",
+                                "settings_pic_width", "settings_after_release"};
     watchdog_us = 1000.0;
     fork
       begin
@@ -1620,6 +1672,8 @@ module port_rules_tb;
       "settings_pic_size": run_settings("pic_size", 1'b0);
       "settings_pic_width": run_settings("pic_width", 1'b0);
       "settings_after_release": run_settings("pic_width", 1'b1);
+      "settings_size_waiting": run_settings_size_waiting(1'b0);
+      "settings_size_before_token": run_settings_size_waiting(1'b1);
       "pulse_kept": run_pulse_kept(1'b0);
       "pulse_after_release": run_pulse_kept(1'b1);
       "pulse_before_open": run_pulse_before_open();

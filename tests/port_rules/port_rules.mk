@@ -13,8 +13,10 @@ PORT_RULES_CONTROLS := entries_at_head entries_across_reset settings_after_relea
   entries_before_release
 
 # Runs of the rules that the RTL of 5a80849 still breaks, with their controls
-PORT_RULES_SECOND_DEFECTS  := entries_ahead_released_tag entries_ahead_lost_fourteen settings_size_waiting
-PORT_RULES_SECOND_CONTROLS := entries_released_tag_at_head entries_reset_first_tag settings_size_before_token
+PORT_RULES_SECOND_DEFECTS  := entries_ahead_released_tag entries_ahead_lost_fourteen settings_size_waiting \
+  pulse_tag_error_far
+PORT_RULES_SECOND_CONTROLS := entries_released_tag_at_head entries_reset_first_tag settings_size_before_token \
+  pulse_tag_error_near
 PORT_RULES_RUNS := $(PORT_RULES_DEFECTS) $(PORT_RULES_SECOND_DEFECTS) $(PORT_RULES_CONTROLS) $(PORT_RULES_SECOND_CONTROLS)
 
 PORT_RULES_REVISIONS    := base feco lp bist spare meco

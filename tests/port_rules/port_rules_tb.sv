@@ -1453,6 +1453,59 @@ module port_rules_tb;
     engine.register_check(DEADLINE_ROWS_ADDRESS, 1, "DEADLINE_ROWS");
   endtask
 
+  // Picture 9 is released at 2 x 3, and the start pulse of 9 + k comes 100 cycles before its
+  // first token, completion 0-1, opens it by a tag error of k. The rows of 9 + k fall due from
+  // the pulse, so rows 1 and 2 are declared 700 and 1,100 cycles after it, and the token of
+  // macroblocks 2 to 5 at 3,100 cycles is dropped. Each k starts from a core reset.
+  task automatic run_pulse_tag_error(input int from_k, input int to_k);
+    logic [31:0] rows;
+    logic [31:0] dropped;
+    logic [31:0] tag_errors;
+    logic [31:0] expected;
+    logic [31:0] released;
+    longint releases;
+    longint pulse;
+    int tag;
+    for (int k = from_k; k <= to_k; k++) begin
+      if (k > from_k) engine.core_reset(4);
+      engine.configure(2, 3);
+      engine.register_write(DISPLAY_DELAY_ADDRESS, 32'd5420);
+      engine.register_write(ROW_TIME_ADDRESS, 32'd400);
+      engine.register_write(LEAD_ADDRESS, 32'd5120);
+      engine.register_write(CONTROL_ADDRESS, 32'd1);
+
+      releases = engine.releases_taken;
+      engine.send_token(COMPLETION, 9, 0, 5);
+      engine.send_token(PICTURE_END, 9, 0, 0);
+      engine.send_entries(9, 0, 5, 1'b1, 1'b0);
+      engine.wait_for_releases(releases + 1, 3000);
+
+      tag = (9 + k) % 16;
+      engine.display_start(tag);
+      pulse = engine.cycle;
+      engine.wait_until(pulse + 100);
+      engine.send_token(COMPLETION, tag, 0, 1);
+      engine.send_entries(tag, 0, 5, 1'b1, 1'b0);
+      engine.wait_until(pulse + 3100);
+      engine.send_token(COMPLETION, tag, 2, 5);
+      engine.send_token(PICTURE_END, tag, 0, 0);
+      engine.wait_for_releases(releases + 2, 5000);
+
+      engine.register_read(DEADLINE_ROWS_ADDRESS, rows);
+      engine.register_read(TOKENS_DROPPED_ADDRESS, dropped);
+      engine.register_read(TAG_ERRORS_ADDRESS, tag_errors);
+      released = engine.release_data[releases + 1];
+      expected = 32'hA004_0040 | 32'(tag);
+      $display("tag error of %0d to picture %0d: DEADLINE_ROWS %0d, TOKENS_DROPPED %0d, released as 0x%08h", k, tag,
+               rows, dropped, released);
+      if (rows !== 2) fail($sformatf("tag error of %0d: DEADLINE_ROWS reads %0d, expected 2", k, rows));
+      if (released !== expected)
+        fail($sformatf("tag error of %0d: picture %0d released as 0x%08h, expected 0x%08h", k, tag, released, expected));
+      if (dropped !== 1) fail($sformatf("tag error of %0d: TOKENS_DROPPED reads %0d, expected 1", k, dropped));
+      if (tag_errors !== 1) fail($sformatf("tag error of %0d: TAG_ERRORS reads %0d, expected 1", k, tag_errors));
+    end
+  endtask
+
   // REGISTER ACCESS ACROSS RST_N
   // cfg_req rises with a write or read of DISPLAY_DELAY, and rst_n is asserted delay clk
   // periods later for reset_cycles periods. Outcome 0: cfg_ack rose before the reset,
@@ -1678,6 +1731,8 @@ module port_rules_tb;
       "pulse_after_release": run_pulse_kept(1'b1);
       "pulse_before_open": run_pulse_before_open();
       "pulse_newer": run_pulse_newer();
+      "pulse_tag_error_far": run_pulse_tag_error(3, 11);
+      "pulse_tag_error_near": run_pulse_tag_error(2, 2);
       "register_reset_write": run_register_reset(1'b1, tries, 2);
       "register_reset_read": run_register_reset(1'b0, tries, 2);
       "register_reset_long": begin

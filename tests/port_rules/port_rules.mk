@@ -6,7 +6,7 @@ PORT_RULES_BENCH    := tests/port_rules/port_rules_tb.sv
 PORT_RULES_DIR       = $(shell readlink -f $(BUILD))/port_rules
 PORT_RULES_DEFECTS  := entries_ahead_first entries_ahead_tag_error \
   settings_stride settings_luma_base settings_chroma_base settings_pic_size settings_pic_width \
-  pulse_kept pulse_after_release \
+  pulse_kept pulse_after_release pulse_late_three \
   register_reset_write register_reset_read register_reset_long \
   entries_at_release
 PORT_RULES_CONTROLS := entries_at_head entries_across_reset settings_after_release pulse_before_open pulse_newer \
@@ -18,6 +18,11 @@ PORT_RULES_SECOND_DEFECTS  := entries_ahead_released_tag entries_ahead_lost_four
 PORT_RULES_SECOND_CONTROLS := entries_released_tag_at_head entries_reset_first_tag settings_size_before_token \
   pulse_tag_error_near
 PORT_RULES_RUNS := $(PORT_RULES_DEFECTS) $(PORT_RULES_SECOND_DEFECTS) $(PORT_RULES_CONTROLS) $(PORT_RULES_SECOND_CONTROLS)
+
+# Listed misses, which must fail on the mended RTL. The late pulse of
+# pulse_after_release lies six tags behind the last picture opened, which the
+# kept-pulse rule takes for an early pulse of a picture 10 ahead.
+PORT_RULES_LISTED := pulse_after_release
 
 PORT_RULES_REVISIONS    := base feco lp bist spare meco
 PORT_RULES_DESIGN_base  := design.json
@@ -52,7 +57,7 @@ port_rules_runs = test -f $(1)/$(2) || { echo "port-rules: no design file $(1)/$
   [ $$wrong -eq 0 ] || { echo "port-rules: $$wrong runs ended otherwise than they must on $(1)/$(2)"; exit 1; }
 
 $(addprefix port-rules-,$(PORT_RULES_REVISIONS)): port-rules-%:
-	@$(call port_rules_runs,.,$(PORT_RULES_DESIGN_$*),$(PORT_RULES_DIR)/$*,$(PORT_RULES_RUNS),)
+	@$(call port_rules_runs,.,$(PORT_RULES_DESIGN_$*),$(PORT_RULES_DIR)/$*,$(filter-out $(PORT_RULES_LISTED),$(PORT_RULES_RUNS)),$(PORT_RULES_LISTED))
 
 port-rules:
 	@failed=; for revision in $(PORT_RULES_REVISIONS); do \

@@ -1357,7 +1357,9 @@ module port_rules_tb;
 
   // Picture 7 and the sixteen after it, the first 7 (or none) with a start pulse while it is
   // open. With late set the pulse of 7 comes 2,000 cycles after 7 was released.
-  task automatic run_pulse_kept(input bit late);
+  // A late pulse comes 2,000 cycles after the first 7 was released, or, with behind set, once
+  // that many pictures from 7 on were released, so that it lies at most that many tags behind.
+  task automatic run_pulse_kept(input bit late, input int behind = 0);
     bit pulse_sent;
     deadline_settings(6220);
     pulse_sent = 1'b0;
@@ -1365,7 +1367,8 @@ module port_rules_tb;
       fork
         begin
           wait (engine.releases_taken >= 1);
-          engine.wait_until(engine.release_cycle[0] + 2000);
+          if (behind > 0) wait (engine.releases_taken >= behind);
+          else engine.wait_until(engine.release_cycle[0] + 2000);
           engine.display_start(7);
           $display("start pulse of picture 7 at cycle %0d, %0d pictures released", engine.cycle, engine.releases_taken);
           pulse_sent = 1'b1;
@@ -1729,6 +1732,7 @@ module port_rules_tb;
       "settings_size_before_token": run_settings_size_waiting(1'b1);
       "pulse_kept": run_pulse_kept(1'b0);
       "pulse_after_release": run_pulse_kept(1'b1);
+      "pulse_late_three": run_pulse_kept(1'b1, 3);
       "pulse_before_open": run_pulse_before_open();
       "pulse_newer": run_pulse_newer();
       "pulse_tag_error_far": run_pulse_tag_error(3, 11);

@@ -14,6 +14,7 @@ package port_rules_map;
   localparam logic [15:0] PICTURES_RELEASED_ADDRESS = 16'h0080;
   localparam logic [15:0] TOKENS_DROPPED_ADDRESS    = 16'h0084;
   localparam logic [15:0] TAG_ERRORS_ADDRESS        = 16'h0088;
+  localparam logic [15:0] FORMAT_ERRORS_ADDRESS     = 16'h008C;
   localparam logic [15:0] ENTRIES_DISCARDED_ADDRESS = 16'h0090;
   localparam logic [15:0] ENTRIES_IGNORED_ADDRESS   = 16'h0094;
   localparam logic [15:0] LATE_CONCEALS_ADDRESS     = 16'h0098;
@@ -280,14 +281,23 @@ module port_rules_engine #(parameter string LABEL = "engine") (
   endtask
 
   // MOTION FIELD ENTRIES
-  // Bit 48 of a queued entry marks one that the bench expects to be discarded. The
-  // entries that stand at the port stay there through rst_n, as the core keeps them.
+  // Bit 48 of a queued entry marks one that the bench expects to be discarded. The core
+  // drops every entry that it has not delivered when rst_n is asserted, the one at the port
+  // included. With delivery_paused set it presents no new entry, as while it still decodes.
   logic [48:0] entry_queue [$];
   logic mf_discard = 1'b0;
+  bit delivery_paused = 1'b0;
+
+  always @(negedge rst_n) begin
+    entry_queue.delete();
+    mf_valid <= 1'b0;
+  end
 
   always @(posedge clk) begin
-    if (!mf_valid || mf_ready === 1'b1) begin
-      if (entry_queue.size() > 0) begin
+    if (!rst_n) begin
+      mf_valid <= 1'b0;
+    end else if (!mf_valid || mf_ready === 1'b1) begin
+      if (entry_queue.size() > 0 && !delivery_paused) begin
         mf_valid <= 1'b1;
         {mf_discard, mf_data} <= entry_queue.pop_front();
       end else begin
@@ -307,6 +317,10 @@ module port_rules_engine #(parameter string LABEL = "engine") (
 
   task automatic send_entry(input int tag, input int block);
     entry_queue.push_back({1'b0, make_entry(tag, block, 0, 0, 1, 1'b1)});
+  endtask
+
+  task automatic send_inter_entry(input int tag, input int block, input int mvx, input int mvy);
+    entry_queue.push_back({1'b0, make_entry(tag, block, mvx, mvy, 1, 1'b0)});
   endtask
 
   // DISPLAY
@@ -399,6 +413,7 @@ module port_rules_engine #(parameter string LABEL = "engine") (
         release_data.push_back(rel_data);
         release_cycle.push_back(cycle);
         if (order_checks) check_release(rel_data);
+        token_seen[rel_data[3:0]] = 1'b0;
         releases_since_reset++;
         releases_taken++;
       end
@@ -421,6 +436,23 @@ module port_rules_engine #(parameter string LABEL = "engine") (
       @(posedge clk);
       if (cycle > deadline) begin
         give_up($sformatf("release %0d not taken within %0d cycles (%0d taken)", count, limit, releases_taken));
+        return;
+      end
+    end
+  endtask
+
+  // Returns once a token of the tag has stood at the port, not taken, for the given cycles.
+  task automatic wait_for_token_held(input int tag, input int cycles, input int limit);
+    longint deadline;
+    int held;
+    deadline = cycle + limit;
+    held = 0;
+    while (held < cycles) begin
+      @(posedge clk);
+      if (tok_valid && int'(tok_data[31:28]) == tag && tok_ready !== 1'b1) held++;
+      else held = 0;
+      if (cycle > deadline) begin
+        give_up($sformatf("no token of picture %0d waited at the port within %0d cycles", tag, limit));
         return;
       end
     end
@@ -798,8 +830,93 @@ module port_rules_tb;
     engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
   endtask
 
-  // The core still offers entries of picture 4, which the engine never opened, when rst_n comes.
-  // The first picture after the reset has tag 3, and its own entries queue behind those.
+  // Picture 5 is released. A tag error restarts at picture 0 (5 + 11), which loses its macroblock
+  // 3, and 1 to 4 are lost. Picture 5 comes back as the sixth picture, and its entries follow
+  // those of 0 while 0 waits for the display, or with at_head set once 4 was released.
+  task automatic run_entries_ahead_released_tag(input bit at_head);
+    engine.configure(2, 2);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.order_checks = 1'b1;
+    engine.picture_order = '{5, 0, 1, 2, 3, 4, 5};
+
+    engine.send_token(COMPLETION, 5, 0, 3);
+    engine.send_token(PICTURE_END, 5, 0, 0);
+    engine.send_entries(5, 0, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(1, 2000);
+
+    engine.rel_mode = READY_HELD;
+    engine.send_token(COMPLETION, 0, 0, 2);
+    engine.send_token(LOSS, 0, 3, 3);
+    engine.send_token(PICTURE_END, 0, 0, 0);
+    for (int tag = 1; tag <= 4; tag++) begin
+      engine.send_token(LOSS, tag, 0, 3);
+      engine.send_token(PICTURE_END, tag, 0, 0);
+    end
+    engine.send_token(COMPLETION, 5, 0, 3);
+    engine.send_token(PICTURE_END, 5, 0, 0);
+    engine.send_entries(0, 0, 2, 1'b1, 1'b0);
+    if (at_head) begin
+      engine.rel_mode = READY_ALWAYS;
+      engine.wait_for_releases(6, 20000);
+      engine.send_entries(5, 0, 3, 1'b1, 1'b0);
+    end else begin
+      engine.send_entries(5, 0, 3, 1'b1, 1'b0);
+      engine.wait_for_entry_held(5, 100, 2000);
+      if (engine.releases_taken != 1) fail("picture 0 was released before the entries of the second 5 came");
+      engine.rel_mode = READY_ALWAYS;
+    end
+    engine.wait_for_releases(7, 20000);
+
+    check_release(1, 0, 1, 1'b0);
+    for (int tag = 1; tag <= 4; tag++) check_release(1 + tag, tag, 4, 1'b0);
+    check_release(6, 5, 0, 1'b0);
+    engine.register_check(PICTURES_RELEASED_ADDRESS, 7, "PICTURES_RELEASED");
+    engine.register_check(TAG_ERRORS_ADDRESS, 1, "TAG_ERRORS");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
+    engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
+  endtask
+
+  // Picture 3 is released, 4 is whole and waits for the display, 5 to 2 (fourteen) are lost, and
+  // 3 comes back sixteen pictures on with its entries right behind those of 4.
+  task automatic run_entries_ahead_lost_fourteen();
+    engine.configure(2, 2);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.order_checks = 1'b1;
+    engine.picture_order.delete();
+    for (int picture = 0; picture <= 16; picture++) engine.picture_order.push_back((3 + picture) % 16);
+
+    engine.send_token(COMPLETION, 3, 0, 3);
+    engine.send_token(PICTURE_END, 3, 0, 0);
+    engine.send_entries(3, 0, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(1, 2000);
+
+    engine.rel_mode = READY_HELD;
+    engine.send_token(COMPLETION, 4, 0, 3);
+    engine.send_token(PICTURE_END, 4, 0, 0);
+    for (int picture = 2; picture <= 15; picture++) begin
+      engine.send_token(LOSS, (3 + picture) % 16, 0, 3);
+      engine.send_token(PICTURE_END, (3 + picture) % 16, 0, 0);
+    end
+    engine.send_token(COMPLETION, 3, 0, 3);
+    engine.send_token(PICTURE_END, 3, 0, 0);
+    engine.send_entries(4, 0, 3, 1'b1, 1'b0);
+    engine.send_entries(3, 0, 3, 1'b1, 1'b0);
+    engine.wait_for_entry_held(3, 100, 2000);
+    if (engine.releases_taken != 1) fail("picture 4 was released before the entries of the second 3 came");
+    engine.rel_mode = READY_ALWAYS;
+    engine.wait_for_releases(17, 40000);
+
+    check_release(1, 4, 0, 1'b0);
+    for (int picture = 2; picture <= 15; picture++) check_release(picture, (3 + picture) % 16, 4, 1'b0);
+    check_release(16, 3, 0, 1'b0);
+    engine.register_check(PICTURES_RELEASED_ADDRESS, 17, "PICTURES_RELEASED");
+    engine.register_check(TAG_ERRORS_ADDRESS, 0, "TAG_ERRORS");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
+    engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
+  endtask
+
+  // The core offers entries of picture 4, which the engine never opened, when rst_n comes, and
+  // drops them with the reset. The first picture after the reset has tag 3, and 4 follows.
   task automatic run_entries_across_reset();
     engine.configure(2, 2);
     engine.register_write(CONTROL_ADDRESS, 32'd1);
@@ -818,6 +935,7 @@ module port_rules_tb;
     engine.wait_for_entry_held(4, 50, 500);
     engine.core_reset(10);
     if (engine.discards_taken != 0) fail("an entry of picture 4 was taken before the reset");
+    if (engine.mf_valid) fail("an entry from before the reset still stands at the port");
 
     engine.picture_order = '{3, 4};
     engine.configure(2, 2);
@@ -832,11 +950,56 @@ module port_rules_tb;
     engine.send_entries(4, 0, 3, 1'b1, 1'b0);
     engine.wait_for_releases(4, 5000);
 
-    if (engine.discards_taken != 4) fail($sformatf("%0d of the 4 left-over entries were taken", engine.discards_taken));
+    if (engine.discards_taken != 0) fail($sformatf("%0d entries from before the reset were taken", engine.discards_taken));
     check_release(2, 3, 0, 1'b0);
     check_release(3, 4, 0, 1'b0);
     engine.register_check(PICTURES_RELEASED_ADDRESS, 2, "PICTURES_RELEASED");
-    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 4, "ENTRIES_DISCARDED");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
+    engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
+  endtask
+
+  // Picture 6 has taken its completion 0-3 when rst_n comes, and the core still holds its four
+  // entries. The first picture after the reset has tag 6 too, with macroblocks 0 and 1 decoded
+  // inter and 2 and 3 lost. Picture 7 predicts macroblocks 0 and 1 from those of 6.
+  task automatic run_entries_reset_first_tag();
+    logic [31:0] expected [2] = '{32'h2002_0046, 32'h0000_0027};
+    engine.configure(2, 2);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.order_checks = 1'b1;
+    engine.picture_order = '{6};
+
+    engine.delivery_paused = 1'b1;
+    engine.send_token(COMPLETION, 6, 0, 3);
+    engine.send_entries(6, 0, 3, 1'b1, 1'b1);
+    engine.wait_for_tokens_taken(1, 2000);
+    engine.wait_cycles(50);
+    engine.core_reset(4);
+    engine.delivery_paused = 1'b0;
+
+    engine.picture_order = '{6, 7};
+    engine.configure(2, 2);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.send_token(COMPLETION, 6, 0, 1);
+    engine.send_token(LOSS, 6, 2, 3);
+    engine.send_token(PICTURE_END, 6, 0, 0);
+    engine.send_inter_entry(6, 0, 8, 8);
+    engine.send_inter_entry(6, 1, 8, 8);
+    engine.wait_for_releases(1, 5000);
+
+    engine.send_token(COMPLETION, 7, 0, 3);
+    engine.send_token(PICTURE_END, 7, 0, 0);
+    engine.send_inter_entry(7, 0, 0, 0);
+    engine.send_inter_entry(7, 1, 0, 0);
+    engine.send_entries(7, 2, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(2, 5000);
+
+    if (engine.discards_taken != 0) fail($sformatf("%0d entries from before the reset were taken", engine.discards_taken));
+    foreach (expected[index])
+      if (engine.release_data[index] !== expected[index])
+        fail($sformatf("picture %0d released as 0x%08h, expected 0x%08h", 6 + index, engine.release_data[index],
+                       expected[index]));
+    engine.register_check(PICTURES_RELEASED_ADDRESS, 2, "PICTURES_RELEASED");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
     engine.register_check(ENTRIES_IGNORED_ADDRESS, 0, "ENTRIES_IGNORED");
   endtask
 
@@ -1108,6 +1271,57 @@ module port_rules_tb;
     end
   endtask
 
+  // Pictures 0 and 1 are whole at 4 x 3, and 0 is held unreleased by its entries. The first
+  // token of 2, completion 0-7, waits for a slot while PIC_SIZE is written with 0x0202, or with
+  // before_token set comes after the write. Either way 2 opens at 2 x 2, so the token is
+  // malformed, and 2 starts with its completion 0-3. Picture 3 follows.
+  task automatic run_settings_size_waiting(input bit before_token);
+    logic [31:0] expected [4] = '{32'h2000_0000, 32'h0000_0001, 32'h0000_0002, 32'h0000_0003};
+    longint tokens;
+    engine.configure(4, 3);
+    engine.register_write(CONTROL_ADDRESS, 32'd1);
+    engine.order_checks = 1'b1;
+    engine.picture_order = '{0, 1, 2, 3};
+
+    for (int tag = 0; tag <= 1; tag++) begin
+      engine.send_token(COMPLETION, tag, 0, 11);
+      engine.send_token(PICTURE_END, tag, 0, 0);
+    end
+    tokens = engine.tokens_taken;
+    if (before_token) begin
+      engine.wait_for_tokens_taken(tokens + 4, 2000);
+      engine.register_write(PIC_SIZE_ADDRESS, 32'h0202);
+      engine.wait_cycles(20);
+      engine.send_token(COMPLETION, 2, 0, 7);
+    end else begin
+      engine.send_token(COMPLETION, 2, 0, 7);
+      engine.wait_for_token_held(2, 50, 2000);
+      engine.register_write(PIC_SIZE_ADDRESS, 32'h0202);
+      engine.wait_cycles(20);
+      if (engine.tokens_taken != tokens + 4) fail("the first token of picture 2 did not wait for a slot");
+    end
+    $display("PIC_SIZE written at cycle %0d, %0d tokens taken", engine.cycle, engine.tokens_taken - tokens);
+
+    engine.send_entries(0, 0, 11, 1'b1, 1'b0);
+    engine.send_entries(1, 0, 11, 1'b1, 1'b0);
+    engine.send_token(COMPLETION, 2, 0, 3);
+    engine.send_token(PICTURE_END, 2, 0, 0);
+    engine.send_entries(2, 0, 3, 1'b1, 1'b0);
+    engine.send_token(COMPLETION, 3, 0, 3);
+    engine.send_token(PICTURE_END, 3, 0, 0);
+    engine.send_entries(3, 0, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(4, 10000);
+
+    foreach (expected[index])
+      if (engine.release_data[index] !== expected[index])
+        fail($sformatf("picture %0d released as 0x%08h, expected 0x%08h", index, engine.release_data[index],
+                       expected[index]));
+    engine.register_check(FORMAT_ERRORS_ADDRESS, 1, "FORMAT_ERRORS");
+    engine.register_check(TOKENS_DROPPED_ADDRESS, 0, "TOKENS_DROPPED");
+    engine.register_check(PICTURES_RELEASED_ADDRESS, 4, "PICTURES_RELEASED");
+    engine.register_check(ENTRIES_DISCARDED_ADDRESS, 0, "ENTRIES_DISCARDED");
+  endtask
+
   // START PULSES
   task automatic deadline_settings(input int display_delay);
     engine.configure(2, 2);
@@ -1143,7 +1357,9 @@ module port_rules_tb;
 
   // Picture 7 and the sixteen after it, the first 7 (or none) with a start pulse while it is
   // open. With late set the pulse of 7 comes 2,000 cycles after 7 was released.
-  task automatic run_pulse_kept(input bit late);
+  // A late pulse comes 2,000 cycles after the first 7 was released, or, with behind set, once
+  // that many pictures from 7 on were released, so that it lies at most that many tags behind.
+  task automatic run_pulse_kept(input bit late, input int behind = 0);
     bit pulse_sent;
     deadline_settings(6220);
     pulse_sent = 1'b0;
@@ -1151,7 +1367,8 @@ module port_rules_tb;
       fork
         begin
           wait (engine.releases_taken >= 1);
-          engine.wait_until(engine.release_cycle[0] + 2000);
+          if (behind > 0) wait (engine.releases_taken >= behind);
+          else engine.wait_until(engine.release_cycle[0] + 2000);
           engine.display_start(7);
           $display("start pulse of picture 7 at cycle %0d, %0d pictures released", engine.cycle, engine.releases_taken);
           pulse_sent = 1'b1;
@@ -1237,6 +1454,59 @@ module port_rules_tb;
     check_release(1, 8, 2, 1'b1);
     engine.register_check(TOKENS_DROPPED_ADDRESS, 1, "TOKENS_DROPPED");
     engine.register_check(DEADLINE_ROWS_ADDRESS, 1, "DEADLINE_ROWS");
+  endtask
+
+  // Picture 9 is released at 2 x 3, and the start pulse of 9 + k comes 100 cycles before its
+  // first token, completion 0-1, opens it by a tag error of k. The rows of 9 + k fall due from
+  // the pulse, so rows 1 and 2 are declared 700 and 1,100 cycles after it, and the token of
+  // macroblocks 2 to 5 at 3,100 cycles is dropped. Each k starts from a core reset.
+  task automatic run_pulse_tag_error(input int from_k, input int to_k);
+    logic [31:0] rows;
+    logic [31:0] dropped;
+    logic [31:0] tag_errors;
+    logic [31:0] expected;
+    logic [31:0] released;
+    longint releases;
+    longint pulse;
+    int tag;
+    for (int k = from_k; k <= to_k; k++) begin
+      if (k > from_k) engine.core_reset(4);
+      engine.configure(2, 3);
+      engine.register_write(DISPLAY_DELAY_ADDRESS, 32'd5420);
+      engine.register_write(ROW_TIME_ADDRESS, 32'd400);
+      engine.register_write(LEAD_ADDRESS, 32'd5120);
+      engine.register_write(CONTROL_ADDRESS, 32'd1);
+
+      releases = engine.releases_taken;
+      engine.send_token(COMPLETION, 9, 0, 5);
+      engine.send_token(PICTURE_END, 9, 0, 0);
+      engine.send_entries(9, 0, 5, 1'b1, 1'b0);
+      engine.wait_for_releases(releases + 1, 3000);
+
+      tag = (9 + k) % 16;
+      engine.display_start(tag);
+      pulse = engine.cycle;
+      engine.wait_until(pulse + 100);
+      engine.send_token(COMPLETION, tag, 0, 1);
+      engine.send_entries(tag, 0, 5, 1'b1, 1'b0);
+      engine.wait_until(pulse + 3100);
+      engine.send_token(COMPLETION, tag, 2, 5);
+      engine.send_token(PICTURE_END, tag, 0, 0);
+      engine.wait_for_releases(releases + 2, 5000);
+
+      engine.register_read(DEADLINE_ROWS_ADDRESS, rows);
+      engine.register_read(TOKENS_DROPPED_ADDRESS, dropped);
+      engine.register_read(TAG_ERRORS_ADDRESS, tag_errors);
+      released = engine.release_data[releases + 1];
+      expected = 32'hA004_0040 | 32'(tag);
+      $display("tag error of %0d to picture %0d: DEADLINE_ROWS %0d, TOKENS_DROPPED %0d, released as 0x%08h", k, tag,
+               rows, dropped, released);
+      if (rows !== 2) fail($sformatf("tag error of %0d: DEADLINE_ROWS reads %0d, expected 2", k, rows));
+      if (released !== expected)
+        fail($sformatf("tag error of %0d: picture %0d released as 0x%08h, expected 0x%08h", k, tag, released, expected));
+      if (dropped !== 1) fail($sformatf("tag error of %0d: TOKENS_DROPPED reads %0d, expected 1", k, dropped));
+      if (tag_errors !== 1) fail($sformatf("tag error of %0d: TAG_ERRORS reads %0d, expected 1", k, tag_errors));
+    end
   endtask
 
   // REGISTER ACCESS ACROSS RST_N
@@ -1431,7 +1701,8 @@ module port_rules_tb;
     void'($value$plusargs("reset_from=%f", reset_from));
     void'($value$plusargs("reset_to=%f", reset_to));
     void'($value$plusargs("tries=%d", tries));
-    twin_on = test_name.len() > 9 && test_name.substr(0, 8) == "settings_";
+    twin_on = test_name inside {"settings_stride", "settings_luma_base", "settings_chroma_base", "settings_pic_size",
+                                "settings_pic_width", "settings_after_release"};
     watchdog_us = 1000.0;
     fork
       begin
@@ -1446,17 +1717,26 @@ module port_rules_tb;
       "entries_ahead_first": run_entries_ahead_first(1'b0);
       "entries_at_head": run_entries_ahead_first(1'b1);
       "entries_ahead_tag_error": run_entries_ahead_tag_error();
+      "entries_ahead_released_tag": run_entries_ahead_released_tag(1'b0);
+      "entries_released_tag_at_head": run_entries_ahead_released_tag(1'b1);
+      "entries_ahead_lost_fourteen": run_entries_ahead_lost_fourteen();
       "entries_across_reset": run_entries_across_reset();
+      "entries_reset_first_tag": run_entries_reset_first_tag();
       "settings_stride": run_settings("stride", 1'b0);
       "settings_luma_base": run_settings("luma_base", 1'b0);
       "settings_chroma_base": run_settings("chroma_base", 1'b0);
       "settings_pic_size": run_settings("pic_size", 1'b0);
       "settings_pic_width": run_settings("pic_width", 1'b0);
       "settings_after_release": run_settings("pic_width", 1'b1);
+      "settings_size_waiting": run_settings_size_waiting(1'b0);
+      "settings_size_before_token": run_settings_size_waiting(1'b1);
       "pulse_kept": run_pulse_kept(1'b0);
       "pulse_after_release": run_pulse_kept(1'b1);
+      "pulse_late_three": run_pulse_kept(1'b1, 3);
       "pulse_before_open": run_pulse_before_open();
       "pulse_newer": run_pulse_newer();
+      "pulse_tag_error_far": run_pulse_tag_error(3, 11);
+      "pulse_tag_error_near": run_pulse_tag_error(2, 2);
       "register_reset_write": run_register_reset(1'b1, tries, 2);
       "register_reset_read": run_register_reset(1'b0, tries, 2);
       "register_reset_long": begin

@@ -37,7 +37,8 @@ MECO_RUN = MECO_DIR=$(abspath $(1)) MECO_START=$(abspath $(MECO_START)) MECO_PAT
 # on the stage's list of spares to pass by, and the patch is made again on
 # the next nearest spares, in at most five rounds. The routed result is then
 # extracted as the sign-off extracts it, and an endpoint under the hold aim
-# at any corner gets a spare delay cell in the next of at most three rounds.
+# at any corner gets a spare delay cell, and a net over the slew limit a
+# spare buffer beside its driver, in the next of at most three rounds.
 # $(1) the stage's folder, $(2) the patch
 define meco_stage
 	rm -rf $(1)
@@ -63,7 +64,7 @@ define meco_stage
 	  MECO_DIR=$(abspath $(1)) MECO_HOLD_AIM=$(MECO_HOLD_AIM) $(MECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/meco/hold.tcl) \
 	    RUN_LOG_NAME_STEM=5_meco_hold_$$hold_round > $(1)/hold.log 2>&1 || { tail -20 $(1)/hold.log; exit 1; }; \
 	  if [ ! -s $(1)/hold_round$$hold_round.txt ]; then break; fi; \
-	  if [ $$hold_round -eq 3 ]; then echo "hold is still under the aim after three rounds"; exit 1; fi; \
+	  if [ $$hold_round -eq 3 ]; then echo "hold or slew still misses after three rounds"; exit 1; fi; \
 	done
 endef
 

@@ -240,7 +240,11 @@ foreach net [$block getNets] {
 }
 source $::env(MECO_PATCH)
 
-# Hold repairs of earlier rounds
+# Hold and slew repairs of earlier rounds
+set ::long_nets [dict create]
+proc long_net { name } {
+  dict set ::long_nets $name 1
+}
 if { [file exists $::env(MECO_DIR)/hold_patch.tcl] } {
   source $::env(MECO_DIR)/hold_patch.tcl
 }
@@ -250,7 +254,8 @@ if { [file exists $::env(MECO_DIR)/hold_patch.tcl] } {
 # driver, they are moved behind a free spare buffer within MECO_BUFFER_REACH
 # um of the driver, the strongest drive for the longest spans, since no cell
 # can be added and the slew limit holds in metal as well. The net's other
-# loads stay where they are.
+# loads stay where they are. A net that an earlier round found over the slew
+# limit is buffered first, whatever its span, and may take a buf_2.
 proc patch_span { driver loads } {
   lassign [centre $driver] x0 y0
   set x1 $x0
@@ -268,8 +273,21 @@ proc patch_span { driver loads } {
 set limit [ord::microns_to_dbu $::env(MECO_BUFFER_SPAN)]
 set reach [ord::microns_to_dbu $::env(MECO_BUFFER_REACH)]
 set buffered 0
+set long_first [lsort [dict keys $::long_nets]]
 foreach name [lsort [dict keys $::changed]] {
+  if { ![dict exists $::long_nets $name] } {
+    lappend long_first $name
+  }
+}
+foreach name $long_first {
   set net [$block findNet $name]
+  if { $net == "NULL" } {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $net == "NULL" } {
+    utl::error FLW 1208 "no net $name to buffer"
+  }
+  set forced [dict exists $::long_nets $name]
   set driver [net_driver $net]
   if { $driver == "NULL" || [string match *tie* [[$driver getMaster] getName]] } {
     continue
@@ -284,12 +302,16 @@ foreach name [lsort [dict keys $::changed]] {
     continue
   }
   set span [patch_span $driver $loads]
-  if { $span <= $limit } {
+  if { $span <= $limit && !$forced } {
     continue
   }
   lassign [centre $driver] x y
   set best "NULL"
-  foreach kind [expr { $span > 2 * $limit ? {buf_8 buf_4} : {buf_4 buf_8} }] {
+  set buffer_kinds [expr { $span > 2 * $limit ? {buf_8 buf_4} : {buf_4 buf_8} }]
+  if { $forced } {
+    lappend buffer_kinds buf_2
+  }
+  foreach kind $buffer_kinds {
     foreach inst [$block getInsts] {
       if { ![is_free_spare $inst [dict get $::kinds $kind]] } {
         continue

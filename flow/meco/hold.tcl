@@ -31,6 +31,22 @@ dict for {pin slack} $found {
   puts $report [format "%-60s %7.3f ns" $pin $slack]
   incr index
 }
+
+# SLEW
+# A net over the slew limit gets a spare buffer beside its driver in the next
+# round, of any size that is free. In spare-route3 the patch's NAND of bit 7
+# stood 315 um from a weak o21ai driver, with no buf_4 or buf_8 left near it.
+set long_nets [dict create]
+foreach miss [limit_misses] {
+  lassign $miss corner kind pin
+  if { $kind == "slew" } {
+    dict set long_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] $miss
+  }
+}
+dict for {net miss} $long_nets {
+  puts $out "long_net [list $net]"
+  puts $report "slew $net: $miss"
+}
 close $out
 close $report
-utl::info FLW 1220 "[dict size $found] endpoints under $aim ns of hold"
+utl::info FLW 1220 "[dict size $found] endpoints under $aim ns of hold, [dict size $long_nets] nets over the slew limit"

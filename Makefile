@@ -596,7 +596,7 @@ RELEASED_FILES   = design.json $(RTL_FILES) $(BENCH_FILES) tests/scan/scan_shift
   tests/mutants/stand_ins.v $(RELEASED_FLOW)
 
 released-record:
-	{ echo "# written by make released-record; RTL, design file, benches, flow, constraints and tool files of the base, ECO and functional-ECO revisions with the port-rule mends of release 1.4"; \
+	{ echo "# written by make released-record; RTL, design file, benches, flow, constraints and tool files of the base, ECO and functional-ECO revisions with both sets of port-rule mends of release 1.4"; \
 	  sha256sum $(RELEASED_FILES); } > $(RELEASED_SUMS)
 
 # $(1) the folder to check, $(2) the sums, as a path from that folder
@@ -611,7 +611,7 @@ RELEASED_LP_SUMS  := runs/released_lp_sources.sha256
 RELEASED_LP_FILES  = lp/design.json $(filter-out $(RELEASED_FILES),$(LP_RTL_FILES)) lp/layout.mk lp/size.mk $(wildcard flow/lp/*)
 
 released-lp-record:
-	{ echo "# written by make released-lp-record; the low-power derivative's sources, layout make files and flow variant with the port-rule mends of release 1.4"; \
+	{ echo "# written by make released-lp-record; the low-power derivative's sources, layout make files and flow variant with both sets of port-rule mends of release 1.4"; \
 	  sha256sum $(RELEASED_LP_FILES); } > $(RELEASED_LP_SUMS)
 
 released_lp_check = cd $(1) && grep -v '^\#' $(2) | sha256sum --check --strict --quiet && \

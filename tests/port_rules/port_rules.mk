@@ -9,7 +9,7 @@ PORT_RULES_DEFECTS  := entries_ahead_first entries_ahead_tag_error \
   pulse_kept pulse_after_release pulse_late_three \
   register_reset_write register_reset_read register_reset_long \
   entries_at_release
-PORT_RULES_CONTROLS := entries_at_head entries_across_reset settings_after_release pulse_before_open pulse_newer \
+PORT_RULES_CONTROLS := entries_at_head entries_across_reset settings_after_release pulse_before_open pulse_newer pulse_before_first \
   entries_before_release
 
 # Runs of the rules that the RTL of 5a80849 still breaks, with their controls

@@ -1425,6 +1425,35 @@ module port_rules_tb;
     engine.register_check(DEADLINE_ROWS_ADDRESS, 1, "DEADLINE_ROWS");
   endtask
 
+  // The start pulse of picture 13 comes after the reset, before any token, and 13 opens as the
+  // first picture 100 cycles later. 13 lies 13 tags ahead of the reset's last tag, so only the
+  // rule that keeps every pulse before the first opening holds it. Row 1 must be declared 1,500
+  // cycles after the pulse, below the token of macroblocks 1 to 3 at 1,700 cycles.
+  task automatic run_pulse_before_first();
+    longint pulse;
+    logic [31:0] rows;
+    logic [31:0] dropped;
+    deadline_settings(5120 + 1500);
+    engine.display_start(13);
+    pulse = engine.cycle;
+    engine.wait_until(pulse + 100);
+    engine.send_token(COMPLETION, 13, 0, 0);
+    engine.send_entries(13, 0, 0, 1'b1, 1'b0);
+    engine.wait_until(pulse + 1700);
+    engine.send_token(COMPLETION, 13, 1, 3);
+    engine.send_token(PICTURE_END, 13, 0, 0);
+    engine.send_entries(13, 1, 3, 1'b1, 1'b0);
+    engine.wait_for_releases(1, 5000);
+
+    engine.register_read(DEADLINE_ROWS_ADDRESS, rows);
+    engine.register_read(TOKENS_DROPPED_ADDRESS, dropped);
+    $display("first picture 13 after its early start pulse: DEADLINE_ROWS %0d, TOKENS_DROPPED %0d, released as 0x%08h",
+             rows, dropped, engine.release_data[0]);
+    check_release(0, 13, 3, 1'b1);
+    if (rows !== 1) fail($sformatf("DEADLINE_ROWS reads %0d, expected 1", rows));
+    if (dropped !== 1) fail($sformatf("TOKENS_DROPPED reads %0d, expected 1", dropped));
+  endtask
+
   // Two pulses of picture 8, 2,500 cycles apart, before 8 opens. With the newer pulse row 1 is
   // declared 1,000 cycles after it: the token of macroblock 1 at 300 cycles is kept, that of 2
   // and 3 at 1,400 cycles is dropped. The older pulse would drop both, no pulse neither.
@@ -1735,6 +1764,7 @@ module port_rules_tb;
       "pulse_late_three": run_pulse_kept(1'b1, 3);
       "pulse_before_open": run_pulse_before_open();
       "pulse_newer": run_pulse_newer();
+      "pulse_before_first": run_pulse_before_first();
       "pulse_tag_error_far": run_pulse_tag_error(3, 11);
       "pulse_tag_error_near": run_pulse_tag_error(2, 2);
       "register_reset_write": run_register_reset(1'b1, tries, 2);

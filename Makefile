@@ -1157,11 +1157,47 @@ mutant-runs-test:
 	grep -q 'no port difference in any run' $(RUNS_DIR)/fault_timing.out
 	@echo "mutant-runs-test: the monitor found the waits and equal copies showed no difference"
 
-ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test pending-runs-test feco-mutants
-	@echo "ci-mutants: 6 passed, 0 failed"
+# TRACKER'S KEPT START PULSES
+# Mutant 99 of the base draw and 101 of the low-power one invert !started in
+# keep_pulse. Before the first picture opens they keep only a pulse 1 to 11
+# tags ahead of tag 0, so the port-rule run pulse_before_first, whose first
+# picture 13 takes a pulse sent before any token, must pass on the original
+# and fail on the mutant. It is run on copies of the files of design.json
+# and lp/design.json. A run without a verdict fails the target either way.
+KEEP_PULSE_PATCH    ?= $(MUTANT_TESTS)/tracker_keep_pulse.patch
+LP_KEEP_PULSE_PATCH ?= $(MUTANT_TESTS)/lp_tracker_keep_pulse.patch
+KEEP_PULSE_RUN      := pulse_before_first
+KEEP_PULSE_DIR       = $(RUNS_DIR)/keep_pulse
+
+# $(1) the copy, $(2) its design file, $(3) the run if it must pass, $(4) if it must fail
+keep_pulse_run = { ( $(call port_rules_runs,$(1),$(2),$(1)_runs,$(3),$(4)) ); status=$$?; \
+  grep -h '^first picture 13' $(1)_runs/$(KEEP_PULSE_RUN).log | sed 's/^/  /'; [ $$status -eq 0 ]; }
+
+mutant-keep-pulse:
+	$(call mutant_copy,$(KEEP_PULSE_DIR)/base,$(KEEP_PULSE_PATCH),design.json $(RTL_FILES))
+	$(call mutant_copy,$(KEEP_PULSE_DIR)/lp,$(LP_KEEP_PULSE_PATCH),lp/design.json $(LP_RTL_FILES))
+	@wrong=0; \
+	echo "design.json, original"; $(call keep_pulse_run,$(KEEP_PULSE_DIR)/base/original,design.json,$(KEEP_PULSE_RUN),) || wrong=$$((wrong + 1)); \
+	echo "design.json, mutant"; $(call keep_pulse_run,$(KEEP_PULSE_DIR)/base/mutant,design.json,,$(KEEP_PULSE_RUN)) || wrong=$$((wrong + 1)); \
+	echo "lp/design.json, original"; $(call keep_pulse_run,$(KEEP_PULSE_DIR)/lp/original,lp/design.json,$(KEEP_PULSE_RUN),) || wrong=$$((wrong + 1)); \
+	echo "lp/design.json, mutant"; $(call keep_pulse_run,$(KEEP_PULSE_DIR)/lp/mutant,lp/design.json,,$(KEEP_PULSE_RUN)) || wrong=$$((wrong + 1)); \
+	[ $$wrong -eq 0 ] || { echo "mutant-keep-pulse: $$wrong of 4 runs ended otherwise than they must"; exit 1; }; \
+	echo "mutant-keep-pulse: $(KEEP_PULSE_RUN) passed on both originals and failed on both mutants"
+
+# Copies without the mutant must pass, so the target must fail on them.
+mutant-keep-pulse-test:
+	mkdir -p $(RUNS_DIR)
+	! $(MAKE) --no-print-directory mutant-keep-pulse RUNS_DIR=$(RUNS_DIR)/fault KEEP_PULSE_PATCH= LP_KEEP_PULSE_PATCH= \
+	  > $(RUNS_DIR)/fault_keep_pulse.out 2>&1
+	grep -q 'mutant-keep-pulse: 2 of 4 runs ended otherwise' $(RUNS_DIR)/fault_keep_pulse.out
+	@echo "mutant-keep-pulse-test: copies without the mutant were not taken for caught mutants"
+
+ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test mutant-keep-pulse mutant-keep-pulse-test \
+  pending-runs-test feco-mutants
+	@echo "ci-mutants: 8 passed, 0 failed"
 
 .PHONY: mutant-proofs mutant-tracker mutant-port mutant-map mutant-buffer mutant-proofs-test
-.PHONY: mutant-runs mutant-marks mutant-timing mutant-runs-test ci-mutants
+.PHONY: mutant-runs mutant-marks mutant-timing mutant-runs-test mutant-keep-pulse mutant-keep-pulse-test ci-mutants
 
 # PICTURES
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \

@@ -1000,8 +1000,8 @@ mutant_rename = sed -i 's/^module $(2) (/module $(2)_mutant (/' $(1)/mutant/rtl/
 mutant_sby = cd $(1) && sby -j $(MUTANT_THREADS) -f $(2).sby > $(2).out 2>&1; \
   status=$$?; grep -E 'summary: (engine|Elapsed clock)|failed assertion|DONE' $(2).out | cut -c 14-; exit $$status
 
-mutant-proofs: mutant-tracker mutant-port mutant-map mutant-buffer
-	@echo "mutant-proofs: 4 passed, 0 failed"
+mutant-proofs: mutant-tracker mutant-port mutant-map mutant-buffer mutant-map-window mutant-map-macro
+	@echo "mutant-proofs: 6 passed, 0 failed"
 
 mutant-tracker:
 	$(call mutant_copy,$(MUTANT_DIR)/tracker,$(TRACKER_PATCH),$(TRACKER_FILES))
@@ -1031,6 +1031,20 @@ mutant-buffer:
 	cp $(MUTANT_TESTS)/pipeline_register.sby $(MUTANT_TESTS)/pipeline_register_proof.sv $(MUTANT_DIR)/buffer/
 	$(call mutant_sby,$(MUTANT_DIR)/buffer,pipeline_register)
 
+# The map's fetch registers (mutant 100) need no rule of the inputs, so the
+# map's proof runs without its mark rules and with scan_en free. The draw
+# names fetch_macro, which is also proved loaded alone in every cycle.
+WINDOW_PATCH ?= $(MUTANT_TESTS)/map_window.patch
+
+mutant-map-window:
+	$(call mutant_copy,$(MUTANT_DIR)/map_window,$(WINDOW_PATCH),$(MAP_FILES))
+	$(call mutant_rename,$(MUTANT_DIR)/map_window,propagation_map)
+	cp $(MUTANT_TESTS)/map_window.sby $(MUTANT_TESTS)/propagation_map_proof.sv $(MUTANT_TESTS)/stand_ins.v $(MUTANT_DIR)/map_window/
+	$(call mutant_sby,$(MUTANT_DIR)/map_window,map_window)
+
+mutant-map-macro:
+	$(MAKE) --no-print-directory mutant-map-window MUTANT_SET=macro_only WINDOW_PATCH=$(MUTANT_TESTS)/map_window_macro.patch
+
 FAULT = $(MAKE) --no-print-directory MUTANT_SET=fault
 FAULT_DIR = $(shell readlink -f $(BUILD))/mutants/fault
 
@@ -1043,7 +1057,15 @@ mutant-proofs-test:
 	grep -q 'failed assertion propagation_map_proof' $(FAULT_DIR)/map/propagation_map.out
 	! $(FAULT) mutant-buffer BUFFER_PATCH=$(MUTANT_TESTS)/pipeline_register_fault.patch
 	grep -q 'failed assertion pipeline_register_proof.word_held' $(FAULT_DIR)/buffer/pipeline_register.out
-	@echo "mutant-proofs-test: each of the 4 proofs failed on its fault"
+	$(MAKE) --no-print-directory mutant-map-window-test
+	@echo "mutant-proofs-test: each of the 5 proofs failed on its fault"
+
+# The fault loads the fetch registers a cycle early, from the window of the
+# entry before.
+mutant-map-window-test:
+	! $(FAULT) mutant-map-window WINDOW_PATCH=$(MUTANT_TESTS)/map_window_fault.patch
+	grep -q 'failed assertion propagation_map_proof' $(FAULT_DIR)/map_window/map_window.out
+	@echo "mutant-map-window-test: the proof failed on the early fetch registers"
 
 # PENDING RUNS
 # tb/pending lists the runs of the locked testbenches that encode a rule the
@@ -1196,7 +1218,8 @@ ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test mutant
   pending-runs-test feco-mutants
 	@echo "ci-mutants: 8 passed, 0 failed"
 
-.PHONY: mutant-proofs mutant-tracker mutant-port mutant-map mutant-buffer mutant-proofs-test
+.PHONY: mutant-proofs mutant-tracker mutant-port mutant-map mutant-buffer mutant-map-window mutant-map-macro
+.PHONY: mutant-proofs-test mutant-map-window-test
 .PHONY: mutant-runs mutant-marks mutant-timing mutant-runs-test mutant-keep-pulse mutant-keep-pulse-test ci-mutants
 
 # PICTURES

@@ -2,6 +2,7 @@
 module propagation_map_proof (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [6:0]  head_pic_width,
   input  [5:0]  head_pic_height,
   input         head_valid,
@@ -100,7 +101,7 @@ module propagation_map_proof (
   propagation_map original (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .scan_en             (1'b0),
+    .scan_en             (scan_en),
     .head_pic_width      (head_pic_width),
     .head_pic_height     (head_pic_height),
     .head_valid          (head_valid),
@@ -162,7 +163,7 @@ module propagation_map_proof (
   propagation_map_mutant mutant (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .scan_en             (1'b0),
+    .scan_en             (scan_en),
     .head_pic_width      (head_pic_width),
     .head_pic_height     (head_pic_height),
     .head_valid          (head_valid),
@@ -231,11 +232,15 @@ module propagation_map_proof (
   // Outside reset, the buffer in front of the map changes its word only together
   // with a mark, as pipeline_register_proof.sv proves. The datapath never waits
   // for the map to take a mark, because marks come at least 24 cycles apart.
-  // That rests on the whole engine and is assumed here, not proved.
+  // That rests on the whole engine and is assumed here, not proved. Without
+  // MARK_RULES the proof takes no rule of the inputs and scan_en is free.
+`ifdef MARK_RULES
   wire [16:0] mark_fields = {mark_tag, mark_col, mark_row};
 
+  always @* assume (!scan_en);
   always @($global_clock) if (!$initstate && rst_n && !mark_valid) assume (mark_fields == $past(mark_fields));
   always @* assume (!mark_valid || mark_ready_original);
+`endif
 
   // PORTS
   always @* if (!$initstate) begin

@@ -442,6 +442,132 @@ What is not covered
 - The proofs are made on the RTL. That the netlist equals the RTL is the flow's own equivalence check.
 - ``lp-mutant-rules`` negates only the exit-status test of the bench's verdict, so in a run that exits 0 it reads the monitors' lines and not the bench's last line. Its low-power runs were not made again here. ``bist-mutant-rules`` sets the monitors' lines aside and reads the whole verdict.
 
+Draws on the RTL with the second set of mends
+---------------------------------------------
+
+Commit cf21ac3 mended the entry rule, the waiting token and the kept start pulses in every revision. In both trackers a start pulse is now kept while ``(!started && !open_now) || (pulse_ahead <= 11 && (open_now || pulse_ahead != 0))``. The sign-off's draws on that RTL, which run the locked main testbench alone, leave one new survivor in every draw, the keep rule with ``!started`` inverted, and the base draw a second one, the map's ``window_valid`` that the functional ECO's draw had left before. Several older survivors moved up by one.
+
+.. list-table:: Survivors of the draws on the mended RTL
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - New
+     - Moved by one
+   * - Base and ECO (``slice_conceal.toml``, ``slice_conceal_eco.toml``)
+     - 23, 27
+     - 90, 99, 100, 103
+     - 99, and 100 in the base draw
+     - 103 (was 102)
+   * - Functional ECO (``slice_conceal_feco.toml``)
+     - 19, 23, 27
+     - 90, 99, 100, 103
+     - 99
+     - 100 (was 99), 103 (was 102)
+   * - Low-power derivative (``slice_conceal_lp.toml``)
+     - 19, 22, 26, 30
+     - 101, 102, 106
+     - 101
+     - 102 (was 101), 106 (was 105)
+   * - Memory BIST derivative (``slice_conceal_bist.toml``)
+     - 27, 32
+     - 102, 103, 107, 112
+     - 102
+     - 103 (was 102), 107 (was 106), 112 (was 111)
+
+The moved survivors are the same mutations of files that the mends did not change, so the targets named above for their old numbers apply to them as they are. The new ones are covered as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+     - Target
+   * - 99 of the base, ECO and functional-ECO draws, 101 of the low-power draw, 102 of the memory BIST derivative's draw
+     - ``!started`` inverted in the tracker's ``keep_pulse`` (``rtl/slice_tracker.sv:654``, ``lp/rtl/slice_tracker.sv:732``)
+     - not equal, caught by a port-rule run of our own
+     - ``mutant-keep-pulse``
+   * - 100 of the base and ECO draws (control)
+     - ``window_valid`` stuck at 1 as the load condition of the map's fetch registers (``rtl/propagation_map.sv:376``)
+     - proved equal, no assumption
+     - ``mutant-map-window``, ``mutant-map-macro``
+
+Tracker's kept start pulses (99, 101, 102)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant keeps a pulse on ``started && !open_now`` where the original keeps it on ``!started && !open_now``. That changes two things at the ports:
+
+- Until the first picture after ``rst_n`` opens, the original keeps every pulse, as the interface note requires. The mutant keeps only a pulse 1 to 11 tags ahead of ``last_tag``, which the reset sets to 0. A pulse with tag 0 or 12 to 15 is dropped, and a first picture with that tag has no deadlines.
+- Once a picture has opened, the mutant keeps every pulse outside an opening cycle, late pulses of pictures still on display among them, so two late pulses can push an early kept pulse out of the two-pulse store.
+
+The port-rule run ``pulse_before_first`` uses the first difference. After the reset and the settings (``DISPLAY_DELAY`` 6,620, ``ROW_TIME`` 0, ``LEAD`` 5,120) the start pulse of picture 13 comes before any token, and 13 opens 100 cycles later as the first picture with macroblock 0. Every row falls due 6,620 cycles after the pulse, so row 1 is declared missing 1,500 cycles after it, ahead of the token of macroblocks 1 to 3 at 1,700 cycles. The original drops that token and releases 13 with three macroblocks concealed. The mutant has dropped the pulse, takes the token and releases 13 whole. The run is a control of the first set. It passes on the RTL of 688610e, 5a80849 and the present one, since all three keep every pulse before the first picture opens.
+
+``make mutant-keep-pulse`` copies the files of ``design.json`` and ``lp/design.json``, applies ``tracker_keep_pulse.patch`` or ``lp_tracker_keep_pulse.patch`` to the copy's tracker with ``--fuzz=0``, and runs ``pulse_before_first`` on each original and mutant. It passes only where the run ends ``BENCH PASS`` on both originals and ``BENCH FAIL`` on both mutants. A run that ends without a verdict fails it either way::
+
+    design.json, original
+    pulse_before_first: PASS in 0.3 s
+      first picture 13 after its early start pulse: DEADLINE_ROWS 1, TOKENS_DROPPED 1, released as 0xa003003d
+    design.json, mutant
+    pulse_before_first: FAIL in 0.3 s: BENCH FAIL pulse_before_first: 3 checks failed, the first: engine, cycle 2183: release token 0x2000000d for picture 13, expected concealed 3 and dropped 1
+      first picture 13 after its early start pulse: DEADLINE_ROWS 0, TOKENS_DROPPED 0, released as 0x2000000d
+
+The low-power copies print the same lines. ``mutant-keep-pulse-test`` runs the target on copies without the mutant, which must then fail with ``2 of 4 runs ended otherwise``, and it does.
+
+The second difference is not run. The RTL of 688610e kept every pulse, as the mutant does after the first opening, so a run of it could only be a defect run of the first set, and ``pulse_before_first`` already tells the mutant apart.
+
+Map's fetch registers (100)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the mutation proved as 99 of the functional ECO's draw, on the base's map, which differs from the ECO's only in having no ``test_mode`` for its wrappers. The functional ECO's proof wrapper therefore doesn't fit, but the base map's own wrapper from mutant 90 does. Its two rules of the mark input, with ``scan_en`` held at 0, now apply only with ``MARK_RULES`` defined, which ``propagation_map.sby`` does. ``map_window.sby`` reads it without, so the proof of 100 has ``scan_en`` free and assumes only a reset at the start. As with 99, the draw names ``fetch_macro``, and a second copy loads that register alone in every cycle (``map_window_macro.patch``). sby proved both with ``abc pdr``::
+
+    [map_window] summary: engine_0 (abc pdr) returned PASS
+    [map_window] DONE (PASS, rc=0)
+
+With ``map_window_fault.patch`` (fetch registers loaded with ``edge_valid``) the proof fails at ``map0_enable_equal`` in step 9, as the functional ECO's did. The proof of 90 still passes with the rules under ``MARK_RULES`` (96 s) and still fails on its fault.
+
+Runs and times
+~~~~~~~~~~~~~~
+
+.. list-table:: Runs on the mended RTL (sby ``-j 3``, simulator with 3 threads, beside other long runs)
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``mutant-keep-pulse``
+     - passed on both originals, failed on both mutants
+     - 4 s
+   * - ``mutant-keep-pulse-test``
+     - the copies without the mutant failed the target, as they must
+     - 6 s
+   * - ``mutant-map-window`` (100)
+     - PASS
+     - 2 min 4 s
+   * - ``mutant-map-macro`` (100, ``fetch_macro`` alone)
+     - PASS
+     - 1 min 26 s
+   * - ``mutant-map-window-test``
+     - the proof failed on the fault, as it must
+     - 12 s
+   * - ``port-rules``
+     - every run as it must on all six design files, ``pulse_before_first`` passed on each
+     - 80 s
+   * - ``port-rules-before``
+     - as it must on 688610e and 5a80849, ``pulse_before_first`` passed on both
+     - 20 s
+
+``mutant-proofs`` now holds the two proofs of 100 and ``mutant-proofs-test`` its fault, and ``ci-mutants`` runs ``mutant-keep-pulse`` and its test as well. ``make ci-mutants`` passed all eight targets in 13 min 18 s, on a machine shared with other long runs.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- The sign-off's draws still count both new mutants as survivors, since the port-rule runs are not among the sign-off's runs.
+- The spare-cell and metal-only draws were not run on the mended RTL. Their trackers are ``lp/rtl/slice_tracker.sv`` and their maps ``bist/rtl/propagation_map.sv``, as in the memory BIST derivative, but ``mutant-keep-pulse`` runs only the files of ``design.json`` and ``lp/design.json``.
+- The targets of the low-power and memory BIST derivatives' older survivors were not made again on the mended RTL.
+- The proof of 100 is made on the RTL of the map alone. That the netlist equals the RTL is the flow's own equivalence check.
+
 README open item
 ----------------
 

@@ -1000,8 +1000,8 @@ mutant_rename = sed -i 's/^module $(2) (/module $(2)_mutant (/' $(1)/mutant/rtl/
 mutant_sby = cd $(1) && sby -j $(MUTANT_THREADS) -f $(2).sby > $(2).out 2>&1; \
   status=$$?; grep -E 'summary: (engine|Elapsed clock)|failed assertion|DONE' $(2).out | cut -c 14-; exit $$status
 
-mutant-proofs: mutant-tracker mutant-port mutant-map mutant-buffer
-	@echo "mutant-proofs: 4 passed, 0 failed"
+mutant-proofs: mutant-tracker mutant-port mutant-map mutant-buffer mutant-map-window mutant-map-macro
+	@echo "mutant-proofs: 6 passed, 0 failed"
 
 mutant-tracker:
 	$(call mutant_copy,$(MUTANT_DIR)/tracker,$(TRACKER_PATCH),$(TRACKER_FILES))
@@ -1031,6 +1031,20 @@ mutant-buffer:
 	cp $(MUTANT_TESTS)/pipeline_register.sby $(MUTANT_TESTS)/pipeline_register_proof.sv $(MUTANT_DIR)/buffer/
 	$(call mutant_sby,$(MUTANT_DIR)/buffer,pipeline_register)
 
+# The map's fetch registers (mutant 100) need no rule of the inputs, so the
+# map's proof runs without its mark rules and with scan_en free. The draw
+# names fetch_macro, which is also proved loaded alone in every cycle.
+WINDOW_PATCH ?= $(MUTANT_TESTS)/map_window.patch
+
+mutant-map-window:
+	$(call mutant_copy,$(MUTANT_DIR)/map_window,$(WINDOW_PATCH),$(MAP_FILES))
+	$(call mutant_rename,$(MUTANT_DIR)/map_window,propagation_map)
+	cp $(MUTANT_TESTS)/map_window.sby $(MUTANT_TESTS)/propagation_map_proof.sv $(MUTANT_TESTS)/stand_ins.v $(MUTANT_DIR)/map_window/
+	$(call mutant_sby,$(MUTANT_DIR)/map_window,map_window)
+
+mutant-map-macro:
+	$(MAKE) --no-print-directory mutant-map-window MUTANT_SET=macro_only WINDOW_PATCH=$(MUTANT_TESTS)/map_window_macro.patch
+
 FAULT = $(MAKE) --no-print-directory MUTANT_SET=fault
 FAULT_DIR = $(shell readlink -f $(BUILD))/mutants/fault
 
@@ -1043,7 +1057,15 @@ mutant-proofs-test:
 	grep -q 'failed assertion propagation_map_proof' $(FAULT_DIR)/map/propagation_map.out
 	! $(FAULT) mutant-buffer BUFFER_PATCH=$(MUTANT_TESTS)/pipeline_register_fault.patch
 	grep -q 'failed assertion pipeline_register_proof.word_held' $(FAULT_DIR)/buffer/pipeline_register.out
-	@echo "mutant-proofs-test: each of the 4 proofs failed on its fault"
+	$(MAKE) --no-print-directory mutant-map-window-test
+	@echo "mutant-proofs-test: each of the 5 proofs failed on its fault"
+
+# The fault loads the fetch registers a cycle early, from the window of the
+# entry before.
+mutant-map-window-test:
+	! $(FAULT) mutant-map-window WINDOW_PATCH=$(MUTANT_TESTS)/map_window_fault.patch
+	grep -q 'failed assertion propagation_map_proof' $(FAULT_DIR)/map_window/map_window.out
+	@echo "mutant-map-window-test: the proof failed on the early fetch registers"
 
 # PENDING RUNS
 # tb/pending lists the runs of the locked testbenches that encode a rule the
@@ -1157,11 +1179,48 @@ mutant-runs-test:
 	grep -q 'no port difference in any run' $(RUNS_DIR)/fault_timing.out
 	@echo "mutant-runs-test: the monitor found the waits and equal copies showed no difference"
 
-ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test pending-runs-test feco-mutants
-	@echo "ci-mutants: 6 passed, 0 failed"
+# TRACKER'S KEPT START PULSES
+# Mutant 99 of the base draw and 101 of the low-power one invert !started in
+# keep_pulse. Before the first picture opens they keep only a pulse 1 to 11
+# tags ahead of tag 0, so the port-rule run pulse_before_first, whose first
+# picture 13 takes a pulse sent before any token, must pass on the original
+# and fail on the mutant. It is run on copies of the files of design.json
+# and lp/design.json. A run without a verdict fails the target either way.
+KEEP_PULSE_PATCH    ?= $(MUTANT_TESTS)/tracker_keep_pulse.patch
+LP_KEEP_PULSE_PATCH ?= $(MUTANT_TESTS)/lp_tracker_keep_pulse.patch
+KEEP_PULSE_RUN      := pulse_before_first
+KEEP_PULSE_DIR       = $(RUNS_DIR)/keep_pulse
 
-.PHONY: mutant-proofs mutant-tracker mutant-port mutant-map mutant-buffer mutant-proofs-test
-.PHONY: mutant-runs mutant-marks mutant-timing mutant-runs-test ci-mutants
+# $(1) the copy, $(2) its design file, $(3) the run if it must pass, $(4) if it must fail
+keep_pulse_run = { ( $(call port_rules_runs,$(1),$(2),$(1)_runs,$(3),$(4)) ); status=$$?; \
+  grep -h '^first picture 13' $(1)_runs/$(KEEP_PULSE_RUN).log | sed 's/^/  /'; [ $$status -eq 0 ]; }
+
+mutant-keep-pulse:
+	$(call mutant_copy,$(KEEP_PULSE_DIR)/base,$(KEEP_PULSE_PATCH),design.json $(RTL_FILES))
+	$(call mutant_copy,$(KEEP_PULSE_DIR)/lp,$(LP_KEEP_PULSE_PATCH),lp/design.json $(LP_RTL_FILES))
+	@wrong=0; \
+	echo "design.json, original"; $(call keep_pulse_run,$(KEEP_PULSE_DIR)/base/original,design.json,$(KEEP_PULSE_RUN),) || wrong=$$((wrong + 1)); \
+	echo "design.json, mutant"; $(call keep_pulse_run,$(KEEP_PULSE_DIR)/base/mutant,design.json,,$(KEEP_PULSE_RUN)) || wrong=$$((wrong + 1)); \
+	echo "lp/design.json, original"; $(call keep_pulse_run,$(KEEP_PULSE_DIR)/lp/original,lp/design.json,$(KEEP_PULSE_RUN),) || wrong=$$((wrong + 1)); \
+	echo "lp/design.json, mutant"; $(call keep_pulse_run,$(KEEP_PULSE_DIR)/lp/mutant,lp/design.json,,$(KEEP_PULSE_RUN)) || wrong=$$((wrong + 1)); \
+	[ $$wrong -eq 0 ] || { echo "mutant-keep-pulse: $$wrong of 4 runs ended otherwise than they must"; exit 1; }; \
+	echo "mutant-keep-pulse: $(KEEP_PULSE_RUN) passed on both originals and failed on both mutants"
+
+# Copies without the mutant must pass, so the target must fail on them.
+mutant-keep-pulse-test:
+	mkdir -p $(RUNS_DIR)
+	! $(MAKE) --no-print-directory mutant-keep-pulse RUNS_DIR=$(RUNS_DIR)/fault KEEP_PULSE_PATCH= LP_KEEP_PULSE_PATCH= \
+	  > $(RUNS_DIR)/fault_keep_pulse.out 2>&1
+	grep -q 'mutant-keep-pulse: 2 of 4 runs ended otherwise' $(RUNS_DIR)/fault_keep_pulse.out
+	@echo "mutant-keep-pulse-test: copies without the mutant were not taken for caught mutants"
+
+ci-mutants: mutant-proofs mutant-proofs-test mutant-runs mutant-runs-test mutant-keep-pulse mutant-keep-pulse-test \
+  pending-runs-test feco-mutants
+	@echo "ci-mutants: 8 passed, 0 failed"
+
+.PHONY: mutant-proofs mutant-tracker mutant-port mutant-map mutant-buffer mutant-map-window mutant-map-macro
+.PHONY: mutant-proofs-test mutant-map-window-test
+.PHONY: mutant-runs mutant-marks mutant-timing mutant-runs-test mutant-keep-pulse mutant-keep-pulse-test ci-mutants
 
 # PICTURES
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \

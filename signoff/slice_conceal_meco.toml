@@ -154,8 +154,8 @@ built = "build/views_meco/slice_conceal_*.sdc"
 # switch only on register writes and counted latencies.
 [[goal]]
 figure = "power_mw"
-min = 21.27
-max = 21.87
+min = 21.28
+max = 21.88
 
 # OUTLINE
 # Fixed at RTL freeze from the placed area at 52%, as a 4:1 strip.

@@ -40,7 +40,7 @@ update_stamp = mkdir -p $(@D) && cat $(1) > /dev/null && \
 
 # The clock tree and routing files are left out of the placement's sum, so
 # that their changes restart the layout at the clock tree.
-ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
+ROUTE_FILES   = flow/route.mk flow/clock_trunk.tcl flow/clock_roots.tcl flow/cts.tcl flow/global_route_layers.tcl flow/global_route_report.tcl flow/final_report.tcl scripts/stage_report.tcl
 
 # The scripts of the ECO, the functional ECO and the two derivatives lie
 # in folders of their own under flow, which are no inputs of the base layout.
@@ -148,8 +148,8 @@ MODES = func shift
 
 # The text views are committed in views/, so each names the make target and
 # the layout run that wrote it, and the final DEF's checksum.
-LAYOUT_RUN := route-13
-ECO_RUN    := eco-route13
+LAYOUT_RUN := route-14
+ECO_RUN    := eco-route14
 TEXT_VIEWS  = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
 
 # $(1) the flow's results, $(2) the final folder, $(3) the views folder,

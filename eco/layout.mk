@@ -38,7 +38,7 @@ $(FECO_GDS): $(STAMP_DIR)/feco.sha256
 .PHONY: feco
 
 # FUNCTIONAL ECO VIEWS
-FECO_RUN       := feco-route13
+FECO_RUN       := feco-route14
 
 views-feco: $(FECO_VIEWS_DIR)/$(TOP).lef
 

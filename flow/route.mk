@@ -10,9 +10,10 @@ export PRE_CTS_TCL      = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CTS_ARGS         = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
 
-# Timing is repaired in the hook, once the port budgets follow the tree.
+# Timing is repaired in the hook, once the port budgets follow the tree and
+# the clk_cfg root stands beside its pin.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_roots.tcl
 
 # GLOBAL ROUTE
 # The layer adjustments are in fastroute.tcl, which placement reads too, and

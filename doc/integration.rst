@@ -268,7 +268,7 @@ What differs, and what the chip must check with the derivative's own views:
 Spare-cell revision
 -------------------
 
-``slice_conceal_spare`` is the memory BIST derivative laid out anew with spare cells, made to be taken in its place (specification, Spare-cell revision). Function, ports, pins, pin order, outline and limits are the BIST derivative's. Its figures below are from spare-route2.
+``slice_conceal_spare`` is the memory BIST derivative laid out anew with spare cells, made to be taken in its place (specification, Spare-cell revision). Function, ports, pins, pin order, outline and limits are the BIST derivative's. Its figures below are from spare-route3.
 
 What stays the same, and how it was checked:
 
@@ -278,15 +278,15 @@ What stays the same, and how it was checked:
 What differs, and what the chip must check with the revision's own views:
 
 - All views: GDS, netlist, SPEF, Liberty, SDC and the LEF's obstructions and antenna figures are new, with the checksums of ``views/spare`` in ``runs/handoff.sha256``. The chip's DRC, LVS and antenna checks must be run again on the merged GDS.
-- The base layers hold 800 spare cells in 26 clusters over the control units and 12 hold groups in the macros' register strips (10,309.4 um2). A later metal-only change of this revision keeps its base masks, so the chip's masks below Metal1 stay as they are for it.
+- The base layers hold 856 spare cells in 28 clusters over the control units and 12 hold groups in the macros' register strips (11,038.8 um2). A later metal-only change of this revision keeps its base masks, so the chip's masks below Metal1 stay as they are for it.
 - ``BIST_STATUS[31:24]`` reads the marker 0xB1 from tie cells, which metal selects.
 - Scan: the spare flops are in the chains, clocked through spare clock gates that open on ``scan_en``, so the chains are longer than the BIST derivative's and the chip's test team needs new patterns.
 
 Metal-only ECO revision
 -----------------------
 
-``slice_conceal_meco`` is a change of the spare-cell revision in metal and vias alone: ``VECTOR_LATENCY_MAX`` is cleared by a write, and the marker reads 0xB2 (interface note). The chip keeps the spare-cell revision's masks below Metal1 and takes new masks for Via1 to Via4 and Metal2 to Metal5. Metal1 is unchanged. Its figures below are from meco-stage2, made on spare-route2: 53 spares used and 128 nets routed again, with no cell added, removed, moved or resized (sign-off's frozen check).
+``slice_conceal_meco`` is a change of the spare-cell revision in metal and vias alone: ``VECTOR_LATENCY_MAX`` is cleared by a write, and the marker reads 0xB2 (interface note). The chip keeps the spare-cell revision's masks below Metal1 and takes new masks for Via1 to Via4 and Metal2 to Metal5. Metal1 is unchanged. Its figures below are from meco-stage3, made on spare-route3: 56 spares used and 131 nets routed again, with no cell added, removed, moved or resized (sign-off's frozen check).
 
 - Outline, pins, pin order, the clock tree and the base layers are the spare-cell revision's, held by the sign-off's frozen check.
-- The views are new and carry the patch's timing. Their checksums are those of ``views/meco`` in ``runs/handoff.sha256``. The LEF's boundary comparison with the spare-cell revision (``make lef-check-meco``) fails on meco-stage2 because the supply pin ``VDD`` stands at another place in the file, which is listed as open in the README.
+- The views are new and carry the patch's timing. Their checksums are those of ``views/meco`` in ``runs/handoff.sha256``. The LEF's boundary comparison with the spare-cell revision (``make lef-check-meco``) fails on meco-stage3 because the supply pin ``VDD`` stands at another place in the file, which is listed as open in the README.
 - Software that reads ``VECTOR_LATENCY_MAX`` must write it to start a new window. The other registers behave as in the spare-cell revision.

@@ -340,12 +340,12 @@ A bit-exact reference model in Python covers tracker scheduling, vector normaliz
 RTL freeze
 ----------
 
-The RTL was frozen at the state of commit cabf3a2 (the entry rule behind a first picture). The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it. The functional ECO of release 1.1 (design review T1) kept its modules in ``eco/rtl/`` and left ``rtl/`` as it was. The port-rule mends changed ``rtl/`` and every revision's copy of the units concerned, in one change per revision: the entry acceptance rule, the settings kept with each held picture, the start pulses that a picture may take, no acknowledge for a register access that a core reset undid, and an entry of a released picture counted at once (interface note; the runs are in ``tests/port_rules`` and ``runs/port_rules.rst``).
+The RTL was frozen at the state of commit cabf3a2 (the entry rule behind a first picture). The first whole sign-off runs on the routed, scan-stitched layout called for no RTL change: what they failed on was mended in the layout flow (``scan_out`` gated by ``test_mode`` at stitching, and the gates' names) or in the testbench (mutants), and the whole runs on route-4 and on route-8, with the clock trunk, then passed. Any later RTL change needs a reason from a report, the design review or a failing test, and is recorded in the commit that makes it. The functional ECO of release 1.1 (design review T1) kept its modules in ``eco/rtl/`` and left ``rtl/`` as it was. The port-rule mends changed ``rtl/`` and every revision's copy of the units concerned, in one change per revision: the entry acceptance rule, the settings kept with each held picture, the start pulses that a picture may take, no acknowledge for a register access that a core reset undid, and an entry of a released picture counted at once (interface note; the runs are in ``tests/port_rules`` and ``runs/port_rules.rst``). A second set of mends changed the same copies again, one change per revision: an entry of a picture still to come waits whatever its tag, a token that waited for a slot is checked against the size that its picture opens with, and a start pulse is kept while its tag can still open (``runs/port_rules_second.rst``).
 
 Netlist freeze
 --------------
 
-The base revision's netlist is frozen at the layout run route-12, the first layout of the mended RTL, built by ``make final`` (``LAYOUT_THREADS`` 8). Its routed database (``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``), DEF and netlist (``build/layout/final/``) are what the ECO revision starts from. ``runs/netlist_freeze.sha256`` holds the checksums of the netlist and the DEF, and ``make freeze-check`` holds a rebuild to them.
+The base revision's netlist is frozen at the layout run route-14, the layout of the RTL with both sets of port-rule mends, built by ``make final`` (``LAYOUT_THREADS`` 8). Its routed database (``build/layout/results/ihp-sg13g2/slice_conceal/base/6_final.odb``), DEF and netlist (``build/layout/final/``) are what the ECO revision starts from. ``runs/netlist_freeze.sha256`` holds the checksums of the netlist and the DEF, and ``make freeze-check`` holds a rebuild to them.
 
 ECO revision
 ------------
@@ -472,7 +472,7 @@ Spare mix. A late change to a block of this kind touches an enable, a decode, a 
      - 6 and 1
      - ties of the cluster's inputs, at most 8 loads each
 
-A hold group holds two delay cells, an ``sg13g2_buf_2``, an ``sg13g2_buf_4``, a diode and a tie-low cell. The clusters are planned to cover the control units at the reach below, which gives 29 main clusters over the register port, register file, tracker, extrapolator, release unit, map control and BIST controller, and one hold group in each macro's input-register strip: 913 cells and 11,614 um2, 0.98% of the cell area (spare-route1). On the mended RTL the same plan gives 26 main clusters, 800 cells and 10,309.4 um2 (spare-route2), and every control register still has a spare of each kind within 250 um (``make spare-reach``, at most 227.0 um). The count is 1.3% of the instances rather than the plan's 1% because every cluster carries the full mix and its own ties.
+A hold group holds two delay cells, an ``sg13g2_buf_2``, an ``sg13g2_buf_4``, a diode and a tie-low cell. The clusters are planned to cover the control units at the reach below, which gives 29 main clusters over the register port, register file, tracker, extrapolator, release unit, map control and BIST controller, and one hold group in each macro's input-register strip: 913 cells and 11,614 um2, 0.98% of the cell area (spare-route1). On the mended RTL the same plan gave 26 main clusters, 800 cells and 10,309.4 um2 (spare-route2), and on the RTL with both sets of mends 28 main clusters, 856 cells and 11,038.8 um2 (spare-route3), where every control register still has a spare of each kind within 250 um (``make spare-reach``, at most 227.7 um). The count is 1.3% of the instances rather than the plan's 1% because every cluster carries the full mix and its own ties.
 
 Reach. Every register of the control units must have a spare of each kind within 250 um, between cell centres. The clusters are centred by a greedy cover of those registers on a 20 um grid at a reach of 215 um, which leaves 35 um for the grid, the cluster's extent (about 24 x 25 um) and legalization; the rest of the band would get a cluster within 600 um, which the control clusters already give. The delay cells and buffers of the hold groups stand in each macro's input-register strip beside its collar, where the 60 ps hold uncertainty binds on the macros' inputs. ``make spare-reach`` measures the reach on the final DEF and fails with one cluster left out (``spare-reach-test``).
 
@@ -480,7 +480,7 @@ Placement and connection. ``flow/spare/spares.tcl`` runs after the BIST derivati
 
 Placement fixes of the review of release 1.3. The frame-store handshake registers (``read_address_taken``, ``read_beat_taken``, ``write_address_taken``, ``write_beat_taken``, ``response_taken``) are moved beside their pins before detailed placement, and the port-distance check judges them by distance, with only ``fs_rvalid``, which loads the 128-bit read-data skid registers, judged on wire delay (finding Q2). Placement repair put each new buffer into its driver's register group; in the BIST derivative the buffers on the controller's nets to the far repeaters were pulled back into the controller's box by legalization, which left those nets unbuffered and over the slew limit after routing. Repair cells now leave the register groups before detailed placement, and the far nets' slew is reported after detailed placement, after global route and on the final extraction (finding Q6, ``make spare-far-nets``).
 
-Flow. ``flow/spare`` with ``spare/layout.mk`` is a variant of the BIST derivative's with its own settings and build folders; pins and macro places are read from the BIST derivative's final DEF as fixed. It changes none of the files that build the other revisions. The sign-off judges the spare cells as they stand, with no entry for them. Workload power must stay within 0.3 mW of the BIST derivative's (21.57 mW in bist-route8), since the spares draw leakage only and the spare clock gates pass no edge while ``scan_en`` is low.
+Flow. ``flow/spare`` with ``spare/layout.mk`` is a variant of the BIST derivative's with its own settings and build folders; pins and macro places are read from the BIST derivative's final DEF as fixed. It changes none of the files that build the other revisions. The sign-off judges the spare cells as they stand, with no entry for them. Workload power must stay within 0.3 mW of the BIST derivative's (21.58 mW in bist-route9), since the spares draw leakage only and the spare clock gates pass no edge while ``scan_en`` is low.
 
 Metal-only ECO revision
 -----------------------

@@ -2,20 +2,20 @@ name,figure,value
 slice_conceal,bench_conceal_cycles_per_mb,56.81
 slice_conceal,bench_map_cycles_per_mb,4
 slice_conceal,bench_vector_latency_cycles,12
-slice_conceal,cell_area_um2,1.09626e+06
+slice_conceal,cell_area_um2,1.0964e+06
 slice_conceal,core_area_um2,4.63842e+06
 slice_conceal,die_area_um2,4.7245e+06
 slice_conceal,excepted_endpoints,5916
 slice_conceal,exceptions,14
-slice_conceal,hold_slack_ns,0.052653
+slice_conceal,hold_slack_ns,0.035487
 slice_conceal,lost_picture_ms,1.70423
 slice_conceal,max_delays_ns,28.333
 slice_conceal,period_ns,8.333
-slice_conceal,power_mw,59.1073
-slice_conceal,setup_slack_ns,0.654384
+slice_conceal,power_mw,59.1217
+slice_conceal,setup_slack_ns,0.638116
 slice_conceal,synth_cells,52648
 slice_conceal,timed_endpoints,46813
-slice_conceal,wire_length_um,4.18121e+06
+slice_conceal,wire_length_um,4.18132e+06
 slice_conceal_bist,bench_bist_cycles,12293
 slice_conceal_bist,bench_conceal_cycles_per_mb,56.81
 slice_conceal_bist,bench_map_cycles_per_mb,4
@@ -37,39 +37,39 @@ slice_conceal_bist,wire_length_um,4.75015e+06
 slice_conceal_eco,bench_conceal_cycles_per_mb,56.81
 slice_conceal_eco,bench_map_cycles_per_mb,4
 slice_conceal_eco,bench_vector_latency_cycles,12
-slice_conceal_eco,cell_area_um2,1.09631e+06
+slice_conceal_eco,cell_area_um2,1.09642e+06
 slice_conceal_eco,core_area_um2,4.63842e+06
 slice_conceal_eco,die_area_um2,4.7245e+06
-slice_conceal_eco,eco_changed_pct,0.012483
+slice_conceal_eco,eco_changed_pct,0.00936067
 slice_conceal_eco,excepted_endpoints,5916
 slice_conceal_eco,exceptions,14
-slice_conceal_eco,hold_slack_ns,0.032653
+slice_conceal_eco,hold_slack_ns,0.059698
 slice_conceal_eco,lost_picture_ms,1.70423
 slice_conceal_eco,max_delays_ns,28.333
 slice_conceal_eco,period_ns,8.333
-slice_conceal_eco,power_mw,59.1078
-slice_conceal_eco,setup_slack_ns,0.654384
-slice_conceal_eco,synth_cells,64085
+slice_conceal_eco,power_mw,59.122
+slice_conceal_eco,setup_slack_ns,0.638116
+slice_conceal_eco,synth_cells,64095
 slice_conceal_eco,timed_endpoints,46813
-slice_conceal_eco,wire_length_um,4.18125e+06
+slice_conceal_eco,wire_length_um,4.1815e+06
 slice_conceal_feco,bench_conceal_cycles_per_mb,56.81
 slice_conceal_feco,bench_map_cycles_per_mb,4
 slice_conceal_feco,bench_vector_latency_cycles,12
-slice_conceal_feco,cell_area_um2,1.09657e+06
+slice_conceal_feco,cell_area_um2,1.09668e+06
 slice_conceal_feco,core_area_um2,4.63842e+06
 slice_conceal_feco,die_area_um2,4.7245e+06
 slice_conceal_feco,excepted_endpoints,5916
 slice_conceal_feco,exceptions,14
-slice_conceal_feco,feco_changed_pct,0.0343251
-slice_conceal_feco,hold_slack_ns,0.03267
+slice_conceal_feco,feco_changed_pct,0.0343208
+slice_conceal_feco,hold_slack_ns,0.059761
 slice_conceal_feco,lost_picture_ms,1.70423
 slice_conceal_feco,max_delays_ns,28.333
 slice_conceal_feco,period_ns,8.333
-slice_conceal_feco,power_mw,59.1143
-slice_conceal_feco,setup_slack_ns,0.654379
+slice_conceal_feco,power_mw,59.1265
+slice_conceal_feco,setup_slack_ns,0.638113
 slice_conceal_feco,synth_cells,52546
 slice_conceal_feco,timed_endpoints,45521
-slice_conceal_feco,wire_length_um,4.18868e+06
+slice_conceal_feco,wire_length_um,4.18898e+06
 slice_conceal_lp,bench_conceal_cycles_per_mb,56.81
 slice_conceal_lp,bench_map_cycles_per_mb,4
 slice_conceal_lp,bench_vector_latency_cycles,12

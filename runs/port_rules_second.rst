@@ -155,6 +155,11 @@ route-13, eco-route13 and feco-route13 also ended in SIGNOFF PASS with the relea
 .. image:: spare_layout.png
    :alt: routed layout of spare-route3
 
+Entries after a release handshake
+---------------------------------
+
+A sweep from an earlier session moved the release handshake of picture t (cycle R) one cycle at a time against a held repeat entry of t (2 x 2 pictures, picture t + 1 open with no decoded macroblock). The repeat was ignored when taken in R + 1 and discarded when taken in R + 2 or R + 3; the interface note had it judged against the next head from R + 3, where it would wait. The motion-field store raises ``mf_ready`` from the head sampled two cycles before the transfer and discards a taken word that is not the transfer cycle's head entry, so the grants for R + 2 and R + 3 still come from the released picture and nothing is granted for R + 4. Only late or repeated entries of the released picture are taken so, and discarding them loses nothing. The RTL is unchanged, and the note (Propagation map and release) now has entries taken in the second or third cycle after the handshake discarded and entries judged against the next head from the fourth.
+
 What was not run
 ----------------
 
@@ -162,4 +167,5 @@ What was not run
 - The project's own checks on the new layouts other than route-13's checks in CI, the LEF boundary comparisons (``lef-check-feco``, ``lef-check-lp``, ``lef-check-bist`` and ``lef-check-spare`` pass, ``lef-check-meco`` fails as before on the place of the ``VDD`` pin in the file), ``make spare-reach``, ``meco-eco-report`` and ``meco-base-layers``.
 - The cause of the low-power derivative's power rise (20.70 mW on lp-route8, 21.21 mW on lp-route9, clock network 5.40 mW) was not analysed.
 - No simulation was run for the late bound with ``ROW_TIME`` 0 that the interface note now gives (r + 2 cycles for row r). It was read from the tracker's RTL, where the row counter of the head passes one row a cycle from the common due cycle.
+- The sweep of the repeat entry against the release handshake was not repeated here, and no bench run was added for it. The cause was read from the store's RTL.
 - ``make signoff``, which does not yet cover the spare-cell and metal-only revisions or the extra rules on every new GDS.

@@ -505,9 +505,18 @@ signoff-extra-feco:
 signoff-extra-lp:
 	$(call extra_rules_run,$(TOP)_lp,lp)
 
+# The make below runs one level deeper than this one, and the summary reads
+# its lines alone, so the bad inputs that the -test targets run in deeper
+# makes are not counted as failures.
+SIGNOFF_OWN_TARGETS = $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) $(OWN_CHECKS_BIST)
+
 signoff-own-checks:
-	$(MAKE) --no-print-directory -j 1 -k $(RELEASED_CHECKS) $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(OWN_CHECKS_FECO) $(OWN_CHECKS_LP) $(OWN_CHECKS_BIST) \
-	  MEASURE_REPORT_lp=$(LP_SIGNOFF) MEASURE_REPORT_feco=$(BUILD)/signoff/feco
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/own_checks.status
+	{ $(MAKE) --no-print-directory -j 1 -k $(SIGNOFF_OWN_TARGETS) \
+	  MEASURE_REPORT_lp=$(LP_SIGNOFF) MEASURE_REPORT_feco=$(BUILD)/signoff/feco; \
+	  echo $$? > $(BUILD)/signoff/own_checks.status; } 2>&1 | tee $(BUILD)/signoff/own_checks.log
+	python3 scripts/check_summary.py --log $(BUILD)/signoff/own_checks.log --level $$(( $(MAKELEVEL) + 1 )) \
+	  --status $$(cat $(BUILD)/signoff/own_checks.status) $(SIGNOFF_OWN_TARGETS)
 
 # Each lane runs its second sign-off even when the first fails, and fails
 # if either did; the checks after the lanes run even when a lane failed, so
@@ -851,10 +860,10 @@ scan-check: $(FINAL_GDS)
 scan-check-test: $(FINAL_GDS)
 	mkdir -p $(SIM_DIR)
 	python3 tests/scan/break_netlist.py cut-chain $(FINAL_NETLIST) $(SIM_DIR)/cut_chain.v
-	! $(call NETLIST_SIM,scan_shift_tb,$(SIM_DIR)/cut_chain.v,$(SIM_DIR)/scan_cut_chain.log,$(scan_flops))
+	! $(call NETLIST_SIM,scan_shift_tb,$(SIM_DIR)/cut_chain.v,$(SIM_DIR)/scan_cut_chain.log,$(scan_flops)) > /dev/null
 	grep -q "no length found" $(SIM_DIR)/scan_cut_chain.log
 	python3 tests/scan/break_netlist.py skip-flop $(FINAL_NETLIST) $(SIM_DIR)/skip_flop.v
-	! $(call NETLIST_SIM,scan_shift_tb,$(SIM_DIR)/skip_flop.v,$(SIM_DIR)/scan_skip_flop.log,$(scan_flops))
+	! $(call NETLIST_SIM,scan_shift_tb,$(SIM_DIR)/skip_flop.v,$(SIM_DIR)/scan_skip_flop.log,$(scan_flops)) > /dev/null
 	grep -q "chains hold" $(SIM_DIR)/scan_skip_flop.log
 	@echo "scan-check-test: the cut chain and the skipped flop were both found"
 
@@ -866,10 +875,10 @@ reset-x-check: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
 reset-x-check-test: $(SYNTH_DIR)/$(TOP).v $(FINAL_GDS)
 	mkdir -p $(SIM_DIR)
 	python3 tests/scan/break_netlist.py reset-off --port $(RESET_OFF_PORT) $(SYNTH_DIR)/$(TOP).v $(SIM_DIR)/reset_off_synth.v
-	! $(call NETLIST_SIM,reset_x_tb,$(SIM_DIR)/reset_off_synth.v,$(SIM_DIR)/reset_off_synth.log)
+	! $(call NETLIST_SIM,reset_x_tb,$(SIM_DIR)/reset_off_synth.v,$(SIM_DIR)/reset_off_synth.log) > /dev/null
 	grep -q "$(RESET_OFF_PORT) is x" $(SIM_DIR)/reset_off_synth.log
 	python3 tests/scan/break_netlist.py reset-off --port $(RESET_OFF_PORT) $(FINAL_NETLIST) $(SIM_DIR)/reset_off_final.v
-	! $(call NETLIST_SIM,reset_x_tb,$(SIM_DIR)/reset_off_final.v,$(SIM_DIR)/reset_off_final.log)
+	! $(call NETLIST_SIM,reset_x_tb,$(SIM_DIR)/reset_off_final.v,$(SIM_DIR)/reset_off_final.log) > /dev/null
 	grep -q "$(RESET_OFF_PORT) is x" $(SIM_DIR)/reset_off_final.log
 	@echo "reset-x-check-test: $(RESET_OFF_PORT) without reset was found in both netlists"
 
@@ -897,7 +906,7 @@ ci-flow: released-check released-check-test synth place equivalence signoff-earl
 BENCH_THREADS ?= 8
 
 model-test:
-	python3 -m pytest -q tests/test_model.py tests/test_memory_test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_memory_test_model.py tests/test_check_summary.py
 
 bench:
 	signoff run -j $(BENCH_THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench

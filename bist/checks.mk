@@ -162,10 +162,10 @@ scan-check-bist-test: $(BIST_LAYOUT)
 	$(call bist_need,$(BIST_NETLIST))
 	mkdir -p $(BIST_SIM_DIR)
 	python3 tests/scan/break_netlist.py cut-chain $(BIST_NETLIST) $(BIST_SIM_DIR)/cut_chain.v
-	! $(call NETLIST_SIM,scan_shift_tb,$(BIST_SIM_DIR)/cut_chain.v,$(BIST_SIM_DIR)/scan_cut_chain.log,$(bist_scan_flops))
+	! $(call NETLIST_SIM,scan_shift_tb,$(BIST_SIM_DIR)/cut_chain.v,$(BIST_SIM_DIR)/scan_cut_chain.log,$(bist_scan_flops)) > /dev/null
 	grep -q "no length found" $(BIST_SIM_DIR)/scan_cut_chain.log
 	python3 tests/scan/break_netlist.py skip-flop $(BIST_NETLIST) $(BIST_SIM_DIR)/skip_flop.v
-	! $(call NETLIST_SIM,scan_shift_tb,$(BIST_SIM_DIR)/skip_flop.v,$(BIST_SIM_DIR)/scan_skip_flop.log,$(bist_scan_flops))
+	! $(call NETLIST_SIM,scan_shift_tb,$(BIST_SIM_DIR)/skip_flop.v,$(BIST_SIM_DIR)/scan_skip_flop.log,$(bist_scan_flops)) > /dev/null
 	grep -q "chains hold" $(BIST_SIM_DIR)/scan_skip_flop.log
 	@echo "scan-check-bist-test: the cut chain and the skipped flop were both found"
 
@@ -179,10 +179,10 @@ reset-x-check-bist-test: $(BIST_LAYOUT)
 	$(call bist_need,$(BIST_SYNTH_NETLIST) $(BIST_NETLIST))
 	mkdir -p $(BIST_SIM_DIR)
 	python3 tests/scan/break_netlist.py reset-off --port $(RESET_OFF_PORT) $(BIST_SYNTH_NETLIST) $(BIST_SIM_DIR)/reset_off_synth.v
-	! $(call NETLIST_SIM,reset_x_tb,$(BIST_SIM_DIR)/reset_off_synth.v,$(BIST_SIM_DIR)/reset_off_synth.log)
+	! $(call NETLIST_SIM,reset_x_tb,$(BIST_SIM_DIR)/reset_off_synth.v,$(BIST_SIM_DIR)/reset_off_synth.log) > /dev/null
 	grep -q "$(RESET_OFF_PORT) is x" $(BIST_SIM_DIR)/reset_off_synth.log
 	python3 tests/scan/break_netlist.py reset-off --port $(RESET_OFF_PORT) $(BIST_NETLIST) $(BIST_SIM_DIR)/reset_off_final.v
-	! $(call NETLIST_SIM,reset_x_tb,$(BIST_SIM_DIR)/reset_off_final.v,$(BIST_SIM_DIR)/reset_off_final.log)
+	! $(call NETLIST_SIM,reset_x_tb,$(BIST_SIM_DIR)/reset_off_final.v,$(BIST_SIM_DIR)/reset_off_final.log) > /dev/null
 	grep -q "$(RESET_OFF_PORT) is x" $(BIST_SIM_DIR)/reset_off_final.log
 	@echo "reset-x-check-bist-test: $(RESET_OFF_PORT) without reset was found in both netlists"
 

@@ -466,10 +466,9 @@ MUTANT_CHECKS_RELEASE = lp-mutants lp-mutants-test feco-mutants-released feco-mu
 # mutant proofs in a third. Then the memory BIST derivative's whole run and
 # the own checks of every revision go in one lane, beside the drc check with
 # the kit's extra rules on its GDS. A release run leaves those rules out on a
-# block of over 10,000 cells (the sign-off's decks notes). The released
-# revisions' extra-rule runs are not repeated: handoff-check, among the own
-# checks, holds their GDS files to the sums of the release 1.2 run, in which
-# those runs passed (make signoff-extra-rules runs them again).
+# block of over 10,000 cells (the sign-off's decks notes). The other four
+# revisions' extra-rule runs are left to make signoff-extra-rules, and have
+# not run on their GDS files of release 1.4.
 signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(ECO_GDS) $(ECO_VIEWS_DIR)/$(TOP).lef $(FECO_GDS) $(FECO_VIEWS_DIR)/$(TOP).lef \
   feco-synth $(LP_GDS) $(LP_VIEWS_DIR)/$(TOP).lef $(BIST_GDS) $(BIST_VIEWS_DIR)/$(TOP).lef
 	status=0; \

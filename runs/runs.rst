@@ -409,54 +409,54 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - :doc:`port_rules_second`
    * - route-14
      - RTL with both sets of port-rule mends
-     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - GDS, whole sign-off with the release bars (PASS, again in make signoff); extra design rules not run; own checks pass
      - 64,098
      - +0.638 / 0 (sign-off)
      - +0.035 (sign-off)
      - not kept
      - 0 (router)
      - 1.096
-     - :doc:`port_rules_second`
+     - :doc:`port_rules_second`, :doc:`make_signoff_1_4`
    * - eco-route14
      - RTL with both sets of port-rule mends
-     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - GDS, whole sign-off with the release bars (PASS, again in make signoff); extra design rules not run; own check outline-eco fails
      - 64,101
      - +0.638 / 0 (sign-off)
      - +0.060 (sign-off)
      - not kept
      - 0 (router)
      - 1.096
-     - :doc:`port_rules_second`
+     - :doc:`port_rules_second`, :doc:`make_signoff_1_4`
    * - feco-route14
      - RTL with both sets of port-rule mends
-     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - GDS, whole sign-off with the release bars (PASS, again in make signoff); extra design rules not run; own check outline-feco fails
      - 64,123
      - +0.638 / 0 (sign-off)
      - +0.060 (sign-off)
      - not kept
      - 0 (router)
      - 1.097
-     - :doc:`port_rules_second`
+     - :doc:`port_rules_second`, :doc:`make_signoff_1_4`
    * - lp-route9
      - RTL with both sets of port-rule mends
-     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - GDS, whole sign-off with the release bars (PASS, again in make signoff); extra design rules not run; own check outline-lp fails
      - 65,544
      - +0.408 / 0 (sign-off)
      - +0.052 (sign-off)
      - not kept
      - 0 (router)
      - 1.099
-     - :doc:`port_rules_second`
+     - :doc:`port_rules_second`, :doc:`make_signoff_1_4`
    * - bist-route9
      - RTL with both sets of port-rule mends
-     - GDS, whole sign-off with the release bars (PASS); extra design rules not run
+     - GDS, whole sign-off with the release bars (PASS, again in make signoff); extra design rules pass; own check port-distance-bist fails
      - 69,771
      - +0.513 / 0 (sign-off)
      - +0.034 (sign-off)
      - not kept
      - 0 (router)
      - 1.213
-     - :doc:`port_rules_second`
+     - :doc:`port_rules_second`, :doc:`make_signoff_1_4`
    * - spare-route3
      - RTL with both sets of port-rule mends
      - GDS, whole sign-off with the release bars (PASS); extra design rules not run
@@ -478,4 +478,4 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 1.232
      - :doc:`port_rules_second`
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, the memory BIST derivative's runs bist-route0 to bist-route7 in :doc:`bist_route` (bist-route5 is described there only), release 1.2 in :doc:`release_1_2` and release 1.3, which adds the memory BIST derivative, in :doc:`release_1_3`, the layouts of the RTL with the port-rule mends in :doc:`port_rules` and those of the RTL with the second set in :doc:`port_rules_second`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's rows were recorded again by a whole run with the extra design rules (SIGNOFF PASS, the same figures as the working run without drc that first wrote them), and the derivative's by a run of every check but drc on lp-route7 (``runs/lp_route.rst``), since a release run may not record; each release run's record check holds its whole runs to them.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, the memory BIST derivative's runs bist-route0 to bist-route7 in :doc:`bist_route` (bist-route5 is described there only), release 1.2 in :doc:`release_1_2` and release 1.3, which adds the memory BIST derivative, in :doc:`release_1_3`, the layouts of the RTL with the port-rule mends in :doc:`port_rules` and those of the RTL with the second set in :doc:`port_rules_second`, whose first five were signed off again by ``make signoff`` on a clean checkout in :doc:`make_signoff_1_4`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's rows were recorded again by a whole run with the extra design rules (SIGNOFF PASS, the same figures as the working run without drc that first wrote them), and the derivative's by a run of every check but drc on lp-route7 (``runs/lp_route.rst``), since a release run may not record; each release run's record check holds its whole runs to them.

@@ -103,7 +103,7 @@ The port-distance check holds each port's farthest register within 250 um of its
 
 The other 18 are ``fs_wdata`` bits, whose registers stand 439.3 to 584.1 um from their pins (``build/bist/port_distance/routed_ports.txt``). On lp-route9 the same registers stand beside their pins, for example 30.2 um for ``fs_wdata[62]`` and 17.8 um for ``fs_wdata[8]``. In bist-route9 they are in the south port-register strip, but each at another bit's place in the group of pins: the register of ``fs_wdata[62]`` (pin at x = 2,548.3 um) stands at x = 1,964.6 um, and that of ``fs_wdata[8]`` (pin at 2,010.7 um) at 2,508.5 um. The strip holds port registers within 48 um of the core's edge but not along it. ``response_taken``, which the BIST derivative's top adds behind ``fs_bvalid``, stands at x = 1,865.3 um against its pin's 2,724.0 um. Why the placer took another order here than in the low-power derivative was not analysed. A mend needs the BIST flow to place these registers along the edge as well, and a new layout, and the spare-cell revision's flow reads the same BIST flow files.
 
-The other failures in the log are the bad inputs of the -test targets, which must fail. In the run on 9dd83e4 the bad-input simulations of ``scan-check-bist-test`` and ``reset-x-check-bist-test`` printed their logs' last lines (``ERROR chain 3: no length found``, ``ERROR chains hold 9410 flops``, ``ERROR at 91.7 ns: fs_arvalid is x``), and ``memory-off-check-bist-test`` prints the failure that it must find (``memory off check FAILED: an enable was on in 2398 shift and 3 capture cycles``). Each of those targets passed. The bad-input simulations now keep their output in their logs, and the summary names the checks that failed.
+The other failures in the log are the bad inputs of the -test targets, which must fail. In the run on 9dd83e4 the bad-input simulations of ``scan-check-bist-test`` and ``reset-x-check-bist-test`` printed their logs' last lines (``ERROR chain 3: no length found``, ``ERROR chains hold 9410 flops``, ``ERROR at 91.7 ns: fs_arvalid is x``), and ``memory-off-check-bist-test`` prints the failure that it must find (``memory off check FAILED: an enable was on in 2398 shift and 3 capture cycles``). Each of those targets passed.
 
 Found and not mended
 --------------------

@@ -105,6 +105,18 @@ The other 18 are ``fs_wdata`` bits, whose registers stand 439.3 to 584.1 um from
 
 The other failures in the log are the bad inputs of the -test targets, which must fail. In the run on 9dd83e4 the bad-input simulations of ``scan-check-bist-test`` and ``reset-x-check-bist-test`` printed their logs' last lines (``ERROR chain 3: no length found``, ``ERROR chains hold 9410 flops``, ``ERROR at 91.7 ns: fs_arvalid is x``), and ``memory-off-check-bist-test`` prints the failure that it must find (``memory off check FAILED: an enable was on in 2398 shift and 3 capture cycles``). Each of those targets passed.
 
+Second run
+----------
+
+``make signoff`` ran again in the same build folder on commit d5ee9e4, which adds the own checks' summary and keeps the bad-input simulations' output in their logs, from 16:56:08 to 19:05:50 (7,782 s, status 1). The layouts were up to date. The five sign-offs ended in SIGNOFF PASS with the same figures, the extra rules found nothing on bist-route9's GDS (3,960 s), and the mutant lane passed. The own checks ended with::
+
+    own checks: 96 of 100 passed
+    own checks failed: outline-eco outline-feco outline-lp port-distance-bist
+
+No ERROR or FATAL line of the scan and reset checks' bad inputs reached the output.
+
+CI on a clean clone of commit e216b90, with an empty ``HOME``, passed in 798 s beside this run's second phase (ci-mutants the longest lane).
+
 Found and not mended
 --------------------
 
@@ -115,4 +127,3 @@ What was not run
 ----------------
 
 - ``make signoff`` covers neither the spare-cell nor the metal-only revision's sign-off and own checks, and the kit's extra rules ran on the memory BIST derivative's GDS alone. The six other GDS files of release 1.4 have not been checked with them.
-- The run was not repeated after the summary and the quiet bad-input runs were added (commit 4b1d8d8). ``signoff-own-checks`` with the summary ran on a copy of this build with four of the five sign-offs copied in, and named the same four failures and ``current-density-bist``, whose sign-off the copy lacked.

@@ -25,7 +25,7 @@ endif
 # STAGE INPUTS
 SPARE_ROUTE_FILES = $(LP_ROUTE_FILES) flow/bist/global_route_report.tcl $(wildcard flow/spare/route_*.tcl)
 SPARE_ECO_FILES   = $(wildcard flow/bist/eco*.tcl) flow/lp/size_checks.tcl flow/lp/size_extract.tcl
-SPARE_CONFIGS     = flow/config.mk flow/lp/config.mk flow/spare/config.mk flow/lp/route.mk flow/route.mk
+SPARE_CONFIGS     = flow/config.mk flow/lp/config.mk flow/bist/config.mk flow/spare/config.mk flow/lp/route.mk flow/route.mk
 SPARE_PLACE_INPUTS = $(SPARE_SYNTH_DIR)/$(TOP).v $(SPARE_BOUNDARY) $(SDC_FILES) $(SPARE_CONFIGS) tools/tools.mk \
   $(filter-out $(SPARE_ROUTE_FILES) $(SPARE_ECO_FILES) $(LP_SIZE_FILES),$(wildcard flow/*.tcl flow/lp/*.tcl flow/bist/*.tcl flow/spare/*.tcl)) \
   scripts/eco_forecast.tcl

@@ -42,10 +42,16 @@ export BIST_PATHS = \
   {fail_repeaters *u_collar.fail* g_*_repeater*} \
   {repeaters_controller g_*_repeater* memory_test.*}
 
-# CHAIN ENDS
-# Placement repair is the low-power derivative's, which then moves each
+# PORT REGISTERS AND CHAIN ENDS
+# Placement repair first moves each port register that stands over
+# BIST_PORT_REACH um from its pin to the pin's place in its strip, which
+# leaves 100 um of the port-distance check's 250 um for legalization and
+# repair, then runs the low-power derivative's repair, which moves each
 # chain end to its fixed pin.
-export POST_RESIZE_TCL = $(LP_FLOW_DIR)/place_repair.tcl
+export POST_RESIZE_TCL       = $(BIST_FLOW_DIR)/place_repair.tcl
+export BIST_PORT_REACH       = 150
+export BIST_PORT_LEVELS      = 8
+export BIST_PORT_BUS_ENABLE  = fs_rvalid fs_wready
 
 # CLOCK GATES
 # A clock gate over the tree's slew aim gets a buffer beside its clock pin

@@ -1,4 +1,4 @@
-source $::env(LP_FLOW_DIR)/place_repair.tcl
+source $::env(BIST_FLOW_DIR)/place_repair.tcl
 
 # HANDSHAKE REGISTERS
 source $::env(SPARE_FLOW_DIR)/pin_registers.tcl

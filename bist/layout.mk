@@ -208,7 +208,7 @@ $(BIST_GDS): $(STAMP_DIR)/bist_final.sha256
 .PHONY: bist bist-synth bist-place bist-grt bist-route bist-eco bist-eco-stage bist-eco-test
 
 # VIEWS
-BIST_RUN       ?= bist-route9
+BIST_RUN       ?= bist-route10
 
 views-bist: $(BIST_VIEWS_DIR)/$(TOP).lef
 

@@ -1,5 +1,5 @@
 # VIEWS
-MECO_RUN_NAME ?= meco-stage3
+MECO_RUN_NAME ?= meco-stage4
 
 views-meco: $(MECO_VIEWS_DIR)/$(TOP).lef
 

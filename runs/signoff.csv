@@ -20,20 +20,20 @@ slice_conceal_bist,bench_bist_cycles,12293
 slice_conceal_bist,bench_conceal_cycles_per_mb,56.81
 slice_conceal_bist,bench_map_cycles_per_mb,4
 slice_conceal_bist,bench_vector_latency_cycles,12
-slice_conceal_bist,cell_area_um2,1.21347e+06
+slice_conceal_bist,cell_area_um2,1.21393e+06
 slice_conceal_bist,core_area_um2,4.63842e+06
 slice_conceal_bist,die_area_um2,4.7245e+06
 slice_conceal_bist,excepted_endpoints,8532
 slice_conceal_bist,exceptions,14
-slice_conceal_bist,hold_slack_ns,0.033673
+slice_conceal_bist,hold_slack_ns,0.041243
 slice_conceal_bist,lost_picture_ms,1.70423
 slice_conceal_bist,max_delays_ns,28.333
 slice_conceal_bist,period_ns,8.333
-slice_conceal_bist,power_mw,21.5804
-slice_conceal_bist,setup_slack_ns,0.512792
+slice_conceal_bist,power_mw,21.3151
+slice_conceal_bist,setup_slack_ns,0.580425
 slice_conceal_bist,synth_cells,56697
 slice_conceal_bist,timed_endpoints,54361
-slice_conceal_bist,wire_length_um,4.75015e+06
+slice_conceal_bist,wire_length_um,4.75396e+06
 slice_conceal_eco,bench_conceal_cycles_per_mb,56.81
 slice_conceal_eco,bench_map_cycles_per_mb,4
 slice_conceal_eco,bench_vector_latency_cycles,12
@@ -109,17 +109,17 @@ slice_conceal_spare,bench_bist_cycles,12293
 slice_conceal_spare,bench_conceal_cycles_per_mb,56.81
 slice_conceal_spare,bench_map_cycles_per_mb,4
 slice_conceal_spare,bench_vector_latency_cycles,12
-slice_conceal_spare,cell_area_um2,1.2316e+06
+slice_conceal_spare,cell_area_um2,1.22319e+06
 slice_conceal_spare,core_area_um2,4.63842e+06
 slice_conceal_spare,die_area_um2,4.7245e+06
 slice_conceal_spare,excepted_endpoints,8532
 slice_conceal_spare,exceptions,14
-slice_conceal_spare,hold_slack_ns,0.060796
+slice_conceal_spare,hold_slack_ns,0.043223
 slice_conceal_spare,lost_picture_ms,1.70423
 slice_conceal_spare,max_delays_ns,28.333
 slice_conceal_spare,period_ns,8.333
-slice_conceal_spare,power_mw,21.3686
-slice_conceal_spare,setup_slack_ns,0.57702
+slice_conceal_spare,power_mw,21.4668
+slice_conceal_spare,setup_slack_ns,0.700268
 slice_conceal_spare,synth_cells,56926
 slice_conceal_spare,timed_endpoints,54473
-slice_conceal_spare,wire_length_um,4.82848e+06
+slice_conceal_spare,wire_length_um,4.8537e+06

@@ -150,12 +150,12 @@ built = "build/views_spare/slice_conceal_*.sdc"
 # WORKLOAD POWER
 # The spare cells draw leakage only, and the spare clock gates pass no edge
 # while scan_en is low, so the workload's power stays within 0.3 mW of the
-# BIST derivative's 21.58 mW (bist-route9, its sign-off of the RTL with both
-# sets of port-rule mends).
+# BIST derivative's 21.315 mW (bist-route10, its sign-off with the release
+# bars), rounded inwards.
 [[goal]]
 figure = "power_mw"
-min = 21.28
-max = 21.88
+min = 21.02
+max = 21.61
 
 # OUTLINE
 # Fixed at RTL freeze from the placed area at 52%, as a 4:1 strip.

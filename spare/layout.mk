@@ -193,7 +193,7 @@ $(SPARE_GDS): $(STAMP_DIR)/spare_final.sha256
 .PHONY: spare spare-synth spare-place spare-grt spare-route spare-eco spare-eco-stage spare-eco-test
 
 # VIEWS
-SPARE_RUN       ?= spare-route3
+SPARE_RUN       ?= spare-route4
 
 views-spare: $(SPARE_VIEWS_DIR)/$(TOP).lef
 

@@ -91,20 +91,20 @@ slice_conceal_meco,bench_bist_cycles,12293
 slice_conceal_meco,bench_conceal_cycles_per_mb,56.81
 slice_conceal_meco,bench_map_cycles_per_mb,4
 slice_conceal_meco,bench_vector_latency_cycles,12
-slice_conceal_meco,cell_area_um2,1.2316e+06
+slice_conceal_meco,cell_area_um2,1.22319e+06
 slice_conceal_meco,core_area_um2,4.63842e+06
 slice_conceal_meco,die_area_um2,4.7245e+06
 slice_conceal_meco,excepted_endpoints,8532
 slice_conceal_meco,exceptions,14
-slice_conceal_meco,hold_slack_ns,0.059114
+slice_conceal_meco,hold_slack_ns,0.043224
 slice_conceal_meco,lost_picture_ms,1.70423
 slice_conceal_meco,max_delays_ns,28.333
 slice_conceal_meco,period_ns,8.333
-slice_conceal_meco,power_mw,21.3817
-slice_conceal_meco,setup_slack_ns,0.583604
+slice_conceal_meco,power_mw,21.4804
+slice_conceal_meco,setup_slack_ns,0.62315
 slice_conceal_meco,synth_cells,56824
 slice_conceal_meco,timed_endpoints,54473
-slice_conceal_meco,wire_length_um,4.8533e+06
+slice_conceal_meco,wire_length_um,4.8789e+06
 slice_conceal_spare,bench_bist_cycles,12293
 slice_conceal_spare,bench_conceal_cycles_per_mb,56.81
 slice_conceal_spare,bench_map_cycles_per_mb,4

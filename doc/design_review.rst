@@ -276,7 +276,7 @@ The plan was reviewed in two rounds before the RTL. The first round (R1 to R10) 
      - The frame-store handshake registers were meant to stand beside their pins, yet the ``fs_wready`` register landed 503.9 um away, and only wire delay was judged.
      - medium
      - The handshake registers are moved beside their pins before detailed placement, and judged by distance; only ``fs_rvalid``, which loads a whole bus's skid registers, keeps the wire-delay rule.
-     - ``make port-distance-spare`` and ``port-distance-meco``
+     - ``make port-distance-spare`` and ``port-distance-meco``, which fail on ``fs_wready`` alone: it loads the whole write bus's registers too, so no placement meets the distance (README, Open items)
    * - Q5
      - ``rst_cfg_n`` alone in mid-test was run at RTL only.
      - low

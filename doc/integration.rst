@@ -268,7 +268,7 @@ What differs, and what the chip must check with the derivative's own views:
 Spare-cell revision
 -------------------
 
-``slice_conceal_spare`` is the memory BIST derivative laid out anew with spare cells, made to be taken in its place (specification, Spare-cell revision). Function, ports, pins, pin order, outline and limits are the BIST derivative's. Its figures below are from spare-route3.
+``slice_conceal_spare`` is the memory BIST derivative laid out anew with spare cells, made to be taken in its place (specification, Spare-cell revision). Function, ports, pins, pin order, outline and limits are the BIST derivative's. Its figures below are from spare-route4.
 
 What stays the same, and how it was checked:
 
@@ -285,8 +285,8 @@ What differs, and what the chip must check with the revision's own views:
 Metal-only ECO revision
 -----------------------
 
-``slice_conceal_meco`` is a change of the spare-cell revision in metal and vias alone: ``VECTOR_LATENCY_MAX`` is cleared by a write, and the marker reads 0xB2 (interface note). The chip keeps the spare-cell revision's masks below Metal1 and takes new masks for Via1 to Via4 and Metal2 to Metal5. Metal1 is unchanged. Its figures below are from meco-stage3, made on spare-route3: 56 spares used and 131 nets routed again, with no cell added, removed, moved or resized (sign-off's frozen check).
+``slice_conceal_meco`` is a change of the spare-cell revision in metal and vias alone: ``VECTOR_LATENCY_MAX`` is cleared by a write, and the marker reads 0xB2 (interface note). The chip keeps the spare-cell revision's masks below Metal1 and takes new masks for Via1 to Via4 and Metal2 to Metal5. Metal1 is unchanged. Its figures below are from meco-stage4, made on spare-route4: 57 spares used and 135 nets routed again, with no cell added, removed, moved or resized (sign-off's frozen check).
 
 - Outline, pins, pin order, the clock tree and the base layers are the spare-cell revision's, held by the sign-off's frozen check.
-- The views are new and carry the patch's timing. Their checksums are those of ``views/meco`` in ``runs/handoff.sha256``. The LEF's boundary comparison with the spare-cell revision (``make lef-check-meco``) fails on meco-stage3 because the supply pin ``VDD`` stands at another place in the file, which is listed as open in the README.
+- The views are new and carry the patch's timing. Their checksums are those of ``views/meco`` in ``runs/handoff.sha256``. The LEF's boundary comparison with the spare-cell revision (``make lef-check-meco``) fails on meco-stage4 because the supply pin ``VDD`` stands at another place in the file, which is listed as open in the README.
 - Software that reads ``VECTOR_LATENCY_MAX`` must write it to start a new window. The other registers behave as in the spare-cell revision.

@@ -472,7 +472,7 @@ Spare mix. A late change to a block of this kind touches an enable, a decode, a 
      - 6 and 1
      - ties of the cluster's inputs, at most 8 loads each
 
-A hold group holds two delay cells, an ``sg13g2_buf_2``, an ``sg13g2_buf_4``, a diode and a tie-low cell. The clusters are planned to cover the control units at the reach below, which gives 29 main clusters over the register port, register file, tracker, extrapolator, release unit, map control and BIST controller, and one hold group in each macro's input-register strip: 913 cells and 11,614 um2, 0.98% of the cell area (spare-route1). On the mended RTL the same plan gave 26 main clusters, 800 cells and 10,309.4 um2 (spare-route2), and on the RTL with both sets of mends 28 main clusters, 856 cells and 11,038.8 um2 (spare-route3), where every control register still has a spare of each kind within 250 um (``make spare-reach``, at most 227.7 um). The count is 1.3% of the instances rather than the plan's 1% because every cluster carries the full mix and its own ties.
+A hold group holds two delay cells, an ``sg13g2_buf_2``, an ``sg13g2_buf_4``, a diode and a tie-low cell. The clusters are planned to cover the control units at the reach below, which gives 29 main clusters over the register port, register file, tracker, extrapolator, release unit, map control and BIST controller, and one hold group in each macro's input-register strip: 913 cells and 11,614 um2, 0.98% of the cell area (spare-route1). On the mended RTL the same plan gave 26 main clusters, 800 cells and 10,309.4 um2 (spare-route2), and on the RTL with both sets of mends 28 main clusters, 856 cells and 11,038.8 um2 (spare-route3 and spare-route4), where every control register still has a spare of each kind within 250 um (``make spare-reach``, at most 227.7 um on spare-route3 and 229.9 um on spare-route4). The count is 1.3% of the instances rather than the plan's 1% because every cluster carries the full mix and its own ties.
 
 Reach. Every register of the control units must have a spare of each kind within 250 um, between cell centres. The clusters are centred by a greedy cover of those registers on a 20 um grid at a reach of 215 um, which leaves 35 um for the grid, the cluster's extent (about 24 x 25 um) and legalization; the rest of the band would get a cluster within 600 um, which the control clusters already give. The delay cells and buffers of the hold groups stand in each macro's input-register strip beside its collar, where the 60 ps hold uncertainty binds on the macros' inputs. ``make spare-reach`` measures the reach on the final DEF and fails with one cluster left out (``spare-reach-test``).
 
@@ -480,7 +480,7 @@ Placement and connection. ``flow/spare/spares.tcl`` runs after the BIST derivati
 
 Placement fixes of the review of release 1.3. The frame-store handshake registers (``read_address_taken``, ``read_beat_taken``, ``write_address_taken``, ``write_beat_taken``, ``response_taken``) are moved beside their pins before detailed placement, and the port-distance check judges them by distance, with only ``fs_rvalid``, which loads the 128-bit read-data skid registers, judged on wire delay (finding Q2). Placement repair put each new buffer into its driver's register group; in the BIST derivative the buffers on the controller's nets to the far repeaters were pulled back into the controller's box by legalization, which left those nets unbuffered and over the slew limit after routing. Repair cells now leave the register groups before detailed placement, and the far nets' slew is reported after detailed placement, after global route and on the final extraction (finding Q6, ``make spare-far-nets``).
 
-Flow. ``flow/spare`` with ``spare/layout.mk`` is a variant of the BIST derivative's with its own settings and build folders; pins and macro places are read from the BIST derivative's final DEF as fixed. It changes none of the files that build the other revisions. The sign-off judges the spare cells as they stand, with no entry for them. Workload power must stay within 0.3 mW of the BIST derivative's (21.58 mW in bist-route9), since the spares draw leakage only and the spare clock gates pass no edge while ``scan_en`` is low.
+Flow. ``flow/spare`` with ``spare/layout.mk`` is a variant of the BIST derivative's with its own settings and build folders; pins and macro places are read from the BIST derivative's final DEF as fixed. It changes none of the files that build the other revisions. The sign-off judges the spare cells as they stand, with no entry for them. Workload power must stay within 0.3 mW of the BIST derivative's (21.32 mW in bist-route10), since the spares draw leakage only and the spare clock gates pass no edge while ``scan_en`` is low.
 
 Metal-only ECO revision
 -----------------------

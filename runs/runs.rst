@@ -293,7 +293,7 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 67,523
      - +0.669 / 0 (sign-off)
      - +0.072 (sign-off)
-     - 1 track on 1 edge
+     - 0
      - 0 (router)
      - 1.167
      - :doc:`bist_route`
@@ -477,5 +477,35 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - 0 (router)
      - 1.232
      - :doc:`port_rules_second`
+   * - bist-route10
+     - as bist-route9, port registers moved to their pins
+     - GDS, whole sign-off with the release bars (PASS, again in make signoff); port-distance-bist passes
+     - 69,776
+     - +0.580 / 0 (sign-off)
+     - +0.041 (sign-off)
+     - 0
+     - 0 (router)
+     - 1.214
+     - :doc:`port_registers`
+   * - spare-route4
+     - as spare-route3, port registers moved to their pins
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run; port-distance-spare fails on fs_wready
+     - 70,915
+     - +0.700 / 0 (sign-off)
+     - +0.043 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.223
+     - :doc:`port_registers`
+   * - meco-stage4
+     - the metal-only patch on spare-route4
+     - GDS, whole sign-off with the release bars (PASS); extra design rules not run; port-distance-meco fails on fs_wready
+     - 70,915
+     - +0.623 / 0 (sign-off)
+     - +0.043 (sign-off)
+     - not kept
+     - 0 (router)
+     - 1.223
+     - :doc:`port_registers`
 
-The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, the memory BIST derivative's runs bist-route0 to bist-route7 in :doc:`bist_route` (bist-route5 is described there only), release 1.2 in :doc:`release_1_2` and release 1.3, which adds the memory BIST derivative, in :doc:`release_1_3`, the layouts of the RTL with the port-rule mends in :doc:`port_rules` and those of the RTL with the second set in :doc:`port_rules_second`, whose first five were signed off again by ``make signoff`` on a clean checkout in :doc:`make_signoff_1_4`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's rows were recorded again by a whole run with the extra design rules (SIGNOFF PASS, the same figures as the working run without drc that first wrote them), and the derivative's by a run of every check but drc on lp-route7 (``runs/lp_route.rst``), since a release run may not record; each release run's record check holds its whole runs to them.
+The port distances, supply current density and ECO forecast by class of route-8 are recorded in :doc:`own_checks_route8`, and the clean-checkout rebuilds and sign-offs of release 1.0 in :doc:`release_1_0` and of release 1.0.1, the first with the kit's extra design rules on both revisions, in :doc:`release_1_0_1`. Release 1.1, which adds the functional-ECO revision, is recorded in :doc:`release_1_1`, the low-power derivative's runs lp-route1 to lp-route7 in :doc:`lp_route`, the memory BIST derivative's runs bist-route0 to bist-route7 in :doc:`bist_route` (bist-route5 is described there only), release 1.2 in :doc:`release_1_2` and release 1.3, which adds the memory BIST derivative, in :doc:`release_1_3`, the layouts of the RTL with the port-rule mends in :doc:`port_rules` and those of the RTL with the second set in :doc:`port_rules_second`, whose first five were signed off again by ``make signoff`` on a clean checkout in :doc:`make_signoff_1_4`, the BIST and spare-cell layouts made again with their port registers at their pins (bist-route10, spare-route4, meco-stage4) in :doc:`port_registers`, with the functional ECO's proofs in :doc:`feco_proofs`, its simulations and shift power in :doc:`feco_simulation` and its mutants in :doc:`mutant_proofs`. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run of each revision. It is written by the sign-off command's ``--record`` option, and each later whole run is held within 2% of it. The functional ECO's rows were recorded again by a whole run with the extra design rules (SIGNOFF PASS, the same figures as the working run without drc that first wrote them), and the derivative's by a run of every check but drc on lp-route7 (``runs/lp_route.rst``), since a release run may not record; each release run's record check holds its whole runs to them.

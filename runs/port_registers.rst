@@ -116,3 +116,34 @@ Run on spare-route4 and meco-stage4:
 
 The other own checks of these two revisions (gate-level, reset, shift power, current density, memory-off, timing model, far-net slew and the metal-only revision's netlist proof) were not run on these layouts.
 
+
+make signoff on a clean checkout
+--------------------------------
+
+A new clone of commit 9d94a82 (the flow change, the new views, checksums, sign-off records and ``signoff/pending``) with an empty build folder: the layouts were built in order (``make views``, ``views-eco``, ``views-feco``, ``feco-synth``, ``views-lp``, ``views-bist``, 701 s in all), and ``make signoff`` ran from 20:58:27 to 23:22:47 (8,660 s, status 1), beside the runs with ``--record`` above.
+
+::
+
+    SIGNOFF PASS slice_conceal: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slice_conceal_lp: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slice_conceal_feco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slice_conceal_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slice_conceal_bist: 31 passed; not applicable: lock, levels, faults
+
+    PASS  drc          3 of 3 items passed, 3964 s
+
+    own checks: 97 of 100 passed
+    own checks failed: outline-eco outline-feco outline-lp
+
+The clone stood outside the project's parent folder, where the locked limits are not, so the sign-off's lock check had nothing to compare (N/A); ``signoff lock`` in the project's own checkout passed (``LOCK PASS``, 0 of 38 locked files missing or changed). The figures equal those of the runs above and of December 25 for the other four: setup at slow +0.638, +0.638, +0.638, +0.408 and +0.580 ns, and workload power 59.12, 59.12, 59.13, 21.21 and 21.32 mW for the base, ECO, functional-ECO, low-power and memory BIST layouts. The kit's extra design rules found nothing on bist-route10's GDS. The mutant lane passed (``lp-mutants`` 11 of 11, ``feco-mutants-released`` 7 of 7, ``bist-mutants`` 9 of 9, each with its failing case).
+
+All seven layouts came out with their recorded checksums: ``freeze-check`` passed, and ``handoff-check`` found all 63 views equal to ``runs/handoff.sha256``, the spare-cell and metal-only layouts built by it from the clean folder. The port distances passed on all five layouts of ``make signoff``, ``port-distance-bist`` among them. The three outline checks fail with the figures of December 26's run on 9dd83e4 (derived cores 1.7%, 1.7% and 1.8% wider and 1.7% taller than the frozen core) and stand in ``signoff/pending``.
+
+CI on a clean clone of commit fa58691, with an empty ``HOME``, passed in 708 s while ``make signoff`` ran its mutant lane.
+
+What was not run
+----------------
+
+- The kit's extra design rules on the GDS of spare-route4 and meco-stage4, and on the four other revisions' GDS of release 1.4.
+- The spare-cell and metal-only revisions' gate-level, reset, shift-power, current-density, memory-off, timing-model and far-net checks and the metal-only netlist proof on these layouts.
+- A comparison of bist-route10's placement-stage timing and its shift-mode reset path with bist-route9's, whose reports were not kept.

@@ -479,7 +479,7 @@ One row per layout run that decided something. WNS and TNS are setup at the slow
      - :doc:`port_rules_second`
    * - bist-route10
      - as bist-route9, port registers moved to their pins
-     - GDS, whole sign-off with the release bars (PASS, again in make signoff); port-distance-bist passes
+     - GDS, whole sign-off with the release bars (PASS, again in make signoff); extra design rules pass; port-distance-bist passes
      - 69,776
      - +0.580 / 0 (sign-off)
      - +0.041 (sign-off)

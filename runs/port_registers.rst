@@ -6,7 +6,7 @@ The port-distance check holds each port's farthest register within 250 um of its
 Cause
 -----
 
-Each port's registers are kept in a port-register strip along the core's edge (``flow/port_regions.tcl``, 48 um deep). The strip bounds a register's distance from the edge, not its place along it. The south strip spans the whole opening between the north banks, and global placement put these registers at other bits' places in it: the register of ``fs_wdata[62]`` (pin at x = 2,548.3 um) at x = 1,964.6 um, and ``response_taken`` at 1,865.3 um against its pin's 2,724.0 um. On lp-route9, made by the same placement settings, the write-data registers stand beside their pins. Why the placer took another order in the BIST and spare-cell layouts was not analysed. The spare-cell flow already moved its five handshake registers to their pins, which is why ``response_taken`` passed there, but not the ports' other registers.
+Each port's registers are kept in a port-register strip along the core's edge (``flow/port_regions.tcl``, 48 um deep). The strip bounds a register's distance from the edge, not its place along it. The south strip spans the whole opening between the north banks, and global placement put these registers at other bits' places in it: the register of ``fs_wdata[62]`` (pin at x = 2,548.3 um) at x = 1,964.6 um, and ``response_taken`` at 1,865.3 um against its pin's 2,724.0 um. On lp-route9, made by the same placement settings, the write-data registers stand beside their pins. Why the placer took another order in the BIST and spare-cell layouts was not analysed. The spare-cell flow already moved its five handshake registers to their pins, ``response_taken`` among them, but not the ports' other registers, so ``fs_bvalid`` still failed there on the write-response port's registers and clock gates.
 
 Mend
 ----
